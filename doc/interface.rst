@@ -68,11 +68,13 @@ are low. An APB access to a core register during that time ends in its access ph
 with ``apb_pslverr`` high and does not wait for the core. During ``presetn`` the APB
 slave ignores ``apb_psel`` and holds ``apb_pready`` low.
 
-A reset of one domain alone never repeats, loses silently or invents a register access.
-An access that was under way when ``rst_n`` was asserted either took effect before the
-reset or not at all, and in both cases ends with ``apb_pslverr`` high. An access under way
-when ``presetn`` is asserted is performed in the core at most once, and its response is
-discarded.
+No transfer is accepted from the third ``clk`` edge after ``rst_n`` falls; a transfer in
+the two edges before is lost. A reset of one domain alone never repeats, loses silently
+or invents a register access. An access that was under way when ``rst_n`` was asserted
+either took effect before the reset or not at all. It ends with ``apb_pslverr`` high,
+except that an access that took effect before the reset may end without error within
+4 ``pclk`` cycles after ``rst_n`` falls. An access under way when ``presetn`` is asserted is
+performed in the core at most once, and its response is discarded.
 
 After every core reset each port sends an xon (``tm_xoff_stop`` low) for each of its ONUs
 ``0`` to ``ONUS-1``, because the traffic manager may still hold an xoff sent before the
@@ -492,8 +494,8 @@ Wake latency: from the cycle in which a wake event is accepted at the pins (the
 cycle in which the ONU's first held word is valid on ``frP_`` with ``frP_ready`` high, at
 most 9 cycles, provided no earlier wake of the same port is still waiting for its first
 word. For a forced wake by ``FORCE_WAKE``, the count starts in the core cycle in which the
-write takes effect, which is at most 12 cycles after the ``pclk`` edge that ends the APB
-access phase.
+write takes effect. That is before the APB access phase ends, and at most 9 cycles
+after the ``pclk`` edge that ends the setup phase.
 
 Latency from ingress to egress: a word is sent only after the next word of its frame,
 or the frame's end, has been taken on ``tm_``, so that a frame cut at 250 words is marked
@@ -578,14 +580,19 @@ The event log keeps the last 256 state changes of all ports that were caused by 
 event, a timer expiry, a forced wake or a queue becoming empty (changes caused by
 ``PM_EN`` are not logged). Each entry is 32 bits: [31:30] port, [29:22] ONU, [21:18] new
 state, [17:16] cause (0 PLOAM, 1 timer, 2 forced wake, 3 queue empty), [15:0] frame
-count. ``LOG_COUNT`` counts entries written since reset; entry n is at row n mod 256.
+count. ``LOG_COUNT`` counts entries written since reset; entry n is at row n mod 256. Rows not
+written since reset read 0. The frame count is the one the partitions see when the entry
+is written.
 
 Registers
 ---------
 
-APB accesses complete with ``apb_pready`` in the access phase or later; reads of
-undefined addresses return 0 and writes to them are ignored, both without error.
-Registers marked core are in the ``clk`` domain and pass the crossing.
+APB accesses complete with ``apb_pready`` in the access phase or later. Reads of
+undefined addresses (port offsets 0x30 to 0xFC and pages 0x500 to 0xFFF among them)
+return 0 and writes to them are ignored, both without error and answered in the ``pclk``
+domain, even during a core reset. Registers marked core are in the ``clk`` domain and pass
+the crossing. ``ID``, ``STATUS`` and undefined addresses take no wait state; core registers
+take 3 or 4.
 
 .. list-table::
    :header-rows: 1
@@ -604,12 +611,12 @@ Registers marked core are in the ``clk`` domain and pass the crossing.
      - ``STATUS``
      - RO
      - pclk
-     - [0] core in reset or sweeping
+     - [0] core in reset, or the top's or any partition's sweep not yet ended
    * - 0x010
      - ``FRAME_PERIOD``
      - RW
      - core
-     - [16:0] cycles a frame, at least 512; reset 96,250
+     - [16:0] cycles a frame; a write below 512 sets 512; reset 96,250
    * - 0x014
      - ``FRAME_COUNT``
      - RO
@@ -707,8 +714,9 @@ Port registers, by offset:
 A ``FORCE_WAKE`` or ``ONU_INTERVAL`` write naming an ONU of ``ONUS`` or more is ignored.
 An ``ONU_INTERVAL`` write and an arming of the same ONU in one cycle both take effect,
 the arming with the interval from before the write. A counter or log read and a
-counter or log update in one cycle are ordered by the RAM's arbiter, which serves updates
-first; the read returns the RAM value after the update.
+counter or log update in one cycle are ordered by the RAM's arbiter: an update already
+started completes first, and a waiting read takes the next slot, so a read waits for at
+most one update. New log entries wait while a log read is pending.
 
 Partition ports
 ---------------

@@ -1,0 +1,315 @@
+Specification
+=============
+
+The block keeps the ITU-T G.9807.1 power-management state of every ONU on four XGS-PON
+ports. It drops upstream grants to ONUs whose transmitters sleep, inserts the grants
+that wake them, and holds downstream frames for dozing ONUs until they wake. It sits
+between the traffic manager, the PLOAM processor, the DBA engine, the bandwidth-map
+builder and the four framers. Pins, word formats, registers and the behaviour seen at
+them are given in Interface. This document gives the structure, clocking, floorplan and
+budgets.
+
+Levels
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - instances
+     - contents
+   * - ``psc_port``
+     - ``u_port0`` to ``u_port3``
+     - one PON port: ONU states, timers, grant filter, hold buffer, egress; 7 SRAMs
+   * - ``psc_top``
+     - 1
+     - ingress demux, APB slave and crossing, register file, frame timer, xoff and
+       PLOAM merging, statistics; 3 SRAMs
+
+The partition has no port number. The top tags what leaves it and routes what enters it
+by the port field.
+
+Sizing
+------
+
+``ONUS`` sets the ONUs per port. It was planned at 128 and may lie between 96 and 256; it
+is set from the cell count of the first synthesis (see Runs). The ONU tag on every
+interface is 8 bits wide whatever ``ONUS`` is, and tags of ``ONUS`` or more are dropped and
+counted.
+
+Partition units
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - function
+   * - ``pm_state``
+     - per-ONU state registers and the update stage, their only writer
+   * - ``timer_scan``
+     - deadline table, scanned one frame ahead; due flags with arm generations
+   * - ``ploam_rx``, ``ploam_tx``
+     - PLOAM event decode; Sleep_Allow messages from the pending set
+   * - ``grant_filter``
+     - grant lookup with forwarding, drop or pass, wake-up grant insertion
+   * - ``ingress_path``
+     - frame classification at the first word, admission, word writes into cells
+   * - ``hold_queue``
+     - queue table, link RAM, free-cell bitmap, enqueue and dequeue, cell accounting
+   * - ``release_sched``
+     - wake order and round robin over the ONUs that may receive
+   * - ``egress_path``
+     - word arbiter, bank read, output register
+   * - ``xoff_tx``, ``port_regs``, ``stats_tx``
+     - xoff and xon messages, port registers on ``cfg_``, statistics strobes and log channel
+
+State update. The grant filter, the timer scan, PLOAM events, queue changes and message
+acknowledgements all change the per-ONU state, and only the update stage writes it. It
+takes at most one request of each kind a cycle and applies requests for one ONU in the
+order of Interface, Power management. The grant lookup reads its ONU through the read
+mux in the same cycle and compares its ONU with every request of that cycle, so a grant
+sees an update made that cycle. The read mux, the compares, the next-state logic and the
+write decode close in one cycle. At 1.25 ns, after 30 ps uncertainty, 5% OCV, clock to
+output and scan-flop setup, about 1.05 ns remain for them.
+
+Timers. Each arming increments the ONU's 2-bit arm generation, kept in the state and in
+the timer entry. During frame F the scan compares each armed deadline with F+1 and sets
+the due flag with the generation it read; a pass takes at most ``ONUS``/2 cycles of a
+frame's 96,250. An arming made after the scan has passed the ONU, with deadline F+1,
+sets the due flag directly. At the tick the due ONUs enter the update stage one per
+cycle through a priority encoder, ONUs holding cells first. An expiry whose generation
+differs from the state's is dropped, so a re-arm between scan and tick is never ended
+early.
+
+Grant path. Input register, lookup with forwarding, decision, output register, and at
+most two skid stages: at most 6 cycles pin to pin. The top adds no register. Wake-up
+grants take only cycles in which no grant is passed.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - memory
+     - macro
+     - per partition
+     - contents
+   * - data banks
+     - ``fakeram_256x64`` (wrapper ``sram_256x64``)
+     - 4
+     - frame words; a cell is 4 words, word k in bank k at the cell's row
+   * - link RAM
+     - ``fakeram7_256x32`` (``sram_256x32``)
+     - 1
+     - per cell: next cell, end of frame, byte count
+   * - queue table
+     - ``fakeram7_128x64`` (``sram_128x64``)
+     - 1
+     - per ONU 32 bits: head, tail, held bytes; two ONUs a row
+   * - timer table
+     - ``fakeram7_128x64`` (``sram_128x64``)
+     - 1
+     - per ONU 32 bits: deadline, armed, generation, own interval; two ONUs a row
+   * - counter RAMs (top)
+     - ``fakeram_256x64`` (``sram_256x64``)
+     - 2
+     - frame and byte counters, read-modify-write
+   * - event log (top)
+     - ``fakeram7_256x32`` (``sram_256x32``)
+     - 1
+     - ring of logged state changes
+
+Four partitions of 7 and the top's 3 make 31 macros. A write to one half of a two-ONU row
+is a read-modify-write with forwarding between neighbouring updates of the row. The
+kit's simulation models of the 256-word macros OR a write into the old word, and the
+128x64 macro ships none, so the project's own models of all three are used in
+simulation. After every core reset an initialization sweep zeroes the queue and timer
+tables and, at the top, the counter RAMs.
+
+Hold buffer. Every frame is written into cells, each frame starting in a new cell. A
+frame for an ONU that may receive is read out cut-through as soon as its first word and
+the next one are stored, so framer back-pressure is absorbed by the 256 cells and the
+ingress never waits for the egress while cells remain. The cells held for low-power ONUs
+are bounded as Interface, Ingress and hold buffer states, which leaves 64 cells that
+only awake traffic uses.
+
+Memory bandwidth at full rate (one word in and one word out a cycle, frames of 64 bytes,
+8 words, 2 cells): each bank takes one write and one read in four cycles on average. A
+frame that does not end on a cell boundary makes the next frame's writes, or reads,
+meet the other stream in one bank, so each bank has a short write queue; reads go first
+and queued writes to different banks go in the same cycle. The link RAM and the queue
+table each have 8 access slots in a 64-byte frame time, and append and release fit in
+them with the head and tail of the ONU being written or released kept in registers.
+
+Wake latency budget, in cycles: top input register 1, partition input register 1,
+update stage 1, queue-table read 2, bank read 2, egress register 1, margin 1, total 9.
+
+Top units
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - clock
+     - function
+   * - ``apb_slave``
+     - ``pclk``
+     - APB protocol, ``ID`` and ``STATUS``
+   * - ``apb_cdc``
+     - both
+     - return-to-zero request and acknowledge through ``sync_cell``; address and data held
+       stable while the request stands
+   * - ``reg_file``
+     - ``clk``
+     - core registers; port registers on each partition's ``cfg_`` bus
+   * - ``ingress_demux``
+     - ``clk``
+     - pin register, broadcast bus along the strip, one demux register above each partition
+   * - ``xoff_merge``, ``ploam_route``
+     - ``clk``
+     - round-robin merging of the partitions' messages, routing of PLOAM events
+   * - ``frame_timer``
+     - ``clk``
+     - 125 us tick from ``FRAME_PERIOD`` and the 16-bit frame count
+   * - ``stats_pipe``
+     - ``clk``
+     - per-port accumulators drained round robin into the counter RAMs; event log writes
+
+Each counter RAM is single-ported and does one read-modify-write in two cycles. The event
+log takes one write a cycle, and ``st_ready`` holds back the partitions' log channels,
+behind which timer expiries wait.
+
+Clocking
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period, ``func``
+     - period, ``shift``
+     - source
+   * - ``clk``
+     - 1.2987 ns (770 MHz); 1.25 ns (800 MHz) after the timing ECO
+     - 10 ns
+     - pin ``clk``, north centre of the top
+   * - ``pclk``
+     - 10 ns, asynchronous to ``clk``
+     - 10 ns
+     - pin ``pclk``
+
+Uncertainty is 30 ps for setup and 10 ps for hold on every clock in both modes. The only
+crossing is the APB register crossing, whose request, acknowledge and core-reset status
+pass through two-flop synchronizers and whose address, data and read data are held
+stable while they are sampled. Both resets are asserted asynchronously and released
+through a reset synchronizer in their own domain. Every other register has a synchronous
+reset, because the kit has no scan flop with an asynchronous reset. The top pipelines
+the synchronized core reset by two registers to each partition, so the partition's
+``rst_n`` is synchronous to ``clk``.
+
+The top's clock tree feeds its own registers and each partition's clock pin at the centre
+of the partition's north edge, balanced against the partition's insertion delay taken
+from its timing view. SRAM clock pins hang on the register tree.
+
+Scan and clock gating
+---------------------
+
+Every register except the synchronizers' first stages is a scan flop. The partition has
+8 chains. At the top, each of the 8 core chains runs through its own top segment and then
+through chain k of ``u_port0`` to ``u_port3``; chain 8 holds the APB domain. No chain mixes
+clocks, so no lockup latches are needed. Scan shifts at 100 MHz.
+
+Clock gates are ``clock_gate`` instances (the kit's ICG cell, test enable on ``scan_en``) on
+pipeline registers, per-ONU state groups of 8 ONUs, bitmaps and accumulators.
+
+Floorplan
+---------
+
+Partition. A rectangle of about 2:1 at 56% utilization (cells, taps and macros over the
+core). Pins of the top side are on the north edge, pins of the port side on the south
+edge, none east or west. The hold buffer takes the west half and the power-management
+logic the east half. The four data banks stand in a row along the south edge from the
+west corner, each mirrored so that its pins face east into a channel, followed by the
+link RAM. The egress mux and register lie north of the banks, with the ``fr_`` pins south
+of banks 1 and 2. The queue table is at the north-west corner under the ingress pins and
+the timer table at the north-east corner under the PLOAM pins. The state registers fill
+the east centre, and the grant filter lies at the south-east in front of the ``dba_`` and
+``bwm_`` pins. Macros are flush with the core edge with their pins toward the logic.
+Routing uses M1 to M6, and signals may cross macros on M5 and M6.
+
+Top. A rectangle with the four partitions in a row along the south edge, west to east
+``u_port0`` to ``u_port3``, all R0, with 8 um channels (at most 10 um). A band of rows south
+of them holds the port buffers of ``fr``, ``dba`` and ``bwm``, and a strip along the north
+holds the top logic, with the two counter RAMs and the event log at its centre. Traffic
+manager, PLOAM and APB pins are on the north edge, and each port's framer and DBA pins
+on the south edge in front of its partition. Top signals use M1 to M7 and may cross the
+partitions on M7.
+
+The outlines follow from the measured cell area; Runs gives the figures of each run.
+
+Power
+-----
+
+The partition grid has M1 and M2 rails, M5 and M6 straps and supply pins on M6, with M5
+straps over the macros joined to their M4 pins. The top grid is an M8 and M9 mesh over
+the whole die, joined by stacked vias to each partition's M6 pins and to M5 and M6 straps
+in the strip. The supply comes from bumps above the block, VDD and VSS each on a 50 um
+grid offset by 25 um, 16 um wide, which sign-off takes as feed points on the M9 straps
+under each bump. The static drop limit of 3% per rail is shared as 1% in the partition
+and 2% at the top, because the drops of the two levels add. Macro power for the drop
+analysis is 1.2 mW per 256x64 macro and 0.6 mW per smaller one.
+
+Budgets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - limit
+     - measured by
+   * - period at SS 0.63 V 100 C with 5% OCV
+     - 1.2987 ns, then 1.25 ns by ECO
+     - sign-off timing
+   * - grant latency
+     - at most 6 cycles
+     - testbench figure ``grant_latency``
+   * - wake latency
+     - at most 9 cycles
+     - testbench figure ``wake_latency``
+   * - throughput, frames of 64 bytes and more
+     - 1.0 grant, ingress word and egress word a cycle
+     - testbench figures ``grant_rate``, ``ingress_rate``, ``egress_rate``
+   * - SLVT share of cells, each level
+     - at most 32% (aim 20% at freeze)
+     - project script
+   * - partition utilization
+     - 56%
+     - project script
+   * - channels between partitions
+     - at most 10 um
+     - project script
+   * - static IR drop
+     - 1% partition, 2% top
+     - sign-off
+   * - cells
+     - 44,000 partition, 24,000 top (ceilings)
+     - sign-off
+
+The rates are accepted transfers over the cycles in which the source offered one (for
+egress, cycles with ``frP_ready`` high while the port held a sendable word for an ONU that
+may receive), over the sustained workload, least of the four ports. The latencies are the
+largest seen in any run.
+
+Timing ECO
+----------
+
+800 MHz belongs to the B0 stepping; A0 is delivered at 770 MHz. After 770 MHz sign-off the
+netlist function, floorplan, macros, pins, clock tree and the port delays as a share of
+the period are frozen. The ECO may resize, swap Vt and buffer, adding or moving at most 4%
+of each level's instances, and keeps the SLVT cap and hold. Each round runs on the routed
+partition master and top, is proved equivalent to the frozen netlist, and is signed off
+again under its own configuration.
