@@ -371,7 +371,10 @@ Transitions, for an ONU in state S, where x stands for Doze, Sleep or Watch:
      - counted in ``PLOAM_BAD``
 
 A Sleep_Request(Awake) in an awake state changes nothing and is not counted as bad. A
-forced wake in an awake or alerted state changes nothing. A wake releases the ONU's
+forced wake in an awake or alerted state changes nothing. A clear of ``PM_EN`` is applied
+by a sweep over ONUs 0 to ``ONUS-1``, one a cycle (``FORCE_WAKE`` writes go first), so it
+has reached every ONU within ``ONUS`` cycles of the write. An ONU's queue counts as empty,
+for the Defer states, once the framer has taken the last word of its last frame. A wake releases the ONU's
 held frames (see Hold buffer).
 
 Update order. In one cycle a port's update stage takes at most one request of each of
@@ -390,7 +393,8 @@ plus the interval (at least 1), and makes every earlier arming of that ONU void.
 ONU expires at the tick at which the frame count reaches the deadline. An arming whose
 deadline is the next frame expires at the next tick, even when it is made late in the
 frame. An arming made in the last 8 cycles of a frame may instead expire one frame
-later; a test must not depend on which. Leaving a low-power, deferred or alerted state
+later, and so may one among more than 64 armings made in one frame; a test must not
+depend on which. Leaving a low-power, deferred or alerted state
 other than by expiry disarms the timer.
 
 The low-power interval is the ONU's own interval if it is not zero, else the port's
@@ -423,8 +427,10 @@ before, once reset and the sweep have ended, so one grant per cycle is taken.
 
 A pending wake-up grant is inserted only in a cycle in which no grant is passed, so
 inserted grants never lower ``dbaP_ready``. Pending wake-up grants are sent one per free
-cycle in increasing ONU index. An ONU has at most one pending wake-up grant; a second
-request before the first is sent is merged with it.
+cycle. The next two are chosen ahead, each time in increasing ONU index among those
+pending, so a grant that becomes pending later may wait behind up to two grants of a
+higher index. An ONU has at most one pending wake-up grant; a second request before
+the first is sent is merged with it.
 
 Ingress and hold buffer
 -----------------------
@@ -468,8 +474,10 @@ Frames of an ONU leave in the order they came, whole and unchanged. A frame for 
 whose state sends downstream may start to leave as soon as its first word is stored (cut
 through); a frame for an ONU whose state holds downstream is held until a wake.
 
-The port lowers its ready only while all its cells are in use. The cells held for
-low-power ONUs never exceed ``LP_ADMIT_LIMIT + MAX_FRAME_CELLS`` = 192, and an ONU enters a
+The port lowers its ready only while fewer than four cells are free or, for frames
+shorter than 64 bytes, while its internal queues are full. The cells held for low-power
+ONUs (those of frames admitted for an ONU in LowPower, until they are read out) never
+exceed ``LP_ADMIT_LIMIT + MAX_FRAME_CELLS`` = 192, and an ONU enters a
 low-power state only with an empty queue, so the remaining 64 cells are always drained
 by the egress for awake ONUs.
 
@@ -483,11 +491,11 @@ frames never interleave.
 
 The egress serves, at each word:
 
-1. a woken ONU whose first held word has not yet been sent, oldest wake first, for one
-   cell;
-2. otherwise, the ONU whose frame is in progress, to its end;
-3. otherwise, the next ONU with a complete or cut-through word to send, round robin over
-   the ONUs whose state sends downstream.
+1. a woken ONU whose first held word has not yet been sent, for one cell; woken ONUs
+   waiting together are served in increasing ONU index;
+2. otherwise, the frame in progress, to its end;
+3. otherwise, the next frame: the rest of the woken ONUs' held frames alternate at frame
+   boundaries with the other stored frames, which leave in the order they were stored.
 
 Wake latency: from the cycle in which a wake event is accepted at the pins (the
 ``ploam_in`` transfer of a Sleep_Request(Awake), or the tick of a timer expiry) to the
@@ -527,7 +535,7 @@ figure is given, a byte count in counter RAM 1.
      - ``FRAME_IN``: frames stored
      - frame bytes
    * - 1
-     - ``FRAME_OUT``: frames delivered
+     - ``FRAME_OUT``: frames delivered, counted when the framer takes the last word
      - frame bytes
    * - 2
      - ``DROP_CAP``
@@ -576,9 +584,9 @@ Counter k of port P is at RAM row 64 x P + k. Rows 64 x P + 16 to 64 x P + 63 re
 A counter read returns the RAM's value; an event reaches the RAM at most 256 cycles after
 it happened. Counters are 64 bits and wrap.
 
-The event log keeps the last 256 state changes of all ports that were caused by a PLOAM
-event, a timer expiry, a forced wake or a queue becoming empty (changes caused by
-``PM_EN`` are not logged). Each entry is 32 bits: [31:30] port, [29:22] ONU, [21:18] new
+The event log keeps the last 256 changes of state code of all ports that were caused by
+a PLOAM event, a timer expiry, a forced wake or a queue becoming empty (changes caused
+by ``PM_EN`` are not logged, nor is an Alerted expiry, which keeps the state code). Each entry is 32 bits: [31:30] port, [29:22] ONU, [21:18] new
 state, [17:16] cause (0 PLOAM, 1 timer, 2 forced wake, 3 queue empty), [15:0] frame
 count. ``LOG_COUNT`` counts entries written since reset; entry n is at row n mod 256. Rows not
 written since reset read 0. The frame count is the one the partitions see when the entry

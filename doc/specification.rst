@@ -48,7 +48,7 @@ Partition units
    * - ``pm_state``
      - per-ONU state registers and the update stage, their only writer
    * - ``timer_scan``
-     - deadline table, scanned one frame ahead; due flags with arm generations
+     - deadline table, scanned one frame ahead; due flags
    * - ``ploam_rx``, ``ploam_tx``
      - PLOAM event decode; Sleep_Allow messages from the pending set
    * - ``grant_filter``
@@ -58,7 +58,7 @@ Partition units
    * - ``hold_queue``
      - queue table, link RAM, free-cell bitmap, enqueue and dequeue, cell accounting
    * - ``release_sched``
-     - wake order and round robin over the ONUs that may receive
+     - wake order, and the order of stored frames for ONUs that may receive
    * - ``egress_path``
      - word arbiter, bank read, output register
    * - ``xoff_tx``, ``port_regs``, ``stats_tx``
@@ -73,14 +73,14 @@ sees an update made that cycle. The read mux, the compares, the next-state logic
 write decode close in one cycle. At 1.25 ns, after 30 ps uncertainty, 5% OCV, clock to
 output and scan-flop setup, about 1.05 ns remain for them.
 
-Timers. Each arming increments the ONU's 2-bit arm generation, kept in the state and in
-the timer entry. During frame F the scan compares each armed deadline with F+1 and sets
-the due flag with the generation it read; a pass takes at most ``ONUS``/2 cycles of a
-frame's 96,250. An arming made after the scan has passed the ONU, with deadline F+1,
-sets the due flag directly. At the tick the due ONUs enter the update stage one per
-cycle through a priority encoder, ONUs holding cells first. An expiry whose generation
-differs from the state's is dropped, so a re-arm between scan and tick is never ended
-early.
+Timers. During frame F the scan compares each armed deadline with F+1 and sets the
+ONU's due flag; a pass takes at most ``ONUS``/2 row reads of a frame's 96,250 cycles.
+Armings reach the timer table through a per-ONU pending-arm bitmap. An arming or a
+disarming clears the ONU's due flag, which does the work of an arm generation: a re-arm
+between scan and tick is never ended early by the old deadline. An arming made after the
+scan has passed the ONU, with deadline F+1, sets the due flag directly. At the tick the
+due ONUs enter the update stage one per cycle through a priority encoder, ONUs holding
+cells first.
 
 Grant path. Input register, lookup with forwarding, decision, output register, and at
 most two skid stages: at most 6 cycles pin to pin. The top adds no register. Wake-up
@@ -107,11 +107,11 @@ Memories
    * - queue table
      - ``fakeram7_128x64`` (``sram_128x64``)
      - 1
-     - per ONU 32 bits: head, tail, held bytes; two ONUs a row
+     - per ONU 32 bits: head, tail, tail-cell state, frame count, flag; two ONUs a row
    * - timer table
      - ``fakeram7_128x64`` (``sram_128x64``)
      - 1
-     - per ONU 32 bits: deadline, armed, generation, own interval; two ONUs a row
+     - per ONU 32 bits: deadline, armed, own interval; two ONUs a row
    * - counter RAMs (top)
      - ``fakeram_256x64`` (``sram_256x64``)
      - 2
@@ -128,18 +128,21 @@ kit's simulation models of the 256-word macros OR a write into the old word, and
 simulation. After every core reset an initialization sweep zeroes the queue and timer
 tables and, at the top, the counter RAMs.
 
-Hold buffer. Every frame is written into cells, each frame starting in a new cell. A
-frame for an ONU that may receive is read out cut-through as soon as its first word and
-the next one are stored, so framer back-pressure is absorbed by the 256 cells and the
-ingress never waits for the egress while cells remain. The cells held for low-power ONUs
+Hold buffer. Every frame is written into cells, each frame starting in a new cell.
+Frames for ONUs that may receive join one list in the order they were stored, and a frame
+there is read out cut-through as soon as its first word and the next one are stored, so
+framer back-pressure is absorbed by the 256 cells and the ingress never waits for the
+egress while cells remain. Frames admitted for a low-power ONU join that ONU's own chain
+in the queue table, which is handed to the egress at the wake. The cells held for low-power ONUs
 are bounded as Interface, Ingress and hold buffer states, which leaves 64 cells that
 only awake traffic uses.
 
 Memory bandwidth at full rate (one word in and one word out a cycle, frames of 64 bytes,
 8 words, 2 cells): each bank takes one write and one read in four cycles on average. A
 frame that does not end on a cell boundary makes the next frame's writes, or reads,
-meet the other stream in one bank, so each bank has a short write queue; reads go first
-and queued writes to different banks go in the same cycle. The link RAM and the queue
+meet the other stream in one bank, so writes pass through a four-entry buffer shared by
+the banks. Reads go first, and buffered writes to different banks go in the same cycle.
+A model of mixed 9, 10 and 11-word frames used at most two entries. The link RAM and the queue
 table each have 8 access slots in a 64-byte frame time, and append and release fit in
 them with the head and tail of the ONU being written or released kept in registers.
 
