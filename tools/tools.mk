@@ -1,0 +1,24 @@
+# synthesis by gatesyn, layout by laypnr, equivalence by eqcheck
+
+TOOL_VERSIONS := $(shell gatesyn --version 2>/dev/null | head -1; laypnr --version 2>/dev/null | head -1; eqcheck --version 2>/dev/null | head -1)
+
+# $(1) level, $(2) rtl files, $(3) black boxes
+synthesize = SYNTH_TOP=$(1) SYNTH_OUT=$(BUILD)/$(1) SYNTH_FILES="$(2)" SYNTH_BLACKBOX="$(3)" \
+	SYNTH_SDC=flow/$(1).sdc SYNTH_RESETS="$($(1)_RESETS)" THREADS=$(THREADS) \
+	gatesyn tools/synth.tcl > $(BUILD)/$(1)/synth.log 2>&1 || { tail -30 $(BUILD)/$(1)/synth.log; exit 1; }
+
+# $(1) level, $(2) stage, $(3) script
+layout = LEVEL=$(1) BUILD=$(BUILD)/$(1) THREADS=$(THREADS) \
+	laypnr -exit -no_splash -threads $(THREADS) $(3) > $(BUILD)/$(1)/$(2).log 2>&1 \
+	|| { grep -v '^\[INFO' $(BUILD)/$(1)/$(2).log | tail -30; exit 1; }
+
+# $(1) level, $(2) netlist; proves it against the RTL with scan held off
+equivalence = tools/eqcheck_run $(1) $(2) $(BUILD)/$(1)/equiv "$($(1)_RTL)" "$($(1)_BLACKBOX)"
+equivalence_inputs = tools/eqcheck_run tools/eqcheck_$(1).yaml
+
+# the tools must be installed; a missing one fails the run
+.PHONY: tools
+tools:
+	@for tool in gatesyn laypnr eqcheck; do \
+		command -v $$tool >/dev/null || { echo "missing tool: $$tool"; exit 1; }; \
+	done
