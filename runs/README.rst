@@ -1,0 +1,214 @@
+Runs
+====
+
+Each row is a run that decided something. Timing is at the slow corner (SS, 0.63 V, 100 C) with
+scan flops, clock gates, 5% OCV (10% on the SRAM macros, whose views are typical only) and 30 ps
+setup and 10 ps hold uncertainty, on placement parasitics and ideal clocks unless a record says
+otherwise. Figures on the SRAM macros rest on their typical-only views and are estimates. Overflow
+is the placer's final density overflow; no run has been routed yet, so no DRC count exists.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - stage reached
+     - period (ps)
+     - WNS (ps)
+     - TNS (ps)
+     - hold WNS (ps)
+     - overflow
+     - DRC
+     - area (um2)
+     - cells
+   * - `01 <01_first_synthesis.rst>`_
+     - psc_port
+     - place
+     - 1298.7
+     - -943.9
+     - -191,428
+     - +17.1
+     - 0.099
+     - not routed
+     - 10,141
+     - 45,452
+   * - `02 <02_first_placement.rst>`_
+     - psc_port
+     - place
+     - 1298.7
+     - -8.4
+     - -33.3
+     - +16.2
+     - 0.099
+     - not routed
+     - 10,008
+     - 45,008
+   * - `02 <02_first_placement.rst>`_
+     - psc_port
+     - place
+     - 1250
+     - -42.5
+     - -290.1
+     - +16.2
+     - 0.099
+     - not routed
+     - 10,008
+     - 45,008
+   * - `02 <02_first_placement.rst>`_
+     - psc_top
+     - synth
+     - 1298.7
+     - +7 (estimate)
+     - none
+     - not timed
+     - none
+     - not routed
+     - 2,850
+     - 8,228
+   * - `03 <03_both_levels_placed.rst>`_
+     - psc_port
+     - place
+     - 1298.7
+     - -35.1
+     - -207.3
+     - +17.8
+     - 0.099
+     - not routed
+     - 9,107
+     - 37,128
+   * - `03 <03_both_levels_placed.rst>`_
+     - psc_port
+     - place
+     - 1250
+     - -69.2
+     - -525.1
+     - +17.8
+     - 0.099
+     - not routed
+     - 9,107
+     - 37,128
+   * - `03 <03_both_levels_placed.rst>`_
+     - psc_top
+     - place
+     - 1298.7
+     - +55.1
+     - 0
+     - +19.0
+     - 0.099
+     - not routed
+     - 77,716
+     - 8,393
+   * - `03 <03_both_levels_placed.rst>`_
+     - psc_top
+     - place
+     - 1250
+     - +6.4
+     - 0
+     - +19.0
+     - 0.099
+     - not routed
+     - 77,716
+     - 8,393
+   * - `04 <04_place_checks.rst>`_
+     - psc_port
+     - place, stopped by each planted fault
+     - 1298.7
+     - not timed
+     - not timed
+     - not timed
+     - none
+     - not routed
+     - none
+     - 37,128
+   * - `05 <05_placed_after_reduction.rst>`_
+     - psc_port
+     - place
+     - 1298.7
+     - +79.0
+     - 0
+     - +17.8
+     - 0.099
+     - not routed
+     - 9,095
+     - 37,018
+   * - `05 <05_placed_after_reduction.rst>`_
+     - psc_port
+     - place
+     - 1250
+     - +30.3
+     - 0
+     - +17.8
+     - 0.099
+     - not routed
+     - 9,095
+     - 37,018
+   * - `05 <05_placed_after_reduction.rst>`_
+     - psc_top
+     - place
+     - 1298.7
+     - +57.1
+     - 0
+     - +19.0
+     - 0.099
+     - not routed
+     - 77,547
+     - 8,291
+   * - `05 <05_placed_after_reduction.rst>`_
+     - psc_top
+     - place
+     - 1250
+     - +8.4
+     - 0
+     - +19.0
+     - 0.099
+     - not routed
+     - 77,547
+     - 8,291
+   * - `06 <06_final_placement.rst>`_
+     - psc_port
+     - place
+     - 1298.7
+     - +44.6
+     - 0
+     - +15.9
+     - 0.099
+     - not routed
+     - 9,184
+     - 37,107
+   * - `06 <06_final_placement.rst>`_
+     - psc_port
+     - place
+     - 1250
+     - -4.1
+     - -7.5
+     - +15.9
+     - 0.099
+     - not routed
+     - 9,184
+     - 37,107
+   * - `06 <06_final_placement.rst>`_
+     - psc_top
+     - place
+     - 1298.7
+     - +18.4
+     - 0
+     - +19.1
+     - 0.099
+     - not routed
+     - 78,595
+     - 8,291
+   * - `06 <06_final_placement.rst>`_
+     - psc_top
+     - place
+     - 1250
+     - -30.3
+     - -107.5
+     - +19.1
+     - 0.099
+     - not routed
+     - 78,595
+     - 8,291
+
+Area is the placed cell and macro area, the partitions included at the top (the synthesis area
+at the synth stage); cells are those of the synthesized netlist, before the scan swap and the
+placement buffers, and at the top those of its own logic.
