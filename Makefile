@@ -5,7 +5,7 @@ export FLOW_HOME
 
 include tools/tools.mk
 
-.PHONY: all ci port top synth-port synth-top place-port place-top equiv-port early-port early-top timing-top \
+.PHONY: all ci model port top synth-port synth-top place-port place-top equiv-port early-port early-top timing-top \
 	check-floorplan check-floorplan-top check-floorplan-case signoff-front-port signoff-front-top timing-port views-port clean FORCE
 .DELETE_ON_ERROR:
 .PRECIOUS: $(BUILD)/%/synth.sig $(BUILD)/%/synth.v
@@ -126,6 +126,10 @@ ci:
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# protocol models, outside CI
+model:
+	$(MAKE) -C verif/murphi model
 
 clean:
 	rm -rf $(BUILD)/psc_port $(BUILD)/psc_top

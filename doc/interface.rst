@@ -248,7 +248,10 @@ and selects the partition on ``ploam_in_data``.
      - [0] 1 ON, 0 OFF; [17:1] zero
 
 An incoming event of any other type, with an ONU tag of ``ONUS`` or more, or that the
-ONU's state does not expect (see below), is dropped and counted in ``PLOAM_BAD``. An
+ONU's state does not expect (see below), is dropped and counted in ``PLOAM_BAD``. An ONU
+that behaves correctly can still cause a count through a race, for example a
+Sleep_Request that crosses a Sleep_Allow(OFF), so a count alone does not show a faulty
+ONU. An
 event is accepted in every cycle in which ``ploam_in_ready`` is high, whatever it holds.
 
 Power management
@@ -299,7 +302,10 @@ by one update stage per port.
      - ON
 
 A port's ``PM_EN`` bit enables sleep. Every ONU starts in AwakeForced after reset, with
-Sleep_Allow taken as OFF and xoff taken as sent. A Sleep_Allow message is pending for an
+Sleep_Allow taken as ON sent and xoff taken as sent, so after every core reset each port
+sends a Sleep_Allow(OFF) and an xon to each of its ONUs, in a free order, because an ONU
+may have been asleep when the reset came. ``ONU_STATE`` [6] reads 1 until that
+Sleep_Allow(OFF) has been sent. A Sleep_Allow message is pending for an
 ONU whenever the wanted value differs from the last one sent, and an xoff or xon
 message is pending whenever the wanted xoff differs from the last one sent. Each is sent
 once, through ``ploam_out`` and ``tm_xoff``, and the order among ONUs is free.
@@ -314,7 +320,7 @@ Transitions, for an ONU in state S, where x stands for Doze, Sleep or Watch:
      - to
      - also
    * - AwakeForced
-     - ``PM_EN`` set
+     - ``PM_EN`` set, and the last Sleep_Allow sent is OFF
      - AwakeFree
      -
    * - AwakeFree
@@ -339,11 +345,11 @@ Transitions, for an ONU in state S, where x stands for Doze, Sleep or Watch:
      - timer armed again
    * - LowPower x, Defer x
      - Sleep_Request(Awake)
-     - AwakeFree
+     - AwakeForced
      - wake
    * - LowPower x
      - timer expiry
-     - AwakeFree
+     - AwakeForced
      - wake, wake-up grant
    * - LowPower x, Defer x
      - forced wake (``FORCE_WAKE`` write, or ``PM_EN`` clear)
@@ -352,7 +358,7 @@ Transitions, for an ONU in state S, where x stands for Doze, Sleep or Watch:
    * - Alerted x
      - Sleep_Request(Awake)
      - AwakeForced
-     - (then AwakeFree next cycle if ``PM_EN``)
+     - then AwakeFree as for AwakeForced
    * - Alerted x
      - timer expiry
      - Alerted x
@@ -370,7 +376,10 @@ Transitions, for an ONU in state S, where x stands for Doze, Sleep or Watch:
      - unchanged
      - counted in ``PLOAM_BAD``
 
-A Sleep_Request(Awake) in an awake state changes nothing and is not counted as bad. A
+Every wake thus passes through AwakeForced, which sends a Sleep_Allow(OFF) and, once
+``PM_EN`` allows, a Sleep_Allow(ON), so that ONU and OLT agree on the permission after
+each wake. A Sleep_Request(Awake) in an awake state changes nothing and is not counted as
+bad. A
 forced wake in an awake or alerted state changes nothing. A clear of ``PM_EN`` is applied
 by a sweep over ONUs 0 to ``ONUS-1``, one a cycle (``FORCE_WAKE`` writes go first), so it
 has reached every ONU within ``ONUS`` cycles of the write. An ONU's queue counts as empty,
@@ -378,12 +387,16 @@ for the Defer states, once the framer has taken the last word of its last frame.
 held frames (see Hold buffer).
 
 Update order. In one cycle a port's update stage takes at most one request of each of
-these kinds: a timer expiry, a PLOAM event, a forced wake, a queue-became-empty, and the
-acknowledgements of sent messages. Requests for one ONU are applied in the order timer,
-PLOAM, forced wake, queue, acknowledgement, each to the state that the one before left.
-So a Sleep_Request(Awake) and a timer expiry for one ONU in one cycle leave it in
-AwakeFree, with the wake-up grant of the expiry still pending. A grant that enters the
-port's lookup in a cycle sees the state as updated in that cycle.
+these kinds: a timer expiry, a frame admitted, a PLOAM event, a forced wake, a
+queue-became-empty, and the acknowledgements of sent messages. Requests for one ONU are
+applied in that order, each to the state that the one before left. So a
+Sleep_Request(Awake) and a timer expiry for one ONU in one cycle leave it in AwakeForced,
+with the wake-up grant of the expiry still pending. A frame counts as held cells of its
+ONU from the cycle in which its first word is classified, so a Sleep_Request applied in
+that cycle leads to a Defer state; the classification sees the state from before that
+cycle's update. A grant that enters the port's lookup in a cycle sees the state as
+updated in that cycle: a PLOAM event accepted on ``ploam_in`` in cycle t is seen by every
+grant accepted on ``dbaP`` from cycle t+1 on, and by none accepted earlier.
 
 Timers
 ------
@@ -394,8 +407,10 @@ ONU expires at the tick at which the frame count reaches the deadline. An arming
 deadline is the next frame expires at the next tick, even when it is made late in the
 frame. An arming made in the last 8 cycles of a frame may instead expire one frame
 later, and so may one among more than 64 armings made in one frame; a test must not
-depend on which. Leaving a low-power, deferred or alerted state
-other than by expiry disarms the timer.
+depend on which. An arming made in the cycle of a tick, or while that tick's
+expiries are being applied, expires at the tick its deadline names, never at that one.
+Leaving a low-power, deferred or alerted state other than by expiry disarms the timer,
+and an expiry already due for the ONU is then not applied.
 
 The low-power interval is the ONU's own interval if it is not zero, else the port's
 ``INTERVAL_DOZE``, ``INTERVAL_SLEEP`` or ``INTERVAL_WATCH`` for the mode. The alerted

@@ -78,9 +78,15 @@ ONU's due flag; a pass takes at most ``ONUS``/2 row reads of a frame's 96,250 cy
 Armings reach the timer table through a per-ONU pending-arm bitmap. An arming or a
 disarming clears the ONU's due flag, which does the work of an arm generation: a re-arm
 between scan and tick is never ended early by the old deadline. An arming made after the
-scan has passed the ONU, with deadline F+1, sets the due flag directly. At the tick the
-due ONUs enter the update stage one per cycle through a priority encoder, ONUs holding
-cells first.
+scan has passed the ONU, with deadline F+1, sets the due flag directly. The scan and
+these armings set the due flags of the next tick, which at the tick become the set that
+its expiries are taken from, so an arming made while a tick's expiries are applied never
+expires at that tick. The scan sets no due flag from an entry that an arming or
+disarming of its ONU has overtaken (an arming still pending, or one made between the
+row's read and its compare); in a cycle in which both write the flag, the arming wins. At
+the tick the due ONUs enter the update stage one per cycle through a priority encoder,
+ONUs holding cells first. The protocol models that fixed these rules are described in
+Protocol models.
 
 Grant path. Input register, lookup with forwarding, decision, output register, and at
 most two skid stages: at most 6 cycles pin to pin. The top adds no register. Wake-up
