@@ -1,5 +1,5 @@
 module egress_path #(
-    parameter ONUS = 128
+    parameter ONUS = 96
 ) (
     input  wire            clk,
     input  wire            rst_n,
@@ -34,8 +34,11 @@ module egress_path #(
     input  wire [23:0]     lw2_entry,
 
     input  wire            lr_grant,
+    input  wire            link_ahead,
     input  wire            link_quiet,
     output wire            lr_valid,
+    output wire            lr_urgent,
+    output wire [7:0]      lr_first_cell,
     output wire [7:0]      lr_cell,
     input  wire [23:0]     lr_data,
 
@@ -262,8 +265,23 @@ module egress_path #(
                         || (pend_valid[2] && pend_banks[5:4] == k && pend_rows[23:16] == at_cell)
                         || (pend_valid[3] && pend_banks[7:6] == k && pend_rows[31:24] == at_cell);
 
+            // the chain lookup is made for each source of the ONU at once, and the late choice
+            // between them comes last
             wire [256:0] busy_padded = {{(257 - ONUS){1'b0}}, chain_busy};
-            wire         busy_bit    = busy_padded[{1'b0, onu_w}];
+            wire         busy_info   = busy_padded[{1'b0, info[7:0]}];
+            wire         busy_read   = busy_padded[{1'b0, lr_data[7:0]}];
+            reg          busy_live;
+
+            // the ingress ONU is in place a cycle before a live frame's first word can be read,
+            // so its lookup is registered; a chain that ends meanwhile only waits a cycle longer
+            always @(posedge clk) begin
+                if (!rst_n) begin
+                    busy_live <= 1'b0;
+                end else begin
+                    busy_live <= busy_padded[{1'b0, ing_onu}];
+                end
+            end
+            wire         busy_bit    = iv ? busy_info : arrive_info ? busy_read : busy_live;
 
             // frames of an ONU wait while its released chain drains
             wire blocked = (c == GLOBAL) && sof_w && busy_bit;
@@ -329,7 +347,9 @@ module egress_path #(
             // link reads: this cell's entry, then the next one ahead of time
             wire next_live  = ing_active && (next == ing_cell);
             wire need_info  = v && !iv_now && !live;
-            wire need_pre   = v && iv_now && nv && !eof_c && !pv && !arrive_pre && !next_live;
+            // the next cell is fetched ahead at a frame's last cell too, so that the next frame
+            // follows without a gap
+            wire need_pre   = v && iv_now && nv && !pv && !arrive_pre && !next_live;
             assign link_req[c]    = need_info || need_pre;
             assign link_target[c] = need_info ? at_cell : next;
 
@@ -340,6 +360,7 @@ module egress_path #(
             wire wake_open   = ing_active && !ing_ending && ing_held && (ing_onu == wake_read_onu);
             wire wake_inside = wake_open && (ing_chain_first || wake_read_flag);
             wire load_first  = (c == FIRST) && wake_read_valid;
+            wire [7:0] first_cell = wake_inside ? ing_first : wake_read_head;
 
             wire drain_open   = ing_active && !ing_ending && ing_held && (ing_onu == drain_read_onu);
             wire drain_inside = drain_open && (ing_chain_first || drain_read_flag);
@@ -454,7 +475,7 @@ module egress_path #(
                         v     <= 1'b1;
                         fs    <= 1'b1;
                         fk    <= 1'b1;
-                        at_cell  <= wake_inside ? ing_first : wake_read_head;
+                        at_cell  <= first_cell;
                         k     <= 2'd0;
                         iv    <= 1'b0;
                         pv    <= 1'b0;
@@ -464,14 +485,27 @@ module egress_path #(
                         open  <= wake_open;
                         phase <= wake_inside;
                         jump  <= ing_first;
+
+                        // the head read may have gone ahead of writes to the same cell
+                        if (lw2_valid && lw2_cell == first_cell) begin
+                            iv   <= 1'b1;
+                            info <= lw2_entry;
+                        end
+                        if (lw_valid && lw_cell == first_cell) begin
+                            iv   <= 1'b1;
+                            info <= lw_entry;
+                        end
                     end
 
+                    // a chain resumed inside a frame resumes after the one cell that the
+                    // first-cell reader sent, so four words of the frame have left
                     if (load_drain) begin
                         v     <= 1'b1;
                         fs    <= 1'b0;
                         fk    <= 1'b0;
                         at_cell  <= drain_read_head;
                         k     <= 2'd0;
+                        words <= 8'd4;
                         iv    <= 1'b0;
                         pv    <= 1'b0;
                         wt    <= 1'b0;
@@ -488,6 +522,7 @@ module egress_path #(
                         fk    <= 1'b1;
                         at_cell  <= held_cell;
                         k     <= 2'd0;
+                        words <= 8'd4;
                         iv    <= held_info_valid || held_snoop_a || held_snoop_b;
                         info  <= held_snoop_a ? lw_entry : held_snoop_b ? lw2_entry : held_info;
                         pv    <= 1'b0;
@@ -551,11 +586,14 @@ module egress_path #(
     wire   wake_req       = wake_read_valid;
     wire link_open      = lr_grant && link_quiet;
 
-    assign link_take[FIRST]  = link_open && (wake_req || (!wake_read_valid && link_req[FIRST]));
+    // the first-cell reader's reads go ahead of link writes, which keeps the wake latency
+    assign lr_first_cell     = wake_req ? wake_read_head : link_target[FIRST];
+    assign link_take[FIRST]  = (link_open || link_ahead) && (wake_req || (!wake_read_valid && link_req[FIRST]));
     assign link_take[GLOBAL] = link_open && !wake_req && !(link_req[FIRST] && !wake_read_valid) && link_req[GLOBAL];
     assign link_take[DRAIN]  = link_open && !wake_req && !(link_req[FIRST] && !wake_read_valid) && !link_req[GLOBAL] && link_req[DRAIN];
 
-    assign lr_valid = link_take[FIRST] || link_take[GLOBAL] || link_take[DRAIN];
+    assign lr_valid  = link_take[FIRST] || link_take[GLOBAL] || link_take[DRAIN];
+    assign lr_urgent = link_take[FIRST];
     assign lr_cell  = wake_req ? wake_read_head :
                       link_take[FIRST] ? link_target[FIRST] :
                       link_take[GLOBAL] ? link_target[GLOBAL] :
@@ -652,28 +690,36 @@ module egress_path #(
 
     genvar s;
 
+    // the words and byte totals carry no reset, which keeps the reset out of their data logic;
+    // the marks are reset so that no control output is unknown
     generate
         for (s = 0; s < 4; s = s + 1) begin : slot
             wire [1:0] id = s;
             wire       slot_gated_clk;
-            reg [87:0] entry;
+            wire       load = fifo_push && fifo_write == id;
+            reg [82:0] entry;
+            reg [4:0]  marks;
 
             clock_gate u_cg (
                 .clk       (clk),
-                .enable    ((fifo_push && fifo_write == id) || !rst_n),
+                .enable    (load),
                 .scan_en   (scan_en),
                 .gated_clk (slot_gated_clk)
             );
 
             always @(posedge slot_gated_clk) begin
+                entry <= {e2_total, rd_data, e2_onu};
+            end
+
+            always @(posedge clk) begin
                 if (!rst_n) begin
-                    entry <= 88'd0;
-                end else begin
-                    entry <= {e2_total, rd_data, e2_onu, e2_sof, e2_eof, e2_bytes};
+                    marks <= 5'd0;
+                end else if (load) begin
+                    marks <= {e2_sof, e2_eof, e2_bytes};
                 end
             end
 
-            assign fifo[s] = entry;
+            assign fifo[s] = {entry, marks};
         end
     endgenerate
 

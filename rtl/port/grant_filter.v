@@ -1,5 +1,5 @@
 module grant_filter #(
-    parameter ONUS = 128
+    parameter ONUS = 96
 ) (
     input  wire            clk,
     input  wire            rst_n,
@@ -14,8 +14,10 @@ module grant_filter #(
     output wire [63:0]     bwm_grant,
 
     input  wire [ONUS-1:0] pass_next,
-    input  wire [ONUS-1:0] wake_request,
-    input  wire            wake_events,
+    input  wire            wake_t_valid,
+    input  wire [7:0]      wake_t_onu,
+    input  wire            wake_f_valid,
+    input  wire [7:0]      wake_f_onu,
     input  wire [15:0]     wake_size,
 
     output reg             count_pass,
@@ -94,15 +96,37 @@ module grant_filter #(
         end
     end
 
-    // wake-up grant pending set, two selected ONUs, and the word stage
+    // wake-up requests of the timer and of a forced wake, one register stage
+    reg       request_t_valid;
+    reg [7:0] request_t_onu;
+    reg       request_f_valid;
+    reg [7:0] request_f_onu;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            request_t_valid <= 1'b0;
+            request_t_onu   <= 8'd0;
+            request_f_valid <= 1'b0;
+            request_f_onu   <= 8'd0;
+        end else begin
+            request_t_valid <= wake_t_valid;
+            request_f_valid <= wake_f_valid;
+            if (wake_t_valid) begin
+                request_t_onu <= wake_t_onu;
+            end
+            if (wake_f_valid) begin
+                request_f_onu <= wake_f_onu;
+            end
+        end
+    end
+
+    // pending set and the two ONUs chosen ahead; the word is sent straight from the older one
     reg  [ONUS-1:0] pending;
     reg  [1:0]      sel_count;
     reg             sel_read;
     reg             sel_write;
     reg  [7:0]      sel_slot0;
     reg  [7:0]      sel_slot1;
-    reg             word_valid;
-    reg  [7:0]      word_onu;
 
     wire [7:0] sel_first  = sel_read ? sel_slot1 : sel_slot0;
     wire [7:0] sel_second = sel_read ? sel_slot0 : sel_slot1;
@@ -111,9 +135,11 @@ module grant_filter #(
     wire       any_pending;
 
     first_one #(.WIDTH(ONUS)) u_first_pending (
-        .bits  (pending),
-        .any   (any_pending),
-        .index (first_pending)
+        .bits   (pending),
+        .values ({ONUS{1'b0}}),
+        .any    (any_pending),
+        .index  (first_pending),
+        .value  ()
     );
 
     // output queue: head is the output, three skid entries behind it
@@ -132,18 +158,18 @@ module grant_filter #(
     wire       room            = pop ? room_popped : room_held;
 
     wire push_pass = look_valid && look_pass;
-    wire insert    = !push_pass && word_valid && room;
+    wire insert    = !push_pass && (sel_count != 2'd0) && room;
     wire push      = push_pass || insert;
 
-    wire [63:0] wake_word = {word_onu, 6'd0, word_onu, 2'b01, 16'd0, wake_size, 1'b1, 2'b00, 5'd0};
+    wire [63:0] wake_word = {sel_first, 6'd0, sel_first, 2'b01, 16'd0, wake_size, 1'b1, 2'b00, 5'd0};
     wire [63:0] push_word = push_pass ? look_grant : wake_word;
 
-    // selection runs off registered state only, so the late builder ready stops at the word stage
-    wire word_take = !word_valid || insert;
-    wire sel_move  = word_take && (sel_count != 2'd0);
-    wire pick      = (sel_count != 2'd2) && any_pending && run;
+    // a pick waits for a free slot as registered, so the late builder ready reaches only the
+    // slot pointers and count
+    wire pick = (sel_count != 2'd2) && any_pending && run;
 
-    // a request merges with one already pending or on its way out
+    // a request merges with one already pending, being picked or chosen
+    wire [ONUS-1:0] requested;
     wire [ONUS-1:0] in_flight;
     wire [ONUS-1:0] picked;
 
@@ -152,10 +178,12 @@ module grant_filter #(
     generate
         for (i = 0; i < ONUS; i = i + 1) begin : onu
             wire [7:0] index = i;
+            assign picked[i]    = pick && (first_pending == index);
+            assign requested[i] = (request_t_valid && request_t_onu == index)
+                               || (request_f_valid && request_f_onu == index);
             assign in_flight[i] = ((sel_count != 2'd0) && sel_first == index)
                                || ((sel_count == 2'd2) && sel_second == index)
-                               || (word_valid && word_onu == index);
-            assign picked[i]    = pick && (first_pending == index);
+                               || picked[i];
         end
     endgenerate
 
@@ -163,7 +191,7 @@ module grant_filter #(
 
     clock_gate u_cg_pending (
         .clk       (clk),
-        .enable    (wake_events || pick || !rst_n),
+        .enable    (request_t_valid || request_f_valid || pick || !rst_n),
         .scan_en   (scan_en),
         .gated_clk (pending_gated_clk)
     );
@@ -172,7 +200,7 @@ module grant_filter #(
         if (!rst_n) begin
             pending <= {ONUS{1'b0}};
         end else begin
-            pending <= (pending & ~picked) | (wake_request & ~in_flight);
+            pending <= (pending & ~picked) | (requested & ~in_flight);
         end
     end
 
@@ -183,11 +211,9 @@ module grant_filter #(
             sel_write  <= 1'b0;
             sel_slot0  <= 8'd0;
             sel_slot1  <= 8'd0;
-            word_valid <= 1'b0;
-            word_onu   <= 8'd0;
         end else begin
-            sel_count <= sel_count - {1'b0, sel_move} + {1'b0, pick};
-            if (sel_move) begin
+            sel_count <= sel_count - {1'b0, insert} + {1'b0, pick};
+            if (insert) begin
                 sel_read <= !sel_read;
             end
             if (pick) begin
@@ -198,12 +224,6 @@ module grant_filter #(
             end
             if (pick && sel_write) begin
                 sel_slot1 <= first_pending;
-            end
-            if (word_take) begin
-                word_valid <= (sel_count != 2'd0);
-                if (sel_count != 2'd0) begin
-                    word_onu <= sel_first;
-                end
             end
         end
     end

@@ -1,5 +1,5 @@
 module hold_queue #(
-    parameter ONUS = 128
+    parameter ONUS = 96
 ) (
     input  wire            clk,
     input  wire            rst_n,
@@ -45,8 +45,11 @@ module hold_queue #(
     input  wire [23:0]     lw2_entry,
 
     output wire            lr_grant,
+    output wire            link_ahead,
     output wire            link_room,
     input  wire            lr_valid,
+    input  wire            lr_urgent,
+    input  wire [7:0]      lr_first_cell,
     input  wire [7:0]      lr_cell,
     output wire [23:0]     lr_data,
 
@@ -81,6 +84,8 @@ module hold_queue #(
 
     input  wire            dec_valid,
     input  wire [7:0]      dec_onu,
+    input  wire            hs_valid,
+    input  wire [7:0]      hs_onu,
     output reg             clear_valid,
     output reg  [7:0]      clear_onu,
 
@@ -123,9 +128,11 @@ module hold_queue #(
     wire       any_free;
 
     first_one #(.WIDTH(256)) u_first_free (
-        .bits  (free_map),
-        .any   (any_free),
-        .index (first_free)
+        .bits   (free_map),
+        .values ({256{1'b0}}),
+        .any    (any_free),
+        .index  (first_free),
+        .value  ()
     );
     wire refill   = (!fetch_valid || alloc_take) && any_free;
 
@@ -189,7 +196,6 @@ module hold_queue #(
 
     // data banks behind a shared write buffer; reads go first, and a write that meets a
     // read of its bank waits in one of four slots, oldest first for each bank
-    reg [1:0] rd_bank_q;
 
     wire [63:0] bank_rdata [0:3];
     wire [3:0]  bank_ce;
@@ -346,27 +352,52 @@ module hold_queue #(
     always @(posedge clk) begin
         if (!rst_n) begin
             slot_valid <= 4'd0;
-            rd_bank_q  <= 2'd0;
         end else begin
             slot_valid <= kept | load_slot;
-            rd_bank_q  <= rd_bank;
         end
     end
 
-    assign rd_data = bank_rdata[rd_bank_q];
+    // the read mux takes a one-hot select, held in one copy for each 16 bits of the word,
+    // because a single select register reaches the 64 mux cells between the four banks too late
+    genvar m;
 
-    // link memory: writes queue and go first, so a granted read sees every earlier write
+    generate
+        for (m = 0; m < 4; m = m + 1) begin : read_mux
+            reg [3:0] select;
+
+            always @(posedge clk) begin
+                if (!rst_n) begin
+                    select <= 4'd0;
+                end else begin
+                    select <= bank_read;
+                end
+            end
+
+            assign rd_data[m * 16 +: 16] = ({16{select[0]}} & bank_rdata[0][m * 16 +: 16])
+                                         | ({16{select[1]}} & bank_rdata[1][m * 16 +: 16])
+                                         | ({16{select[2]}} & bank_rdata[2][m * 16 +: 16])
+                                         | ({16{select[3]}} & bank_rdata[3][m * 16 +: 16]);
+        end
+    endgenerate
+
+    // link memory: writes queue and go first, so a granted read sees every earlier write. A read
+    // of the first-cell reader goes ahead of the writes when at most one is queued and that one
+    // is for another cell; the reader takes the writes of that cycle from the write ports as
+    // they are issued, and a read ahead leaves at most one more entry in the queue.
     reg [2:0]  link_depth;
-    reg [31:0] link_queue [0:5];
+    reg [31:0] link_queue [0:6];
 
-    wire       link_drain  = (link_depth != 3'd0);
-    wire       link_direct = (link_depth == 3'd0) && (lw_valid || lw2_valid);
+    wire link_writes = lw_valid || lw2_valid;
+    wire link_busy   = (link_depth != 3'd0);
+    wire urgent      = lr_urgent && lr_valid;
+    wire link_drain  = link_busy && !urgent;
+    wire link_direct = !link_busy && link_writes && !urgent;
 
     wire [31:0] push_first  = lw_valid ? {lw_cell, lw_entry} : {lw2_cell, lw2_entry};
     wire [31:0] push_second = {lw2_cell, lw2_entry};
 
-    wire [2:0] link_after = link_depth - {2'd0, link_drain};
-    wire       queue_first  = link_drain && (lw_valid || lw2_valid);
+    wire [2:0] link_after   = link_depth - {2'd0, link_drain};
+    wire       queue_first  = (link_busy || urgent) && link_writes;
     wire       queue_second = lw_valid && lw2_valid;
 
     integer q;
@@ -374,13 +405,13 @@ module hold_queue #(
     always @(posedge clk) begin
         if (!rst_n) begin
             link_depth <= 3'd0;
-            for (q = 0; q < 6; q = q + 1) begin
+            for (q = 0; q < 7; q = q + 1) begin
                 link_queue[q] <= 32'd0;
             end
         end else begin
             link_depth <= link_after + {2'd0, queue_first} + {2'd0, queue_second};
             if (link_drain) begin
-                for (q = 0; q < 5; q = q + 1) begin
+                for (q = 0; q < 6; q = q + 1) begin
                     link_queue[q] <= link_queue[q + 1];
                 end
             end
@@ -396,14 +427,16 @@ module hold_queue #(
         end
     end
 
-    assign lr_grant = !link_drain && !link_direct;
+    assign lr_grant   = !link_busy && !link_writes;
+    assign link_ahead = !link_busy || ((link_depth == 3'd1) && (link_queue[0][31:24] != lr_first_cell));
 
     // up to two link writes a word and one drained a cycle: the four words that can still
-    // arrive after ready falls fit in the six entries
+    // arrive after ready falls fit in six entries, and the seventh takes the writes of a cycle
+    // given to a first-cell read
     assign link_room = (link_depth <= 3'd1);
 
     wire [31:0] link_write = link_drain ? link_queue[0] : push_first;
-    wire        link_ce    = link_drain || link_direct || (lr_grant && lr_valid);
+    wire        link_ce    = link_drain || link_direct || (lr_valid && (lr_grant || urgent));
     wire        link_we    = link_drain || link_direct;
     wire [7:0]  link_addr  = link_we ? link_write[31:24] : lr_cell;
     wire [31:0] link_rdata;
@@ -616,40 +649,36 @@ module hold_queue #(
         end
     end
 
-    // pending ingress updates of one ONU, newest last, for the chain reads:
-    // [17] head valid, [16:9] head, [8] tail valid, [7:0] tail
-    reg [17:0] issue_update;
+    // pending ingress updates of one ONU, newest last, for the chain reads, taken in the data
+    // cycle of the read: [17] head valid, [16:9] head, [8] tail valid, [7:0] tail. A wake-up
+    // read stops the queue in its issue cycle, so the queue as registered in its data cycle
+    // holds every update that the table had not seen.
     reg [17:0] drain_update;
     reg [17:0] wake_update;
-    reg [17:0] wake_queued;
     integer r;
 
     always @(*) begin
-        issue_update = 18'd0;
         drain_update = 18'd0;
+        wake_update  = 18'd0;
         for (r = 0; r < 8; r = r + 1) begin
             if (r < in_depth) begin
-                if (in_queue[r][21:14] == hr_onu && in_queue[r][24:22] == OP_INC_HEAD) begin
-                    issue_update[17:9] = {1'b1, in_queue[r][13:6]};
-                end
-                if (in_queue[r][21:14] == hr_onu && in_queue[r][24:22] == OP_SET_TAIL) begin
-                    issue_update[8:0] = {1'b1, in_queue[r][13:6]};
-                end
                 if (in_queue[r][21:14] == op_onu && in_queue[r][24:22] == OP_INC_HEAD) begin
                     drain_update[17:9] = {1'b1, in_queue[r][13:6]};
                 end
                 if (in_queue[r][21:14] == op_onu && in_queue[r][24:22] == OP_SET_TAIL) begin
                     drain_update[8:0] = {1'b1, in_queue[r][13:6]};
                 end
+                if (in_queue[r][21:14] == hr_onu_q && in_queue[r][24:22] == OP_INC_HEAD) begin
+                    wake_update[17:9] = {1'b1, in_queue[r][13:6]};
+                end
+                if (in_queue[r][21:14] == hr_onu_q && in_queue[r][24:22] == OP_SET_TAIL) begin
+                    wake_update[8:0] = {1'b1, in_queue[r][13:6]};
+                end
             end
         end
-        wake_update = wake_queued;
 
         // operations pushed in this cycle are newer than the queue
         if (ia_valid && ia_kind == OP_INC_HEAD) begin
-            if (ia_onu == hr_onu) begin
-                issue_update[17:9] = {1'b1, ia_cell};
-            end
             if (ia_onu == op_onu) begin
                 drain_update[17:9] = {1'b1, ia_cell};
             end
@@ -658,9 +687,6 @@ module hold_queue #(
             end
         end
         if (ia_valid && ia_kind == OP_SET_TAIL) begin
-            if (ia_onu == hr_onu) begin
-                issue_update[8:0] = {1'b1, ia_cell};
-            end
             if (ia_onu == op_onu) begin
                 drain_update[8:0] = {1'b1, ia_cell};
             end
@@ -669,9 +695,6 @@ module hold_queue #(
             end
         end
         if (ib_valid && ib_kind == OP_INC_HEAD) begin
-            if (ib_onu == hr_onu) begin
-                issue_update[17:9] = {1'b1, ib_cell};
-            end
             if (ib_onu == op_onu) begin
                 drain_update[17:9] = {1'b1, ib_cell};
             end
@@ -680,9 +703,6 @@ module hold_queue #(
             end
         end
         if (ib_valid && ib_kind == OP_SET_TAIL) begin
-            if (ib_onu == hr_onu) begin
-                issue_update[8:0] = {1'b1, ib_cell};
-            end
             if (ib_onu == op_onu) begin
                 drain_update[8:0] = {1'b1, ib_cell};
             end
@@ -691,24 +711,12 @@ module hold_queue #(
             end
         end
         if (ic_valid && ic_kind == OP_SET_TAIL) begin
-            if (ic_onu == hr_onu) begin
-                issue_update[8:0] = {1'b1, ic_cell};
-            end
             if (ic_onu == op_onu) begin
                 drain_update[8:0] = {1'b1, ic_cell};
             end
             if (ic_onu == hr_onu_q) begin
                 wake_update[8:0] = {1'b1, ic_cell};
             end
-        end
-    end
-
-    // the wake-up read takes what is queued when it is issued, and what is pushed when its data comes
-    always @(posedge clk) begin
-        if (!rst_n) begin
-            wake_queued <= 18'd0;
-        end else if (start_hr) begin
-            wake_queued <= issue_update;
         end
     end
 
@@ -727,6 +735,9 @@ module hold_queue #(
             inc_waiting = 1'b1;
         end
         if (ib_valid && ib_onu == op_onu && ib_kind <= OP_INC_TAIL) begin
+            inc_waiting = 1'b1;
+        end
+        if (hs_valid && hs_onu == op_onu) begin
             inc_waiting = 1'b1;
         end
     end
@@ -792,8 +803,11 @@ module hold_queue #(
                 tread_first <= op_cell;
             end
 
-            clear_valid <= op_valid && (op_kind == OP_DEC) && (frames_down == 9'd0) && !inc_waiting;
-            if (op_valid && op_kind == OP_DEC) begin
+            // a frame can leave before its own increment is applied, so the count may go below
+            // zero, and the queue is empty when either operation brings it back to zero
+            clear_valid <= op_valid && (((op_kind == OP_DEC) && (frames_down == 9'd0))
+                                     || ((op_kind <= OP_INC_TAIL) && (frames_up == 9'd0))) && !inc_waiting;
+            if (op_valid && ((op_kind == OP_DEC) || (op_kind <= OP_INC_TAIL))) begin
                 clear_onu <= op_onu;
             end
 

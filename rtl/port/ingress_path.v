@@ -1,5 +1,5 @@
 module ingress_path #(
-    parameter ONUS = 128
+    parameter ONUS = 96
 ) (
     input  wire            clk,
     input  wire            rst_n,
@@ -14,7 +14,7 @@ module ingress_path #(
     input  wire            in_eof,
     input  wire [2:0]      in_bytes,
 
-    input  wire [ONUS-1:0] hold_next,
+    input  wire [ONUS-1:0] low_power,
     input  wire [ONUS-1:0] chain_busy,
     input  wire            low_power_over,
     input  wire            cells_room,
@@ -63,6 +63,7 @@ module ingress_path #(
     output wire            chain_start,
     output wire [7:0]      chain_start_onu,
     output wire            hs_valid,
+    output wire            hs_start,
     output wire [7:0]      hs_onu,
 
     input  wire            g_parked,
@@ -153,8 +154,8 @@ module ingress_path #(
         end
     end
 
-    // classification against the state as updated this cycle
-    wire [256:0] hold_padded = {{(257 - ONUS){1'b0}}, hold_next};
+    // classification against the state from before this cycle's update
+    wire [256:0] hold_padded = {{(257 - ONUS){1'b0}}, low_power};
     wire         held_lookup = hold_padded[{1'b0, q_onu}];
 
     reg       frame_open;
@@ -397,8 +398,11 @@ module ingress_path #(
 
     assign chain_start     = new_held && !chain_lookup;
     assign chain_start_onu = s_onu;
-    assign hs_valid        = s_valid && s_sof;
-    assign hs_onu          = s_onu;
+
+    // the frame counts as held cells of its ONU from its classification
+    assign hs_valid        = admit;
+    assign hs_start        = start && tag_ok;
+    assign hs_onu          = q_onu;
 
     // frame byte count: full words, then the last word's bytes
     wire [11:0] prev_bytes = {1'b0, c_words, 3'b000};

@@ -1,5 +1,5 @@
 module ploam_rx #(
-    parameter ONUS = 128
+    parameter ONUS = 96
 ) (
     input  wire        clk,
     input  wire        rst_n,

@@ -1,5 +1,5 @@
 module ploam_tx #(
-    parameter ONUS = 128
+    parameter ONUS = 96
 ) (
     input  wire            clk,
     input  wire            rst_n,
@@ -19,15 +19,15 @@ module ploam_tx #(
 
     wire [7:0] first_index;
     wire       any_pending;
+    wire       first_value;
 
     first_one #(.WIDTH(ONUS)) u_first_pending (
-        .bits  (sa_pending),
-        .any   (any_pending),
-        .index (first_index)
+        .bits   (sa_pending),
+        .values (sa_want),
+        .any    (any_pending),
+        .index  (first_index),
+        .value  (first_value)
     );
-
-    wire [256:0] want_padded = {{(257 - ONUS){1'b0}}, sa_want};
-    wire         first_value = want_padded[{1'b0, first_index}];
 
     reg [7:0] message_onu;
     reg       message_value;

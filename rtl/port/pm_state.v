@@ -1,5 +1,5 @@
 module pm_state #(
-    parameter ONUS = 128
+    parameter ONUS = 96
 ) (
     input  wire            clk,
     input  wire            rst_n,
@@ -16,6 +16,7 @@ module pm_state #(
     input  wire            fw_valid,
     input  wire [7:0]      fw_onu,
     input  wire            hs_valid,
+    input  wire            hs_start,
     input  wire [7:0]      hs_onu,
     input  wire            hc_valid,
     input  wire [7:0]      hc_onu,
@@ -30,7 +31,7 @@ module pm_state #(
     output wire [6:0]      rd_data,
 
     output wire [ONUS-1:0] pass_next,
-    output wire [ONUS-1:0] hold_next,
+    output wire [ONUS-1:0] low_power,
     output wire [ONUS-1:0] holding,
     output wire [ONUS-1:0] timed,
     output wire [ONUS-1:0] sa_pending,
@@ -39,8 +40,10 @@ module pm_state #(
     output wire [ONUS-1:0] xo_want,
     output wire [ONUS-1:0] arm_now,
     output wire [ONUS-1:0] disarm_now,
-    output wire [ONUS-1:0] wake_grant,
     output wire [ONUS-1:0] released,
+    output wire            release_t,
+    output wire            release_p,
+    output wire            release_f,
 
     output wire            log_t_valid,
     output wire            log_p_valid,
@@ -91,7 +94,7 @@ module pm_state #(
     wire [15:0] p_low   = nibble(1'b1, pl_onu[3:0]);
     wire [15:0] f_high  = nibble(fw_valid, fw_onu[7:4]);
     wire [15:0] f_low   = nibble(1'b1, fw_onu[3:0]);
-    wire [15:0] hs_high = nibble(hs_valid, hs_onu[7:4]);
+    wire [15:0] hs_high = nibble(hs_start, hs_onu[7:4]);
     wire [15:0] hs_low  = nibble(1'b1, hs_onu[3:0]);
     wire [15:0] hc_high = nibble(hc_valid, hc_onu[7:4]);
     wire [15:0] hc_low  = nibble(1'b1, hc_onu[3:0]);
@@ -119,6 +122,9 @@ module pm_state #(
     wire [ONUS-1:0] q_mode0;
     wire [ONUS-1:0] q_mode1;
     wire [ONUS-1:0] level_rule;
+    wire [ONUS-1:0] rel_t;
+    wire [ONUS-1:0] rel_p;
+    wire [ONUS-1:0] rel_f;
 
     wire [6:0] read_word [0:ONUS-1];
 
@@ -153,6 +159,8 @@ module pm_state #(
                 wire hit_t  = t_high[i / 16] && t_low[i % 16] && due[i];
                 wire hit_p  = p_high[i / 16] && p_low[i % 16];
                 wire hit_f  = f_high[i / 16] && f_low[i % 16];
+                // the low-power cap drops frames only for LowPower, where no rule below reads the
+                // frame, so the rules take the frame start early and only holding waits for admission
                 wire hit_hs = hs_high[i / 16] && hs_low[i % 16];
                 wire hit_hc = hc_high[i / 16] && hc_low[i % 16];
                 wire hit_sa = sa_high[i / 16] && sa_low[i % 16];
@@ -162,26 +170,26 @@ module pm_state #(
                 wire       t_lp  = hit_t && (kind == LOW);
                 wire       t_al  = hit_t && (kind == ALERTED);
                 wire [1:0] kind1 = t_lp ? AWAKE : kind;
-                wire [1:0] mode1 = t_lp ? 2'd1 : mode;
+                wire [1:0] mode1 = t_lp ? 2'd0 : mode;
 
                 // sleep request; an admitted frame counts as held cells
                 wire holding_seen = hold || hit_hs;
                 wire free1        = (kind1 == AWAKE) && mode1[0];
                 wire forced1      = (kind1 == AWAKE) && !mode1[0];
 
-                wire to_free   = hit_p && awake_request && kind1[0];
-                wire to_forced = hit_p && awake_request && (kind1 == ALERTED);
+                // every wake, and a Sleep_Request(Awake) in an alerted state, enters AwakeForced
+                wire to_forced = hit_p && awake_request && (kind1 != AWAKE);
                 wire to_lp     = hit_p && !awake_request && ((kind1 == LOW) || (free1 && sa_sent && !holding_seen));
                 wire to_df     = hit_p && !awake_request && free1 && sa_sent && holding_seen;
 
-                wire [1:0] kind2 = (to_free || to_forced) ? AWAKE : to_lp ? LOW : to_df ? DEFER : kind1;
-                wire [1:0] mode2 = to_free ? 2'd1 : to_forced ? 2'd0 : (to_lp || to_df) ? request_mode : mode1;
+                wire [1:0] kind2 = to_forced ? AWAKE : to_lp ? LOW : to_df ? DEFER : kind1;
+                wire [1:0] mode2 = to_forced ? 2'd0 : (to_lp || to_df) ? request_mode : mode1;
 
                 assign p_bad[i]    = hit_p && !awake_request && (forced1 || (free1 && !sa_sent) || kind1[1]);
-                assign p_change[i] = to_free || to_forced || to_df || (to_lp && !((kind1 == LOW) && (mode1 == request_mode)));
+                assign p_change[i] = to_forced || to_df || (to_lp && !((kind1 == LOW) && (mode1 == request_mode)));
                 assign p_class0[i] = to_forced || to_df;
                 assign p_class1[i] = to_lp || to_df;
-                assign p_wake[i]   = to_free;
+                assign p_wake[i]   = to_forced && kind1[0];
 
                 // forced wake keeps the mode
                 wire       f_hit = hit_f && kind2[0];
@@ -200,8 +208,9 @@ module pm_state #(
                 assign q_mode1[i]  = q_hit && mode2[1];
 
                 // PM_EN level rule, only on a state that no request moved this cycle
-                wire moved     = t_lp || to_free || to_forced || to_lp || to_df || f_hit || q_hit;
-                wire rule_up   = (kind == AWAKE) && !mode[0] && pm_en;
+                // AwakeForced leaves only once its Sleep_Allow(OFF) has been sent
+                wire moved     = t_lp || to_forced || to_lp || to_df || f_hit || q_hit;
+                wire rule_up   = (kind == AWAKE) && !mode[0] && pm_en && !sa_sent;
                 wire rule_down = (kind == AWAKE) && mode[0] && !pm_en;
                 assign level_rule[i] = rule_up || rule_down;
 
@@ -212,7 +221,7 @@ module pm_state #(
                     if (!rst_n) begin
                         kind      <= AWAKE;
                         mode      <= 2'd0;
-                        sa_sent   <= 1'b0;
+                        sa_sent   <= 1'b1;
                         sa_resend <= 1'b0;
                         xo_sent   <= 1'b1;
                         hold      <= 1'b0;
@@ -224,13 +233,13 @@ module pm_state #(
                         end
                         if (t_al) begin
                             sa_resend <= 1'b1;
-                        end else if (hit_sa && !sa_ack_value) begin
+                        end else if (hit_sa) begin
                             sa_resend <= 1'b0;
                         end
                         if (hit_xo) begin
                             xo_sent <= xo_ack_value;
                         end
-                        hold <= hit_hs || (hold && !hit_hc);
+                        hold <= (hit_hs && hs_valid) || (hold && !hit_hc);
                     end
                 end
 
@@ -238,7 +247,7 @@ module pm_state #(
                 wire want_stop = kind[0];
 
                 assign pass_next[i]  = !kind4[0];
-                assign hold_next[i]  = (kind4 == LOW);
+                assign low_power[i]  = (kind == LOW);
                 assign holding[i]    = hold;
                 assign timed[i]      = kind[0] ^ kind[1];
                 assign sa_want[i]    = want_on;
@@ -247,8 +256,10 @@ module pm_state #(
                 assign xo_pending[i] = (want_stop != xo_sent);
                 assign arm_now[i]    = (t_al || to_lp || f_hit || q_hit) && timed_next;
                 assign disarm_now[i] = !timed_next;
-                assign wake_grant[i] = t_lp || t_al || f_hit;
                 assign released[i]   = (kind == LOW) && (kind4 != LOW);
+                assign rel_t[i]      = t_lp;
+                assign rel_p[i]      = to_forced && (kind1 == LOW);
+                assign rel_f[i]      = f_hit && (kind2 == LOW);
                 assign t_wake[i]     = t_lp;
                 assign t_any[i]      = t_lp || t_al;
 
@@ -276,16 +287,18 @@ module pm_state #(
 
     assign log_t_valid = |t_wake;
     assign log_p_valid = |p_change;
-    assign log_p_state = (p_class == 2'd0) ? 4'd1 :
-                         (p_class == 2'd1) ? 4'd0 :
-                         (p_class == 2'd2) ? code_of(LOW, request_mode) :
-                                             code_of(DEFER, request_mode);
+    assign log_p_state = (p_class == 2'd2) ? code_of(LOW, request_mode) :
+                         (p_class == 2'd3) ? code_of(DEFER, request_mode) :
+                                             4'd0;
     assign log_f_valid = |f_wake;
     assign log_f_state = code_of(ALERTED, {|f_mode1, |f_mode0});
     assign log_q_valid = |q_change;
     assign log_q_state = code_of(LOW, {|q_mode1, |q_mode0});
     assign pl_bad      = |p_bad;
     assign exp_applied = |t_any;
+    assign release_t   = |rel_t;
+    assign release_p   = |rel_p;
+    assign release_f   = |rel_f;
 
     wire wake_t = |t_wake;
     wire wake_p = |p_wake;

@@ -1,5 +1,5 @@
 module port_regs #(
-    parameter ONUS = 128
+    parameter ONUS = 96
 ) (
     input  wire        clk,
     input  wire        rst_n,
@@ -82,24 +82,20 @@ module port_regs #(
 
     wire finish = plain_access || (state_access && state_grant) || (own_access && own_done);
 
-    reg [31:0] read_value;
+    // the address is decoded as it is taken, so that the read mux selects from registers
+    reg [11:0] req_hit;
 
-    always @(*) begin
-        case (req_addr)
-            A_CTRL:         read_value = {31'd0, pm_en};
-            A_DOZE:         read_value = {16'd0, interval_doze};
-            A_SLEEP:        read_value = {16'd0, interval_sleep};
-            A_WATCH:        read_value = {16'd0, interval_watch};
-            A_ALERTED:      read_value = {16'd0, interval_alerted};
-            A_WAKE_GRANT:   read_value = {16'd0, wake_size};
-            A_ONU_SELECT:   read_value = {24'd0, onu_select};
-            A_ONU_STATE:    read_value = select_range ? {25'd0, state_value} : 32'd0;
-            A_ONU_INTERVAL: read_value = {20'd0, own_rdata};
-            A_CELLS_FREE:   read_value = {23'd0, cells_free};
-            A_CELLS_LOW:    read_value = {23'd0, cells_low_power};
-            default:        read_value = 32'd0;
-        endcase
-    end
+    wire [31:0] read_value = ({32{req_hit[A_CTRL[3:0]]}}         & {31'd0, pm_en})
+                           | ({32{req_hit[A_DOZE[3:0]]}}         & {16'd0, interval_doze})
+                           | ({32{req_hit[A_SLEEP[3:0]]}}        & {16'd0, interval_sleep})
+                           | ({32{req_hit[A_WATCH[3:0]]}}        & {16'd0, interval_watch})
+                           | ({32{req_hit[A_ALERTED[3:0]]}}      & {16'd0, interval_alerted})
+                           | ({32{req_hit[A_WAKE_GRANT[3:0]]}}   & {16'd0, wake_size})
+                           | ({32{req_hit[A_ONU_SELECT[3:0]]}}   & {24'd0, onu_select})
+                           | ({32{req_hit[A_ONU_STATE[3:0]]}}    & {25'd0, select_range ? state_value : 7'd0})
+                           | ({32{req_hit[A_ONU_INTERVAL[3:0]]}} & {20'd0, own_rdata})
+                           | ({32{req_hit[A_CELLS_FREE[3:0]]}}   & {23'd0, cells_free})
+                           | ({32{req_hit[A_CELLS_LOW[3:0]]}}    & {23'd0, cells_low_power});
 
     wire write_now = plain_access && req_write;
 
@@ -112,6 +108,7 @@ module port_regs #(
             req_write        <= 1'b0;
             req_addr         <= 6'd0;
             req_wdata        <= 16'd0;
+            req_hit          <= 12'd0;
             pm_en            <= 1'b0;
             interval_doze    <= 16'd16;
             interval_sleep   <= 16'd64;
@@ -135,6 +132,7 @@ module port_regs #(
                 req_write <= cfg_write;
                 req_addr  <= cfg_addr;
                 req_wdata <= cfg_wdata[15:0];
+                req_hit   <= 12'd1 << cfg_addr;
             end
 
             force_valid <= write_now && (req_addr == A_FORCE_WAKE) && (req_wdata[7:0] < ONUS);

@@ -1,5 +1,5 @@
 module psc_port #(
-    parameter ONUS = 128
+    parameter ONUS = 96
 ) (
     input  wire        clk,
     input  wire        rst_n,
@@ -111,7 +111,7 @@ module psc_port #(
     wire [15:0] wake_size;
 
     wire [ONUS-1:0] pass_next;
-    wire [ONUS-1:0] hold_next;
+    wire [ONUS-1:0] low_power;
     wire [ONUS-1:0] holding;
     wire [ONUS-1:0] timed;
     wire [ONUS-1:0] sa_pending;
@@ -120,8 +120,10 @@ module psc_port #(
     wire [ONUS-1:0] xo_want;
     wire [ONUS-1:0] arm_now;
     wire [ONUS-1:0] disarm_now;
-    wire [ONUS-1:0] wake_grant;
     wire [ONUS-1:0] released;
+    wire        release_t;
+    wire        release_p;
+    wire        release_f;
     wire [ONUS-1:0] due;
     wire [ONUS-1:0] chain_busy;
 
@@ -135,6 +137,7 @@ module psc_port #(
     wire [7:0]  fw_onu;
     wire        fw_logged;
     wire        hs_valid;
+    wire        hs_start;
     wire [7:0]  hs_onu;
     wire        clear_valid;
     wire [7:0]  clear_onu;
@@ -179,6 +182,7 @@ module psc_port #(
         .fw_valid     (fw_valid),
         .fw_onu       (fw_onu),
         .hs_valid     (hs_valid),
+        .hs_start     (hs_start),
         .hs_onu       (hs_onu),
         .hc_valid     (clear_valid),
         .hc_onu       (clear_onu),
@@ -191,7 +195,7 @@ module psc_port #(
         .rd_onu       (state_onu),
         .rd_data      (state_value),
         .pass_next    (pass_next),
-        .hold_next    (hold_next),
+        .low_power    (low_power),
         .holding      (holding),
         .timed        (timed),
         .sa_pending   (sa_pending),
@@ -200,8 +204,10 @@ module psc_port #(
         .xo_want      (xo_want),
         .arm_now      (arm_now),
         .disarm_now   (disarm_now),
-        .wake_grant   (wake_grant),
         .released     (released),
+        .release_t    (release_t),
+        .release_p    (release_p),
+        .release_f    (release_f),
         .log_t_valid  (log_t_valid),
         .log_p_valid  (log_p_valid),
         .log_p_state  (log_p_state),
@@ -271,8 +277,10 @@ module psc_port #(
         .bwm_ready    (bwm_ready),
         .bwm_grant    (bwm_grant),
         .pass_next    (pass_next),
-        .wake_request (wake_grant),
-        .wake_events  (exp_valid || fw_valid),
+        .wake_t_valid (exp_applied),
+        .wake_t_onu   (exp_onu),
+        .wake_f_valid (log_f_valid),
+        .wake_f_onu   (fw_onu),
         .wake_size    (wake_size),
         .count_pass   (count_grant_pass),
         .count_drop   (count_grant_drop),
@@ -393,6 +401,9 @@ module psc_port #(
     wire [23:0] lw2_entry;
     wire        link_quiet;
     wire        lr_grant;
+    wire        link_ahead;
+    wire        lr_urgent;
+    wire [7:0]  lr_first_cell;
     wire        link_room;
     wire        lr_valid;
     wire [7:0]  lr_cell;
@@ -481,8 +492,11 @@ module psc_port #(
         .lw2_cell         (lw2_cell),
         .lw2_entry        (lw2_entry),
         .lr_grant         (lr_grant),
+        .link_ahead       (link_ahead),
         .link_room        (link_room),
         .lr_valid         (lr_valid),
+        .lr_urgent        (lr_urgent),
+        .lr_first_cell    (lr_first_cell),
         .lr_cell          (lr_cell),
         .lr_data          (lr_data),
         .chain_start      (chain_start),
@@ -514,6 +528,8 @@ module psc_port #(
         .tread_first      (tread_first),
         .dec_valid        (dec_valid),
         .dec_onu          (dec_onu),
+        .hs_valid         (hs_valid),
+        .hs_onu           (hs_onu),
         .clear_valid      (clear_valid),
         .clear_onu        (clear_onu),
         .rs_valid         (rs_valid),
@@ -567,7 +583,7 @@ module psc_port #(
         .in_sof            (in_sof),
         .in_eof            (in_eof),
         .in_bytes          (in_bytes),
-        .hold_next         (hold_next),
+        .low_power         (low_power),
         .chain_busy        (chain_busy),
         .low_power_over    (low_power_over),
         .cells_room        (cells_room),
@@ -610,6 +626,7 @@ module psc_port #(
         .chain_start       (chain_start),
         .chain_start_onu   (chain_start_onu),
         .hs_valid          (hs_valid),
+        .hs_start          (hs_start),
         .hs_onu            (hs_onu),
         .g_parked          (g_parked),
         .gstart_valid      (gstart_valid),
@@ -650,6 +667,12 @@ module psc_port #(
         .chain_busy       (chain_busy),
         .chain_start      (chain_start),
         .chain_start_onu  (chain_start_onu),
+        .release_t        (release_t),
+        .release_t_onu    (exp_onu),
+        .release_p        (release_p),
+        .release_p_onu    (pl_onu),
+        .release_f        (release_f),
+        .release_f_onu    (fw_onu),
         .first_idle       (first_idle),
         .hr_valid         (hr_valid),
         .hr_onu           (hr_onu),
@@ -703,8 +726,11 @@ module psc_port #(
         .lw2_cell         (lw2_cell),
         .lw2_entry        (lw2_entry),
         .lr_grant         (lr_grant),
+        .link_ahead       (link_ahead),
         .link_quiet       (link_quiet),
         .lr_valid         (lr_valid),
+        .lr_urgent        (lr_urgent),
+        .lr_first_cell    (lr_first_cell),
         .lr_cell          (lr_cell),
         .lr_data          (lr_data),
         .rd_valid         (rd_valid),

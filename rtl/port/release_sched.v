@@ -1,5 +1,5 @@
 module release_sched #(
-    parameter ONUS = 128
+    parameter ONUS = 96
 ) (
     input  wire            clk,
     input  wire            rst_n,
@@ -11,6 +11,12 @@ module release_sched #(
     input  wire [ONUS-1:0] chain_busy,
     input  wire            chain_start,
     input  wire [7:0]      chain_start_onu,
+    input  wire            release_t,
+    input  wire [7:0]      release_t_onu,
+    input  wire            release_p,
+    input  wire [7:0]      release_p_onu,
+    input  wire            release_f,
+    input  wire [7:0]      release_f_onu,
 
     input  wire            first_idle,
     output wire            hr_valid,
@@ -38,35 +44,39 @@ module release_sched #(
     reg [ONUS-1:0] woken;
     reg [ONUS-1:0] drain_pending;
 
-    // a wake releases a chain, also one that starts in the same cycle
+    // a wake releases a chain, also one that starts in the same cycle or in the next, whose
+    // first frame was classified on the state from before the wake
     wire [ONUS-1:0] start_vector;
     wire [ONUS-1:0] wake_taken;
     wire [ONUS-1:0] drain_set;
     wire [ONUS-1:0] drain_taken;
 
     wire [7:0] first_woken;
+    wire       any_woken;
     wire [7:0] first_drain;
     wire       any_drain;
 
     first_one #(.WIDTH(ONUS)) u_first_woken (
-        .bits  (woken),
-        .any   (),
-        .index (first_woken)
+        .bits   (woken),
+        .values ({ONUS{1'b0}}),
+        .any    (any_woken),
+        .index  (first_woken),
+        .value  ()
     );
 
     first_one #(.WIDTH(ONUS)) u_first_drain (
-        .bits  (drain_pending),
-        .any   (any_drain),
-        .index (first_drain)
+        .bits   (drain_pending),
+        .values ({ONUS{1'b0}}),
+        .any    (any_drain),
+        .index  (first_drain),
+        .value  ()
     );
 
     wire [256:0] drain_padded    = {{(257 - ONUS){1'b0}}, drain_pending};
     wire         blocked_pending = drain_padded[{1'b0, blocked_onu}];
 
-    // the request leaves from a register; the encoder only names the ONU
-    reg woken_any;
-
-    assign hr_valid = run && first_idle && woken_any;
+    // the request and its ONU come from the woken set as registered
+    assign hr_valid = run && first_idle && any_woken;
     assign hr_onu   = first_woken;
 
     // the drain unit takes the ONU that the global stream waits for, else the lowest
@@ -85,7 +95,36 @@ module release_sched #(
         end
     endgenerate
 
-    wire [ONUS-1:0] wake_set = released & (chain_busy | start_vector);
+    reg       last_t;
+    reg [7:0] last_t_onu;
+    reg       last_p;
+    reg [7:0] last_p_onu;
+    reg       last_f;
+    reg [7:0] last_f_onu;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            last_t     <= 1'b0;
+            last_t_onu <= 8'd0;
+            last_p     <= 1'b0;
+            last_p_onu <= 8'd0;
+            last_f     <= 1'b0;
+            last_f_onu <= 8'd0;
+        end else begin
+            last_t     <= release_t;
+            last_t_onu <= release_t_onu;
+            last_p     <= release_p;
+            last_p_onu <= release_p_onu;
+            last_f     <= release_f;
+            last_f_onu <= release_f_onu;
+        end
+    end
+
+    wire late_start = chain_start && ((last_t && last_t_onu == chain_start_onu)
+                                   || (last_p && last_p_onu == chain_start_onu)
+                                   || (last_f && last_f_onu == chain_start_onu));
+
+    wire [ONUS-1:0] wake_set = (released & (chain_busy | start_vector)) | (start_vector & {ONUS{late_start}});
 
     wire bitmap_gated_clk;
 
@@ -102,11 +141,9 @@ module release_sched #(
         if (!rst_n) begin
             woken         <= {ONUS{1'b0}};
             drain_pending <= {ONUS{1'b0}};
-            woken_any     <= 1'b0;
         end else begin
             woken         <= woken_next;
             drain_pending <= (drain_pending & ~drain_taken) | drain_set;
-            woken_any     <= |woken_next;
         end
     end
 

@@ -124,7 +124,7 @@ module stats_tx (
             end
         end else begin
             if (put_t) begin
-                log_queue[slot_t] <= {stage_t_onu, 4'd1, 2'd1};
+                log_queue[slot_t] <= {stage_t_onu, 4'd0, 2'd1};
             end
             if (put_p) begin
                 log_queue[slot_p] <= {stage_p_entry, 2'd0};

@@ -1,5 +1,5 @@
 module timer_scan #(
-    parameter ONUS = 128
+    parameter ONUS = 96
 ) (
     input  wire            clk,
     input  wire            rst_n,
@@ -42,12 +42,14 @@ module timer_scan #(
 
     localparam [6:0] LAST_ROW = ROWS[6:0] - 7'd1;
 
-    localparam [1:0] ENG_IDLE  = 2'd0;
-    localparam [1:0] ENG_READ  = 2'd1;
-    localparam [1:0] ENG_DATA  = 2'd2;
-    localparam [1:0] ENG_WRITE = 2'd3;
+    localparam [2:0] ENG_IDLE  = 3'd0;
+    localparam [2:0] ENG_READ  = 3'd1;
+    localparam [2:0] ENG_DATA  = 3'd2;
+    localparam [2:0] ENG_CALC  = 3'd3;
+    localparam [2:0] ENG_WRITE = 3'd4;
 
     reg  [15:0] frame_now;
+    reg  [15:0] frame_before;
     reg  [ONUS-1:0] due_now;
     reg  [ONUS-1:0] due_next;
     reg  [ONUS-1:0] arm_pending;
@@ -62,7 +64,7 @@ module timer_scan #(
     assign due       = due_now;
 
     // engine registers
-    reg  [1:0]  eng_state;
+    reg  [2:0]  eng_state;
     reg         eng_arm;
     reg         eng_write;
     reg  [7:0]  eng_onu;
@@ -71,6 +73,8 @@ module timer_scan #(
     reg  [1:0]  eng_kind;
     reg  [63:0] eng_row;
     reg  [15:0] eng_deadline;
+    reg  [15:0] eng_port_deadline;
+    reg  [11:0] eng_own_interval;
 
     // scan registers
     reg        scan_active;
@@ -81,8 +85,16 @@ module timer_scan #(
 
     wire [63:0] rdata;
 
-    // memory port: sweep, then scan, then engine
-    wire scan_issue  = !init_active && scan_active;
+    // operations of the frame before the tick, in the engine and chosen next
+    reg eng_old;
+    reg next_old;
+    reg next_valid;
+
+    // memory port: sweep, then scan, then engine; the scan starts once the operations of the
+    // frame before have written their rows, so that their expiries are applied at this tick
+    wire eng_busy    = (eng_state != ENG_IDLE);
+    wire scan_hold   = (scan_row == 7'd0) && ((eng_busy && eng_old) || (next_valid && (next_old || select_old)));
+    wire scan_issue  = !init_active && scan_active && !scan_hold;
     wire eng_issue   = !init_active && !scan_issue && (eng_state == ENG_READ);
     wire eng_commit  = !init_active && !scan_issue && (eng_state == ENG_WRITE) && !tick;
 
@@ -106,6 +118,7 @@ module timer_scan #(
     always @(posedge clk) begin
         if (!rst_n) begin
             frame_now     <= 16'd0;
+            frame_before  <= 16'hffff;
             scan_active   <= 1'b0;
             scan_row      <= 7'd0;
             scan_data     <= 1'b0;
@@ -113,7 +126,8 @@ module timer_scan #(
             eng_data      <= 1'b0;
         end else begin
             if (tick) begin
-                frame_now <= tick_count;
+                frame_now    <= tick_count;
+                frame_before <= frame_now;
             end
             if (tick) begin
                 scan_active <= 1'b1;
@@ -142,8 +156,6 @@ module timer_scan #(
     wire [ONUS-1:0] taken_exp;
     wire [ONUS-1:0] taken_arm;
 
-    wire eng_busy = (eng_state != ENG_IDLE);
-
     // engine due decision at the write
     wire eng_due_next = eng_commit && eng_arm && (eng_deadline == frame_after);
     wire eng_due_now  = eng_commit && eng_arm && (eng_deadline == frame_now);
@@ -153,17 +165,17 @@ module timer_scan #(
     wire       start_arm;
 
     first_one #(.WIDTH(ONUS)) u_first_arm (
-        .bits  (arm_pending),
-        .any   (start_arm),
-        .index (first_arm)
+        .bits   (arm_pending),
+        .values ({ONUS{1'b0}}),
+        .any    (start_arm),
+        .index  (first_arm),
+        .value  ()
     );
 
     wire [256:0] pending_padded = {{(257 - ONUS){1'b0}}, arm_pending};
     wire [256:0] old_padded     = {{(257 - ONUS){1'b0}}, arm_old};
 
     wire own_arm_pending = pending_padded[{1'b0, own_onu}];
-    wire own_old         = old_padded[{1'b0, own_onu}];
-    wire select_old      = old_padded[{1'b0, first_arm}];
 
     wire own_range = (own_onu < ONUS);
 
@@ -173,10 +185,8 @@ module timer_scan #(
 
     // the next operation is chosen a cycle ahead from registered state; an interval write gives
     // way if an arming of its ONU arrived meanwhile
-    reg        next_valid;
     reg        next_arm;
     reg [7:0]  next_onu;
-    reg [15:0] next_base;
 
     wire choose     = !next_valid && !init_active && (start_own_arm || start_own || start_arm);
     wire own_raced  = next_valid && !next_arm && own_arm_pending;
@@ -185,17 +195,37 @@ module timer_scan #(
     wire [7:0] select_onu = next_onu;
     wire       select_arm = next_arm;
 
+    // an operation chosen before the tick, or an arming pending at it, is of the frame before;
+    // its deadline counts from that frame
+    wire select_old = old_padded[{1'b0, next_onu}];
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            next_old <= 1'b0;
+            eng_old  <= 1'b0;
+        end else begin
+            if (tick) begin
+                next_old <= choose || next_valid;
+            end else if (choose) begin
+                next_old <= 1'b0;
+            end
+            if (eng_select) begin
+                eng_old <= tick || next_old || select_old;
+            end else if (tick) begin
+                eng_old <= 1'b1;
+            end
+        end
+    end
+
     always @(posedge clk) begin
         if (!rst_n) begin
             next_valid <= 1'b0;
             next_arm   <= 1'b0;
             next_onu   <= 8'd0;
-            next_base  <= 16'd0;
         end else if (choose) begin
             next_valid <= 1'b1;
             next_arm   <= start_own_arm || !start_own;
             next_onu   <= (start_own_arm || start_own) ? own_onu : first_arm;
-            next_base  <= frame_now - {15'd0, start_own_arm ? own_old : select_old};
         end else if (eng_select || own_raced) begin
             next_valid <= 1'b0;
         end
@@ -230,7 +260,8 @@ module timer_scan #(
     wire [ONUS-1:0] due_now_n  = (due_now_kept | direct_now) & ~clear_due;
     wire [ONUS-1:0] due_next_n = ((tick ? {ONUS{1'b0}} : due_next) | scan_set | direct_next) & ~clear_due;
     wire [ONUS-1:0] pending_n  = ((arm_pending & ~taken_arm) | arm_now) & ~disarm_now;
-    wire [ONUS-1:0] old_n      = tick ? pending_n : (arm_old & ~arm_now);
+    // an arming made in the cycle of the tick belongs to the frame that the tick starts
+    wire [ONUS-1:0] old_n      = tick ? (pending_n & ~arm_now) : (arm_old & ~arm_now);
 
     wire bitmap_gated_clk;
 
@@ -264,15 +295,19 @@ module timer_scan #(
     wire       any_due;
 
     first_one #(.WIDTH(ONUS)) u_first_held (
-        .bits  (held_due),
-        .any   (any_held),
-        .index (first_held)
+        .bits   (held_due),
+        .values ({ONUS{1'b0}}),
+        .any    (any_held),
+        .index  (first_held),
+        .value  ()
     );
 
     first_one #(.WIDTH(ONUS)) u_first_any (
-        .bits  (due_now_kept),
-        .any   (any_due),
-        .index (first_any)
+        .bits   (due_now_kept),
+        .values ({ONUS{1'b0}}),
+        .any    (any_due),
+        .index  (first_any),
+        .value  ()
     );
 
     always @(posedge clk) begin
@@ -289,28 +324,50 @@ module timer_scan #(
     assign state_read = (eng_state == ENG_READ);
     assign state_onu  = eng_onu;
 
-    wire [31:0] entry     = eng_onu[0] ? rdata[63:32] : rdata[31:0];
-    wire [11:0] entry_own = entry[11:0];
+    // the row is registered as read, and the new entry is formed from the register in the next
+    // cycle, because the macro's read leaves too little of the cycle for the deadline sum
+    wire [11:0] read_own   = eng_onu[0] ? rdata[43:32] : rdata[11:0];
+    wire [31:0] entry      = eng_onu[0] ? eng_row[63:32] : eng_row[31:0];
 
-    reg [15:0] interval;
+    // the deadline from the port's interval is summed while the row is read, and the one from
+    // the ONU's own interval beside the choice between them; both sums select their upper byte
+    // by the carry of the lower, because synthesis builds sums as ripple chains
+    function [15:0] carry_select;
+        input [15:0] a;
+        input [15:0] b;
+        reg   [8:0]  low;
+        reg   [7:0]  high;
+        reg   [7:0]  high_up;
+        begin
+            low          = {1'b0, a[7:0]} + {1'b0, b[7:0]};
+            high         = a[15:8] + b[15:8];
+            high_up      = a[15:8] + b[15:8] + 8'd1;
+            carry_select = {low[8] ? high_up : high, low[7:0]};
+        end
+    endfunction
+
+    reg [15:0] port_interval;
 
     always @(*) begin
         case (eng_kind)
-            2'd0:    interval = (entry_own != 12'd0) ? {4'd0, entry_own} : interval_doze;
-            2'd1:    interval = (entry_own != 12'd0) ? {4'd0, entry_own} : interval_sleep;
-            2'd2:    interval = (entry_own != 12'd0) ? {4'd0, entry_own} : interval_watch;
-            default: interval = interval_alerted;
+            2'd0:    port_interval = interval_doze;
+            2'd1:    port_interval = interval_sleep;
+            2'd2:    port_interval = interval_watch;
+            default: port_interval = interval_alerted;
         endcase
     end
 
-    wire [15:0] interval_used = (interval == 16'd0) ? 16'd1 : interval;
-    wire [15:0] deadline      = eng_base + interval_used;
+    wire [15:0] port_used     = (port_interval == 16'd0) ? 16'd1 : port_interval;
+    wire [15:0] port_deadline = carry_select(eng_base, port_used);
+    wire [15:0] own_deadline  = carry_select(eng_base, {4'd0, eng_own_interval});
+    wire        own_chosen    = (eng_kind != 2'd3) && (eng_own_interval != 12'd0);
+    wire [15:0] deadline      = own_chosen ? own_deadline : eng_port_deadline;
 
     wire [31:0] new_entry = eng_arm   ? {deadline, entry[15:0]} :
                             eng_write ? {entry[31:16], 4'd0, eng_own} :
                                         entry;
 
-    wire [63:0] new_row = eng_onu[0] ? {new_entry, rdata[31:0]} : {rdata[63:32], new_entry};
+    wire [63:0] new_row = eng_onu[0] ? {new_entry, eng_row[31:0]} : {eng_row[63:32], new_entry};
 
     always @(posedge clk) begin
         if (!rst_n) begin
@@ -323,6 +380,8 @@ module timer_scan #(
             eng_kind     <= 2'd0;
             eng_row      <= 64'd0;
             eng_deadline <= 16'd0;
+            eng_port_deadline <= 16'd0;
+            eng_own_interval  <= 12'd0;
             own_done     <= 1'b0;
             own_rdata    <= 12'd0;
         end else begin
@@ -335,7 +394,7 @@ module timer_scan #(
                         eng_write <= own_write;
                         eng_onu   <= select_onu;
                         eng_own   <= own_wdata;
-                        eng_base  <= next_base;
+                        eng_base  <= select_old ? frame_before : frame_now;
                         if (!select_arm && !own_range) begin
                             eng_state <= ENG_IDLE;
                             own_done  <= 1'b1;
@@ -356,18 +415,24 @@ module timer_scan #(
                 end
                 ENG_DATA: begin
                     if (eng_data) begin
-                        eng_row      <= new_row;
-                        eng_deadline <= deadline;
+                        eng_row           <= rdata;
+                        eng_port_deadline <= port_deadline;
+                        eng_own_interval  <= read_own;
                         if (eng_arm || eng_write) begin
-                            eng_state <= ENG_WRITE;
+                            eng_state <= ENG_CALC;
                         end else begin
                             eng_state <= ENG_IDLE;
                         end
                         if (!eng_arm) begin
                             own_done  <= !eng_write;
-                            own_rdata <= entry_own;
+                            own_rdata <= read_own;
                         end
                     end
+                end
+                ENG_CALC: begin
+                    eng_row      <= new_row;
+                    eng_deadline <= deadline;
+                    eng_state    <= ENG_WRITE;
                 end
                 default: begin
                     if (eng_commit) begin

@@ -1,5 +1,5 @@
 module xoff_tx #(
-    parameter ONUS = 128
+    parameter ONUS = 96
 ) (
     input  wire            clk,
     input  wire            rst_n,
@@ -20,15 +20,15 @@ module xoff_tx #(
 
     wire [7:0] first_index;
     wire       any_pending;
+    wire       first_value;
 
     first_one #(.WIDTH(ONUS)) u_first_pending (
-        .bits  (xo_pending),
-        .any   (any_pending),
-        .index (first_index)
+        .bits   (xo_pending),
+        .values (xo_want),
+        .any    (any_pending),
+        .index  (first_index),
+        .value  (first_value)
     );
-
-    wire [256:0] want_padded = {{(257 - ONUS){1'b0}}, xo_want};
-    wire         first_value = want_padded[{1'b0, first_index}];
 
     reg [7:0] message_onu;
     reg       message_value;

@@ -45,21 +45,28 @@ module ploam_route (
     assign pli_valid[3] = event_valid & (pli_data[31:30] == 2'd3);
     assign event_ready = pli_ready[pli_data[31:30]];
 
-    // messages out, tagged with the port
+    // messages out, tagged with the port; a partition sends only Sleep_Allow, so the merge
+    // carries the ONU and the value, and the type and zero fields are formed here
+    wire [7:0] message_onu;
+    wire       message_value;
+
     port_merge #(
-        .WIDTH (30)
+        .WIDTH (9)
     ) u_message_out (
         .clk       (clk),
         .rst_n     (rst_n),
         .scan_en   (scan_en),
         .enable    (enable),
         .in_valid  (plo_valid),
-        .in_data   ({plo_data[125:96], plo_data[93:64], plo_data[61:32], plo_data[29:0]}),
+        .in_data   ({plo_data[125:118], plo_data[96], plo_data[93:86], plo_data[64],
+                     plo_data[61:54], plo_data[32], plo_data[29:22], plo_data[0]}),
         .in_ready  (plo_ready),
         .out_valid (ploam_out_valid),
         .out_port  (ploam_out_data[31:30]),
-        .out_data  (ploam_out_data[29:0]),
+        .out_data  ({message_onu, message_value}),
         .out_ready (ploam_out_ready)
     );
+
+    assign ploam_out_data[29:0] = {message_onu, 4'd2, 17'd0, message_value};
 
 endmodule

@@ -57,10 +57,18 @@ module stats_pipe (
     reg         far_frames;
     reg         far_bytes;
     reg  [5:0]  far_slot;
-    reg  [7:0]  far_frames_delta;
-    reg  [11:0] far_bytes_delta;
-    reg  [63:0] frames_data;
-    reg  [63:0] bytes_data;
+    reg  [15:0] frames_low;
+    reg         frames_carry;
+    reg  [47:0] frames_high;
+    reg  [23:0] frames_mid_up;
+    reg         frames_mid_full;
+    reg  [23:0] frames_top_up;
+    reg  [15:0] bytes_low;
+    reg         bytes_carry;
+    reg  [47:0] bytes_high;
+    reg  [23:0] bytes_mid_up;
+    reg         bytes_mid_full;
+    reg  [23:0] bytes_top_up;
     reg         log_pending;
     reg         log_inflight;
 
@@ -86,6 +94,23 @@ module stats_pipe (
     wire [1:0]   log_port;
     wire [13:0]  log_entry;
     wire         log_read_now;
+
+    // the strobes and byte counts of each partition are registered in the strip beside it
+    reg [63:0] count_strobe;
+    reg [47:0] bytes_in;
+    reg [47:0] bytes_out;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            count_strobe <= 64'd0;
+            bytes_in     <= 48'd0;
+            bytes_out    <= 48'd0;
+        end else begin
+            count_strobe <= st_count;
+            bytes_in     <= st_bytes_in;
+            bytes_out    <= st_bytes_out;
+        end
+    end
 
     // initialization sweep of all three RAMs
     always @(posedge clk) begin
@@ -143,7 +168,7 @@ module stats_pipe (
             wire       clear;
             wire       count_clk;
 
-            assign strobe = st_count[index];
+            assign strobe = count_strobe[index];
             assign clear = drain_take & (slot == SLOT);
 
             clock_gate u_gate (
@@ -175,8 +200,8 @@ module stats_pipe (
             wire        clear;
             wire        count_clk;
 
-            assign strobe = st_count[SLOT];
-            assign amount = (index % 2 == 1) ? st_bytes_out[12*(index/2) +: 12] : st_bytes_in[12*(index/2) +: 12];
+            assign strobe = count_strobe[SLOT];
+            assign amount = (index % 2 == 1) ? bytes_out[12*(index/2) +: 12] : bytes_in[12*(index/2) +: 12];
             assign clear = drain_take & (slot == SLOT);
 
             clock_gate u_gate (
@@ -228,8 +253,6 @@ module stats_pipe (
 
     always @(posedge far_clk) begin
         far_slot <= near_slot;
-        far_frames_delta <= near_frames_delta;
-        far_bytes_delta <= near_bytes_delta;
     end
 
     // read data, one cycle after each read
@@ -247,13 +270,37 @@ module stats_pipe (
         .gated_clk (bytes_data_clk)
     );
 
+    // the sum is split at bits 16 and 40: the low part and the incremented upper parts are formed
+    // as the data is read, and the write only selects, so that no carry runs into the RAM's input
+    wire [7:0]  frames_add = near_frames ? near_frames_delta : 8'd0;
+    wire [11:0] bytes_add  = near_bytes ? near_bytes_delta : 12'd0;
+    wire [16:0] frames_low_sum = {1'b0, frames_rdata[15:0]} + {9'd0, frames_add};
+    wire [16:0] bytes_low_sum  = {1'b0, bytes_rdata[15:0]} + {5'd0, bytes_add};
+
     always @(posedge frames_data_clk) begin
-        frames_data <= frames_rdata;
+        frames_low     <= frames_low_sum[15:0];
+        frames_carry   <= frames_low_sum[16];
+        frames_high     <= frames_rdata[63:16];
+        frames_mid_up   <= frames_rdata[39:16] + 24'd1;
+        frames_mid_full <= &frames_rdata[39:16];
+        frames_top_up   <= frames_rdata[63:40] + 24'd1;
     end
 
     always @(posedge bytes_data_clk) begin
-        bytes_data <= bytes_rdata;
+        bytes_low     <= bytes_low_sum[15:0];
+        bytes_carry   <= bytes_low_sum[16];
+        bytes_high     <= bytes_rdata[63:16];
+        bytes_mid_up   <= bytes_rdata[39:16] + 24'd1;
+        bytes_mid_full <= &bytes_rdata[39:16];
+        bytes_top_up   <= bytes_rdata[63:40] + 24'd1;
     end
+
+    wire [23:0] frames_top = (frames_carry && frames_mid_full) ? frames_top_up : frames_high[47:24];
+    wire [23:0] frames_mid = frames_carry ? frames_mid_up : frames_high[23:0];
+    wire [23:0] bytes_top  = (bytes_carry && bytes_mid_full) ? bytes_top_up : bytes_high[47:24];
+    wire [23:0] bytes_mid  = bytes_carry ? bytes_mid_up : bytes_high[23:0];
+    wire [63:0] frames_sum = {frames_top, frames_mid, frames_low};
+    wire [63:0] bytes_sum  = {bytes_top, bytes_mid, bytes_low};
 
     // counter RAM ports
     assign read_row = stat_slot ? stat_addr[7:0] : {slot[5:4], 2'b00, slot[3:0]};
@@ -266,11 +313,11 @@ module stats_pipe (
     assign bytes_we = sweeping | bytes_write;
     assign frames_addr = sweeping ? sweep_row : (write_cycle ? write_row : read_row);
     assign bytes_addr = frames_addr;
-    assign frames_wdata = sweeping ? 64'd0 : (frames_data + {56'd0, far_frames_delta});
-    assign bytes_wdata = sweeping ? 64'd0 : (bytes_data + {52'd0, far_bytes_delta});
+    assign frames_wdata = sweeping ? 64'd0 : frames_sum;
+    assign bytes_wdata = sweeping ? 64'd0 : bytes_sum;
 
     assign stat_rvalid = far_stat;
-    assign stat_rdata = stat_addr[8] ? bytes_data : frames_data;
+    assign stat_rdata = stat_addr[8] ? bytes_sum : frames_sum;
 
     // event log channel
     port_merge #(
