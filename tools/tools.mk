@@ -2,6 +2,11 @@
 
 TOOL_VERSIONS := $(shell gatesyn --version 2>/dev/null | head -1; laypnr --version 2>/dev/null | head -1; eqcheck --version 2>/dev/null | head -1)
 
+# the layout tool's own options in the back end: the clock tree's skew bound, under half of the
+# port-register window, and its slew aim at the slow corner; a time limit on each detailed route
+export CTS_TOOL_ARGS := -max_skew 30 -max_slew 45 -max_sink_slew 45
+export ROUTE_TOOL_ARGS := -droute_time_limit 3600
+
 # $(1) level, $(2) rtl files, $(3) black boxes
 synthesize = SYNTH_TOP=$(1) SYNTH_OUT=$(BUILD)/$(1) SYNTH_FILES="$(2)" SYNTH_BLACKBOX="$(3)" \
 	SYNTH_SDC=flow/$(1).sdc SYNTH_RESETS="$($(1)_RESETS)" THREADS=$(THREADS) \
