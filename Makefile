@@ -67,6 +67,43 @@ views-port: $(PARTITION_VIEWS)
 place-port: $(BUILD)/psc_port/place.odb
 port: place-port
 
+# partition back end: clock tree, global and detailed routing, final checks, GDS and routed views
+BACK_END := flow/load_corners.tcl flow/psc_port.sdc tools/tools.mk
+$(eval $(call layout_stage,psc_port,cts,$(BUILD)/psc_port/place.odb,flow/cts.tcl,$(BACK_END)))
+$(eval $(call layout_stage,psc_port,groute,$(BUILD)/psc_port/cts.odb,flow/groute.tcl,$(BACK_END)))
+$(eval $(call layout_stage,psc_port,route,$(BUILD)/psc_port/groute.odb,flow/route.tcl,$(BACK_END)))
+$(eval $(call layout_stage,psc_port,final,$(BUILD)/psc_port/route.odb,flow/final.tcl,$(BACK_END)))
+
+PLATFORM := $(FLOW_HOME)/platforms/asap7
+PYTHON_EXE ?= python3
+GDS_LEFS := $(PLATFORM)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(foreach name,fakeram_256x64 fakeram7_256x32 fakeram7_128x64,$(PLATFORM)/lef/$(name).lef)
+GDS_CELLS := $(foreach vt,R L SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+$(BUILD)/psc_port/gds.sig: $(BUILD)/psc_port/final.odb FORCE
+	$(SIGN) $(BUILD)/psc_port/final.def flow/gds.py -- $(GDS_LEFS) $(GDS_CELLS)
+# the kit ships no layout of the SRAM macros, which stay empty cells
+$(BUILD)/psc_port/final.gds: $(BUILD)/psc_port/gds.sig
+	$(PYTHON_EXE) flow/gds.py --def $(BUILD)/psc_port/final.def --top psc_port --platform $(PLATFORM) \
+		--lef $(GDS_LEFS) --gds $(GDS_CELLS) --allow-empty 'fakeram.*' --out $@ > $(BUILD)/psc_port/gds.log 2>&1 \
+		|| { tail -20 $(BUILD)/psc_port/gds.log; exit 1; }
+
+FINAL_VIEWS := $(BUILD)/psc_port/views_final
+ROUTED_VIEWS := $(FINAL_VIEWS)/psc_port.lef $(FINAL_VIEWS)/psc_port_slow.lib $(FINAL_VIEWS)/psc_port_fast.lib $(FINAL_VIEWS)/psc_port_typical.lib
+$(BUILD)/psc_port/views_final.sig: $(BUILD)/psc_port/final.odb FORCE
+	$(SIGN) $< flow/views_final.tcl $(BACK_END) flow/platform.tcl -- $(TOOL_VERSIONS)
+$(ROUTED_VIEWS) &: $(BUILD)/psc_port/views_final.sig
+	for corner in SS FF TT; do \
+		CORNER=$$corner $(call layout,psc_port,views_final_$$corner,flow/views_final.tcl); \
+	done
+
+cts-port: $(BUILD)/psc_port/cts.odb
+groute-port: $(BUILD)/psc_port/groute.odb
+route-port: $(BUILD)/psc_port/route.odb
+final-port: $(BUILD)/psc_port/final.odb
+gds-port: $(BUILD)/psc_port/final.gds
+views-final-port: $(ROUTED_VIEWS)
+backend-port: gds-port views-final-port
+
 # top: the same stages with the partition's placed views
 export PARTITION_LEF := $(word 1,$(PARTITION_VIEWS))
 export PARTITION_LIB := $(word 2,$(PARTITION_VIEWS))
@@ -135,3 +172,4 @@ clean:
 	rm -rf $(BUILD)/psc_port $(BUILD)/psc_top
 
 FORCE:
+include flow/top.mk

@@ -5,7 +5,8 @@ Each row is a run that decided something. Timing is at the slow corner (SS, 0.63
 scan flops, clock gates, 5% OCV (10% on the SRAM macros, whose views are typical only) and 30 ps
 setup and 10 ps hold uncertainty, on placement parasitics and ideal clocks unless a record says
 otherwise. Figures on the SRAM macros rest on their typical-only views and are estimates. Overflow
-is the placer's final density overflow; no run has been routed yet, so no DRC count exists.
+is the placer's final density overflow, or for a routed run the global router's overflow in
+tracks, and DRC is the router's violation count.
 
 .. list-table::
    :header-rows: 1
@@ -208,7 +209,63 @@ is the placer's final density overflow; no run has been routed yet, so no DRC co
      - not routed
      - 78,595
      - 8,291
+   * - `07 <07_first_route.rst>`_
+     - psc_port
+     - final, GDS, views; sign-off timing, layout, drc and lvs
+     - 1298.7
+     - +47.6 (sign-off, SS)
+     - 0
+     - +19.5 (sign-off, FF)
+     - 0
+     - 0
+     - 8,968
+     - 32,928
+   * - `08 <08_scan_enable_slew.rst>`_
+     - psc_port
+     - final; sign-off electrical failed (77 slew violations)
+     - 1298.7
+     - +94.3 (sign-off, SS)
+     - 0
+     - +19.6 (sign-off, FF)
+     - 0
+     - 0
+     - 8,986
+     - 32,746
+   * - `08 <08_scan_enable_slew.rst>`_
+     - psc_port
+     - final, GDS, views; sign-off timing, layout, drc and lvs
+     - 1298.7
+     - +78.9 (sign-off, SS)
+     - 0
+     - +19.6 (sign-off, FF)
+     - 0
+     - 0
+     - 8,965
+     - 32,984
+   * - `09 <09_top_first_route.rst>`_
+     - psc_top
+     - final, GDS; sign-off slack, electrical, clocks, placement, macros, grid, routing
+     - 1298.7
+     - -16.5 (sign-off, SS)
+     - -22.7
+     - +19.7 (sign-off, FF)
+     - 0
+     - 0
+     - 75,303
+     - 9,480
+   * - `10 <10_top_new_partition.rst>`_
+     - psc_top
+     - global route, stopped by the route stage
+     - 1298.7
+     - -106.6
+     - -106.6
+     - +14.3
+     - 0
+     - not routed
+     - 75,223
+     - 9,480
 
 Area is the placed cell and macro area, the partitions included at the top (the synthesis area
-at the synth stage); cells are those of the synthesized netlist, before the scan swap and the
-placement buffers, and at the top those of its own logic.
+at the synth stage, and for a routed run the routed area with taps and fillers aside); cells are
+those of the synthesized netlist, before the scan swap and the placement buffers, and at the top
+those of its own logic.

@@ -1,14 +1,16 @@
 include = "signoff/psc_port.limits.toml"
 design = "designs/psc_port.json"
 
-# the layout judged: the routed one, or an earlier stage's while the flow is built up
+# the layout judged: the routed one, or an earlier stage's while the flow is built up, from the
+# committed flow's build tree or another one (-D tree=...)
 [vars]
 stage = "final"
+tree = "build/psc_port"
 
 [files]
-synth = "build/psc_port/synth.v"
-def = "build/psc_port/$stage.def"
-gds = "build/psc_port/final.gds"
+synth = "$tree/synth.v"
+def = "$tree/$stage.def"
+gds = "$tree/final.gds"
 
 [[mode]]
 name = "func"

@@ -2,15 +2,17 @@ include = "signoff/psc_top.limits.toml"
 design = "designs/psc_top.json"
 
 # the layout judged, the routed one or an earlier stage's while the flow is built up, and the
-# partition's views: those of its routed layout, or of its placement for an early run
+# partition's views: those of its routed layout, or of its placement for an early run; both levels
+# from the committed flow's build tree or another one (-D tree=...)
 [vars]
 stage = "final"
 view = "views_final"
+tree = "build"
 
 [files]
-synth = "build/psc_top/synth.v"
-def = "build/psc_top/$stage.def"
-gds = "build/psc_top/final.gds"
+synth = "$tree/psc_top/synth.v"
+def = "$tree/psc_top/$stage.def"
+gds = "$tree/psc_top/final.gds"
 
 [[mode]]
 name = "func"
@@ -23,9 +25,9 @@ sdc = ["flow/psc_top.sdc"]
 
 [[macro]]
 name = "psc_port"
-lef = "build/psc_port/$view/psc_port.lef"
-gds = "build/psc_port/final.gds"
-lib = { slow = "build/psc_port/$view/psc_port_slow.lib", fast = "build/psc_port/$view/psc_port_fast.lib", typical = "build/psc_port/$view/psc_port_typical.lib" }
+lef = "$tree/psc_port/$view/psc_port.lef"
+gds = "$tree/psc_port/final.gds"
+lib = { slow = "$tree/psc_port/$view/psc_port_slow.lib", fast = "$tree/psc_port/$view/psc_port_fast.lib", typical = "$tree/psc_port/$view/psc_port_typical.lib" }
 
 [[macro]]
 name = "fakeram_256x64"

@@ -1,0 +1,131 @@
+source flow/load_top.tcl
+read_db $build/place.odb
+read_constraints
+set block [ord::get_db_block]
+
+# the SRAM clock pins come off the clock while the tree is built, because the tree builder puts
+# them on the macro tree of the partitions, which it balances against their insertion delay
+set memories {}
+foreach inst [top_macros fakeram*] {
+    set net [[$inst findITerm clk] getNet]
+    lappend memories [list $inst [$net getName]]
+    disconnect_pin [$net getName] [$inst getName]/clk
+}
+
+# clk feeds the strip's registers and each partition's clock pin, whose routed insertion delay
+# from its timing view the tree balances; pclk has a tree of its own in the strip
+set buffers {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+set max_skew 30
+set max_slew 45
+clock_tree_synthesis -buf_list $buffers -root_buf BUFx24_ASAP7_75t_L -sink_clustering_size 20 -distance_between_buffers 30 \
+    -max_skew $max_skew -max_slew $max_slew -max_sink_slew $max_slew -apply_ndr root_only
+
+# a clock gate whose subtree input reads a slow edge gets a stronger size, because an ICGx1 into
+# the BUFx24 at the root of its subtree gave 131 ps there at the slow corner; upsizing every gate
+# instead loaded the leaf nets, whose gate pins then read 72 ps
+set gate_size ICGx3_ASAP7_75t_R
+set gate_slew_limit 40
+estimate_parasitics -placement
+foreach inst [$block getInsts] {
+    if {![string match ICGx1_* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set net [[$inst findITerm GCLK] getNet]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [cell_kind [$iterm getInst]] eq "repeater"} {
+            set pin [get_pins [string map {[ \\[ ] \\]} [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]]
+            if {[get_property $pin slew_max] > $gate_slew_limit} {
+                replace_cell [$inst getName] $gate_size
+                puts "cts: [$inst getName] to $gate_size"
+                break
+            }
+        }
+    }
+}
+
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return NULL
+}
+
+proc distance {inst x y} {
+    set box [$inst getBBox]
+    expr {abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y)}
+}
+
+# each SRAM hangs on the register tree through a buffer of its own, fed from the input of the
+# nearest ungated leaf buffer
+set memory_buffer BUFx12f_ASAP7_75t_L
+set report $build/cts.rpt
+file delete $report
+foreach entry $memories {
+    lassign $entry inst root
+    set pin_box [[$inst findITerm clk] getBBox]
+    set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    set best NULL
+    set best_distance 0
+    foreach net [tree_nets [$block findNet $root] leaves stop] {
+        set driver [net_driver $net]
+        if {$driver eq "NULL" || [cell_kind $driver] ne "repeater"} {
+            continue
+        }
+        set gap [distance $driver $x $y]
+        if {$best eq "NULL" || $gap < $best_distance} {
+            set best $driver
+            set best_distance $gap
+        }
+    }
+    if {$best eq "NULL"} {
+        error "cts: no leaf buffer of $root for [$inst getName]"
+    }
+    set feed [[[$best findITerm A] getNet] getName]
+    set name clkbuf_sram_[regsub -all {[^A-Za-z0-9]+} [$inst getName] _]
+    make_instance $name $memory_buffer
+    make_net ${name}_net
+    connect_pin $feed $name/A
+    connect_pin ${name}_net $name/Y
+    connect_pin ${name}_net [$inst getName]/clk
+    place_inst -name $name -location [list [um $x] [um $y]]
+    tee -file $report -append -quiet [list puts [format "%s/clk by %s from %s, %.1f um from %s" \
+        [$inst getName] $name $feed [um $best_distance] [$best getName]]]
+}
+detailed_placement
+
+# budgets now follow the tree
+set ::clock_tree_built 1
+read_constraints
+estimate_parasitics -placement
+tee -file $report -append -quiet { report_clock_skew }
+tee -file $report -append -quiet { report_clock_skew -hold }
+report_corners $report
+
+# setup at the slow corner, hold at the fast one with a margin for routing and flat timing
+set hold_margin 20
+set slew_margin 10
+repair_design -slew_margin $slew_margin
+repair_timing -setup -setup_margin 10
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+tee -file $report -append -quiet [list puts "\nafter repair"]
+tee -file $report -append -quiet { report_design_area }
+tee -file $report -append -quiet { report_clock_skew }
+tee -file $report -append -quiet { report_clock_skew -hold }
+report_corners $report
+tee -file $report -append -quiet { report_check_types -max_slew -max_capacitance -max_fanout -violators }
+foreach clock {clk pclk} {
+    lassign [clock_slew $clock] slew pin pins
+    tee -file $report -append -quiet [list puts [format "%s slew %.1f ps at %s, worst of %d tree pins" $clock $slew $pin $pins]]
+}
+tee -file $report -append -quiet { report_checks -path_delay max -group_path_count 10 -format end -corner slow }
+tee -file $report -append -quiet { report_checks -path_delay min -group_path_count 10 -format end -corner fast }
+tee -file $report -append -quiet { report_checks -path_delay max -corner slow -fields {slew cap fanout} }
+
+save_stage cts

@@ -1,0 +1,34 @@
+# top back end with the routed partition's abstract, timing views and GDS: clock tree, global and
+# detailed routing, final checks and the merged GDS
+export PARTITION_VIEWS_FINAL := $(FINAL_VIEWS)
+TOP_BACK_END := flow/load_corners.tcl flow/load_top.tcl flow/psc_top.sdc $(ROUTED_VIEWS)
+$(eval $(call layout_stage,psc_top,cts,$(BUILD)/psc_top/place.odb,flow/cts_top.tcl,$(TOP_BACK_END)))
+$(eval $(call layout_stage,psc_top,groute,$(BUILD)/psc_top/cts.odb,flow/groute_top.tcl,$(TOP_BACK_END)))
+$(eval $(call layout_stage,psc_top,route,$(BUILD)/psc_top/groute.odb,flow/route_top.tcl,$(TOP_BACK_END)))
+$(eval $(call layout_stage,psc_top,final,$(BUILD)/psc_top/route.odb,flow/final_top.tcl,$(TOP_BACK_END)))
+
+# the four partitions are instances of the partition's own GDS; the SRAMs stay empty cells
+TOP_GDS_LEFS := $(GDS_LEFS) $(word 1,$(ROUTED_VIEWS))
+$(BUILD)/psc_top/gds.sig: $(BUILD)/psc_top/final.odb $(BUILD)/psc_port/final.gds FORCE
+	$(SIGN) $(BUILD)/psc_top/final.def $(BUILD)/psc_port/final.gds flow/gds_top.py -- $(TOP_GDS_LEFS) $(GDS_CELLS)
+$(BUILD)/psc_top/final.gds: $(BUILD)/psc_top/gds.sig
+	$(PYTHON_EXE) flow/gds_top.py --def $(BUILD)/psc_top/final.def --top psc_top --platform $(PLATFORM) \
+		--lef $(TOP_GDS_LEFS) --gds $(GDS_CELLS) --block psc_port=$(BUILD)/psc_port/final.gds \
+		--allow-empty 'fakeram.*' --out $@ > $(BUILD)/psc_top/gds.log 2>&1 \
+		|| { tail -20 $(BUILD)/psc_top/gds.log; exit 1; }
+
+.PHONY: cts-top groute-top route-top final-top gds-top backend-top flat-timing
+cts-top: $(BUILD)/psc_top/cts.odb
+groute-top: $(BUILD)/psc_top/groute.odb
+route-top: $(BUILD)/psc_top/route.odb
+final-top: $(BUILD)/psc_top/final.odb
+gds-top: $(BUILD)/psc_top/final.gds
+backend-top: gds-top
+
+# flat timing across the hierarchy on both levels' routed netlists and parasitics
+flat-timing: $(BUILD)/psc_top/final.odb $(BUILD)/psc_port/final.odb
+	for mode in func shift; do \
+		MODE=$$mode TREE=$(BUILD) sta -no_splash -threads $(THREADS) -exit scripts/flat_timing.tcl \
+			> $(BUILD)/psc_top/flat_timing_$$mode.log 2>&1 || { tail -20 $(BUILD)/psc_top/flat_timing_$$mode.log; exit 1; }; \
+		grep '^flat timing' $(BUILD)/psc_top/flat_timing_$$mode.log; \
+	done
