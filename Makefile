@@ -164,6 +164,10 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
+# the layout picture of the README, from the routed partition
+picture: $(BUILD)/psc_port/final.def
+	python3 flow/picture.py $< doc/images/psc_port.png
+
 # protocol models, outside CI
 model:
 	$(MAKE) -C verif/murphi model

@@ -68,7 +68,17 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload +seed=1",
+      "+test=wake +seed=2",
+      "+test=fill +seed=3",
+      "+test=timers +seed=4",
+      "+test=pm +seed=5",
+      "+test=tags +seed=6",
+      "+test=rate +seed=7",
+      "+test=expire_all +seed=8",
+      "+test=reset_core +seed=9",
+      "+test=reset_apb +seed=10",
+      "+test=stress +seed=11"
     ]
   },
   "spec": "doc/interface.rst",

@@ -264,6 +264,28 @@ tracks, and DRC is the router's violation count.
      - not routed
      - 75,223
      - 9,480
+   * - `11 <11_onus_and_rtl_timing.rst>`_
+     - psc_port
+     - place
+     - 1250
+     - +68.7
+     - 0
+     - +16.7
+     - not read
+     - not routed
+     - see record
+     - 33,041
+   * - `11 <11_onus_and_rtl_timing.rst>`_
+     - psc_top
+     - place
+     - 1250
+     - +82.9
+     - 0
+     - +19.5
+     - not read
+     - not routed
+     - see record
+     - 9,480
 
 Area is the placed cell and macro area, the partitions included at the top (the synthesis area
 at the synth stage, and for a routed run the routed area with taps and fillers aside); cells are
