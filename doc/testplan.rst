@@ -1,0 +1,184 @@
+Test plan
+=========
+
+The top-level testbench ``psc_tb`` drives every pin of ``psc_top`` and checks what comes out
+against a reference model written from Interface. For each port and ONU the model keeps the
+power-management state, the last Sleep_Allow and xoff sent, the pending wake-up grant, the
+deadline and the queue of stored frames. For the block as a whole it keeps the registers,
+the frame timer, the expected counters and the expected event log. Data is checked at the
+transaction level, so the bench does not depend on the RTL's pipeline depths.
+
+Interface bounds latencies but does not fix the internal cycle of an update. The model
+therefore judges every rule that depends on that cycle over a window, and accepts either
+outcome where two requests for one ONU come closer than their windows. The stimulus keeps
+such cases rare, and the model stops checking an ONU whose state it can no longer decide
+(the run prints how many). The windows are given below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - event
+     - taken to act in
+   * - PLOAM event
+     - 1 to 8 cycles after its transfer on ``ploam_in``
+   * - grant lookup
+     - 0 to 6 cycles after its transfer on ``dbaP``
+   * - first word of a frame, for admission and holding
+     - 0 to 8 cycles after its transfer on ``tm_``
+   * - queue became empty
+     - 0 to 10 cycles after the last word of the ONU left on ``frP_``
+   * - register write
+     - from the start of the access to 12 cycles after its end
+   * - expiries of one tick
+     - in the cycle after the tick onwards, one per port and cycle, delayed by at most the
+       number of expiries of that tick in all ports
+
+Checks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - check
+   * - ``frP_``
+     - per port and ONU the frames leave in the order they came, whole and unchanged, with
+       ``frP_sof``, ``frP_eof`` and ``frP_bytes`` as Interface, Ingress and hold buffer gives
+       them for cut, oversize and dropped frames; fragments of different ONUs may interleave,
+       words of one ONU never do; no word leaves before the next word of its frame, or its
+       end, has been taken; a held frame never leaves before its ONU's wake
+   * - ``bwmP``
+     - passed grants leave unchanged and in order, at most 6 cycles after they were taken
+       while ``bwmP_ready`` stayed high; grants to ONUs that drop grants and to tags of
+       ``ONUS`` or more never leave; every wake-up grant has the format of Interface, Grant
+       word, answers a pending request, and merged requests give one grant; no wake-up grant
+       is sent while that of an ONU of lower index has been pending for more than 16 cycles
+   * - ``dbaP_ready``
+     - high in every cycle after one with ``bwmP_ready`` high, once the sweep has ended
+   * - ``ploam_out``, ``tm_xoff``
+     - each message changes the value last sent for its ONU to one that was wanted at some
+       cycle after the previous message of that ONU was taken from the pending set; when the
+       sources stop, nothing is left pending; after every core reset an xon is sent for each
+       ONU of each port, which also gives ``ONUS``
+   * - timers
+     - an ONU expires at the tick at which the frame count reaches its deadline; an arming in
+       the last 8 cycles of a frame, or closer to the tick than the PLOAM window, may expire one
+       frame later; when the first expiry of a tick is of an ONU without cells in a low-power
+       state and the grant path is idle, its wake-up grant is first valid exactly 5 cycles
+       after the tick, which places the tick and shows that ticks are ``FRAME_PERIOD`` apart
+   * - wake latency
+     - at most 9 cycles from the wake event to the first held word taken on ``frP_``, for wakes
+       that find no earlier wake of the port waiting and have ``frP_ready`` high throughout;
+       for ``FORCE_WAKE`` at most 21 cycles from the end of the access phase, and for
+       ``PM_EN`` cleared 21 cycles plus one per ONU
+   * - ingress
+     - ``tm_ready`` falls only while the destination port has at least 254 of its cells in use
+   * - resets
+     - outputs quiet and no transfer accepted from 8 cycles after ``rst_n`` falls until the
+       sweep ends; every port ready at most 320 cycles after ``rst_n`` rises; ``apb_pslverr``
+       only for core registers while the core is in reset or sweeping, and without waiting
+   * - registers
+     - reset values, field widths, undefined addresses and ``apb_paddr[1:0]`` as Interface,
+       Registers; ``ONU_STATE``, ``CELLS_FREE``, ``CELLS_LOW_POWER`` and ``FRAME_COUNT``
+       against the model
+   * - statistics
+     - counters read back after the sources stop, against the model's range; ``LOG_LOST`` no
+       more than the logged changes that cannot wait; log entries of each port in order
+       against the model, with entries lost as ``LOG_LOST`` says, and ``LOG_COUNT``
+
+Runs
+----
+
+Every run starts with both resets asserted together at power-up and released after their
+minimum lengths plus a few cycles, waits for the xon of every ONU, writes ``FRAME_PERIOD`` and
+``PM_EN``, and places each port's tick from a one-frame expiry. ``pclk`` runs at 10 ns from an
+offset that the seed sets, against ``clk`` at ``+period_ns``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - covers
+     - review finding
+   * - ``+test=workload +seed=1``
+     - frames of 64 to 2,000 bytes on all ports, 55% of them 64 bytes, awake and sleeping ONUs,
+       grants every cycle with 1% out-of-range tags, PLOAM sleep and wake traffic, forced
+       wakes, framers ready 100%, 100%, 95% and 90%; prints the five figures
+     - R3, R11
+   * - ``+test=wake +seed=2``
+     - timer wake of ONU ``ONUS``-1 holding frames, expiring with six other ONUs at one tick;
+       a wake during a 1,518-byte cut-through frame of another ONU, from 3 cycles before its
+       first word to 120 words into it; ``FORCE_WAKE`` and ``PM_EN`` wakes
+     - R1, R2
+   * - ``+test=fill +seed=3``
+     - cells for dozing ONUs up to ``LP_ADMIT_LIMIT``, exactly at the limit and beyond, with the
+       other ports at full rate; a Sleep_Request with a full queue behind a stalled framer,
+       deferred, then low power when the queue empties; framer stalls of 200 cycles and long
+       enough to fill the port under full-rate traffic
+     - R3, R4
+   * - ``+test=reset_core +seed=4``
+     - ``rst_n`` alone in mid-traffic at its minimum length and longer, with sleeping ONUs,
+       held frames, transfers waiting on ``tm_``, ``dbaP`` and ``ploam_in`` and APB reads
+       running through it; xon for every ONU afterwards; counters and log cleared
+     - R7
+   * - ``+test=reset_apb +seed=5``
+     - ``presetn`` alone at 24 points and ``rst_n`` alone at 12 points of a write to a core
+       register; both resets together at their minimum lengths in mid-traffic; ``presetn``
+       alone in mid-traffic with an access in the first cycle it is taken
+     - R6
+   * - ``+test=timers +seed=6``
+     - one-frame deadlines armed at cycle 300 of a 600-cycle frame and late in it; a re-arm
+       after the scan; ``FRAME_PERIOD`` rewritten within a frame; expiry order with holders
+       first; alerted expiries; the ONU's own interval; armings at every phase of the scan on
+       ascending and descending ONUs; frames whose first word lands around their ONU's expiry
+     - R1, R5, R9
+   * - ``+test=expire_all +seed=7``
+     - every ONU of every port expires at one tick, three of each port holding cells; wake-up
+       grants in expiry order; the log read back; ``EXPIRIES``, ``WAKES`` and ``LOG_LOST``
+     - R12
+   * - ``+test=tags +seed=8``
+     - ONU tags ``ONUS`` to 255 on frames, grants, PLOAM events, ``FORCE_WAKE`` and
+       ``ONU_INTERVAL``; bad PLOAM types; stray words, a start inside a frame, oversize frames
+       of 251 and 300 words, frames of exactly 250 words and of 1 to 63 bytes; every counter
+       and some unused rows read back
+     - R10
+   * - ``+test=rate +seed=9``
+     - back-to-back frames of 72, 80 and 88 bytes at full rate on one port with the framer
+       ready, where ingress and egress must both keep up; 12 KB a port of random data so that
+       every cell is rewritten; own intervals of neighbouring ONUs written and read back
+     - R8, R11
+   * - ``+test=pm +seed=10``
+     - every row of the power-management table, including bad requests, a request in the
+       cycle after an alerted ONU is woken, ``PM_EN`` cleared and set with low-power and
+       deferred ONUs; grants in every state; ``WAKE_GRANT``; wake-up grants merged while no
+       cycle is free; twenty xoff changes held back by ``tm_xoff_ready``; the register map
+     - R5
+   * - ``+test=stress +seed=11``
+     - everything at once at a 512-cycle frame with 1- to 3-frame intervals: frames with 1%
+       out-of-range tags, 2% oversize and 1% stray words, grants at 80% with ``bwmP_ready`` at
+       85%, every output stalled at times, forced wakes, ``PM_EN`` of one port cleared and set,
+       ``FRAME_PERIOD`` rewritten, and a core reset half-way
+     - R2, R4, R6, R10
+
+Figures
+-------
+
+The workload prints the five figures of the specification's limits. Rates are taken over
+the traffic phase, after start-up, as accepted transfers over cycles in which the source
+offered one, least over the four ports. For the egress a word counts as sendable 12 cycles
+after the later of its own transfer on ``tm_`` and that of its frame's next word, and a held
+word 9 cycles after its ONU's wake; a cycle counts when ``frP_ready`` is high and the port holds
+a sendable word. Every run prints ``grant_latency`` and ``wake_latency`` where it measured them.
+
+Limits
+------
+
+The bench judges no output before ``rst_n`` has been low for 8 cycles. Random and all-ones
+start states are left to the gate-level runs, which fill every register; on the RTL the
+start state is the simulator's. ``ONUS`` is taken from the xon messages after reset and must
+lie between 96 and 256 (``+onus=N`` makes it a check). A Sleep_Request in the cycle after an
+alerted ONU is woken is taken as coming before Sleep_Allow ON can be sent, which holds for any
+pipeline of at least one register between the update stage and ``ploam_out``. Of twenty xoff
+changes held back, at most eight messages may follow, which allows seven messages past the
+pending set; a queue of changes would send all twenty. The 250th word of an oversize frame
+may leave once it has been taken, because it alone shows that the frame is cut.
