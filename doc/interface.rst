@@ -21,7 +21,7 @@ Parameters
      - value
      - meaning
    * - ``ONUS``
-     - 128 (96 to 256)
+     - 96 (accepted range 96 to 256)
      - ONUs per port; ONU tags of ``ONUS`` or more are out of range
    * - ``CELLS``
      - 256
@@ -76,9 +76,10 @@ except that an access that took effect before the reset may end without error wi
 4 ``pclk`` cycles after ``rst_n`` falls. An access under way when ``presetn`` is asserted is
 performed in the core at most once, and its response is discarded.
 
-After every core reset each port sends an xon (``tm_xoff_stop`` low) for each of its ONUs
-``0`` to ``ONUS-1``, because the traffic manager may still hold an xoff sent before the
-reset. The order of these messages is free.
+After every core reset each port sends a Sleep_Allow(OFF) on ``ploam_out`` and an xon
+(``tm_xoff_stop`` low) for each of its ONUs 0 to ``ONUS-1``, because the ONU may still hold
+a Sleep_Allow(ON) and the traffic manager an xoff from before the reset. The order of
+these messages is free.
 
 Top ports
 ---------
@@ -442,9 +443,9 @@ before, once reset and the sweep have ended, so one grant per cycle is taken.
 
 A pending wake-up grant is inserted only in a cycle in which no grant is passed, so
 inserted grants never lower ``dbaP_ready``. Pending wake-up grants are sent one per free
-cycle. The next two are chosen ahead, each time in increasing ONU index among those
-pending, so a grant that becomes pending later may wait behind up to two grants of a
-higher index. An ONU has at most one pending wake-up grant; a second request before
+cycle. The next two are chosen ahead, each in increasing ONU index among those pending
+when it is chosen, so after a grant becomes pending at most two grants of a higher index
+leave before it. An ONU has at most one pending wake-up grant; a second request before
 the first is sent is merged with it.
 
 Ingress and hold buffer

@@ -32,8 +32,13 @@ by the port field.
 Sizing
 ------
 
-``ONUS`` sets the ONUs per port. It was planned at 128 and may lie between 96 and 256; it
-is set from the cell count of the first synthesis (see Runs). The ONU tag on every
+``ONUS`` sets the ONUs per port. It was planned at 128, with 96 to 256 accepted, and is set
+to come nearest the planned 22,000 cells of a partition. The first synthesis gave 45,452
+cells at 128; after the RTL's area reductions the partition synthesized to 37,629 cells at
+128, 32,626 at 96 and 60,635 at 256, so ``ONUS`` is 96, the lowest accepted value (Runs,
+records 01 and 07). The partition stays about 1.5 times its planned size, mainly in the
+per-ONU state and its next-state logic (about 110 cells an ONU) and in the hold buffer's
+control. The ONU tag on every
 interface is 8 bits wide whatever ``ONUS`` is, and tags of ``ONUS`` or more are dropped and
 counted.
 
