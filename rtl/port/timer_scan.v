@@ -74,6 +74,7 @@ module timer_scan #(
     reg  [63:0] eng_row;
     reg  [15:0] eng_deadline;
     reg  [15:0] eng_port_deadline;
+    reg  [15:0] eng_port_used;
     reg  [11:0] eng_own_interval;
 
     // scan registers
@@ -346,10 +347,17 @@ module timer_scan #(
         end
     endfunction
 
+    reg [1:0]  read_kind;
     reg [15:0] port_interval;
 
     always @(*) begin
-        case (eng_kind)
+        case (state_value)
+            4'd2, 4'd8:  read_kind = 2'd0;
+            4'd3, 4'd9:  read_kind = 2'd1;
+            4'd4, 4'd10: read_kind = 2'd2;
+            default:     read_kind = 2'd3;
+        endcase
+        case (read_kind)
             2'd0:    port_interval = interval_doze;
             2'd1:    port_interval = interval_sleep;
             2'd2:    port_interval = interval_watch;
@@ -358,7 +366,7 @@ module timer_scan #(
     end
 
     wire [15:0] port_used     = (port_interval == 16'd0) ? 16'd1 : port_interval;
-    wire [15:0] port_deadline = carry_select(eng_base, port_used);
+    wire [15:0] port_deadline = carry_select(eng_base, eng_port_used);
     wire [15:0] own_deadline  = carry_select(eng_base, {4'd0, eng_own_interval});
     wire        own_chosen    = (eng_kind != 2'd3) && (eng_own_interval != 12'd0);
     wire [15:0] deadline      = own_chosen ? own_deadline : eng_port_deadline;
@@ -381,6 +389,7 @@ module timer_scan #(
             eng_row      <= 64'd0;
             eng_deadline <= 16'd0;
             eng_port_deadline <= 16'd0;
+            eng_port_used     <= 16'd0;
             eng_own_interval  <= 12'd0;
             own_done     <= 1'b0;
             own_rdata    <= 12'd0;
@@ -404,13 +413,9 @@ module timer_scan #(
                 end
                 ENG_READ: begin
                     if (eng_issue) begin
-                        eng_state <= ENG_DATA;
-                        case (state_value)
-                            4'd2, 4'd8:  eng_kind <= 2'd0;
-                            4'd3, 4'd9:  eng_kind <= 2'd1;
-                            4'd4, 4'd10: eng_kind <= 2'd2;
-                            default:     eng_kind <= 2'd3;
-                        endcase
+                        eng_state     <= ENG_DATA;
+                        eng_kind      <= read_kind;
+                        eng_port_used <= port_used;
                     end
                 end
                 ENG_DATA: begin

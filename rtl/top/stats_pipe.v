@@ -80,8 +80,11 @@ module stats_pipe (
     wire [95:0]  bytes_flat;
     wire [7:0]   frames_selected;
     wire [11:0]  bytes_selected;
-    wire         frames_nonzero;
-    wire         bytes_nonzero;
+    reg  [5:0]   slot_after;
+    wire [7:0]   frames_after;
+    wire [11:0]  bytes_after;
+    reg          frames_waiting;
+    reg          bytes_waiting;
     wire         frames_write;
     wire         bytes_write;
     wire [7:0]   read_row;
@@ -135,6 +138,7 @@ module stats_pipe (
         if (!rst_n) begin
             phase <= 2'd0;
             slot <= 6'd0;
+            slot_after <= 6'd1;
             stat_pending <= 1'b0;
             near_stat <= 1'b0;
             near_frames <= 1'b0;
@@ -146,11 +150,12 @@ module stats_pipe (
             phase <= sweeping ? 2'd0 : phase + 2'd1;
             stat_pending <= (stat_pending | stat_read) & ~stat_slot;
             if (drain_take) begin
-                slot <= slot + 6'd1;
+                slot <= slot_after;
+                slot_after <= slot_after + 6'd1;
             end
             near_stat <= stat_slot;
-            near_frames <= drain_take & frames_nonzero;
-            near_bytes <= drain_take & bytes_nonzero;
+            near_frames <= drain_take & frames_waiting;
+            near_bytes <= drain_take & bytes_waiting;
             far_stat <= near_stat;
             far_frames <= near_frames;
             far_bytes <= near_bytes;
@@ -169,7 +174,7 @@ module stats_pipe (
             wire       count_clk;
 
             assign strobe = count_strobe[index];
-            assign clear = drain_take & (slot == SLOT);
+            assign clear = drain_take & (slot == SLOT) & frames_waiting;
 
             clock_gate u_gate (
                 .clk       (clk),
@@ -202,7 +207,7 @@ module stats_pipe (
 
             assign strobe = count_strobe[SLOT];
             assign amount = (index % 2 == 1) ? bytes_out[12*(index/2) +: 12] : bytes_in[12*(index/2) +: 12];
-            assign clear = drain_take & (slot == SLOT);
+            assign clear = drain_take & (slot == SLOT) & bytes_waiting;
 
             clock_gate u_gate (
                 .clk       (clk),
@@ -228,8 +233,20 @@ module stats_pipe (
     // drain of the selected counter
     assign frames_selected = frames_flat[8*slot +: 8];
     assign bytes_selected = (slot[3:1] == 3'b000) ? bytes_flat[12*{slot[5:4], slot[0]} +: 12] : 12'd0;
-    assign frames_nonzero = |frames_selected;
-    assign bytes_nonzero = |bytes_selected;
+    // whether the slot about to be drained holds a count is registered a cycle ahead, so that
+    // the RAM enables leave registers; a count that starts in that cycle waits for the next round
+    assign frames_after = frames_flat[8*slot_after +: 8];
+    assign bytes_after = (slot_after[3:1] == 3'b000) ? bytes_flat[12*{slot_after[5:4], slot_after[0]} +: 12] : 12'd0;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            frames_waiting <= 1'b0;
+            bytes_waiting <= 1'b0;
+        end else begin
+            frames_waiting <= drain_take ? |frames_after : |frames_selected;
+            bytes_waiting <= drain_take ? |bytes_after : |bytes_selected;
+        end
+    end
 
     clock_gate u_near_gate (
         .clk       (clk),
@@ -307,8 +324,8 @@ module stats_pipe (
     assign write_row = {far_slot[5:4], 2'b00, far_slot[3:0]};
     assign frames_write = write_cycle & far_frames;
     assign bytes_write = write_cycle & far_bytes;
-    assign frames_ce = sweeping | frames_write | (stat_slot & ~stat_addr[8]) | (drain_take & frames_nonzero);
-    assign bytes_ce = sweeping | bytes_write | (stat_slot & stat_addr[8]) | (drain_take & bytes_nonzero);
+    assign frames_ce = sweeping | frames_write | (stat_slot & ~stat_addr[8]) | (drain_take & frames_waiting);
+    assign bytes_ce = sweeping | bytes_write | (stat_slot & stat_addr[8]) | (drain_take & bytes_waiting);
     assign frames_we = sweeping | frames_write;
     assign bytes_we = sweeping | bytes_write;
     assign frames_addr = sweeping ? sweep_row : (write_cycle ? write_row : read_row);
