@@ -68,8 +68,9 @@ are low. An APB access to a core register during that time ends in its access ph
 with ``apb_pslverr`` high and does not wait for the core. During ``presetn`` the APB
 slave ignores ``apb_psel`` and holds ``apb_pready`` low.
 
-No transfer is accepted from the third ``clk`` edge after ``rst_n`` falls; a transfer in
-the two edges before is lost. A reset of one domain alone never repeats, loses silently
+No transfer is accepted from the fifth ``clk`` edge after ``rst_n`` falls; a transfer in
+the four edges before is lost, because the core reset reaches the partitions through two
+pipeline registers. A reset of one domain alone never repeats, loses silently
 or invents a register access. An access that was under way when ``rst_n`` was asserted
 either took effect before the reset or not at all. It ends with ``apb_pslverr`` high,
 except that an access that took effect before the reset may end without error within
@@ -616,7 +617,7 @@ undefined addresses (port offsets 0x30 to 0xFC and pages 0x500 to 0xFFF among th
 return 0 and writes to them are ignored, both without error and answered in the ``pclk``
 domain, even during a core reset. Registers marked core are in the ``clk`` domain and pass
 the crossing. ``ID``, ``STATUS`` and undefined addresses take no wait state; core registers
-take 3 or 4.
+take 3 to 5.
 
 .. list-table::
    :header-rows: 1
