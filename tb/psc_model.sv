@@ -45,7 +45,7 @@ package psc_model_pkg;
   localparam int W_GRANT = 6;
   localparam int W_INGRESS = 8;
   localparam int W_EMPTY = 10;
-  localparam int W_APB_AFTER = 12;
+  localparam int W_APB_AFTER = 2;
   localparam int W_APB_PENDING = 400;
   localparam int W_MESSAGE = 16;
   localparam int W_MERGE = 10;
@@ -234,6 +234,7 @@ package psc_model_pkg;
     bit sa_extra;
     int xoff_sent;
     bit wg_pending;
+    int wg_overtaken;
     longint wg_req_lo;
     longint wg_req_hi;
     longint wg_merge_t;
@@ -264,7 +265,7 @@ package psc_model_pkg;
       st = ST_AWAKE_FORCED;
       base = ST_AWAKE_FORCED;
       hist.delete();
-      sa_sent = 0;
+      sa_sent = 1;
       sa_t = -FAR;
       sa_commit_t = -FAR;
       xo_commit_t = -FAR;
@@ -273,6 +274,7 @@ package psc_model_pkg;
       sa_extra = 0;
       xoff_sent = 1;
       wg_pending = 0;
+      wg_overtaken = 0;
       wg_req_lo = 0;
       wg_req_hi = 0;
       wg_merge_t = -FAR;
@@ -364,6 +366,7 @@ package psc_model_pkg;
     longint last_dba_t[PORTS];
     longint bwm_low_t[PORTS];
     longint fr_high_t[PORTS];
+    longint plo_stall_t;
     int grant_latency_max;
     int grant_latency_samples;
 
@@ -391,6 +394,8 @@ package psc_model_pkg;
     int wg_order[PORTS][$];
 
     int lost_onus[PORTS];
+    int arms_frame[PORTS];
+    int arms_count[PORTS];
     int load_frame;
     int tick_load;
     int last_expiry_order[PORTS][$];
@@ -498,6 +503,7 @@ package psc_model_pkg;
         last_dba_t[p] = -FAR;
         bwm_low_t[p] = now;
         fr_high_t[p] = now;
+        plo_stall_t = now;
         mq[p].delete();
         mat_unsent[p] = 0;
         wq[p].delete();
@@ -506,6 +512,8 @@ package psc_model_pkg;
         wg_order[p].delete();
         last_expiry_order[p].delete();
         lost_onus[p] = 0;
+        arms_frame[p] = -1;
+        arms_count[p] = 0;
         log_lossable[p] = 0;
       end
       fc_aligned = 0;
@@ -612,6 +620,27 @@ package psc_model_pkg;
       return 1;
     endfunction
 
+    // a grant taken in cycle t sees every PLOAM event taken before t and none after, while
+    // changes of other sources are judged over the grant's lookup window
+    function int possible_for_grant(int p, int o, longint t);
+      onu_c x = u[p][o];
+      int s = x.base;
+      int mask;
+      int first = 0;
+      for (int i = 0; i < x.hist.size(); i++) begin
+        if ((x.hist[i].ploam ? x.hist[i].lo : x.hist[i].hi) < t + 1 - (x.hist[i].ploam ? 0 : 1)) begin
+          s = x.hist[i].st;
+          first = i + 1;
+        end
+      end
+      mask = 1 << s;
+      for (int i = first; i < x.hist.size(); i++) begin
+        if (x.hist[i].ploam ? x.hist[i].lo <= t : x.hist[i].lo <= t + W_GRANT) mask |= 1 << x.hist[i].st;
+        if (x.hist[i].ploam && x.hist[i].lo > t) break;
+      end
+      return mask;
+    endfunction
+
     function int mask_all(int mask, int kind);
       int yes = 0;
       int no = 0;
@@ -709,6 +738,15 @@ package psc_model_pkg;
           if (d + 1 > dmax) dmax = d + 1;
         end
       end
+      begin
+        int f = frame_at(p, lo);
+        if (f != arms_frame[p]) begin
+          arms_frame[p] = f;
+          arms_count[p] = 0;
+        end
+        arms_count[p]++;
+        if (arms_count[p] > 64) dmax++;
+      end
       x.dl_lo = dmin;
       x.dl_hi = dmax;
       if (dmax != dmin) begin
@@ -746,7 +784,7 @@ package psc_model_pkg;
       e.cause = cause;
       if (tick_known[p]) begin
         e.stamp_lo = frame_at(p, lo) & 16'hffff;
-        e.stamp_hi = frame_at(p, hi + 2) & 16'hffff;
+        e.stamp_hi = frame_at(p, hi + 64) & 16'hffff;
         if (!fc_aligned) begin
           e.stamp_lo = e.stamp_lo + 32'h10000;
           e.stamp_hi = e.stamp_hi + 32'h10000;
@@ -774,6 +812,7 @@ package psc_model_pkg;
       end
       if (x.wg_last_t >= lo - W_MERGE) x.wg_extra = 1;
       x.wg_pending = 1;
+      x.wg_overtaken = 0;
       x.wg_req_lo = lo;
       x.wg_req_hi = hi;
     endfunction
@@ -839,12 +878,13 @@ package psc_model_pkg;
 
     // ingress
 
+    // cells of frames admitted for an ONU in LowPower, until they are read out
     function int lp_cells_certain(int p);
       int n = 0;
       for (int o = 0; o < onus; o++) begin
         foreach (u[p][o].q[i]) begin
           frame_c f = u[p][o].q[i];
-          if (f.hold == 1 && f.drop == 0 && !f.released) n += f.cells();
+          if (f.hold == 1 && f.drop == 0) n += f.cells() - (f.sent + 3) / 4;
         end
       end
       return n;
@@ -855,7 +895,8 @@ package psc_model_pkg;
       for (int o = 0; o < onus; o++) begin
         foreach (u[p][o].q[i]) begin
           frame_c f = u[p][o].q[i];
-          if (f.hold == 2 || f.drop == 2 || (f.hold == 1 && f.released)) n += f.cells();
+          if (f.hold == 2 || f.drop == 2) n += f.cells();
+          else if (f.hold == 1 && f.sent > 0) n += 1;
         end
       end
       return n;
@@ -1089,11 +1130,10 @@ package psc_model_pkg;
       if (x.certain_frames() == 0) begin
         add_hold(p, o, now, now + W_EMPTY, 0);
         if (is_defer(x.st) && x.maybe_frames == 0) begin
-          // the last cell may be freed a few cycles before its word is seen
           int s = ST_LOW_POWER + mode_of(x.st);
-          add_change(p, o, now - 6, now + W_EMPTY, s);
-          log_add(p, o, 1 << s, CAUSE_QUEUE, now - 6, now + W_EMPTY, 0);
-          arm(p, o, low_power_interval(p, o, s), now - 6, now + W_EMPTY);
+          add_change(p, o, now, now + W_EMPTY, s);
+          log_add(p, o, 1 << s, CAUSE_QUEUE, now, now + W_EMPTY, 0);
+          arm(p, o, low_power_interval(p, o, s), now, now + W_EMPTY);
           if (x.dl_lo != x.dl_hi) note($sformatf("port %0d ONU %0d: deferred sleep armed near a tick", p, o));
         end
       end
@@ -1106,7 +1146,7 @@ package psc_model_pkg;
           int lat = int'(now - w.t_wake);
           if (w.kind == "forced" && w.first_in_line && w.ready_ok && ready_ok) begin
             if (lat > forced_latency_max) forced_latency_max = lat;
-            if (lat > w.limit) fail($sformatf("port %0d ONU %0d: first held word %0d cycles after the forced-wake access ended, limit %0d", p, o, lat, w.limit));
+            if (lat > w.limit) fail($sformatf("port %0d ONU %0d: first held word %0d cycles after the latest cycle the forced wake may take effect, limit %0d", p, o, lat, w.limit));
           end else if (w.measurable && w.ready_ok && ready_ok) begin
             wake_latency_samples++;
             if (lat > wake_latency_max) wake_latency_max = lat;
@@ -1157,6 +1197,10 @@ package psc_model_pkg;
       end
     endfunction
 
+    function void ploam_out_ready(bit r);
+      if (!r) plo_stall_t = now;
+    endfunction
+
     function void measure_reset();
       for (int p = 0; p < PORTS; p++) begin
         eg_offered[p] = 0;
@@ -1178,7 +1222,7 @@ package psc_model_pkg;
         return;
       end
       begin
-        int m = possible(p, o, now, now + W_GRANT);
+        int m = possible_for_grant(p, o, now);
         int pass = mask_all(m, 0);
         grant_exp_t e;
         if (u[p][o].lost) pass = 2;
@@ -1281,8 +1325,11 @@ package psc_model_pkg;
         if (x.wg_merge_t >= now - W_MERGE) x.wg_extra = 1;
         x.wg_merge_t = -FAR;
         for (int y = 0; y < o; y++) begin
-          if (u[p][y].wg_pending && u[p][y].wg_req_hi < now - 16 && !u[p][y].lost)
-            fail($sformatf("port %0d: wake-up grant of ONU %0d sent while ONU %0d waits since cycle %0d", p, o, y, u[p][y].wg_req_hi));
+          if (u[p][y].wg_pending && u[p][y].wg_req_hi < now - 6 && !u[p][y].lost) begin
+            u[p][y].wg_overtaken++;
+            if (u[p][y].wg_overtaken == 3)
+              fail($sformatf("port %0d: wake-up grant of ONU %0d is the third of a higher index since ONU %0d's became pending (cycle %0d)", p, o, y, u[p][y].wg_req_hi));
+          end
         end
       end else if (x.wg_extra) begin
         x.wg_extra = 0;
@@ -1376,23 +1423,25 @@ package psc_model_pkg;
             int s = ST_LOW_POWER + act - 1;
             bit same = s == x.st;
             add_change(p, o, lo, hi, s, 1);
-            log_add(p, o, 1 << s, CAUSE_PLOAM, lo, hi, same);
+            if (!same) log_add(p, o, 1 << s, CAUSE_PLOAM, lo, hi, 0);
             arm(p, o, low_power_interval(p, o, s), lo, hi);
           end else begin
-            add_change(p, o, lo, hi, ST_AWAKE_FREE, 1);
-            log_add(p, o, 1 << ST_AWAKE_FREE, CAUSE_PLOAM, lo, hi, 0);
+            add_change(p, o, lo, hi, ST_AWAKE_FORCED, 1);
+            log_add(p, o, 1 << ST_AWAKE_FORCED, CAUSE_PLOAM, lo, hi, 0);
             x.armed = 0;
             cnt_add(p, C_WAKES, 1, 1);
             wake(p, o, now, 1, "ploam", 9);
+            forced_to_free(p, o, lo, hi, 1);
           end
         end
         is_defer(x.st): begin
           if (act != 0) cnt_add(p, C_PLOAM_BAD, 1, 1);
           else begin
-            add_change(p, o, lo, hi, ST_AWAKE_FREE, 1);
-            log_add(p, o, 1 << ST_AWAKE_FREE, CAUSE_PLOAM, lo, hi, 0);
+            add_change(p, o, lo, hi, ST_AWAKE_FORCED, 1);
+            log_add(p, o, 1 << ST_AWAKE_FORCED, CAUSE_PLOAM, lo, hi, 0);
             cnt_add(p, C_WAKES, 1, 1);
             wake(p, o, now, 1, "ploam", 9);
+            forced_to_free(p, o, lo, hi, 1);
           end
         end
         is_alerted(x.st): begin
@@ -1400,12 +1449,18 @@ package psc_model_pkg;
           else begin
             x.armed = 0;
             add_change(p, o, lo, hi, ST_AWAKE_FORCED, 1);
-            log_add(p, o, (1 << ST_AWAKE_FORCED) | (pm_en[p] ? (1 << ST_AWAKE_FREE) : 0), CAUSE_PLOAM, lo, hi, 0);
-            if (pm_en[p]) add_change(p, o, lo + 1, hi + 1, ST_AWAKE_FREE, 1);
+            log_add(p, o, 1 << ST_AWAKE_FORCED, CAUSE_PLOAM, lo, hi, 0);
+            forced_to_free(p, o, lo, hi, 1);
           end
         end
         default: ;
       endcase
+    endfunction
+
+    // AwakeForced goes on to AwakeFree once PM_EN is set and the last Sleep_Allow sent is OFF;
+    // an ONU that still owes the OFF moves when that message is seen
+    function void forced_to_free(int p, int o, longint lo, longint hi, bit from_ploam);
+      if (pm_en[p] && u[p][o].sa_sent == 0 && !u[p][o].sa_force) add_change(p, o, lo + 1, hi + 2, ST_AWAKE_FREE, from_ploam);
     endfunction
 
     // AwakeFree entered so recently that Sleep_Allow ON cannot have been sent yet
@@ -1449,6 +1504,11 @@ package psc_model_pkg;
       if (v == 0 && x.sa_force) x.sa_force = 0;
       x.sa_sent = v;
       x.sa_t = now;
+      if (v == 0 && x.st == ST_AWAKE_FORCED && pm_en[p]) begin
+        // the message was acknowledged inside before it reached the pins
+        longint lo = plo_stall_t < now - 8 ? now - 6 : x.hist.size() > 0 ? x.hist[x.hist.size() - 1].lo + 1 : now - 400;
+        add_change(p, o, lo, now + 2, ST_AWAKE_FREE);
+      end
     endfunction
 
     function void xoff_out(int p, int o, int stop);
@@ -1541,14 +1601,14 @@ package psc_model_pkg;
       if (verbose) $display("model %0d: port %0d ONU %0d expires in %s at frame %0d", now, p, o, state_name(x.st), fc[p]);
       cnt_add(p, C_EXPIRIES, 1, 1);
       if (is_low_power(x.st)) begin
-        add_change(p, o, lo, hi, ST_AWAKE_FREE);
-        log_add(p, o, 1 << ST_AWAKE_FREE, CAUSE_TIMER, lo, hi, 0);
+        add_change(p, o, lo, hi, ST_AWAKE_FORCED);
+        log_add(p, o, 1 << ST_AWAKE_FORCED, CAUSE_TIMER, lo, hi, 0);
         x.armed = 0;
         cnt_add(p, C_WAKES, 1, 1);
         wg_request(p, o, lo, hi);
         wake(p, o, now, exact, "timer", 9);
+        forced_to_free(p, o, lo, hi, 0);
       end else if (is_alerted(x.st)) begin
-        log_add(p, o, 1 << x.st, CAUSE_TIMER, lo, hi, 1);
         x.sa_force = 1;
         wg_request(p, o, lo, hi);
         arm(p, o, interval_alerted[p], lo, hi);
@@ -1580,7 +1640,7 @@ package psc_model_pkg;
       for (int o = 0; o < onus; o++) begin
         onu_c x = u[p][o];
         if (v) begin
-          if (x.st == ST_AWAKE_FORCED) begin
+          if (x.st == ST_AWAKE_FORCED && x.sa_sent == 0) begin
             add_change(p, o, lo, hi, ST_AWAKE_FREE);
             pend_touched.push_back(p * MAX_ONUS + o);
           end
@@ -1609,13 +1669,14 @@ package psc_model_pkg;
       prev_tick[p] = t - period_now;
       last_tick[p] = t;
       next_tick[p] = t + period_now;
-      add_change(p, o, t + 1, t + 1, ST_AWAKE_FREE);
+      add_change(p, o, t + 1, t + 1, ST_AWAKE_FORCED);
       wake(p, o, t, 0, "timer", 9);
+      forced_to_free(p, o, t + 1, t + 1, 0);
       x.wg_pending = 0;
       x.wg_last_t = now;
       cnt_add(p, C_EXPIRIES, 1, 1);
       cnt_add(p, C_WAKES, 1, 1);
-      log_add(p, o, 1 << ST_AWAKE_FREE, CAUSE_TIMER, t + 1, t + 1, 0);
+      log_add(p, o, 1 << ST_AWAKE_FORCED, CAUSE_TIMER, t + 1, t + 1, 0);
       $display("cycle %0d: port %0d tick placed at cycle %0d", now, p, t);
     endfunction
 
@@ -1875,7 +1936,7 @@ package psc_model_pkg;
       if (verbose) $display("model %0d: register write %h <= %h", now, addr, d);
       case (a)
         12'h010: begin
-          frame_period = d[16:0];
+          frame_period = d[16:0] < 512 ? 512 : d[16:0];
           return;
         end
         12'h020: begin
@@ -1909,14 +1970,26 @@ package psc_model_pkg;
       endcase
     endfunction
 
-    function void reg_write_end(int addr, logic [31:0] d, longint t_end);
+    // core writes take effect before the access phase ends; FORCE_WAKE at most 9 cycles
+    // after the edge that ends the setup phase, and a PM_EN clear reaches every ONU within
+    // ONUS cycles
+    function void reg_write_end(int addr, logic [31:0] d, longint t_setup_end, longint t_end);
       int a = addr & 12'hffc;
       longint hi = t_end + W_APB_AFTER;
       int off = a & 12'h0ff;
+      longint t_wake = t_end;
+      int limit = 9;
       if (a >= 12'h100 && a < 12'h500) begin
         int p = a / 12'h100 - 1;
         if (off == 12'h14) wake_grant_change_hi[p] = hi + 8;
-        if (off == 12'h00) hi = hi + onus + 4;
+        if (off == 12'h00) begin
+          hi = hi + onus + 4;
+          limit = 9 + onus;
+        end
+        if (off == 12'h18) begin
+          if (t_setup_end + 9 < hi) hi = t_setup_end + 9;
+          t_wake = hi;
+        end
       end
       foreach (pend_touched[i]) begin
         int p = pend_touched[i] / MAX_ONUS;
@@ -1930,8 +2003,9 @@ package psc_model_pkg;
         if (x.wg_pending && x.wg_req_lo == pend_t) x.wg_req_hi = hi;
         foreach (wq[p][k]) begin
           if (wq[p][k].onu == o && wq[p][k].kind == "forced") begin
-            wq[p][k].t_wake = t_end;
-            wq[p][k].deadline = t_end + 400;
+            wq[p][k].t_wake = t_wake;
+            wq[p][k].limit = limit;
+            wq[p][k].deadline = t_wake + 400;
           end
         end
       end

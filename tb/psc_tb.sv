@@ -243,6 +243,7 @@ module psc_tb;
   bit apb_busy;
   longint apb_t_start;
   longint apb_t_end;
+  longint apb_t_setup_end;
   bit apb_expect_reset;
   realtime apb_end_time;
 
@@ -405,6 +406,12 @@ module psc_tb;
       t_rst_rise = cyc;
     end
 
+    if (core_down && cyc >= t_rst_fall + 4 && (tm_valid && tm_ready || ploam_in_valid && ploam_in_ready || tm_xoff_valid && tm_xoff_ready || ploam_out_valid && ploam_out_ready))
+      model.fail($sformatf("a transfer taken in the %0dth clk edge after rst_n fell", cyc - t_rst_fall + 1));
+    for (int p = 0; p < 4; p++) begin
+      if (core_down && cyc >= t_rst_fall + 4 && (dba_valid[p] && dba_ready[p] || bwm_valid[p] && bwm_ready[p] || fr_valid[p] && fr_ready[p]))
+        model.fail($sformatf("port %0d: a transfer taken in the %0dth clk edge after rst_n fell", p, cyc - t_rst_fall + 1));
+    end
     if (cyc > t_rst_fall + 8 && !core_live) begin
       if (!core_outputs_quiet()) begin
         if (core_down || cyc < t_rst_rise + 2) model.fail("a port accepts or offers a transfer while the core is in reset");
@@ -502,6 +509,7 @@ module psc_tb;
         plo_held = ploam_out_data;
       end
 
+      model.ploam_out_ready(ploam_out_ready);
       for (int p = 0; p < 4; p++) begin
         model.tick_check(p, 1'b1);
         model.cycle(p, fr_ready[p], fr_valid[p] && fr_ready[p], tm_valid && tm_port == p, tm_valid && tm_ready && tm_port == p,
@@ -514,8 +522,12 @@ module psc_tb;
 
   // APB master
 
+  // defined core registers; ID, STATUS and undefined addresses are answered in the pclk domain
   function automatic bit core_register(int addr);
-    return (addr & 12'hffc) >= 12'h010;
+    int a = addr & 12'hffc;
+    if (a == 12'h010 || a == 12'h014 || a == 12'h020 || a == 12'h024 || a == 12'h028) return 1;
+    if (a == 12'h030 || a == 12'h034 || a == 12'h038) return 1;
+    return a >= 12'h100 && a < 12'h500 && (a & 12'h0ff) <= 12'h02c;
   endfunction
 
   // one access; returns 0 if presetn cut it off
@@ -540,6 +552,7 @@ module psc_tb;
     apb_paddr = 12'(addr);
     apb_pwdata = write ? wdata : 32'(rng.next64());
     @(posedge pclk);
+    apb_t_setup_end = cyc;
     #1.0;
     waits = 0;
     if (presetn) begin
@@ -568,7 +581,7 @@ module psc_tb;
     apb_psel = 1'b0;
     apb_penable = 1'b0;
     if (done) check_slverr(addr, slverr, waits);
-    if (write && done && !slverr) model.reg_write_end(addr, wdata, apb_t_end);
+    if (write && done && !slverr) model.reg_write_end(addr, wdata, apb_t_setup_end, apb_t_end);
     apb_end_time = $realtime;
     apb_busy = 1'b0;
   endtask
@@ -578,9 +591,11 @@ module psc_tb;
     bit down_all = core_down || (!core_live && t_rst_fall <= apb_t_start);
     bit up_all = core_live && t_live < apb_t_start - 40 && t_rst_fall < t_live;
     if (!core_register(addr)) begin
-      if (slverr) model.fail($sformatf("APB access to %h (pclk register) ended with pslverr", addr));
+      if (slverr) model.fail($sformatf("APB access to %h (pclk domain) ended with pslverr", addr));
+      if (waits != 0) model.fail($sformatf("APB access to %h (pclk domain) took %0d wait states, expected none", addr, waits));
       return;
     end
+    if (!slverr && up_all && (waits < 3 || waits > 5)) model.fail($sformatf("APB access to core register %h took %0d wait states, expected 3 to 5", addr, waits));
     if (slverr && up_all) model.fail($sformatf("APB access to %h ended with pslverr while the core was running", addr));
     if (!slverr && down_all && apb_t_start > t_rst_fall + 40) model.fail($sformatf("APB access to %h during core reset ended without pslverr", addr));
     if (slverr && waits > 4 && down_all && apb_t_start > t_rst_fall + 40) model.fail($sformatf("APB access to %h during core reset waited %0d pclk cycles", addr, waits));
@@ -1039,14 +1054,14 @@ module psc_tb;
     end
   endtask
 
-  // tm_ready low is only allowed while the destination port has all its cells in use
+  // tm_ready low is only allowed while the destination port has fewer than four cells free
   bit ingress_watch;
   int ingress_stalls;
   bit ingress_stalled;
   always @(posedge clk) begin
     if (ingress_watch && core_live && tm_valid && !tm_ready) begin
       ingress_stalls++;
-      if (model.cells_in_use(tm_port) < CELLS - 2 && !ingress_stalled)
+      if (model.cells_in_use(tm_port) < CELLS - 3 && !ingress_stalled)
         model.fail($sformatf("tm_ready low for port %0d with %0d of its cells in use", tm_port, model.cells_in_use(tm_port)));
       ingress_stalled = 1'b1;
     end else if (tm_ready) begin
@@ -1937,12 +1952,22 @@ module psc_tb;
     start_run(1024, 1'b1);
     calibrate(0);
     $display("cycle %0d: start of the test proper", cyc);
-    for (int p = 0; p < 4; p++) reg_write(port_reg(p, 12'h04), 2);
+    // no more than 64 armings a frame and port, so that none may slip to the next frame:
+    // half the ONUs doze for three frames, the other half sleep for two from the next frame
+    for (int p = 0; p < 4; p++) begin
+      reg_write(port_reg(p, 12'h04), 3);
+      reg_write(port_reg(p, 12'h08), 2);
+    end
     ports = '{0, 1, 2, 3};
-    for (int o = 0; o < onus; o++) all_onus.push_back(o);
     holders = '{7, 64, onus - 1};
+    for (int o = 0; o < onus / 2; o++) all_onus.push_back(o);
     wait_phase(0, 30, 60);
     ploam_burst(ports, all_onus, 1);
+    all_onus.delete();
+    for (int o = onus / 2; o < onus; o++) all_onus.push_back(o);
+    wait_phase(0, 30, 60);
+    ploam_burst(ports, all_onus, 2);
+    for (int o = 0; o < onus / 2; o++) all_onus.push_back(o);
     wait_cycles(40);
     for (int p = 0; p < 4; p++) foreach (holders[i]) void'(queue_frame(p, holders[i], 64 + 64 * i));
     tm_drain();
@@ -1953,11 +1978,12 @@ module psc_tb;
       int got = model.wg_order[p].size() - start_order[p];
       if (model.last_expiry_order[p].size() != onus) model.fail($sformatf("bench: port %0d model expected %0d expiries at the tick", p, model.last_expiry_order[p].size()));
       if (got != onus) model.fail($sformatf("port %0d: %0d wake-up grants after the tick, expected %0d", p, got, onus));
-      for (int i = 0; i < got && i < model.last_expiry_order[p].size(); i++) begin
-        if (model.wg_order[p][start_order[p] + i] != model.last_expiry_order[p][i]) begin
-          model.fail($sformatf("port %0d: wake-up grant %0d of the tick for ONU %0d, expected ONU %0d (holders first, then by index)", p, i, model.wg_order[p][start_order[p] + i], model.last_expiry_order[p][i]));
-          break;
-        end
+      // every ONU once; the order is held to the rule of two grants chosen ahead by the model
+      begin
+        int seen[256];
+        foreach (seen[o]) seen[o] = 0;
+        for (int i = start_order[p]; i < model.wg_order[p].size(); i++) seen[model.wg_order[p][i]]++;
+        for (int o = 0; o < onus; o++) if (seen[o] != 1) model.fail($sformatf("port %0d: %0d wake-up grants for ONU %0d after the tick, expected 1", p, seen[o], o));
       end
     end
     log_check("expire_all", 64);
