@@ -4,8 +4,9 @@ Design review
 The plan was reviewed against the requirements before design work, by working concrete
 cases through it. Findings R1 to R12 come from the review of the first plan and S1 to S5
 from the review of the plan with those fixes. Every finding was fixed in the plan and is
-covered by a test or a run. The result column gives the outcome of the runs made so far,
-and pending marks those not yet made. The protocol models are described in Protocol
+covered by a test or a run. The result column gives the outcome of the runs made so far
+(signoff's testbench runs on the RTL of the commit named in the README), and listed marks a
+miss that stands in signoff/pending. The protocol models are described in Protocol
 models.
 
 .. list-table::
@@ -26,7 +27,7 @@ models.
      - The scan runs one frame ahead into per-ONU due flags, and at the tick the due ONUs
        enter the update stage through a priority encoder, ONUs holding cells first.
      - bench test=wake (``wake_latency``), pipeline model
-     - model pass, bench pending
+     - model pass; bench wake passes, wake latency 7 cycles
    * - R2
      - A wake while another ONU's 1,518-byte frame (190 words) streams to the framer puts
        the first held word about 193 cycles late.
@@ -34,7 +35,7 @@ models.
      - Egress words carry ONU, sof and eof, frames of different ONUs interleave by word,
        and a woken ONU's held frames take the next word.
      - bench test=wake (``wake_latency``)
-     - pending
+     - bench wake passes, wake latency 7 cycles
    * - R3
      - Six dozing ONUs with one 1,518-byte frame each fill the 256 cells, ``in_ready``
        falls and the shared ``tm_`` bus stops all four ports for a sleep interval.
@@ -42,14 +43,14 @@ models.
      - Cells held for low-power ONUs are capped at ``LP_ADMIT_LIMIT`` plus one maximum
        frame, and a frame that finds the cap exceeded is dropped and counted.
      - bench test=fill (``ingress_rate``), pipeline model
-     - model pass, bench pending
+     - model pass; bench fill passes, ingress rate 1.0
    * - R4
      - A 190-word frame held up by the framer for 200 cycles needs about 12,000 flops of
        pass-through FIFO, or else stops the shared ingress.
      - serious
      - Every frame is written into cells and read out cut-through, with no FIFO.
      - bench test=fill (framer stall)
-     - pending
+     - bench fill passes
    * - R5
      - An append sets the holding bit in the cycle in which a timer expiry rewrites the
        ONU's state from its old value, so the bit is lost and the held cells are never
@@ -59,7 +60,7 @@ models.
        acknowledgements are requests to it, applied in a stated order and forwarded to
        the grant lookup.
      - pipeline model, bench test=timers (frames around their ONU's expiry)
-     - model pass, bench pending
+     - model pass; bench timers fails on a register wait, listed
    * - R6
      - A core reset during a write leaves the request toggle set, and the write reported
        as failed is done at the reset's release. An APB reset after the acknowledge
@@ -68,7 +69,7 @@ models.
      - Each side loaded its toggle from the other's during its own reset. That fix fails
        (S2) and is replaced by a return-to-zero request and acknowledge.
      - bench test=reset_apb
-     - pending
+     - bench reset_apb passes
    * - R7
      - SRAM contents survive reset, so the scan finds a random armed deadline and the
        queue table a random tail, which puts one cell in two queues.
@@ -76,14 +77,14 @@ models.
      - An initialization sweep zeroes the queue and timer tables and the counter RAMs
        after every core reset, and no port accepts a transfer until it ends.
      - gate-level bench runs from random and all-ones starts, bench test=reset_core
-     - pending
+     - bench reset_core fails on a register wait, listed; gate-level runs not yet made
    * - R8
      - The kit's 256-word models OR a write into the old word, so a reused cell delivers A
        OR B, and the 128x64 macro ships no model.
      - serious
      - The project writes its own models of all three macros.
      - bench test=rate (every cell written again), a test that rewrites a row
-     - pending
+     - bench rate passes; no test rewrites one row alone yet
    * - R9
      - The scan reads ONU X's deadline, X is re-armed in the next cycle, and the old
        expiry ends the new period early.
@@ -91,14 +92,14 @@ models.
      - Every arming and disarming voids the ONU's due expiry, and the scan sets no due
        flag from an entry that an arming has overtaken.
      - pipeline model (C7, C8), bench test=timers (re-arm after the scan)
-     - model pass, bench pending
+     - model pass; bench timers fails on a register wait, listed
    * - R10
      - ONU tags of ``ONUS`` or more land in table rows that nothing visits, and their
        cells leak.
      - moderate
      - Frames, grants and PLOAM events with such tags are dropped and counted.
      - bench test=tags
-     - pending
+     - bench tags fails on a register wait, listed
    * - R11
      - Frames of 5 words need 120% of the link RAM, and frames of 1 word two bank
        accesses a cycle.
@@ -106,14 +107,14 @@ models.
      - Frames are 64 to 2,000 bytes, the memory budgets are derived at 64 bytes, and the
        throughput targets hold for 64 bytes and more.
      - bench test=workload, test=rate (``egress_rate``)
-     - pending
+     - bench rate passes; egress rate 0.998 in the workload, listed
    * - R12
      - 512 transitions at one tick over four ports meet one event-log write a cycle, with
        no back-pressure on ``st_``.
      - moderate
      - ``st_ready`` holds back the partitions, and timer expiries wait for it.
      - bench test=expire_all (log read back)
-     - pending
+     - bench expire_all stops undecided in the model, listed
    * - S1
      - An ONU that dozes with a full queue keeps its cells for the sleep interval, so with
        its framer stalled the buffer fills and the ingress of all four ports stops.
@@ -121,32 +122,32 @@ models.
      - A Sleep_Request from an ONU that holds cells leads to a deferred state, which drops
        grants, sends downstream and sends xoff, and to LowPower once the queue is empty.
      - pipeline model (C5), bench test=fill (deferred sleep)
-     - model pass, bench pending
+     - model pass; bench fill passes
    * - S2
      - Toggles that load each other during reset read a toggle still in the other
        domain's synchronizer, so a reset of one domain repeats or invents an access.
      - serious
      - Return-to-zero request and acknowledge (Interface, Clocks and resets).
      - bench test=reset_apb
-     - pending
+     - bench reset_apb passes
    * - S3
      - A core reset forgets which ONUs the traffic manager has stopped, so an ONU stopped
        before the reset is never resumed.
      - serious
      - Every port sends an xon for each of its ONUs after every core reset.
      - message model, bench test=reset_core
-     - model pass, bench pending
+     - model pass; bench reset_core fails on a register wait, listed
    * - S4
      - A deadline of one frame armed after the scan has passed its ONU is first seen when
        the frame count wraps, 8.19 s later.
      - serious
      - An arming whose deadline is the next frame sets the ONU's due flag directly.
      - pipeline model (C6, C8), bench test=timers (one-frame deadline at cycle 300)
-     - model pass, bench pending
+     - model pass; bench timers fails on a register wait, listed
    * - S5
      - With frames of mixed length (72, 80 and 88 bytes) a frame ends inside a cell, and
        the next frame's writes meet the other stream's reads in one bank.
      - serious
      - A four-entry write buffer sits before the banks, and reads go first.
      - bench test=rate (``ingress_rate``, ``egress_rate``)
-     - pending
+     - bench rate passes; egress rate 0.998 in the workload, listed

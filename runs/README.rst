@@ -286,6 +286,17 @@ tracks, and DRC is the router's violation count.
      - not routed
      - see record
      - 9,480
+   * - `12 <12_partition_routed_final_rtl.rst>`_
+     - psc_port
+     - routed, GDS, sign-off layout and decks
+     - 1298.7
+     - +104.0
+     - 0
+     - +19.3
+     - 0
+     - 0
+     - 9,036
+     - 32,968
 
 Area is the placed cell and macro area, the partitions included at the top (the synthesis area
 at the synth stage, and for a routed run the routed area with taps and fillers aside); cells are
