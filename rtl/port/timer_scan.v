@@ -86,18 +86,15 @@ module timer_scan #(
 
     wire [63:0] rdata;
 
-    // operations of the frame before the tick, in the engine and chosen next
-    reg eng_old;
-    reg next_old;
     reg next_valid;
 
-    // memory port: sweep, then scan, then engine; the scan starts once the operations of the
-    // frame before have written their rows, so that their expiries are applied at this tick
+    // memory port: sweep, then engine, then scan; the engine takes at most two cycles in five,
+    // so a register access or an arming made before the tick never waits for a whole pass, and
+    // the pass still ends far inside its frame
     wire eng_busy    = (eng_state != ENG_IDLE);
-    wire scan_hold   = (scan_row == 7'd0) && ((eng_busy && eng_old) || (next_valid && (next_old || select_old)));
-    wire scan_issue  = !init_active && scan_active && !scan_hold;
-    wire eng_issue   = !init_active && !scan_issue && (eng_state == ENG_READ);
-    wire eng_commit  = !init_active && !scan_issue && (eng_state == ENG_WRITE) && !tick;
+    wire eng_issue   = !init_active && (eng_state == ENG_READ);
+    wire eng_commit  = !init_active && (eng_state == ENG_WRITE) && !tick;
+    wire scan_issue  = !init_active && scan_active && !eng_issue && !eng_commit;
 
     wire        ram_ce    = init_active || scan_issue || eng_issue || eng_commit;
     wire        ram_we    = init_active || eng_commit;
@@ -196,27 +193,8 @@ module timer_scan #(
     wire [7:0] select_onu = next_onu;
     wire       select_arm = next_arm;
 
-    // an operation chosen before the tick, or an arming pending at it, is of the frame before;
-    // its deadline counts from that frame
+    // an arming pending at the tick is of the frame before, and its deadline counts from it
     wire select_old = old_padded[{1'b0, next_onu}];
-
-    always @(posedge clk) begin
-        if (!rst_n) begin
-            next_old <= 1'b0;
-            eng_old  <= 1'b0;
-        end else begin
-            if (tick) begin
-                next_old <= choose || next_valid;
-            end else if (choose) begin
-                next_old <= 1'b0;
-            end
-            if (eng_select) begin
-                eng_old <= tick || next_old || select_old;
-            end else if (tick) begin
-                eng_old <= 1'b1;
-            end
-        end
-    end
 
     always @(posedge clk) begin
         if (!rst_n) begin
@@ -328,7 +306,7 @@ module timer_scan #(
     // the row is registered as read, and the new entry is formed from the register in the next
     // cycle, because the macro's read leaves too little of the cycle for the deadline sum
     wire [11:0] read_own   = eng_onu[0] ? rdata[43:32] : rdata[11:0];
-    wire [31:0] entry      = eng_onu[0] ? eng_row[63:32] : eng_row[31:0];
+    wire [15:0] entry_low  = eng_onu[0] ? eng_row[47:32] : eng_row[15:0];
 
     // the deadline from the port's interval is summed while the row is read, and the one from
     // the ONU's own interval beside the choice between them; both sums select their upper byte
@@ -371,11 +349,12 @@ module timer_scan #(
     wire        own_chosen    = (eng_kind != 2'd3) && (eng_own_interval != 12'd0);
     wire [15:0] deadline      = own_chosen ? own_deadline : eng_port_deadline;
 
-    wire [31:0] new_entry = eng_arm   ? {deadline, entry[15:0]} :
-                            eng_write ? {entry[31:16], 4'd0, eng_own} :
-                                        entry;
+    wire [31:0] new_entry = {deadline, entry_low};
 
     wire [63:0] new_row = eng_onu[0] ? {new_entry, eng_row[31:0]} : {eng_row[63:32], new_entry};
+
+    // an interval write needs no sum, so its row is formed as read and written a cycle earlier
+    wire [63:0] write_row = eng_onu[0] ? {rdata[63:48], 4'd0, eng_own, rdata[31:0]} : {rdata[63:16], 4'd0, eng_own};
 
     always @(posedge clk) begin
         if (!rst_n) begin
@@ -420,11 +399,13 @@ module timer_scan #(
                 end
                 ENG_DATA: begin
                     if (eng_data) begin
-                        eng_row           <= rdata;
+                        eng_row           <= eng_arm ? rdata : write_row;
                         eng_port_deadline <= port_deadline;
                         eng_own_interval  <= read_own;
-                        if (eng_arm || eng_write) begin
+                        if (eng_arm) begin
                             eng_state <= ENG_CALC;
+                        end else if (eng_write) begin
+                            eng_state <= ENG_WRITE;
                         end else begin
                             eng_state <= ENG_IDLE;
                         end
