@@ -136,12 +136,20 @@ module egress_path #(
     wire [7:0]  hand_jump;
     wire        hand_info_valid;
     wire [23:0] hand_info;
+    wire        hand_snoop_ok;
 
     reg  f_loading;
     wire drain_free = !reader_busy[DRAIN] && !drain_loading;
 
-    // the place the first-cell reader leaves waits a cycle in a register, then goes to the
-    // drain reader or back to the queue table
+    // link writes of the hand-over cycle to the cell handed on
+    wire        hand_hit_a    = hand_snoop_ok && lw_valid && (lw_cell == hand_cell);
+    wire        hand_hit_b    = hand_snoop_ok && lw2_valid && (lw2_cell == hand_cell);
+    wire        hand_iv_now   = hand_info_valid || hand_hit_a || hand_hit_b;
+    wire [23:0] hand_info_now = hand_hit_a ? lw_entry : hand_hit_b ? lw2_entry : hand_info;
+
+    // the place the first-cell reader leaves goes straight to a free drain reader; otherwise it
+    // waits a cycle in a register, then goes to the drain reader or back to the queue table
+    wire hand_direct = hand_valid && drain_free;
     reg        held_valid;
     reg        held_fs;
     reg [7:0]  held_cell;
@@ -169,7 +177,7 @@ module egress_path #(
             held_info_valid <= 1'b0;
             held_info       <= 24'd0;
         end else begin
-            held_valid <= hand_valid;
+            held_valid <= hand_valid && !drain_free;
             if (hand_valid) begin
                 held_fs         <= hand_fs;
                 held_cell       <= hand_cell;
@@ -178,8 +186,8 @@ module egress_path #(
                 held_open       <= hand_open;
                 held_phase      <= hand_phase;
                 held_jump       <= hand_jump;
-                held_info_valid <= hand_info_valid;
-                held_info       <= hand_info;
+                held_info_valid <= hand_iv_now;
+                held_info       <= hand_info_now;
             end
         end
     end
@@ -252,7 +260,49 @@ module egress_path #(
 
             // a cell that is still being written is read one word behind the ingress; whether it
             // starts a frame is known from how the reader got there, since cell numbers are reused
-            wire exists = !wt && (iv_now ? (k <= nw) : (live && ({1'b0, k} + 3'd2 <= ing_count) && (fk || k != 2'd0)));
+            // the head read of a woken ONU can go ahead of link writes issued in the cycle in
+            // which the reader is loaded; those writes are taken a cycle later, and the word
+            // waits for them
+            wire        late_hit;
+            wire [23:0] late_entry;
+
+            if (c == FIRST) begin : late
+                reg        a_valid;
+                reg [7:0]  a_cell;
+                reg [23:0] a_entry;
+                reg        b_valid;
+                reg [7:0]  b_cell;
+                reg [23:0] b_entry;
+
+                always @(posedge clk) begin
+                    if (!rst_n) begin
+                        a_valid <= 1'b0;
+                        a_cell  <= 8'd0;
+                        a_entry <= 24'd0;
+                        b_valid <= 1'b0;
+                        b_cell  <= 8'd0;
+                        b_entry <= 24'd0;
+                    end else begin
+                        a_valid <= wake_read_valid && lw_valid;
+                        a_cell  <= lw_cell;
+                        a_entry <= lw_entry;
+                        b_valid <= wake_read_valid && lw2_valid;
+                        b_cell  <= lw2_cell;
+                        b_entry <= lw2_entry;
+                    end
+                end
+
+                wire a_hit = a_valid && (a_cell == at_cell);
+                wire b_hit = b_valid && (b_cell == at_cell);
+
+                assign late_hit   = a_hit || b_hit;
+                assign late_entry = a_hit ? a_entry : b_entry;
+            end else begin : no_late
+                assign late_hit   = 1'b0;
+                assign late_entry = 24'd0;
+            end
+
+            wire exists = !wt && !late_hit && (iv_now ? (k <= nw) : (live && ({1'b0, k} + 3'd2 <= ing_count) && (fk || k != 2'd0)));
             wire [7:0] onu_w = (c == GLOBAL) ? (iv_now ? ionu : ing_onu) : onu;
             wire last_w  = iv_now && (k == nw);
             wire eof_w   = last_w && eof_c;
@@ -342,6 +392,7 @@ module egress_path #(
                 assign hand_jump       = jump;
                 assign hand_info_valid = !do_jump && (pv || arrive_pre);
                 assign hand_info       = pv ? pre : lr_data;
+                assign hand_snoop_ok   = !do_jump;
             end
 
             // link reads: this cell's entry, then the next one ahead of time
@@ -366,6 +417,7 @@ module egress_path #(
             wire drain_inside = drain_open && (ing_chain_first || drain_read_flag);
             wire load_drain   = (c == DRAIN) && drain_read_valid;
             wire load_hand    = (c == DRAIN) && held_valid && drain_free;
+            wire load_direct  = (c == DRAIN) && hand_direct;
 
             always @(posedge clk) begin
                 if (!rst_n) begin
@@ -403,6 +455,10 @@ module egress_path #(
                     if (arrive_pre) begin
                         pv  <= 1'b1;
                         pre <= lr_data;
+                    end
+                    if (late_hit) begin
+                        iv   <= 1'b1;
+                        info <= late_entry;
                     end
                     if (lw2_valid && lw2_cell == at_cell) begin
                         iv   <= 1'b1;
@@ -486,15 +542,6 @@ module egress_path #(
                         phase <= wake_inside;
                         jump  <= ing_first;
 
-                        // the head read may have gone ahead of writes to the same cell
-                        if (lw2_valid && lw2_cell == first_cell) begin
-                            iv   <= 1'b1;
-                            info <= lw2_entry;
-                        end
-                        if (lw_valid && lw_cell == first_cell) begin
-                            iv   <= 1'b1;
-                            info <= lw_entry;
-                        end
                     end
 
                     // a chain resumed inside a frame resumes after the one cell that the
@@ -532,6 +579,24 @@ module egress_path #(
                         open  <= held_open;
                         phase <= held_phase;
                         jump  <= held_jump;
+                    end
+
+                    if (load_direct) begin
+                        v     <= 1'b1;
+                        fs    <= hand_fs;
+                        fk    <= 1'b1;
+                        at_cell  <= hand_cell;
+                        k     <= 2'd0;
+                        words <= 8'd4;
+                        iv    <= hand_iv_now;
+                        info  <= hand_info_now;
+                        pv    <= 1'b0;
+                        wt    <= 1'b0;
+                        onu   <= hand_onu;
+                        tail  <= hand_tail;
+                        open  <= hand_open;
+                        phase <= hand_phase;
+                        jump  <= hand_jump;
                     end
                 end
             end
@@ -586,7 +651,7 @@ module egress_path #(
     wire   wake_req       = wake_read_valid;
     wire link_open      = lr_grant && link_quiet;
 
-    // the first-cell reader's reads go ahead of link writes, which keeps the wake latency
+    // the first-cell reader's reads go ahead of queued link writes, which keeps the wake latency
     assign lr_first_cell     = wake_req ? wake_read_head : link_target[FIRST];
     assign link_take[FIRST]  = (link_open || link_ahead) && (wake_req || (!wake_read_valid && link_req[FIRST]));
     assign link_take[GLOBAL] = link_open && !wake_req && !(link_req[FIRST] && !wake_read_valid) && link_req[GLOBAL];

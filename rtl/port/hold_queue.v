@@ -381,14 +381,16 @@ module hold_queue #(
     endgenerate
 
     // link memory: writes queue and go first, so a granted read sees every earlier write. A read
-    // of the first-cell reader goes ahead of the writes when at most one is queued and that one
-    // is for another cell; the reader takes the writes of that cycle from the write ports as
-    // they are issued, and a read ahead leaves at most one more entry in the queue.
-    reg [2:0]  link_depth;
-    reg [31:0] link_queue [0:6];
+    // of the first-cell reader goes ahead of the writes when at most six are queued and none is
+    // for its cell; the reader takes the writes of that cycle from the write ports as they are
+    // issued. A read ahead leaves one more entry in the queue than a drain would; with reads
+    // ahead only up to six entries, the words that still arrive after ready falls fill at most
+    // nine of the ten.
+    reg [3:0]  link_depth;
+    reg [31:0] link_queue [0:9];
 
     wire link_writes = lw_valid || lw2_valid;
-    wire link_busy   = (link_depth != 3'd0);
+    wire link_busy   = (link_depth != 4'd0);
     wire urgent      = lr_urgent && lr_valid;
     wire link_drain  = link_busy && !urgent;
     wire link_direct = !link_busy && link_writes && !urgent;
@@ -396,7 +398,7 @@ module hold_queue #(
     wire [31:0] push_first  = lw_valid ? {lw_cell, lw_entry} : {lw2_cell, lw2_entry};
     wire [31:0] push_second = {lw2_cell, lw2_entry};
 
-    wire [2:0] link_after   = link_depth - {2'd0, link_drain};
+    wire [3:0] link_after   = link_depth - {3'd0, link_drain};
     wire       queue_first  = (link_busy || urgent) && link_writes;
     wire       queue_second = lw_valid && lw2_valid;
 
@@ -404,14 +406,14 @@ module hold_queue #(
 
     always @(posedge clk) begin
         if (!rst_n) begin
-            link_depth <= 3'd0;
-            for (q = 0; q < 7; q = q + 1) begin
+            link_depth <= 4'd0;
+            for (q = 0; q < 10; q = q + 1) begin
                 link_queue[q] <= 32'd0;
             end
         end else begin
-            link_depth <= link_after + {2'd0, queue_first} + {2'd0, queue_second};
+            link_depth <= link_after + {3'd0, queue_first} + {3'd0, queue_second};
             if (link_drain) begin
-                for (q = 0; q < 6; q = q + 1) begin
+                for (q = 0; q < 9; q = q + 1) begin
                     link_queue[q] <= link_queue[q + 1];
                 end
             end
@@ -419,7 +421,7 @@ module hold_queue #(
                 link_queue[link_after] <= push_first;
             end
             if (queue_second && queue_first) begin
-                link_queue[link_after + 3'd1] <= push_second;
+                link_queue[link_after + 4'd1] <= push_second;
             end
             if (queue_second && !queue_first) begin
                 link_queue[link_after] <= push_second;
@@ -427,13 +429,24 @@ module hold_queue #(
         end
     end
 
+    // queued writes for the cell a first-cell read wants
+    wire [5:0] link_match;
+
+    genvar lm;
+
+    generate
+        for (lm = 0; lm < 6; lm = lm + 1) begin : link_compare
+            assign link_match[lm] = (link_depth > lm) && (link_queue[lm][31:24] == lr_first_cell);
+        end
+    endgenerate
+
     assign lr_grant   = !link_busy && !link_writes;
-    assign link_ahead = !link_busy || ((link_depth == 3'd1) && (link_queue[0][31:24] != lr_first_cell));
+    assign link_ahead = !link_busy || ((link_depth <= 4'd6) && (link_match == 6'd0));
 
     // up to two link writes a word and one drained a cycle: the four words that can still
-    // arrive after ready falls fit in six entries, and the seventh takes the writes of a cycle
-    // given to a first-cell read
-    assign link_room = (link_depth <= 3'd1);
+    // arrive after ready falls add at most four entries, and at most one more for each read
+    // ahead, which stops once six are queued
+    assign link_room = (link_depth <= 4'd1);
 
     wire [31:0] link_write = link_drain ? link_queue[0] : push_first;
     wire        link_ce    = link_drain || link_direct || (lr_valid && (lr_grant || urgent));
@@ -587,17 +600,42 @@ module hold_queue #(
     );
 
     // a write in flight and a new read never share the port: take_op waits for op_valid to clear
-    wire [3:0] dec_after = dec_depth - {3'd0, take_dec};
-    wire [3:0] in_after  = in_depth - {3'd0, take_in};
     wire [1:0] rs_after  = rs_depth - {1'b0, take_rs};
 
+    // new operations land behind a queue as registered, and a take then shifts the whole
+    // queue, so that the take, which the wake-up read makes late, only selects at the end
     wire [24:0] ia_word = {ia_kind, ia_onu, ia_cell, ia_info};
     wire [24:0] ib_word = {ib_kind, ib_onu, ib_cell, ib_info};
     wire [24:0] ic_word = {ic_kind, ic_onu, ic_cell, ic_info};
-    wire [3:0]  ib_slot = in_after + {3'd0, ia_valid};
+    wire [3:0]  ia_slot = in_depth;
+    wire [3:0]  ib_slot = ia_slot + {3'd0, ia_valid};
     wire [3:0]  ic_slot = ib_slot + {3'd0, ib_valid};
 
+    reg [24:0] in_landed [0:8];
+    reg [7:0]  dec_landed [0:8];
+
     integer e;
+
+    always @(*) begin
+        for (e = 0; e < 9; e = e + 1) begin
+            dec_landed[e] = (e < 8) ? dec_queue[e] : 8'd0;
+            if (dec_valid && dec_depth == e[3:0]) begin
+                dec_landed[e] = dec_onu;
+            end
+        end
+        for (e = 0; e < 9; e = e + 1) begin
+            in_landed[e] = (e < 8) ? in_queue[e] : 25'd0;
+            if (ia_valid && ia_slot == e[3:0]) begin
+                in_landed[e] = ia_word;
+            end
+            if (ib_valid && ib_slot == e[3:0]) begin
+                in_landed[e] = ib_word;
+            end
+            if (ic_valid && ic_slot == e[3:0]) begin
+                in_landed[e] = ic_word;
+            end
+        end
+    end
 
     always @(posedge clk) begin
         if (!rst_n) begin
@@ -613,31 +651,15 @@ module hold_queue #(
             rs_queue[0] <= 18'd0;
             rs_queue[1] <= 18'd0;
         end else begin
-            if (take_in) begin
-                for (e = 0; e < 7; e = e + 1) begin
-                    in_queue[e] <= in_queue[e + 1];
-                end
+            for (e = 0; e < 8; e = e + 1) begin
+                in_queue[e] <= take_in ? in_landed[e + 1] : in_landed[e];
             end
-            if (ia_valid) begin
-                in_queue[in_after[2:0]] <= ia_word;
-            end
-            if (ib_valid) begin
-                in_queue[ib_slot[2:0]] <= ib_word;
-            end
-            if (ic_valid) begin
-                in_queue[ic_slot[2:0]] <= ic_word;
-            end
-            in_depth <= ic_slot + {3'd0, ic_valid};
+            in_depth <= ic_slot + {3'd0, ic_valid} - {3'd0, take_in};
 
-            if (take_dec) begin
-                for (e = 0; e < 7; e = e + 1) begin
-                    dec_queue[e] <= dec_queue[e + 1];
-                end
+            for (e = 0; e < 8; e = e + 1) begin
+                dec_queue[e] <= take_dec ? dec_landed[e + 1] : dec_landed[e];
             end
-            if (dec_valid) begin
-                dec_queue[dec_after[2:0]] <= dec_onu;
-            end
-            dec_depth <= dec_after + {3'd0, dec_valid};
+            dec_depth <= dec_depth + {3'd0, dec_valid} - {3'd0, take_dec};
 
             if (take_rs) begin
                 rs_queue[0] <= rs_queue[1];
