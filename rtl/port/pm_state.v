@@ -119,8 +119,8 @@ module pm_state #(
     wire [ONUS-1:0] f_mode0;
     wire [ONUS-1:0] f_mode1;
     wire [ONUS-1:0] q_change;
-    wire [ONUS-1:0] q_mode0;
-    wire [ONUS-1:0] q_mode1;
+    wire [ONUS-1:0] mode_low;
+    wire [ONUS-1:0] mode_high;
     wire [ONUS-1:0] level_rule;
     wire [ONUS-1:0] rel_t;
     wire [ONUS-1:0] rel_p;
@@ -204,8 +204,8 @@ module pm_state #(
                 wire [1:0] kind4 = q_hit ? LOW : kind3;
 
                 assign q_change[i] = q_hit;
-                assign q_mode0[i]  = q_hit && mode2[0];
-                assign q_mode1[i]  = q_hit && mode2[1];
+                assign mode_low[i]   = mode[0];
+                assign mode_high[i]  = mode[1];
 
                 // PM_EN level rule, only on a state that no request moved this cycle
                 // AwakeForced leaves only once its Sleep_Allow(OFF) has been sent
@@ -293,7 +293,12 @@ module pm_state #(
     assign log_f_valid = |f_wake;
     assign log_f_state = code_of(ALERTED, {|f_mode1, |f_mode0});
     assign log_q_valid = |q_change;
-    assign log_q_state = code_of(LOW, {|q_mode1, |q_mode0});
+    // a deferred ONU keeps its mode through the timer and PLOAM requests that precede the queue
+    // change, so the new state's mode is read from the registers
+    wire [256:0] low_padded  = {{(257 - ONUS){1'b0}}, mode_low};
+    wire [256:0] high_padded = {{(257 - ONUS){1'b0}}, mode_high};
+
+    assign log_q_state = code_of(LOW, {high_padded[{1'b0, hc_onu}], low_padded[{1'b0, hc_onu}]});
     assign pl_bad      = |p_bad;
     assign exp_applied = |t_any;
     assign release_t   = |rel_t;
