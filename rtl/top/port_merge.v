@@ -1,6 +1,6 @@
 module port_merge #(
-    parameter WIDTH = 8,
-    parameter STALL = 1
+    parameter WIDTH   = 8,
+    parameter AT_EXIT = 1
 ) (
     input  wire               clk,
     input  wire               rst_n,
@@ -15,105 +15,180 @@ module port_merge #(
     input  wire               out_ready
 );
 
-    reg  [1:0]         last_port;
-    reg  [3:0]         near_ready;
-    wire [3:0]         near_valid;
-    wire [4*WIDTH-1:0] near_data;
-    wire [3:0]         accept;
-    wire               accepted;
-    wire [1:0]         accept_port;
-    wire [WIDTH-1:0]   accept_data;
-    wire [1:0]         search_base;
-    wire [1:0]         search_start;
-    wire [7:0]         valid_twice;
-    wire [3:0]         valid_rotated;
-    wire [3:0]         first_rotated;
-    wire [7:0]         first_spread;
-    wire [3:0]         pick;
-    wire               buffer_ready_next;
+    // round robin from the port after the last one served
+    function [3:0] round_robin;
+        input [3:0] valid;
+        input [1:0] last;
+        reg   [1:0] start;
+        reg   [7:0] twice;
+        reg   [3:0] rotated;
+        reg   [3:0] first;
+        reg   [7:0] spread;
+        begin
+            start       = last + 2'd1;
+            twice       = {valid, valid};
+            rotated     = twice[{1'b0, start} +: 4];
+            first       = rotated & ~(rotated - 4'd1);
+            spread      = {4'b0000, first} << start;
+            round_robin = spread[3:0] | spread[7:4];
+        end
+    endfunction
 
-    // one register stage for each partition, placed in the strip beside it, so that the wire
-    // from the partition ends at a register and the round robin starts from registers
+    function [1:0] port_of;
+        input [3:0] one_hot;
+        begin
+            port_of = {one_hot[3] | one_hot[2], one_hot[3] | one_hot[1]};
+        end
+    endfunction
+
+    function [WIDTH-1:0] select;
+        input [3:0]         one_hot;
+        input [4*WIDTH-1:0] words;
+        begin
+            select = ({WIDTH{one_hot[0]}} & words[0*WIDTH +: WIDTH])
+                   | ({WIDTH{one_hot[1]}} & words[1*WIDTH +: WIDTH])
+                   | ({WIDTH{one_hot[2]}} & words[2*WIDTH +: WIDTH])
+                   | ({WIDTH{one_hot[3]}} & words[3*WIDTH +: WIDTH]);
+        end
+    endfunction
+
+    reg [1:0] last_port;
+
     genvar port;
 
     generate
-        for (port = 0; port < 4; port = port + 1) begin : g_near
-            skid_buffer #(
-                .WIDTH (WIDTH)
-            ) u_near (
-                .clk           (clk),
-                .rst_n         (rst_n),
-                .scan_en       (scan_en),
-                .enable        (enable),
-                .up_valid      (in_valid[port]),
-                .up_data       (in_data[port*WIDTH +: WIDTH]),
-                .up_ready      (in_ready[port]),
-                .up_ready_next (),
-                .down_valid    (near_valid[port]),
-                .down_data     (near_data[port*WIDTH +: WIDTH]),
-                .down_ready    (near_ready[port])
-            );
-        end
-    endgenerate
+        if (AT_EXIT) begin : g_exit
+            // a partition's message is accepted only in the cycle after it leaves the block, so
+            // that the partition counts it as sent once it is at the pins; a copy in the strip
+            // beside the partition feeds the round robin, and since the message stays on the
+            // partition's pins until it is accepted, it is copied once
+            reg  [3:0]         held;
+            reg  [3:0]         owned;
+            reg  [3:0]         released;
+            reg                word_valid;
+            reg  [1:0]         word_port;
+            reg  [WIDTH-1:0]   word_data;
+            wire [4*WIDTH-1:0] copies;
+            wire               word_clk;
 
-    // accepted word
-    assign accept = near_valid & near_ready;
-    assign accepted = |accept;
-    assign accept_port = {accept[3] | accept[2], accept[3] | accept[1]};
-    assign accept_data = ({WIDTH{accept[0]}} & near_data[0*WIDTH +: WIDTH])
-                       | ({WIDTH{accept[1]}} & near_data[1*WIDTH +: WIDTH])
-                       | ({WIDTH{accept[2]}} & near_data[2*WIDTH +: WIDTH])
-                       | ({WIDTH{accept[3]}} & near_data[3*WIDTH +: WIDTH]);
+            // the chosen port does not depend on out_ready, which only gates the load
+            wire [3:0] chosen = round_robin(held, last_port);
+            wire       room   = enable & (~word_valid | out_ready);
+            wire [3:0] take   = chosen & {4{room}};
+            wire       taken  = |take;
 
-    // round robin from the port after the last one served
-    assign search_base = accepted ? accept_port : last_port;
-    assign search_start = search_base + 2'd1;
-    assign valid_twice = {near_valid, near_valid};
-    assign valid_rotated = valid_twice[{1'b0, search_start} +: 4];
-    assign first_rotated = valid_rotated & ~(valid_rotated - 4'd1);
-    assign first_spread = {4'b0000, first_rotated} << search_start;
-    assign pick = first_spread[3:0] | first_spread[7:4];
+            for (port = 0; port < 4; port = port + 1) begin : g_copy
+                wire             copy_clk;
+                wire             copy_load = enable & in_valid[port] & ~owned[port];
+                reg  [WIDTH-1:0] copy;
 
-    // ready is registered, so it is only given while the output buffer is sure to take the word
-    always @(posedge clk) begin
-        if (!rst_n) begin
-            near_ready <= 4'b0000;
-            last_port <= 2'd0;
-        end else begin
-            near_ready <= pick & {4{enable & buffer_ready_next}};
-            last_port <= search_base;
-        end
-    end
+                clock_gate u_copy_gate (
+                    .clk       (clk),
+                    .enable    (copy_load),
+                    .scan_en   (scan_en),
+                    .gated_clk (copy_clk)
+                );
 
-    // with STALL at 0 the output is taken in every cycle in which it is valid, and out_ready is not read
-    generate
-        if (STALL) begin : g_stall
-            skid_buffer #(
-                .WIDTH (WIDTH + 2)
-            ) u_buffer (
-                .clk           (clk),
-                .rst_n         (rst_n),
-                .scan_en       (scan_en),
-                .enable        (1'b1),
-                .up_valid      (accepted),
-                .up_data       ({accept_port, accept_data}),
-                .up_ready      (),
-                .up_ready_next (buffer_ready_next),
-                .down_valid    (out_valid),
-                .down_data     ({out_port, out_data}),
-                .down_ready    (out_ready)
-            );
-        end else begin : g_plain
-            reg             valid_q;
-            reg [WIDTH+1:0] word_q;
-            wire            word_clk;
+                always @(posedge copy_clk) begin
+                    copy <= in_data[port*WIDTH +: WIDTH];
+                end
 
-            assign buffer_ready_next = 1'b1;
+                always @(posedge clk) begin
+                    if (!rst_n) begin
+                        held[port] <= 1'b0;
+                        owned[port] <= 1'b0;
+                        released[port] <= 1'b0;
+                    end else begin
+                        if (copy_load) begin
+                            held[port] <= 1'b1;
+                            owned[port] <= 1'b1;
+                        end else begin
+                            if (take[port]) begin
+                                held[port] <= 1'b0;
+                            end
+                            if (released[port]) begin
+                                owned[port] <= 1'b0;
+                            end
+                        end
+                        released[port] <= word_valid & out_ready & (word_port == port);
+                    end
+                end
+
+                assign copies[port*WIDTH +: WIDTH] = copy;
+            end
+
+            assign in_ready = released;
 
             always @(posedge clk) begin
                 if (!rst_n) begin
+                    last_port <= 2'd0;
+                    word_valid <= 1'b0;
+                end else begin
+                    if (taken) begin
+                        last_port <= port_of(chosen);
+                    end
+                    if (room) begin
+                        word_valid <= taken;
+                    end
+                end
+            end
+
+            clock_gate u_word_gate (
+                .clk       (clk),
+                .enable    (taken),
+                .scan_en   (scan_en),
+                .gated_clk (word_clk)
+            );
+
+            always @(posedge word_clk) begin
+                word_port <= port_of(chosen);
+                word_data <= select(chosen, copies);
+            end
+
+            assign out_valid = word_valid;
+            assign {out_port, out_data} = {word_port, word_data};
+        end else begin : g_every
+            // the output is taken in every cycle in which it is valid, and out_ready is not read;
+            // one register stage for each partition, placed in the strip beside it, so that the
+            // wire from the partition ends at a register and the round robin starts from registers
+            reg  [3:0]         near_ready;
+            wire [3:0]         near_valid;
+            wire [4*WIDTH-1:0] near_data;
+            reg                valid_q;
+            reg  [WIDTH+1:0]   word_q;
+            wire               word_clk;
+
+            for (port = 0; port < 4; port = port + 1) begin : g_near
+                skid_buffer #(
+                    .WIDTH (WIDTH)
+                ) u_near (
+                    .clk           (clk),
+                    .rst_n         (rst_n),
+                    .scan_en       (scan_en),
+                    .enable        (enable),
+                    .up_valid      (in_valid[port]),
+                    .up_data       (in_data[port*WIDTH +: WIDTH]),
+                    .up_ready      (in_ready[port]),
+                    .up_ready_next (),
+                    .down_valid    (near_valid[port]),
+                    .down_data     (near_data[port*WIDTH +: WIDTH]),
+                    .down_ready    (near_ready[port])
+                );
+            end
+
+            wire [3:0] accept      = near_valid & near_ready;
+            wire       accepted    = |accept;
+            wire [1:0] search_base = accepted ? port_of(accept) : last_port;
+
+            // ready is registered, so the next port is chosen a cycle ahead
+            always @(posedge clk) begin
+                if (!rst_n) begin
+                    near_ready <= 4'b0000;
+                    last_port <= 2'd0;
                     valid_q <= 1'b0;
                 end else begin
+                    near_ready <= round_robin(near_valid, search_base) & {4{enable}};
+                    last_port <= search_base;
                     valid_q <= accepted;
                 end
             end
@@ -126,7 +201,7 @@ module port_merge #(
             );
 
             always @(posedge word_clk) begin
-                word_q <= {accept_port, accept_data};
+                word_q <= {port_of(accept), select(accept, near_data)};
             end
 
             assign out_valid = valid_q;

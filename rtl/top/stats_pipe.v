@@ -60,15 +60,13 @@ module stats_pipe (
     reg  [15:0] frames_low;
     reg         frames_carry;
     reg  [47:0] frames_high;
-    reg  [23:0] frames_mid_up;
-    reg         frames_mid_full;
-    reg  [23:0] frames_top_up;
+    reg  [47:0] frames_high_up;
+    reg  [1:0]  frames_full;
     reg  [15:0] bytes_low;
     reg         bytes_carry;
     reg  [47:0] bytes_high;
-    reg  [23:0] bytes_mid_up;
-    reg         bytes_mid_full;
-    reg  [23:0] bytes_top_up;
+    reg  [47:0] bytes_high_up;
+    reg  [1:0]  bytes_full;
     reg         log_pending;
     reg         log_inflight;
 
@@ -287,7 +285,7 @@ module stats_pipe (
         .gated_clk (bytes_data_clk)
     );
 
-    // the sum is split at bits 16 and 40: the low part and the incremented upper parts are formed
+    // the sum is split every 16 bits: the low part and each incremented upper part are formed
     // as the data is read, and the write only selects, so that no carry runs into the RAM's input
     wire [7:0]  frames_add = near_frames ? near_frames_delta : 8'd0;
     wire [11:0] bytes_add  = near_bytes ? near_bytes_delta : 12'd0;
@@ -295,29 +293,29 @@ module stats_pipe (
     wire [16:0] bytes_low_sum  = {1'b0, bytes_rdata[15:0]} + {5'd0, bytes_add};
 
     always @(posedge frames_data_clk) begin
-        frames_low     <= frames_low_sum[15:0];
-        frames_carry   <= frames_low_sum[16];
+        frames_low      <= frames_low_sum[15:0];
+        frames_carry    <= frames_low_sum[16];
         frames_high     <= frames_rdata[63:16];
-        frames_mid_up   <= frames_rdata[39:16] + 24'd1;
-        frames_mid_full <= &frames_rdata[39:16];
-        frames_top_up   <= frames_rdata[63:40] + 24'd1;
+        frames_high_up  <= {frames_rdata[63:48] + 16'd1, frames_rdata[47:32] + 16'd1, frames_rdata[31:16] + 16'd1};
+        frames_full     <= {&frames_rdata[47:32], &frames_rdata[31:16]};
     end
 
     always @(posedge bytes_data_clk) begin
-        bytes_low     <= bytes_low_sum[15:0];
-        bytes_carry   <= bytes_low_sum[16];
+        bytes_low      <= bytes_low_sum[15:0];
+        bytes_carry    <= bytes_low_sum[16];
         bytes_high     <= bytes_rdata[63:16];
-        bytes_mid_up   <= bytes_rdata[39:16] + 24'd1;
-        bytes_mid_full <= &bytes_rdata[39:16];
-        bytes_top_up   <= bytes_rdata[63:40] + 24'd1;
+        bytes_high_up  <= {bytes_rdata[63:48] + 16'd1, bytes_rdata[47:32] + 16'd1, bytes_rdata[31:16] + 16'd1};
+        bytes_full     <= {&bytes_rdata[47:32], &bytes_rdata[31:16]};
     end
 
-    wire [23:0] frames_top = (frames_carry && frames_mid_full) ? frames_top_up : frames_high[47:24];
-    wire [23:0] frames_mid = frames_carry ? frames_mid_up : frames_high[23:0];
-    wire [23:0] bytes_top  = (bytes_carry && bytes_mid_full) ? bytes_top_up : bytes_high[47:24];
-    wire [23:0] bytes_mid  = bytes_carry ? bytes_mid_up : bytes_high[23:0];
-    wire [63:0] frames_sum = {frames_top, frames_mid, frames_low};
-    wire [63:0] bytes_sum  = {bytes_top, bytes_mid, bytes_low};
+    wire [2:0]  frames_up  = {frames_carry & (&frames_full), frames_carry & frames_full[0], frames_carry};
+    wire [2:0]  bytes_up   = {bytes_carry & (&bytes_full), bytes_carry & bytes_full[0], bytes_carry};
+    wire [63:0] frames_sum = {frames_up[2] ? frames_high_up[47:32] : frames_high[47:32],
+                              frames_up[1] ? frames_high_up[31:16] : frames_high[31:16],
+                              frames_up[0] ? frames_high_up[15:0] : frames_high[15:0], frames_low};
+    wire [63:0] bytes_sum  = {bytes_up[2] ? bytes_high_up[47:32] : bytes_high[47:32],
+                              bytes_up[1] ? bytes_high_up[31:16] : bytes_high[31:16],
+                              bytes_up[0] ? bytes_high_up[15:0] : bytes_high[15:0], bytes_low};
 
     // counter RAM ports
     assign read_row = stat_slot ? stat_addr[7:0] : {slot[5:4], 2'b00, slot[3:0]};
@@ -339,7 +337,7 @@ module stats_pipe (
     // event log channel
     port_merge #(
         .WIDTH (14),
-        .STALL (0)
+        .AT_EXIT (0)
     ) u_log_merge (
         .clk       (clk),
         .rst_n     (rst_n),
