@@ -310,7 +310,9 @@ may have been asleep when the reset came. ``ONU_STATE`` [6] reads 1 until that
 Sleep_Allow(OFF) has been sent. A Sleep_Allow message is pending for an
 ONU whenever the wanted value differs from the last one sent, and an xoff or xon
 message is pending whenever the wanted xoff differs from the last one sent. Each is sent
-once, through ``ploam_out`` and ``tm_xoff``, and the order among ONUs is free.
+once, through ``ploam_out`` and ``tm_xoff``, and the order among ONUs is free. A message
+counts as sent in the cycle in which it is transferred at those pins, so one held back by
+``ploam_out_ready`` or ``tm_xoff_ready`` still counts as unsent in the transitions below.
 
 Transitions, for an ONU in state S, where x stands for Doze, Sleep or Watch:
 

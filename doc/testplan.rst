@@ -20,15 +20,17 @@ such cases rare, and the model stops checking an ONU whose state it can no longe
    * - event
      - taken to act in
    * - PLOAM event
-     - 1 to 8 cycles after its transfer on ``ploam_in``
-   * - grant lookup
+     - 1 to 8 cycles after its transfer on ``ploam_in``; for grants exactly, from the grant
+       taken in the next cycle
+   * - grant lookup, against changes of other sources
      - 0 to 6 cycles after its transfer on ``dbaP``
    * - first word of a frame, for admission and holding
      - 0 to 8 cycles after its transfer on ``tm_``
    * - queue became empty
-     - 0 to 10 cycles after the last word of the ONU left on ``frP_``
+     - 0 to 10 cycles after the framer took the last word of the ONU
    * - register write
-     - from the start of the access to 12 cycles after its end
+     - from the start of the access to its end; ``FORCE_WAKE`` at most 9 cycles after the
+       edge that ends the setup phase, a ``PM_EN`` clear within ``ONUS`` cycles more
    * - expiries of one tick
      - in the cycle after the tick onwards, one per port and cycle, delayed by at most the
        number of expiries of that tick in all ports
@@ -51,47 +53,50 @@ Checks
      - passed grants leave unchanged and in order, at most 6 cycles after they were taken
        while ``bwmP_ready`` stayed high; grants to ONUs that drop grants and to tags of
        ``ONUS`` or more never leave; every wake-up grant has the format of Interface, Grant
-       word, answers a pending request, and merged requests give one grant; no wake-up grant
-       is sent while that of an ONU of lower index has been pending for more than 16 cycles
+       word, answers a pending request, and merged requests give one grant; at most two
+       wake-up grants of a higher index leave after one becomes pending
    * - ``dbaP_ready``
      - high in every cycle after one with ``bwmP_ready`` high, once the sweep has ended
    * - ``ploam_out``, ``tm_xoff``
      - each message changes the value last sent for its ONU to one that was wanted at some
        cycle after the previous message of that ONU was taken from the pending set; when the
-       sources stop, nothing is left pending; after every core reset an xon is sent for each
-       ONU of each port, which also gives ``ONUS``
+       sources stop, nothing is left pending; after every core reset a Sleep_Allow OFF and an
+       xon are sent for each ONU of each port, which also gives ``ONUS``
    * - timers
      - an ONU expires at the tick at which the frame count reaches its deadline; an arming in
-       the last 8 cycles of a frame, or closer to the tick than the PLOAM window, may expire one
-       frame later; when the first expiry of a tick is of an ONU without cells in a low-power
+       the last 8 cycles of a frame, or closer to the tick than the PLOAM window, and any
+       arming beyond the 64th of a frame in one port may expire one frame later; when the first expiry of a tick is of an ONU without cells in a low-power
        state and the grant path is idle, its wake-up grant is first valid exactly 5 cycles
        after the tick, which places the tick and shows that ticks are ``FRAME_PERIOD`` apart
    * - wake latency
      - at most 9 cycles from the wake event to the first held word taken on ``frP_``, for wakes
        that find no earlier wake of the port waiting and have ``frP_ready`` high throughout;
-       for ``FORCE_WAKE`` at most 21 cycles from the end of the access phase, and for
-       ``PM_EN`` cleared 21 cycles plus one per ONU
+       for ``FORCE_WAKE`` at most 18 cycles from the edge that ends the setup phase, and for
+       ``PM_EN`` cleared 9 cycles plus one per ONU from the end of the access
    * - ingress
-     - ``tm_ready`` falls only while the destination port has at least 254 of its cells in use
+     - ``tm_ready`` falls only while the destination port has fewer than four cells free
    * - resets
-     - outputs quiet and no transfer accepted from 8 cycles after ``rst_n`` falls until the
-       sweep ends; every port ready at most 320 cycles after ``rst_n`` rises; ``apb_pslverr``
-       only for core registers while the core is in reset or sweeping, and without waiting
+     - no transfer from the third ``clk`` edge after ``rst_n`` falls, and outputs quiet from
+       the eighth, until the sweep ends; every port ready at most 320 cycles after ``rst_n``
+       rises; ``apb_pslverr`` only for core registers while the core is in reset or sweeping,
+       and without waiting
    * - registers
      - reset values, field widths, undefined addresses and ``apb_paddr[1:0]`` as Interface,
-       Registers; ``ONU_STATE``, ``CELLS_FREE``, ``CELLS_LOW_POWER`` and ``FRAME_COUNT``
-       against the model
+       Registers; no wait state for ``ID``, ``STATUS`` and undefined addresses, 3 or 4 for
+       core registers; ``ONU_STATE``, ``CELLS_FREE``, ``CELLS_LOW_POWER`` and
+       ``FRAME_COUNT`` against the model
    * - statistics
      - counters read back after the sources stop, against the model's range; ``LOG_LOST`` no
        more than the logged changes that cannot wait; log entries of each port in order
-       against the model, with entries lost as ``LOG_LOST`` says, and ``LOG_COUNT``
+       against the model, one for each change of state code, with entries lost as
+       ``LOG_LOST`` says, and ``LOG_COUNT``
 
 Runs
 ----
 
 Every run starts with both resets asserted together at power-up and released after their
-minimum lengths plus a few cycles, waits for the xon of every ONU, writes ``FRAME_PERIOD`` and
-``PM_EN``, and places each port's tick from a one-frame expiry. ``pclk`` runs at 10 ns from an
+minimum lengths plus a few cycles, waits for the xon and Sleep_Allow OFF of every ONU, writes
+``FRAME_PERIOD`` and ``PM_EN``, and places each port's tick from a one-frame expiry. ``pclk`` runs at 10 ns from an
 offset that the seed sets, against ``clk`` at ``+period_ns``.
 
 .. list-table::
@@ -114,12 +119,15 @@ offset that the seed sets, against ``clk`` at ``+period_ns``.
      - cells for dozing ONUs up to ``LP_ADMIT_LIMIT``, exactly at the limit and beyond, with the
        other ports at full rate; a Sleep_Request with a full queue behind a stalled framer,
        deferred, then low power when the queue empties; framer stalls of 200 cycles and long
-       enough to fill the port under full-rate traffic
+       enough to fill the port under full-rate traffic; the cells beyond the cap are what keeps
+       awake traffic moving (counterexample C9)
      - R3, R4
    * - ``+test=reset_core +seed=4``
      - ``rst_n`` alone in mid-traffic at its minimum length and longer, with sleeping ONUs,
        held frames, transfers waiting on ``tm_``, ``dbaP`` and ``ploam_in`` and APB reads
-       running through it; xon for every ONU afterwards; counters and log cleared
+       running through it; xon and Sleep_Allow OFF for every ONU afterwards, the OFF held back
+       by ``ploam_out_ready`` while ``PM_EN`` is written (counterexample C3); counters and log
+       cleared
      - R7
    * - ``+test=reset_apb +seed=5``
      - ``presetn`` alone at 24 points and ``rst_n`` alone at 12 points of a write to a core
@@ -130,11 +138,16 @@ offset that the seed sets, against ``clk`` at ``+period_ns``.
      - one-frame deadlines armed at cycle 300 of a 600-cycle frame and late in it; a re-arm
        after the scan; ``FRAME_PERIOD`` rewritten within a frame; expiry order with holders
        first; alerted expiries; the ONU's own interval; armings at every phase of the scan on
-       ascending and descending ONUs; frames whose first word lands around their ONU's expiry
+       ascending and descending ONUs; frames whose first word lands around their ONU's expiry;
+       an alerted ONU with a one-frame interval, armings in the 16 cycles after a tick that
+       applies 31 expiries, re-armings for the same tick in each of the 41 cycles from a tick,
+       and wakes by request from 40 cycles before a tick to 4 after it, each judged as wake by
+       timer or by request (counterexamples C6, C8 and C7)
      - R1, R5, R9
    * - ``+test=expire_all +seed=7``
-     - every ONU of every port expires at one tick, three of each port holding cells; wake-up
-       grants in expiry order; the log read back; ``EXPIRIES``, ``WAKES`` and ``LOG_LOST``
+     - every ONU of every port expires at one tick, three of each port holding cells, armed
+       over two frames so that no port arms more than 64 in one; one wake-up grant each; the
+       log read back; ``EXPIRIES``, ``WAKES`` and ``LOG_LOST``
      - R12
    * - ``+test=tags +seed=8``
      - ONU tags ``ONUS`` to 255 on frames, grants, PLOAM events, ``FORCE_WAKE`` and
@@ -151,7 +164,10 @@ offset that the seed sets, against ``clk`` at ``+period_ns``.
      - every row of the power-management table, including bad requests, a request in the
        cycle after an alerted ONU is woken, ``PM_EN`` cleared and set with low-power and
        deferred ONUs; grants in every state; ``WAKE_GRANT``; wake-up grants merged while no
-       cycle is free; twenty xoff changes held back by ``tm_xoff_ready``; the register map
+       cycle is free; twenty xoff changes held back by ``tm_xoff_ready``; the register map;
+       grants in each cycle from 4 before to 4 after a Sleep_Request (C4); ``PM_EN`` cleared and
+       set with the Sleep_Allow OFF held back (C1); wakes answered by Sleep_Request(Awake) with
+       the OFF held back (C2); a frame from 6 cycles before to 6 after a Sleep_Request (C5)
      - R5
    * - ``+test=stress +seed=11``
      - everything at once at a 512-cycle frame with 1- to 3-frame intervals: frames with 1%

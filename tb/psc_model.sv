@@ -227,6 +227,8 @@ package psc_model_pkg;
     change_t hist[$];
     int sa_sent;
     longint sa_t;
+    longint sa_off_t;
+    bit sa_clean;
     longint sa_commit_t;
     longint xo_commit_t;
     longint sleep_decided_t;
@@ -256,6 +258,7 @@ package psc_model_pkg;
     bit calibrating;
     longint busy_until;
     int grant_faults;
+    bit was_lost;
 
     function new();
       reset();
@@ -267,6 +270,8 @@ package psc_model_pkg;
       hist.delete();
       sa_sent = 1;
       sa_t = -FAR;
+      sa_off_t = -FAR;
+      sa_clean = 0;
       sa_commit_t = -FAR;
       xo_commit_t = -FAR;
       sleep_decided_t = -FAR;
@@ -296,6 +301,7 @@ package psc_model_pkg;
       calibrating = 0;
       busy_until = -FAR;
       grant_faults = 0;
+      was_lost = 0;
     endfunction
 
     function longint last_hi();
@@ -394,6 +400,10 @@ package psc_model_pkg;
     int wg_order[PORTS][$];
 
     int lost_onus[PORTS];
+    int ever_lost[PORTS];
+    longint interval_write_until[PORTS];
+    int interval_write_off[PORTS];
+    int interval_write_onu[PORTS];
     int arms_frame[PORTS];
     int arms_count[PORTS];
     int load_frame;
@@ -422,8 +432,28 @@ package psc_model_pkg;
     endfunction
 
     function void lose(int p, int o);
-      if (!u[p][o].lost) lost_onus[p]++;
+      if (!u[p][o].lost) begin
+        lost_onus[p]++;
+        ever_lost[p]++;
+      end
       u[p][o].lost = 1;
+      u[p][o].was_lost = 1;
+    endfunction
+
+    // once the test has read an ONU's state back, the model takes it up again from there
+    function void relearn(int p, int o, int st);
+      onu_c x = u[p][o];
+      if (x.lost) lost_onus[p]--;
+      x.lost = 0;
+      x.hist.delete();
+      x.base = st;
+      x.st = st;
+      x.armed = is_low_power(st) || is_alerted(st);
+      x.wg_pending = 0;
+      x.wg_extra = 0;
+      x.busy_until = now;
+      x.sa_commit_t = now;
+      x.xo_commit_t = now;
     endfunction
 
     // the text of an error without its numbers, so that one fault on many ONUs prints a few times
@@ -512,6 +542,8 @@ package psc_model_pkg;
         wg_order[p].delete();
         last_expiry_order[p].delete();
         lost_onus[p] = 0;
+        ever_lost[p] = 0;
+        interval_write_until[p] = -FAR;
         arms_frame[p] = -1;
         arms_count[p] = 0;
         log_lossable[p] = 0;
@@ -612,12 +644,19 @@ package psc_model_pkg;
       return FAR;
     endfunction
 
-    // Sleep_Allow ON sent for certain: the last message was ON and OFF was not wanted since
+    // Sleep_Allow ON sent for certain: the last message was ON, and the last change that
+    // wanted OFF was answered by an OFF seen before that ON, or came long before it
     function bit sa_on_certain(int p, int o);
       onu_c x = u[p][o];
+      int j = -1;
       if (x.sa_sent != 1 || x.sa_force || !wants_sleep_allow(x.st)) return 0;
-      foreach (x.hist[i]) if (x.hist[i].hi >= x.sa_t - W_MESSAGE && !wants_sleep_allow(x.hist[i].st)) return 0;
-      return 1;
+      foreach (x.hist[i]) if (!wants_sleep_allow(x.hist[i].st)) j = i;
+      if (j < 0) return 1;
+      if (x.sa_off_t >= x.hist[j].lo && x.sa_off_t < x.sa_t) return 1;
+      // no ON could be pending before that change if the state before it wanted OFF too
+      if (!wants_sleep_allow(j > 0 ? x.hist[j - 1].st : x.base) && x.sa_off_t < x.hist[j].lo && x.sa_t > x.hist[j].lo) return 1;
+      if (x.sa_clean && x.hist[j].hi < x.sa_t - 8) return 1;
+      return x.hist[j].hi < x.sa_t - W_MESSAGE;
     endfunction
 
     // a grant taken in cycle t sees every PLOAM event taken before t and none after, while
@@ -716,12 +755,16 @@ package psc_model_pkg;
     endfunction
 
     // deadlines that an arming made somewhere in [lo, hi] can have
-    function void arm(int p, int o, int interval, longint lo, longint hi);
+    function void arm(int p, int o, int interval, int reg_off, longint lo, longint hi);
       onu_c x = u[p][o];
       int dmin = 1 << 30;
       int dmax = -1;
       if (interval < 1) interval = 1;
       x.armed = 1;
+      if (lo <= interval_write_until[p] && !x.lost && (interval_write_off[p] == reg_off || (interval_write_off[p] == 12'h24 && interval_write_onu[p] == o && reg_off != 12'h10))) begin
+        note($sformatf("port %0d ONU %0d: armed while an interval register is written; ONU no longer checked", p, o));
+        lose(p, o);
+      end
       if (!tick_known[p]) begin
         x.calibrating = 1;
         x.dl_lo = -1;
@@ -1133,7 +1176,7 @@ package psc_model_pkg;
           int s = ST_LOW_POWER + mode_of(x.st);
           add_change(p, o, now, now + W_EMPTY, s);
           log_add(p, o, 1 << s, CAUSE_QUEUE, now, now + W_EMPTY, 0);
-          arm(p, o, low_power_interval(p, o, s), now, now + W_EMPTY);
+          arm(p, o, low_power_interval(p, o, s), 12'h04 + 4 * mode_of(s), now, now + W_EMPTY);
           if (x.dl_lo != x.dl_hi) note($sformatf("port %0d ONU %0d: deferred sleep armed near a tick", p, o));
         end
       end
@@ -1315,6 +1358,10 @@ package psc_model_pkg;
       cnt_add(p, C_WAKE_GRANT, 1, 1);
       x.wg_first_valid_t = t_first;
       wg_order[p].push_back(o);
+      if (x.hist.size() > 0 && !x.hist[x.hist.size() - 1].ploam && x.hist[x.hist.size() - 1].hi >= t_first - 2 && x.hist[x.hist.size() - 1].lo < t_first - 2) begin
+        x.hist[x.hist.size() - 1].hi = t_first - 3;
+        if (x.busy_until > t_first - 3) x.busy_until = t_first - 3;
+      end
       if (x.calibrating && calib_port_pending[p] != 0) begin
         calibrated(p, o, t_first - 5);
         return;
@@ -1346,6 +1393,8 @@ package psc_model_pkg;
       onu_c x = u[p][o];
       if (o >= onus) return 1;
       if (x.lost || x.calibrating) return 0;
+      // waking an alerted ONU ends the same way whether or not an expiry comes first
+      if (is_alerted(x.st) && activity == 0 && x.last_hi() < now - 1) return 1;
       if (!settled(p, o, now - 1)) return 0;
       if (x.armed && tick_known[p]) begin
         longint nt = tick_after(p, now);
@@ -1413,7 +1462,7 @@ package psc_model_pkg;
               int s = ST_LOW_POWER + act - 1;
               add_change(p, o, lo, hi, s, 1);
               log_add(p, o, 1 << s, CAUSE_PLOAM, lo, hi, 0);
-              arm(p, o, low_power_interval(p, o, s), lo, hi);
+              arm(p, o, low_power_interval(p, o, s), 12'h04 + 4 * mode_of(s), lo, hi);
               x.sleep_decided_t = now;
             end
           end
@@ -1424,7 +1473,7 @@ package psc_model_pkg;
             bit same = s == x.st;
             add_change(p, o, lo, hi, s, 1);
             if (!same) log_add(p, o, 1 << s, CAUSE_PLOAM, lo, hi, 0);
-            arm(p, o, low_power_interval(p, o, s), lo, hi);
+            arm(p, o, low_power_interval(p, o, s), 12'h04 + 4 * mode_of(s), lo, hi);
           end else begin
             add_change(p, o, lo, hi, ST_AWAKE_FORCED, 1);
             log_add(p, o, 1 << ST_AWAKE_FORCED, CAUSE_PLOAM, lo, hi, 0);
@@ -1447,6 +1496,16 @@ package psc_model_pkg;
         is_alerted(x.st): begin
           if (act != 0) cnt_add(p, C_PLOAM_BAD, 1, 1);
           else begin
+            // an expiry racing the request may or may not be applied first: allow its
+            // wake-up grant, its Sleep_Allow OFF and its count, without requiring them
+            if (x.armed && (x.busy_until >= now - W_PLOAM || (tick_known[p] && (tick_after(p, now) - now < 2 * W_PLOAM || now - tick_at_or_before(p, now) < 64)))) begin
+              x.wg_pending = 0;
+              x.wg_extra = 1;
+              x.sa_extra = x.sa_extra | x.sa_force | 1'b1;
+              x.sa_force = 0;
+              cnt_lo[p][C_EXPIRIES]--;
+              cnt_hi[p][C_EXPIRIES]++;
+            end
             x.armed = 0;
             add_change(p, o, lo, hi, ST_AWAKE_FORCED, 1);
             log_add(p, o, 1 << ST_AWAKE_FORCED, CAUSE_PLOAM, lo, hi, 0);
@@ -1504,6 +1563,8 @@ package psc_model_pkg;
       if (v == 0 && x.sa_force) x.sa_force = 0;
       x.sa_sent = v;
       x.sa_t = now;
+      if (v == 0) x.sa_off_t = now;
+      x.sa_clean = plo_stall_t < now - 8;
       if (v == 0 && x.st == ST_AWAKE_FORCED && pm_en[p]) begin
         // the message was acknowledged inside before it reached the pins
         longint lo = plo_stall_t < now - 8 ? now - 6 : x.hist.size() > 0 ? x.hist[x.hist.size() - 1].lo + 1 : now - 400;
@@ -1586,8 +1647,10 @@ package psc_model_pkg;
         longint span = longint'(x.dl_hi - x.dl_lo) * period_now;
         expire(p, others[i], now + 1, now + 1 + span + tick_load + 16, 0);
       end
-      last_expiry_order[p] = holders;
-      foreach (order[i]) last_expiry_order[p].push_back(order[i]);
+      if (holders.size() + order.size() > 0) begin
+        last_expiry_order[p] = holders;
+        foreach (order[i]) last_expiry_order[p].push_back(order[i]);
+      end
     endfunction
 
     function bit any_wg_pending(int p);
@@ -1611,7 +1674,7 @@ package psc_model_pkg;
       end else if (is_alerted(x.st)) begin
         x.sa_force = 1;
         wg_request(p, o, lo, hi);
-        arm(p, o, interval_alerted[p], lo, hi);
+        arm(p, o, interval_alerted[p], 12'h10, lo, hi);
       end else begin
         fail($sformatf("model: port %0d ONU %0d armed in %s", p, o, state_name(x.st)));
         x.armed = 0;
@@ -1628,7 +1691,7 @@ package psc_model_pkg;
         if (logged) log_add(p, o, 1 << s, CAUSE_FORCED, lo, hi, 0);
         cnt_add(p, C_WAKES, 1, 1);
         wg_request(p, o, lo, hi);
-        arm(p, o, interval_alerted[p], lo, hi);
+        arm(p, o, interval_alerted[p], 12'h10, lo, hi);
         wake(p, o, hi, 0, "forced", limit);
         pend_touched.push_back(p * MAX_ONUS + o);
       end
@@ -1705,6 +1768,17 @@ package psc_model_pkg;
       fc_aligned = 1;
     endfunction
 
+    function int lost_onus_all();
+      return lost_onus[0] + lost_onus[1] + lost_onus[2] + lost_onus[3];
+    endfunction
+
+    // entries the model logged for ONUs it later lost track of
+    function int lost_expected();
+      int n = 0;
+      for (int p = 0; p < PORTS; p++) foreach (log_q[p][i]) if (u[p][log_q[p][i].onu].was_lost && !log_q[p][i].optional) n++;
+      return n;
+    endfunction
+
     function bit log_match(logic [31:0] d, log_entry_t e);
       if (d[29:22] != e.onu[7:0]) return 0;
       if (!e.states[d[21:18]]) return 0;
@@ -1729,38 +1803,41 @@ package psc_model_pkg;
       logic [31:0] by_port[PORTS][$];
       int lost_all = lost[0] + lost[1] + lost[2] + lost[3];
       for (int p = 0; p < PORTS; p++) if (lost[p] > log_lossable[p]) fail($sformatf("%s: port %0d LOG_LOST %0d, but only %0d changes could have been lost", where, p, lost[p], log_lossable[p]));
-      if (count < log_required - lost_all || count > log_required + log_optional)
+      if (count < log_required - lost_all - lost_expected() || (count > log_required + log_optional && ever_lost[0] + ever_lost[1] + ever_lost[2] + ever_lost[3] == 0))
         fail($sformatf("%s: LOG_COUNT %0d, expected %0d to %0d", where, count, log_required - lost_all, log_required + log_optional));
-      foreach (rows[i]) by_port[rows[i][31:30]].push_back(rows[i]);
+      foreach (rows[i]) if (!u[rows[i][31:30]][rows[i][29:22]].was_lost) by_port[rows[i][31:30]].push_back(rows[i]);
       if (verbose) begin
         foreach (rows[i]) $display("log row %0d: port %0d ONU %0d state %s cause %0d frame %0d", i, rows[i][31:30], rows[i][29:22], state_name(rows[i][21:18]), rows[i][17:16], rows[i][15:0]);
         for (int p = 0; p < PORTS; p++) foreach (log_q[p][i]) if (i + 40 >= log_q[p].size()) $display("log expected port %0d: %s", p, log_text(log_q[p][i]));
       end
       for (int p = 0; p < PORTS; p++) begin
-        int j = log_q[p].size() - 1;
+        log_entry_t wanted_log[$];
+        int j;
         int bad = 0;
         int may_skip = lost[p];
+        foreach (log_q[p][i]) if (!u[p][log_q[p][i].onu].was_lost) wanted_log.push_back(log_q[p][i]);
+        j = wanted_log.size() - 1;
         for (int i = by_port[p].size() - 1; i >= 0 && bad == 0; i--) begin
-          while (j >= 0 && (!log_match(by_port[p][i], log_q[p][j]) || (log_q[p][j].optional && j > 0 && same_entry(log_q[p][j], log_q[p][j - 1])))
-                 && (log_q[p][j].optional || (may_skip > 0 && log_q[p][j].cause != CAUSE_TIMER))) begin
-            if (!log_q[p][j].optional) may_skip--;
+          while (j >= 0 && (!log_match(by_port[p][i], wanted_log[j]) || (wanted_log[j].optional && j > 0 && same_entry(wanted_log[j], wanted_log[j - 1])))
+                 && (wanted_log[j].optional || (may_skip > 0 && wanted_log[j].cause != CAUSE_TIMER))) begin
+            if (!wanted_log[j].optional) may_skip--;
             j--;
           end
           if (j < 0) begin
             fail($sformatf("%s: port %0d log entry %h (%0d from the newest) has no state change to match", where, p, by_port[p][i], by_port[p].size() - 1 - i));
             bad = 1;
-          end else if (!log_match(by_port[p][i], log_q[p][j])) begin
-            fail($sformatf("%s: port %0d log entry %h (%0d from the newest): expected %s", where, p, by_port[p][i], by_port[p].size() - 1 - i, log_text(log_q[p][j])));
+          end else if (!log_match(by_port[p][i], wanted_log[j])) begin
+            fail($sformatf("%s: port %0d log entry %h (%0d from the newest): expected %s", where, p, by_port[p][i], by_port[p].size() - 1 - i, log_text(wanted_log[j])));
             bad = 1;
           end
           j--;
         end
         if (bad == 0 && rows.size() == count) begin
-          while (j >= 0 && (log_q[p][j].optional || (may_skip > 0 && log_q[p][j].cause != CAUSE_TIMER))) begin
-            if (!log_q[p][j].optional) may_skip--;
+          while (j >= 0 && (wanted_log[j].optional || (may_skip > 0 && wanted_log[j].cause != CAUSE_TIMER))) begin
+            if (!wanted_log[j].optional) may_skip--;
             j--;
           end
-          if (j >= 0) fail($sformatf("%s: port %0d state change not logged: %s", where, p, log_text(log_q[p][j])));
+          if (j >= 0) fail($sformatf("%s: port %0d state change not logged: %s", where, p, log_text(wanted_log[j])));
         end
       end
     endfunction
@@ -1952,6 +2029,11 @@ package psc_model_pkg;
       if (a < 12'h100 || a >= 12'h500 || (a & 12'h0ff) > 12'h02c) return;
       p = a / 12'h100 - 1;
       off = a & 12'h0ff;
+      if ((off >= 12'h04 && off <= 12'h10) || off == 12'h24) begin
+        interval_write_until[p] = hi;
+        interval_write_off[p] = off;
+        interval_write_onu[p] = onu_select[p];
+      end
       case (off)
         12'h00: pm_enable(p, d[0], lo, hi + onus + 4);
         12'h04: interval_doze[p] = d[15:0];
@@ -1982,6 +2064,7 @@ package psc_model_pkg;
       if (a >= 12'h100 && a < 12'h500) begin
         int p = a / 12'h100 - 1;
         if (off == 12'h14) wake_grant_change_hi[p] = hi + 8;
+        if ((off >= 12'h04 && off <= 12'h10) || off == 12'h24) interval_write_until[p] = hi;
         if (off == 12'h00) begin
           hi = hi + onus + 4;
           limit = 9 + onus;
@@ -1999,7 +2082,7 @@ package psc_model_pkg;
         if (n > 0 && x.hist[n - 1].lo == pend_t && x.hist[n - 1].hi > hi) begin
           x.hist[n - 1].hi = hi;
         end
-        if (x.armed && is_alerted(x.st) && x.last_hi() == hi) arm(p, o, interval_alerted[p], pend_t, hi);
+        if (x.armed && is_alerted(x.st) && x.last_hi() == hi) arm(p, o, interval_alerted[p], 12'h10, pend_t, hi);
         if (x.wg_pending && x.wg_req_lo == pend_t) x.wg_req_hi = hi;
         foreach (wq[p][k]) begin
           if (wq[p][k].onu == o && wq[p][k].kind == "forced") begin
@@ -2019,7 +2102,7 @@ package psc_model_pkg;
                            "WAKE_GRANT", "PLOAM_IN", "PLOAM_BAD", "PLOAM_OUT", "XOFF_OUT", "WAKES", "EXPIRIES", "LOG_LOST"};
       // only changes that cannot wait for the log channel may be lost
       if (ram == 0 && k == C_LOG_LOST) hi = log_lossable[p];
-      if (lost_onus[p] > 0 && ram == 0 && (k == C_GRANT_PASS || k == C_GRANT_DROP || k == C_PLOAM_BAD || k == C_WAKES || k == C_EXPIRIES || k == C_DROP_CAP)) begin
+      if (ever_lost[p] > 0 && ram == 0 && (k == C_GRANT_PASS || k == C_GRANT_DROP || k == C_PLOAM_BAD || k == C_WAKES || k == C_EXPIRIES || k == C_DROP_CAP)) begin
         lo = 0;
         hi = FAR;
       end

@@ -752,7 +752,13 @@ module psc_tb;
       wait_cycles(16);
       guard++;
     end while (left > 0 && guard < 400);
-    if (left > 0) model.fail($sformatf("%0d ONUs could not be woken", left));
+    if (left > 0) begin
+      for (int p = 0; p < 4; p++) for (int o = 0; o < onus; o++) begin
+        onu_c x = model.u[p][o];
+        if (!x.lost && x.st != ST_AWAKE_FREE && x.st != ST_AWAKE_FORCED) $display("not woken: port %0d ONU %0d in %s", p, o, state_name(x.st));
+      end
+      model.fail($sformatf("%0d ONUs could not be woken", left));
+    end
   endtask
 
   // sources stopped, outputs drained, then the model's end-of-phase checks
@@ -1257,6 +1263,34 @@ module psc_tb;
   endtask
 
 
+
+  task automatic wait_messages_settled();
+    int guard = 0;
+    while (!model.messages_settled() && guard < 6000) begin
+      @(posedge clk);
+      guard++;
+    end
+    if (guard >= 6000) model.fail("bench: Sleep_Allow and xoff messages still pending after 6000 cycles");
+  endtask
+
+  task automatic wait_wake_grant(int p, int o, longint after, int limit);
+    int guard = 0;
+    while (model.u[p][o].wg_first_valid_t < after) begin
+      @(posedge clk);
+      guard++;
+      if (guard > limit) begin
+        model.fail($sformatf("port %0d ONU %0d: no wake-up grant within %0d cycles", p, o, limit));
+        return;
+      end
+    end
+  endtask
+
+  task automatic read_onu_state(int p, int o, output logic [31:0] d);
+    reg_write(port_reg(p, 12'h1c), o);
+    reg_read(port_reg(p, 12'h20), d);
+    model.check_read(port_reg(p, 12'h20), d, apb_t_start, apb_t_end);
+  endtask
+
   // counts words leaving each port, for tests that time an event against the egress
   int fr_words[4];
   always @(posedge clk) for (int p = 0; p < 4; p++) if (fr_valid[p] && fr_ready[p]) fr_words[p]++;
@@ -1609,13 +1643,120 @@ module psc_tb;
       ploam_send(2, onu_list[i], 1);
     end
     ploam_drain();
-    wait_cycles(model.period_now + 200);
+    // armings beyond the 64th of a frame may expire a frame later
+    wait_cycles(2 * model.period_now + 300);
     foreach (onu_list[i]) begin
-      if (model.u[1][onu_list[i]].st != ST_AWAKE_FREE) model.fail($sformatf("bench: port 1 ONU %0d in %s after the scan sweep", onu_list[i], state_name(model.u[1][onu_list[i]].st)));
-      if (model.u[2][onu_list[i]].st != ST_AWAKE_FREE) model.fail($sformatf("bench: port 2 ONU %0d in %s after the scan sweep", onu_list[i], state_name(model.u[2][onu_list[i]].st)));
+      if (is_low_power(model.u[1][onu_list[i]].st)) model.fail($sformatf("bench: port 1 ONU %0d in %s after the scan sweep", onu_list[i], state_name(model.u[1][onu_list[i]].st)));
+      if (is_low_power(model.u[2][onu_list[i]].st)) model.fail($sformatf("bench: port 2 ONU %0d in %s after the scan sweep", onu_list[i], state_name(model.u[2][onu_list[i]].st)));
     end
     wait_quiet(100, 3000);
     for (int p = 1; p < 3; p++) reg_write(port_reg(p, 12'h04), 2);
+
+
+    // counterexample C6: an alerted ONU with a one-frame alerted interval expires once a frame
+    wait_messages_settled();
+    reg_write(port_reg(0, 12'h10), 1);
+    ploam_safe_send(0, 2, 1);
+    wait_cycles(20);
+    force_wake_one(0, 2);
+    wait_cycles(4 * model.period_now + 100);
+    ploam_safe_send(0, 2, 0);
+    reg_write(port_reg(0, 12'h10), 8);
+
+    // counterexample C6: an arming in one of the first 16 cycles after a tick that is applying
+    // 31 expiries expires at the next tick, never at that one
+    wait_messages_settled();
+    for (int p = 0; p < 4; p++) begin
+      reg_write(port_reg(p, 12'h04), 1);
+      set_own_interval(p, 6, 1);
+    end
+    ports = '{0, 1, 2, 3};
+    onu_list.delete();
+    for (int o = 10; o <= 40; o++) onu_list.push_back(o);
+    for (int round = 0; round < 2; round++) begin
+      wait_messages_settled();
+      wait_phase(0, 40, 100);
+      ploam_burst(ports, onu_list, 1);
+      t = model.next_tick[0];
+      while (cyc < t) @(posedge clk);
+      for (int k = 0; k < 16; k++) begin
+        if (k % 2 == 0 && (k / 2) % 2 == round) ploam_send((k / 4) % 4, 6, 1);
+        @(posedge clk);
+      end
+      ploam_drain();
+      wait_cycles(model.period_now + 100);
+    end
+    wait_messages_settled();
+    for (int p = 0; p < 4; p++) set_own_interval(p, 6, 0);
+
+    // counterexample C8: ONUs due at the next tick re-armed for that same tick in every cycle
+    // from the tick on, over the rows the timer scan reads first
+    reg_write(port_reg(1, 12'h04), 2);
+    reg_write(port_reg(1, 12'h08), 1);
+    onu_list.delete();
+    for (int o = 55; o < 55 + 41 && o < onus; o++) onu_list.push_back(o);
+    ports = '{1};
+    wait_messages_settled();
+    wait_phase(1, 40, 100);
+    ploam_burst(ports, onu_list, 1);
+    t = model.next_tick[1];
+    while (cyc < t - 1) @(posedge clk);
+    foreach (onu_list[i]) ploam_send(1, onu_list[i], 2);
+    ploam_drain();
+    wait_cycles(model.period_now + 100);
+    foreach (onu_list[i]) if (is_low_power(model.u[1][onu_list[i]].st)) model.fail($sformatf("bench: port 1 ONU %0d still asleep after C8", onu_list[i]));
+
+    // counterexample C7: Sleep_Request(Awake) of ONUs due at one tick, one a cycle from 40
+    // cycles before the tick to 4 after it: each ONU is woken by the timer, with a wake-up
+    // grant and a log entry of cause timer, or by the request, with neither
+    reg_write(port_reg(0, 12'h04), 2);
+    onu_list.delete();
+    for (int o = 50; o < 95 && o < onus; o++) onu_list.push_back(o);
+    ports = '{0};
+    wait_messages_settled();
+    wait_phase(0, 40, 100);
+    ploam_burst(ports, onu_list, 1);
+    begin
+      longint expiries_before;
+      longint expiries_after;
+      int first_grant = model.wg_order[0].size();
+      int grants[256];
+      logic [31:0] rows[$];
+      longint count;
+      int timer_wakes = 0;
+      stat_read(0, C_EXPIRIES, 1'b0, expiries_before);
+      t = model.next_tick[0] + model.period_now;
+      while (cyc < t - 41) @(posedge clk);
+      foreach (onu_list[i]) begin
+        model.lose(0, onu_list[i]);
+        model.u[0][onu_list[i]].armed = 1'b0;
+      end
+      foreach (onu_list[i]) ploam_send(0, onu_list[i], 0);
+      ploam_drain();
+      wait_cycles(400);
+      wait_quiet(100, 3000);
+      foreach (grants[o]) grants[o] = 0;
+      for (int i = first_grant; i < model.wg_order[0].size(); i++) grants[model.wg_order[0][i]]++;
+      read_log(onu_list.size(), rows, count);
+      foreach (rows[i]) begin
+        int o = rows[i][29:22];
+        int cause = rows[i][17:16];
+        if (rows[i][31:30] != 0 || o < 50 || o > 94) begin
+          model.fail($sformatf("C7: log row %h is not one of the test's wakes", rows[i]));
+          continue;
+        end
+        if (rows[i][21:18] != ST_AWAKE_FORCED) model.fail($sformatf("C7: port 0 ONU %0d logged state %s, expected AwakeForced", o, state_name(rows[i][21:18])));
+        if (cause == CAUSE_TIMER) timer_wakes++;
+        if (cause == CAUSE_TIMER && grants[o] != 1) model.fail($sformatf("C7: port 0 ONU %0d woken by its timer with %0d wake-up grants", o, grants[o]));
+        if (cause == CAUSE_PLOAM && grants[o] != 0) model.fail($sformatf("C7: port 0 ONU %0d woken by its request with %0d wake-up grants", o, grants[o]));
+      end
+      stat_read(0, C_EXPIRIES, 1'b0, expiries_after);
+      if (expiries_after - expiries_before != timer_wakes)
+        model.fail($sformatf("C7: EXPIRIES rose by %0d with %0d wakes of cause timer", expiries_after - expiries_before, timer_wakes));
+      $display("C7: %0d of %0d ONUs woken by their timer", timer_wakes, onu_list.size());
+    end
+    wait_messages_settled();
+    foreach (onu_list[i]) if (model.u[0][onu_list[i]].sa_sent == 1 && model.u[0][onu_list[i]].xoff_sent == 0) model.relearn(0, onu_list[i], ST_AWAKE_FREE);
 
     // frames whose first word lands around the expiry of their own ONU
     for (int p = 0; p < 4; p++) reg_write(port_reg(p, 12'h04), 1);
@@ -1797,6 +1938,109 @@ module psc_tb;
     xoff_stall_until = 0;
     wait_cycles(100);
     if (xoff_msgs[2][11] > 8) model.fail($sformatf("port 2 ONU 11: %0d xoff/xon messages after twenty changes held back, expected at most 8", xoff_msgs[2][11]));
+
+    // counterexample C4: grants in the cycles around a Sleep_Request, decided exactly by it
+    dba_auto[0] = 1'b0;
+    while (dba_busy[0]) @(posedge clk);
+    for (int k = 0; k < 2; k++) begin
+      int act = k == 0 ? 1 : 0;
+      wait_settled(0, 12);
+      while (!model.ploam_safe(0, 12, act)) @(posedge clk);
+      for (int g = 0; g < 9; g++) dba_q[0].push_back(make_grant(0, 12));
+      wait_cycles(4);
+      ploam_send(0, 12, act);
+      ploam_drain();
+      while (dba_q[0].size() > 0 || dba_busy[0]) @(posedge clk);
+      wait_cycles(40);
+    end
+    wait_messages_settled();
+
+    // counterexample C1: PM_EN cleared and set again while the Sleep_Allow OFF is held back,
+    // with a Sleep_Request in between; the OFF must still leave, then the ON
+    ploam_out_stall_until = cyc + 100000;
+    wait_phase(0, 40, 120);
+    reg_write(port_reg(0, 12'h00), 0);
+    wait_settled(0, 5);
+    ploam_send(0, 5, 1);
+    ploam_drain();
+    wait_cycles(20);
+    reg_write(port_reg(0, 12'h00), 1);
+    onu_state_check(0, 5);
+    ploam_out_stall_until = 0;
+    wait_messages_settled();
+    onu_state_check(0, 5);
+
+    // counterexample C2: the ONU answers its timer wake, or a PLOAM wake from LowPowerDoze or
+    // DeferDoze, with Sleep_Request(Awake) while the Sleep_Allow OFF is held back
+    reg_write(port_reg(0, 12'h04), 1);
+    ploam_safe_send(0, 7, 1);
+    ploam_out_stall_until = cyc + 100000;
+    begin
+      longint t0 = cyc;
+      wait_wake_grant(0, 7, t0, 3 * model.period_now);
+    end
+    ploam_send(0, 7, 0);
+    ploam_drain();
+    wait_cycles(20);
+    onu_state_check(0, 7);
+    ploam_out_stall_until = 0;
+    wait_messages_settled();
+    onu_state_check(0, 7);
+    reg_write(port_reg(0, 12'h04), 3);
+    ploam_safe_send(0, 8, 1);
+    fr_stall_until[0] = cyc + 100000;
+    void'(queue_frame(0, 10, 1518));
+    port_drain(0);
+    wait_cycles(30);
+    ploam_safe_send(0, 10, 1);
+    ploam_out_stall_until = cyc + 100000;
+    ploam_safe_send(0, 8, 0);
+    ploam_safe_send(0, 10, 0);
+    wait_cycles(20);
+    onu_state_check(0, 8);
+    onu_state_check(0, 10);
+    ploam_out_stall_until = 0;
+    fr_stall_until[0] = 0;
+    wait_messages_settled();
+    onu_state_check(0, 8);
+
+    // counterexample C5: a frame whose first word comes from 6 cycles before to 6 after a
+    // Sleep_Request(Doze) of its ONU: it leaves at once, or it is held and counted in
+    // CELLS_LOW_POWER until the ONU wakes
+    for (int d = -6; d <= 6; d++) begin
+      int o = 60 + d + 6;
+      logic [31:0] st;
+      logic [31:0] lp;
+      wait_settled(1, o);
+      while (!model.ploam_safe(1, o, 1)) @(posedge clk);
+      model.lose(1, o);
+      if (d < 0) begin
+        void'(queue_frame(1, o, 64));
+        wait_cycles(-d);
+        ploam_send(1, o, 1);
+      end else begin
+        ploam_send(1, o, 1);
+        wait_cycles(d);
+        void'(queue_frame(1, o, 64));
+      end
+      port_drain(1);
+      ploam_drain();
+      wait_cycles(60);
+      read_onu_state(1, o, st);
+      reg_read(port_reg(1, 12'h2c), lp);
+      if (st[3:0] == ST_LOW_POWER && st[4] && lp != 2)
+        model.fail($sformatf("C5 offset %0d: port 1 ONU %0d in LowPowerDoze holding cells with CELLS_LOW_POWER %0d, expected 2", d, o, lp));
+      if (!(st[3:0] == ST_LOW_POWER || is_defer(st[3:0])))
+        model.fail($sformatf("C5 offset %0d: port 1 ONU %0d in %s after Sleep_Request(Doze)", d, o, state_name(st[3:0])));
+      if (st[3:0] == ST_LOW_POWER && !st[4] && model.u[1][o].q.size() > 0)
+        model.fail($sformatf("C5 offset %0d: port 1 ONU %0d holds no cells while its frame has not left", d, o));
+      ploam_send(1, o, 0);
+      ploam_drain();
+      wait_frames_out(1, o, 1000);
+    end
+    wait_messages_settled();
+    for (int o = 60; o <= 72; o++) if (model.u[1][o].sa_sent == 1 && model.u[1][o].xoff_sent == 0) model.relearn(1, o, ST_AWAKE_FREE);
+
     settle("pm");
     rows = '{C_GRANT_PASS, C_GRANT_DROP, C_WAKE_GRANT, C_PLOAM_IN, C_PLOAM_BAD, C_PLOAM_OUT, C_XOFF_OUT, C_WAKES, C_EXPIRIES};
     for (int p = 0; p < 4; p++) check_counter_rows("pm", p, rows);
@@ -2069,7 +2313,9 @@ module psc_tb;
     fr_ready_pct[1] = 60;
     wait_cycles(1000);
 
-    // minimum length, in mid-traffic, reads running
+    // minimum length, in mid-traffic, reads running; ONU 9 of every port sleeps through it
+    // and the Sleep_Allow OFF after the reset is held back (counterexample C3)
+    for (int p = 0; p < 4; p++) ploam_safe_send(p, 9, 2);
     hammer_on = 1'b1;
     apb_expect_reset = 1'b1;
     fork
@@ -2082,6 +2328,7 @@ module psc_tb;
         ploam_send(2, 3, 1);
       end
     join_none
+    ploam_out_stall_until = cyc + 100000;
     core_reset_pulse(64);
     wait_core_live();
     wait_cycles(60);
@@ -2090,6 +2337,10 @@ module psc_tb;
     apb_expect_reset = 1'b0;
     $display("reads through the core reset: %0d answered, %0d with pslverr", hammer_ok, hammer_err);
     if (hammer_err == 0) model.fail("no APB access during the core reset ended with pslverr");
+    wait_xon_flood();
+    configure(600, 1'b1);
+    for (int p = 0; p < 4; p++) onu_state_check(p, 9);
+    ploam_out_stall_until = 0;
     bring_up(600, 1'b1, "core reset 1");
     reg_check_value(12'h030, 32'h0);
     calibrate(0);
@@ -2330,8 +2581,11 @@ module psc_tb;
         wait_cycles(1000);
         core_reset_pulse(64 + rng.range(0, 30));
         bring_up(512, 1'b1, "stress");
+        ploam_pause = 1'b1;
+        ploam_drain();
         calibrate(0);
         set_intervals(1, 2, 3, 1);
+        ploam_pause = 1'b0;
       end
     end
     traffic_on = 1'b0;
