@@ -133,16 +133,22 @@ module port_merge #(
                 end
             end
 
+            // the word is cleared in reset too, so that no payload pin is unknown after it
             clock_gate u_word_gate (
                 .clk       (clk),
-                .enable    (taken),
+                .enable    (taken | ~rst_n),
                 .scan_en   (scan_en),
                 .gated_clk (word_clk)
             );
 
             always @(posedge word_clk) begin
-                word_port <= port_of(chosen);
-                word_data <= select(chosen, copies);
+                if (!rst_n) begin
+                    word_port <= 2'd0;
+                    word_data <= {WIDTH{1'b0}};
+                end else begin
+                    word_port <= port_of(chosen);
+                    word_data <= select(chosen, copies);
+                end
             end
 
             assign out_valid = word_valid;
@@ -195,13 +201,17 @@ module port_merge #(
 
             clock_gate u_word_gate (
                 .clk       (clk),
-                .enable    (accepted),
+                .enable    (accepted | ~rst_n),
                 .scan_en   (scan_en),
                 .gated_clk (word_clk)
             );
 
             always @(posedge word_clk) begin
-                word_q <= {port_of(accept), select(accept, near_data)};
+                if (!rst_n) begin
+                    word_q <= {(WIDTH + 2){1'b0}};
+                end else begin
+                    word_q <= {port_of(accept), select(accept, near_data)};
+                end
             end
 
             assign out_valid = valid_q;
