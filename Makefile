@@ -5,7 +5,7 @@ export FLOW_HOME
 
 include tools/tools.mk
 
-.PHONY: all ci model port top synth-port synth-top place-port place-top equiv-port early-port early-top timing-top \
+.PHONY: all ci model views port top synth-port synth-top place-port place-top equiv-port early-port early-top timing-top \
 	check-floorplan check-floorplan-top check-floorplan-case signoff-front-port signoff-front-top timing-port views-port clean FORCE
 .DELETE_ON_ERROR:
 .PRECIOUS: $(BUILD)/%/synth.sig $(BUILD)/%/synth.v
@@ -177,3 +177,27 @@ clean:
 
 FORCE:
 include flow/top.mk
+include scripts/checks.mk
+
+# hand-off views of each level: GDS, abstract, timing views by corner, netlist, parasitics and
+# the constraints of each mode
+HANDOFF := $(BUILD)/views
+views: backend-port backend-top
+	mkdir -p $(HANDOFF)/psc_port $(HANDOFF)/psc_top
+	cp $(BUILD)/psc_port/final.gds $(HANDOFF)/psc_port/psc_port.gds
+	cp $(ROUTED_VIEWS) $(HANDOFF)/psc_port/
+	cp $(BUILD)/psc_port/final.v $(HANDOFF)/psc_port/psc_port.v
+	cp $(BUILD)/psc_port/final.spef $(HANDOFF)/psc_port/psc_port.spef
+	cp $(BUILD)/psc_top/final.gds $(HANDOFF)/psc_top/psc_top.gds
+	cp $(BUILD)/psc_top/final.v $(HANDOFF)/psc_top/psc_top.v
+	cp $(BUILD)/psc_top/final.spef $(HANDOFF)/psc_top/psc_top.spef
+	for corner in SS FF TT; do \
+		CORNER=$$corner $(call layout,psc_top,views_final_$$corner,flow/views_final.tcl); \
+	done
+	cp $(BUILD)/psc_top/views_final/* $(HANDOFF)/psc_top/
+	for level in psc_port psc_top; do \
+		for mode in func shift; do \
+			HANDOFF_MODE=$$mode HANDOFF_DIR=$(abspath $(HANDOFF))/$$level \
+				$(call layout,$$level,handoff_$$mode,flow/handoff_sdc.tcl); \
+		done; \
+	done

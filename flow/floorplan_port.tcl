@@ -30,7 +30,7 @@ foreach inst [$block getInsts] {
 # core at 56% of cells, taps and macros, with room for the scan swap, the tree and repair
 set utilization 0.56
 set scan_area [expr {$flops * ([master_area SDFHx1_ASAP7_75t_R] - [master_area DFFHQNx1_ASAP7_75t_R])}]
-set growth 0.15
+set growth 0.12
 set placed_area [expr {($cell_area + $scan_area) * (1 + $growth)}]
 set core_area [expr {($placed_area + $macro_area) / $utilization}]
 set tap_area [master_area $tap_cell]

@@ -1,7 +1,11 @@
 # one corner a session, since with several loaded every view takes the slow clock-to-output
 set view_corner $::env(CORNER)
 set corners [list [dict get {SS slow FF fast TT typical} $view_corner]]
-source flow/load_corners.tcl
+if {$::env(LEVEL) eq "psc_top"} {
+    source flow/load_top.tcl
+} else {
+    source flow/load_corners.tcl
+}
 read_db $build/final.odb
 
 # the view leaves out the driving cell, which it would count into every arc, and carries the
