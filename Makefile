@@ -5,7 +5,7 @@ export FLOW_HOME
 
 include tools/tools.mk
 
-.PHONY: all ci model views port top synth-port synth-top place-port place-top equiv-port early-port early-top timing-top \
+.PHONY: all ci model views signoff signoff-port signoff-top port top synth-port synth-top place-port place-top equiv-port early-port early-top timing-top \
 	check-floorplan check-floorplan-top check-floorplan-case signoff-front-port signoff-front-top timing-port views-port clean FORCE
 .DELETE_ON_ERROR:
 .PRECIOUS: $(BUILD)/%/synth.sig $(BUILD)/%/synth.v
@@ -152,7 +152,8 @@ early-top: $(BUILD)/psc_top/synth.v $(PARTITION_VIEWS)
 	signoff run signoff/psc_top.toml --early $(BUILD)/psc_top/synth.v -D view=views_place
 
 CI_STEPS := tools signoff-front-port signoff-front-top place-port equiv-port early-port early-top \
-	check-floorplan check-floorplan-case
+	check-floorplan check-floorplan-case check-reset-rtl check-vt-case check-utilization-case check-channels-case \
+	check-clock-balance-case check-reset-case
 
 ci:
 	@passed=0; failed=0; \
@@ -201,3 +202,18 @@ views: backend-port backend-top
 				$(call layout,$$level,handoff_$$mode,flow/handoff_sdc.tcl); \
 		done; \
 	done
+
+# every level from its RTL to GDS, then sign-off of the partition and of the top, which reads the
+# partition's run, and the project's own checks; every step runs, and any failure fails the target
+SIGNOFF_STEPS := signoff-port signoff-top checks flat-timing
+signoff-port: backend-port
+	signoff run signoff/psc_port.toml -D tree=$(BUILD)/psc_port -j $(THREADS)
+signoff-top: backend-top
+	signoff run signoff/psc_top.toml -D tree=$(BUILD) -j $(THREADS)
+signoff: backend-port backend-top
+	@failed=""; \
+	for step in $(SIGNOFF_STEPS); do \
+		echo "== $$step"; \
+		$(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	done; \
+	test -z "$$failed" || { echo "failed:$$failed"; exit 1; }

@@ -297,6 +297,17 @@ tracks, and DRC is the router's violation count.
      - 0
      - 9,036
      - 32,968
+   * - `13 <13_partition_whole_signoff.rst>`_
+     - psc_port
+     - routed, GDS, whole sign-off
+     - 1298.7
+     - +137.3
+     - 0
+     - +20.0
+     - 0
+     - 0
+     - 9,160
+     - 33,720
 
 Area is the placed cell and macro area, the partitions included at the top (the synthesis area
 at the synth stage, and for a routed run the routed area with taps and fillers aside); cells are
