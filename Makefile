@@ -5,7 +5,7 @@ export FLOW_HOME
 
 include tools/tools.mk
 
-.PHONY: all ci model views signoff signoff-port signoff-top port top synth-port synth-top place-port place-top equiv-port early-port early-top timing-top \
+.PHONY: all ci model views signoff signoff-port signoff-top check-scan-placed port top synth-port synth-top place-port place-top equiv-port early-port early-top timing-top \
 	check-floorplan check-floorplan-top check-floorplan-case signoff-front-port signoff-front-top timing-port views-port clean FORCE
 .DELETE_ON_ERROR:
 .PRECIOUS: $(BUILD)/%/synth.sig $(BUILD)/%/synth.v
@@ -153,7 +153,11 @@ early-top: $(BUILD)/psc_top/synth.v $(PARTITION_VIEWS)
 
 CI_STEPS := tools signoff-front-port signoff-front-top place-port equiv-port early-port early-top \
 	check-floorplan check-floorplan-case check-reset-rtl check-vt-case check-utilization-case check-channels-case \
-	check-clock-balance-case check-reset-case
+	check-clock-balance-case check-reset-case check-scan-placed
+
+# the partition's chains, stitched after the first placement, shifted before routing
+check-scan-placed: $(BUILD)/psc_port/place.odb
+	$(MAKE) --no-print-directory check-scan-port check-scan-case SCAN_STAGE=place
 
 ci:
 	@passed=0; failed=0; \

@@ -10,6 +10,9 @@ PORT_TREE ?= $(CHECK_TREE)/psc_port
 TOP_TREE ?= $(CHECK_TREE)/psc_top
 TOP_PARTITION ?= $(CHECK_TREE)/psc_port
 CHECKS := $(BUILD)/checks
+
+# the partition netlist whose chains are shifted: the routed one, or the placed one in CI
+SCAN_STAGE ?= final
 SRAM_MODELS := $(wildcard sim/sram/*.v)
 
 .PHONY: checks checks-case check-vt check-vt-case check-utilization check-utilization-case \
@@ -77,7 +80,7 @@ judge = status=$$?; grep -E '^(scan|reset|SCAN|RESET|ERROR)|error:' $(1); test $
 
 check-scan: check-scan-port check-scan-top
 check-scan-port: $(CHECKS)/cells.v
-	$(PYTHON) tests/scan/scan_chains.py --partition $(PORT_TREE)/final.v --out $(CHECKS)/scan_port
+	$(PYTHON) tests/scan/scan_chains.py --partition $(PORT_TREE)/$(SCAN_STAGE).v --out $(CHECKS)/scan_port
 	@$(call scan_bench,$(CHECKS)/scan_port,$(CHECKS)/scan_port/psc_port.v); $(call judge,$(CHECKS)/scan_port/sim.log,SCAN)
 check-scan-top: $(CHECKS)/cells.v
 	$(PYTHON) tests/scan/scan_chains.py --partition $(TOP_PARTITION)/final.v --top $(TOP_TREE)/final.v --out $(CHECKS)/scan_top
@@ -88,7 +91,7 @@ check-scan-top: $(CHECKS)/cells.v
 SCAN_CASE := $(CHECKS)/scan_case
 scan_case = $(call scan_bench,$(SCAN_CASE),$(SCAN_CASE)/psc_port.v); cat $(SCAN_CASE)/sim.log; grep -q '^SCAN PASS' $(SCAN_CASE)/sim.log
 check-scan-case: $(CHECKS)/cells.v
-	$(PYTHON) tests/scan/scan_chains.py --partition $(PORT_TREE)/final.v --case tests/cases/scan_enable_low.txt --out $(SCAN_CASE)
+	$(PYTHON) tests/scan/scan_chains.py --partition $(PORT_TREE)/$(SCAN_STAGE).v --case tests/cases/scan_enable_low.txt --out $(SCAN_CASE)
 	@$(call expect_failure,$(CHECKS)/scan_case.log,$(scan_case),^SCAN FAIL: 1 of 8)
 
 # four-state reset of the top, on its RTL and with the partition's synthesized netlist
