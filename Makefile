@@ -143,9 +143,9 @@ check-floorplan-case:
 
 # sign-off's front end and early checks
 signoff-front-port:
-	signoff run signoff/psc_port.toml --only lock,design,bench
+	signoff run signoff/psc_port.toml --only lock,design,bench,coverage
 signoff-front-top:
-	signoff run signoff/psc_top.toml --only lock,design,bench
+	signoff run signoff/psc_top.toml --only lock,design,bench,coverage
 early-port: $(BUILD)/psc_port/place.odb
 	signoff run signoff/psc_port.toml --early $(BUILD)/psc_port/place.def
 early-top: $(BUILD)/psc_top/synth.v $(PARTITION_VIEWS)
