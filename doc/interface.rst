@@ -418,7 +418,9 @@ and an expiry already due for the ONU is then not applied.
 
 The low-power interval is the ONU's own interval if it is not zero, else the port's
 ``INTERVAL_DOZE``, ``INTERVAL_SLEEP`` or ``INTERVAL_WATCH`` for the mode. The alerted
-interval is the port's ``INTERVAL_ALERTED``.
+interval is the port's ``INTERVAL_ALERTED``. A write of one of these intervals, or of an
+ONU's own interval, applies to every arming made after the write ends; an arming made while
+the write is under way, or earlier in the same frame, may take either value.
 
 Expiries of one tick are applied one per cycle, ONUs that hold cells first, then in
 increasing ONU index within each group. An expiry waits while the port's event log

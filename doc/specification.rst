@@ -88,7 +88,13 @@ these armings set the due flags of the next tick, which at the tick become the s
 its expiries are taken from, so an arming made while a tick's expiries are applied never
 expires at that tick. The scan sets no due flag from an entry that an arming or
 disarming of its ONU has overtaken (an arming still pending, or one made between the
-row's read and its compare); in a cycle in which both write the flag, the arming wins. At
+row's read and its compare); in a cycle in which both write the flag, the arming wins. The timer
+engine writes one arming to the table every five cycles at most, so a burst of armings can
+still be waiting at the tick. An arming of the frame before that is still pending or being
+written at the tick is then made due at once when its interval is one frame. Beside the
+pending-arm bitmap each ONU keeps two flags, own interval set and own interval equal to
+one, so that this is decided without reading the table; the engine then writes the tick's
+frame as that arming's deadline and sets no second due flag. At
 the tick the due ONUs enter the update stage one per cycle through a priority encoder,
 ONUs holding cells first. The protocol models that fixed these rules are described in
 Protocol models.

@@ -34,6 +34,9 @@ module pm_state #(
     output wire [ONUS-1:0] low_power,
     output wire [ONUS-1:0] holding,
     output wire [ONUS-1:0] timed,
+    output wire [ONUS-1:0] alerted,
+    output wire [ONUS-1:0] mode_low,
+    output wire [ONUS-1:0] mode_high,
     output wire [ONUS-1:0] sa_pending,
     output wire [ONUS-1:0] sa_want,
     output wire [ONUS-1:0] xo_pending,
@@ -119,8 +122,6 @@ module pm_state #(
     wire [ONUS-1:0] f_mode0;
     wire [ONUS-1:0] f_mode1;
     wire [ONUS-1:0] q_change;
-    wire [ONUS-1:0] mode_low;
-    wire [ONUS-1:0] mode_high;
     wire [ONUS-1:0] level_rule;
     wire [ONUS-1:0] rel_t;
     wire [ONUS-1:0] rel_p;
@@ -250,6 +251,7 @@ module pm_state #(
                 assign low_power[i]  = (kind == LOW);
                 assign holding[i]    = hold;
                 assign timed[i]      = kind[0] ^ kind[1];
+                assign alerted[i]    = (kind == ALERTED);
                 assign sa_want[i]    = want_on;
                 assign sa_pending[i] = (want_on != sa_sent) || sa_resend;
                 assign xo_want[i]    = want_stop;

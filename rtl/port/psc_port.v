@@ -114,6 +114,9 @@ module psc_port #(
     wire [ONUS-1:0] low_power;
     wire [ONUS-1:0] holding;
     wire [ONUS-1:0] timed;
+    wire [ONUS-1:0] alerted;
+    wire [ONUS-1:0] mode_low;
+    wire [ONUS-1:0] mode_high;
     wire [ONUS-1:0] sa_pending;
     wire [ONUS-1:0] sa_want;
     wire [ONUS-1:0] xo_pending;
@@ -198,6 +201,9 @@ module psc_port #(
         .low_power    (low_power),
         .holding      (holding),
         .timed        (timed),
+        .alerted      (alerted),
+        .mode_low     (mode_low),
+        .mode_high    (mode_high),
         .sa_pending   (sa_pending),
         .sa_want      (sa_want),
         .xo_pending   (xo_pending),
@@ -241,6 +247,9 @@ module psc_port #(
         .arm_now          (arm_now),
         .disarm_now       (disarm_now),
         .timed            (timed),
+        .alerted          (alerted),
+        .mode_low         (mode_low),
+        .mode_high        (mode_high),
         .holding          (holding),
         .state_read       (timer_state_read),
         .state_onu        (timer_state_onu),

@@ -14,6 +14,9 @@ module timer_scan #(
     input  wire [ONUS-1:0] arm_now,
     input  wire [ONUS-1:0] disarm_now,
     input  wire [ONUS-1:0] timed,
+    input  wire [ONUS-1:0] alerted,
+    input  wire [ONUS-1:0] mode_low,
+    input  wire [ONUS-1:0] mode_high,
     input  wire [ONUS-1:0] holding,
 
     output wire            state_read,
@@ -54,6 +57,9 @@ module timer_scan #(
     reg  [ONUS-1:0] due_next;
     reg  [ONUS-1:0] arm_pending;
     reg  [ONUS-1:0] arm_old;
+    reg  [ONUS-1:0] arm_due;
+    reg  [ONUS-1:0] own_set;
+    reg  [ONUS-1:0] own_one;
 
     // expiry candidate
     reg       cand_valid;
@@ -67,6 +73,7 @@ module timer_scan #(
     reg  [2:0]  eng_state;
     reg         eng_arm;
     reg         eng_write;
+    reg         eng_taken;
     reg  [7:0]  eng_onu;
     reg  [15:0] eng_base;
     reg  [11:0] eng_own;
@@ -101,7 +108,11 @@ module timer_scan #(
     wire [6:0]  ram_addr  = init_active ? init_row :
                             scan_issue  ? scan_row :
                                           eng_onu[7:1];
-    wire [63:0] ram_wdata = init_active ? 64'd0 : eng_row;
+    // an arming that its tick has already made due gets the deadline of that tick
+    wire [63:0] taken_row = eng_onu[0] ? {frame_now, eng_row[47:0]} : {eng_row[63:32], frame_now, eng_row[15:0]};
+    wire [63:0] ram_wdata = init_active ? 64'd0 :
+                            eng_taken   ? taken_row :
+                                          eng_row;
 
     sram_128x64 u_timer_table (
         .clk   (clk),
@@ -144,6 +155,12 @@ module timer_scan #(
 
     wire [15:0] frame_after = frame_now + 16'd1;
 
+    // port intervals of one frame, zero counting as one
+    wire doze_short    = (interval_doze[15:1] == 15'd0);
+    wire sleep_short   = (interval_sleep[15:1] == 15'd0);
+    wire watch_short   = (interval_watch[15:1] == 15'd0);
+    wire alerted_short = (interval_alerted[15:1] == 15'd0);
+
     // scan compare for both ONUs of the row
     wire [15:0] deadline_even = rdata[31:16];
     wire [15:0] deadline_odd  = rdata[63:48];
@@ -153,10 +170,14 @@ module timer_scan #(
     wire [ONUS-1:0] direct_now;
     wire [ONUS-1:0] taken_exp;
     wire [ONUS-1:0] taken_arm;
+    wire [ONUS-1:0] in_flight;
+    wire [ONUS-1:0] short;
+    wire [ONUS-1:0] own_set_n;
+    wire [ONUS-1:0] own_one_n;
 
-    // engine due decision at the write
-    wire eng_due_next = eng_commit && eng_arm && (eng_deadline == frame_after);
-    wire eng_due_now  = eng_commit && eng_arm && (eng_deadline == frame_now);
+    // engine due decision at the write, none for an arming that its tick took
+    wire eng_due_next = eng_commit && eng_arm && !eng_taken && (eng_deadline == frame_after);
+    wire eng_due_now  = eng_commit && eng_arm && !eng_taken && (eng_deadline == frame_now);
 
     // arm selection
     wire [7:0] first_arm;
@@ -172,6 +193,7 @@ module timer_scan #(
 
     wire [256:0] pending_padded = {{(257 - ONUS){1'b0}}, arm_pending};
     wire [256:0] old_padded     = {{(257 - ONUS){1'b0}}, arm_old};
+    wire [256:0] due_padded     = {{(257 - ONUS){1'b0}}, arm_due};
 
     wire own_arm_pending = pending_padded[{1'b0, own_onu}];
 
@@ -188,13 +210,19 @@ module timer_scan #(
 
     wire choose     = !next_valid && !init_active && (start_own_arm || start_own || start_arm);
     wire own_raced  = next_valid && !next_arm && own_arm_pending;
-    wire eng_select = (eng_state == ENG_IDLE) && next_valid && !init_active && !own_raced;
+    // no arming starts in the cycle of a tick, so that the tick finds each one pending or in flight
+    wire eng_select = (eng_state == ENG_IDLE) && next_valid && !init_active && !own_raced && !(tick && next_arm);
 
     wire [7:0] select_onu = next_onu;
     wire       select_arm = next_arm;
 
     // an arming pending at the tick is of the frame before, and its deadline counts from it
     wire select_old = old_padded[{1'b0, next_onu}];
+    wire select_due = due_padded[{1'b0, next_onu}];
+
+    wire own_update  = eng_select && !select_arm && own_write && own_range;
+    wire own_nonzero = (own_wdata != 12'd0);
+    wire own_unit    = (own_wdata == 12'd1);
 
     always @(posedge clk) begin
         if (!rst_n) begin
@@ -228,19 +256,39 @@ module timer_scan #(
                 assign direct_now[i]  = eng_due_now && (eng_onu == index) && !arm_pending[i] && timed[i];
                 assign taken_exp[i]   = exp_valid && (cand_onu == index);
                 assign taken_arm[i]   = eng_select && select_arm && (select_onu == index);
+                assign in_flight[i]   = eng_on;
+
+                // one-frame interval, as the engine would find it in the table
+                wire mode_short = mode_high[i] ? watch_short : mode_low[i] ? sleep_short : doze_short;
+                wire own_short  = own_set[i] ? own_one[i] : mode_short;
+
+                assign short[i] = alerted[i] ? alerted_short : own_short;
+
+                // copy of the own interval's class, written with the table
+                wire own_hit = own_update && (select_onu == index);
+
+                assign own_set_n[i] = own_hit ? own_nonzero : own_set[i];
+                assign own_one_n[i] = own_hit ? own_unit : own_one[i];
             end
         end
     endgenerate
 
     wire [ONUS-1:0] clear_due = arm_now | disarm_now;
 
-    wire [ONUS-1:0] due_now_kept = (due_now & ~taken_exp) | (tick ? due_next : {ONUS{1'b0}});
+    // armings of the frame before that the engine has not yet written, with a one-frame
+    // interval, are due at the tick as if the scan had found them
+    wire [ONUS-1:0] tick_set = short & timed & (arm_pending | in_flight);
+
+    wire inflight_taken = |(tick_set & in_flight);
+
+    wire [ONUS-1:0] due_now_kept = (due_now & ~taken_exp) | (tick ? (due_next | tick_set) : {ONUS{1'b0}});
 
     wire [ONUS-1:0] due_now_n  = (due_now_kept | direct_now) & ~clear_due;
     wire [ONUS-1:0] due_next_n = ((tick ? {ONUS{1'b0}} : due_next) | scan_set | direct_next) & ~clear_due;
     wire [ONUS-1:0] pending_n  = ((arm_pending & ~taken_arm) | arm_now) & ~disarm_now;
     // an arming made in the cycle of the tick belongs to the frame that the tick starts
     wire [ONUS-1:0] old_n      = tick ? (pending_n & ~arm_now) : (arm_old & ~arm_now);
+    wire [ONUS-1:0] taken_n    = (tick ? (tick_set & arm_pending) : arm_due) & ~clear_due;
 
     wire bitmap_gated_clk;
 
@@ -257,11 +305,17 @@ module timer_scan #(
             due_next    <= {ONUS{1'b0}};
             arm_pending <= {ONUS{1'b0}};
             arm_old     <= {ONUS{1'b0}};
+            arm_due     <= {ONUS{1'b0}};
+            own_set     <= {ONUS{1'b0}};
+            own_one     <= {ONUS{1'b0}};
         end else begin
             due_now     <= due_now_n;
             due_next    <= due_next_n;
             arm_pending <= pending_n;
             arm_old     <= old_n;
+            arm_due     <= taken_n;
+            own_set     <= own_set_n;
+            own_one     <= own_one_n;
         end
     end
 
@@ -361,6 +415,7 @@ module timer_scan #(
             eng_state    <= ENG_IDLE;
             eng_arm      <= 1'b0;
             eng_write    <= 1'b0;
+            eng_taken    <= 1'b0;
             eng_onu      <= 8'd0;
             eng_base     <= 16'd0;
             eng_own      <= 12'd0;
@@ -380,6 +435,7 @@ module timer_scan #(
                         eng_state <= ENG_READ;
                         eng_arm   <= select_arm;
                         eng_write <= own_write;
+                        eng_taken <= select_arm && select_due;
                         eng_onu   <= select_onu;
                         eng_own   <= own_wdata;
                         eng_base  <= select_old ? frame_before : frame_now;
@@ -429,6 +485,9 @@ module timer_scan #(
                     end
                 end
             endcase
+            if (tick && inflight_taken) begin
+                eng_taken <= 1'b1;
+            end
         end
     end
 
