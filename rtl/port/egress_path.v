@@ -94,36 +94,46 @@ module egress_path #(
     output reg  [11:0]     count_bytes
 );
 
-    localparam GLOBAL = 0;
-    localparam FIRST  = 1;
-    localparam DRAIN  = 2;
+    localparam GLOBAL  = 0;
+    localparam FIRST   = 1;
+    localparam DRAIN   = 2;
+    localparam DRAINS  = 3;
+    localparam READERS = DRAIN + DRAINS;
+    localparam INDEX   = (READERS > 4) ? 3 : 2;
 
-    // readers: the global stream, the first cell of a woken ONU, and the drain of a chain
-    wire       avail      [0:2];
-    wire [1:0] word_bank  [0:2];
-    wire [7:0] word_row   [0:2];
-    wire [7:0] word_onu   [0:2];
-    wire       word_sof   [0:2];
-    wire       word_eof   [0:2];
-    wire [2:0] word_bytes [0:2];
-    wire [7:0] word_total [0:2];
-    wire       link_req   [0:2];
-    wire [7:0] link_target [0:2];
-    wire       leaves_take [0:2];
-    wire       leaves_wait [0:2];
-    wire [7:0] leave_cell [0:2];
-    wire       finishes   [0:2];
-    wire       reader_busy [0:2];
+    // readers: the global stream, the first cell of a woken ONU, and the drains of chains
+    wire       avail      [0:READERS-1];
+    wire [1:0] word_bank  [0:READERS-1];
+    wire [7:0] word_row   [0:READERS-1];
+    wire [7:0] word_onu   [0:READERS-1];
+    wire       word_sof   [0:READERS-1];
+    wire       word_eof   [0:READERS-1];
+    wire [2:0] word_bytes [0:READERS-1];
+    wire [7:0] word_total [0:READERS-1];
+    wire       link_req   [0:READERS-1];
+    wire [7:0] link_target [0:READERS-1];
+    wire       leaves_take [0:READERS-1];
+    wire       leaves_wait [0:READERS-1];
+    wire [7:0] leave_cell [0:READERS-1];
+    wire       finishes   [0:READERS-1];
+    wire       reader_busy [0:READERS-1];
 
-    wire take [0:2];
+    wire take [0:READERS-1];
     wire wake_head_live;
-    wire link_take [0:2];
-    wire want_exit [0:2];
-    wire exit_ok [0:2];
+    wire link_take [0:READERS-1];
+    wire want_exit [0:READERS-1];
+    wire exit_ok [0:READERS-1];
 
+    // one reader a cycle leaves a cell without a word, the lowest first
     assign exit_ok[GLOBAL] = 1'b1;
-    assign exit_ok[FIRST]  = !want_exit[GLOBAL];
-    assign exit_ok[DRAIN]  = !want_exit[GLOBAL] && !want_exit[FIRST];
+
+    genvar e;
+
+    generate
+        for (e = 1; e < READERS; e = e + 1) begin : exit_order
+            assign exit_ok[e] = exit_ok[e - 1] && !want_exit[e - 1];
+        end
+    endgenerate
 
     // hand-over from the first-cell reader
     wire        hand_valid;
@@ -136,14 +146,40 @@ module egress_path #(
     wire [7:0]  hand_jump;
     wire        hand_info_valid;
     wire [23:0] hand_info;
-    wire        hand_snoop_ok;
 
     reg  f_loading;
-    wire drain_free = !reader_busy[DRAIN] && !drain_loading;
+
+    // a chain read from the queue table goes to the lowest free drain reader, and a hand-over
+    // to the lowest free one that no chain read is waiting for
+    reg [DRAINS-1:0] read_pick;
+    reg [DRAINS-1:0] spare_pick;
+    reg              read_found;
+    reg              spare_found;
+    integer d;
+
+    always @(*) begin
+        read_pick   = {DRAINS{1'b0}};
+        spare_pick  = {DRAINS{1'b0}};
+        read_found  = 1'b0;
+        spare_found = 1'b0;
+        for (d = 0; d < DRAINS; d = d + 1) begin
+            if (!reader_busy[DRAIN + d] && read_found && !spare_found) begin
+                spare_pick[d] = 1'b1;
+                spare_found   = 1'b1;
+            end
+            if (!reader_busy[DRAIN + d] && !read_found) begin
+                read_pick[d] = 1'b1;
+                read_found   = 1'b1;
+            end
+        end
+    end
+
+    wire [DRAINS-1:0] hand_pick  = drain_loading ? spare_pick : read_pick;
+    wire              drain_free = drain_loading ? spare_found : read_found;
 
     // link writes of the hand-over cycle to the cell handed on
-    wire        hand_hit_a    = hand_snoop_ok && lw_valid && (lw_cell == hand_cell);
-    wire        hand_hit_b    = hand_snoop_ok && lw2_valid && (lw2_cell == hand_cell);
+    wire        hand_hit_a    = lw_valid && (lw_cell == hand_cell);
+    wire        hand_hit_b    = lw2_valid && (lw2_cell == hand_cell);
     wire        hand_iv_now   = hand_info_valid || hand_hit_a || hand_hit_b;
     wire [23:0] hand_info_now = hand_hit_a ? lw_entry : hand_hit_b ? lw2_entry : hand_info;
 
@@ -219,10 +255,21 @@ module egress_path #(
         end
     endfunction
 
+    // a chain no longer holds back its ONU's next frame from the cycle after its last word, a
+    // cycle before its busy bit clears
+    wire [ONUS-1:0] chain_view;
+
+    generate
+        for (e = 0; e < ONUS; e = e + 1) begin : chain_seen
+            wire [7:0] index = e;
+            assign chain_view[e] = chain_busy[e] && !(chain_done && chain_done_onu == index);
+        end
+    endgenerate
+
     genvar c;
 
     generate
-        for (c = 0; c < 3; c = c + 1) begin : reader
+        for (c = 0; c < READERS; c = c + 1) begin : reader
             reg        v;
             reg [7:0]  at_cell;
             reg [1:0]  k;
@@ -256,7 +303,13 @@ module egress_path #(
             wire       isof   = info_now[8];
             wire [7:0] ionu   = info_now[7:0];
 
-            wire arrive_pre = lrw && !lrs && iv && !pv && nv && (lrt == next);
+            // the cell visited next, which at the tail of a chain whose last frame is still being
+            // stored is the first cell of that frame
+            wire       do_jump     = (c != GLOBAL) && eof_c && open && !phase && (at_cell == tail);
+            wire       ahead_valid = nv || do_jump;
+            wire [7:0] ahead       = do_jump ? jump : next;
+
+            wire arrive_pre = lrw && !lrs && iv && !pv && ahead_valid && (lrt == ahead);
 
             // a cell that is still being written is read one word behind the ingress; whether it
             // starts a frame is known from how the reader got there, since cell numbers are reused
@@ -317,7 +370,7 @@ module egress_path #(
 
             // the chain lookup is made for each source of the ONU at once, and the late choice
             // between them comes last
-            wire [256:0] busy_padded = {{(257 - ONUS){1'b0}}, chain_busy};
+            wire [256:0] busy_padded = {{(257 - ONUS){1'b0}}, chain_view};
             wire         busy_info   = busy_padded[{1'b0, info[7:0]}];
             wire         busy_read   = busy_padded[{1'b0, lr_data[7:0]}];
             reg          busy_live;
@@ -360,9 +413,8 @@ module egress_path #(
 
             // where the reader goes once this cell is done
             wire end_chain = (c != GLOBAL) && eof_c && ((!open && at_cell == tail) || (open && phase));
-            wire do_jump   = (c != GLOBAL) && eof_c && open && !phase && (at_cell == tail);
             wire known     = !eof_c || nv;
-            wire [7:0] target = do_jump ? jump : next;
+            wire [7:0] target = ahead;
 
             wire snooped = snoop_hit(lw_valid, lw_cell, at_cell) || snoop_hit(lw2_valid, lw2_cell, at_cell);
             wire park    = (c == GLOBAL) && eof_c && !nv && !snooped;
@@ -390,19 +442,18 @@ module egress_path #(
                 assign hand_open       = open;
                 assign hand_phase      = phase || do_jump;
                 assign hand_jump       = jump;
-                assign hand_info_valid = !do_jump && (pv || arrive_pre);
+                assign hand_info_valid = pv || arrive_pre;
                 assign hand_info       = pv ? pre : lr_data;
-                assign hand_snoop_ok   = !do_jump;
             end
 
             // link reads: this cell's entry, then the next one ahead of time
-            wire next_live  = ing_active && (next == ing_cell);
+            wire ahead_live = ing_active && (ahead == ing_cell);
             wire need_info  = v && !iv_now && !live;
             // the next cell is fetched ahead at a frame's last cell too, so that the next frame
             // follows without a gap
-            wire need_pre   = v && iv_now && nv && !pv && !arrive_pre && !next_live;
+            wire need_pre   = v && iv_now && ahead_valid && !pv && !arrive_pre && !ahead_live;
             assign link_req[c]    = need_info || need_pre;
-            assign link_target[c] = need_info ? at_cell : next;
+            assign link_target[c] = need_info ? at_cell : ahead;
 
             // loads
             wire load_global = (c == GLOBAL) && gstart_valid;
@@ -415,9 +466,20 @@ module egress_path #(
 
             wire drain_open   = ing_active && !ing_ending && ing_held && (ing_onu == drain_read_onu);
             wire drain_inside = drain_open && (ing_chain_first || drain_read_flag);
-            wire load_drain   = (c == DRAIN) && drain_read_valid;
-            wire load_hand    = (c == DRAIN) && held_valid && drain_free;
-            wire load_direct  = (c == DRAIN) && hand_direct;
+            wire read_here;
+            wire hand_here;
+
+            if (c >= DRAIN) begin : pick_slot
+                assign read_here = read_pick[c - DRAIN];
+                assign hand_here = hand_pick[c - DRAIN];
+            end else begin : no_pick_slot
+                assign read_here = 1'b0;
+                assign hand_here = 1'b0;
+            end
+
+            wire load_drain   = read_here && drain_read_valid;
+            wire load_hand    = hand_here && held_valid;
+            wire load_direct  = hand_here && hand_direct;
 
             always @(posedge clk) begin
                 if (!rst_n) begin
@@ -468,11 +530,11 @@ module egress_path #(
                         iv   <= 1'b1;
                         info <= lw_entry;
                     end
-                    if (iv_now && nv && lw2_valid && lw2_cell == next) begin
+                    if (iv_now && ahead_valid && lw2_valid && lw2_cell == ahead) begin
                         pv  <= 1'b1;
                         pre <= lw2_entry;
                     end
-                    if (iv_now && nv && lw_valid && lw_cell == next) begin
+                    if (iv_now && ahead_valid && lw_valid && lw_cell == ahead) begin
                         pv  <= 1'b1;
                         pre <= lw_entry;
                     end
@@ -494,13 +556,17 @@ module egress_path #(
                         fk    <= 1'b1;
                         k     <= 2'd0;
                         at_cell  <= wait_exit ? next : target;
-                        iv    <= !do_jump && (pv || arrive_pre);
+                        iv    <= pv || arrive_pre;
                         info  <= pv ? pre : lr_data;
                         pv    <= 1'b0;
                         if (do_jump) begin
                             phase <= 1'b1;
                         end
-                        if ((lw_valid && lw_cell == (wait_exit ? next : target)) && !do_jump) begin
+                        if (lw2_valid && lw2_cell == (wait_exit ? next : target)) begin
+                            iv   <= 1'b1;
+                            info <= lw2_entry;
+                        end
+                        if (lw_valid && lw_cell == (wait_exit ? next : target)) begin
                             iv   <= 1'b1;
                             info <= lw_entry;
                         end
@@ -621,25 +687,48 @@ module egress_path #(
     endgenerate
 
     // word arbiter: a woken ONU first, then the frame in progress, else the other stream
+    // the drain readers go lowest first, and their words may interleave since each has its own ONU
     reg current;
 
+    wire [DRAINS-1:0] drain_avail;
+    wire [INDEX-1:0]  lowest_index [0:DRAINS];
+
+    assign lowest_index[DRAINS] = DRAIN;
+
+    generate
+        for (e = 0; e < DRAINS; e = e + 1) begin : drain_word
+            wire [INDEX-1:0] id = DRAIN + e;
+            assign drain_avail[e]  = avail[DRAIN + e];
+            assign lowest_index[e] = drain_avail[e] ? id : lowest_index[e + 1];
+        end
+    endgenerate
+
+    wire [DRAINS-1:0] drain_lowest = drain_avail & (~drain_avail + 1'b1);
+    wire              any_drain    = |drain_avail;
+    wire [INDEX-1:0]  drain_index  = lowest_index[0];
+
     wire pick_first  = avail[FIRST];
-    wire pick_global = !pick_first && avail[GLOBAL] && (!current || !avail[DRAIN]);
-    wire pick_drain  = !pick_first && avail[DRAIN] && (current || !avail[GLOBAL]);
+    wire pick_global = !pick_first && avail[GLOBAL] && (!current || !any_drain);
+    wire pick_drain  = !pick_first && any_drain && (current || !avail[GLOBAL]);
 
     assign take[GLOBAL] = credit && pick_global;
     assign take[FIRST]  = credit && pick_first;
-    assign take[DRAIN]  = credit && pick_drain;
+
+    generate
+        for (e = 0; e < DRAINS; e = e + 1) begin : drain_take
+            assign take[DRAIN + e] = credit && pick_drain && drain_lowest[e];
+        end
+    endgenerate
 
     wire any_take = credit && (pick_first || pick_global || pick_drain);
-    wire [1:0] taken = pick_first ? 2'd1 : pick_drain ? 2'd2 : 2'd0;
+    wire [INDEX-1:0] taken = pick_first ? FIRST : pick_drain ? drain_index : GLOBAL;
 
     always @(posedge clk) begin
         if (!rst_n) begin
             current <= 1'b0;
         end else if (take[GLOBAL] && word_eof[GLOBAL]) begin
             current <= 1'b1;
-        end else if (take[DRAIN] && word_eof[DRAIN]) begin
+        end else if (credit && pick_drain && word_eof[drain_index]) begin
             current <= 1'b0;
         end
     end
@@ -654,15 +743,39 @@ module egress_path #(
     // the first-cell reader's reads go ahead of queued link writes, which keeps the wake latency
     assign lr_first_cell     = wake_req ? wake_read_head : link_target[FIRST];
     assign link_take[FIRST]  = (link_open || link_ahead) && (wake_req || (!wake_read_valid && link_req[FIRST]));
-    assign link_take[GLOBAL] = link_open && !wake_req && !(link_req[FIRST] && !wake_read_valid) && link_req[GLOBAL];
-    assign link_take[DRAIN]  = link_open && !wake_req && !(link_req[FIRST] && !wake_read_valid) && !link_req[GLOBAL] && link_req[DRAIN];
 
-    assign lr_valid  = link_take[FIRST] || link_take[GLOBAL] || link_take[DRAIN];
+    // then the global stream, then the drain readers, lowest first
+    wire shared_open = link_open && !wake_req && !(link_req[FIRST] && !wake_read_valid);
+
+    wire [DRAINS-1:0] drain_link;
+    wire [7:0]        link_chain [0:DRAINS];
+
+    assign link_chain[DRAINS] = link_target[READERS - 1];
+
+    generate
+        for (e = 0; e < DRAINS; e = e + 1) begin : drain_link_request
+            assign drain_link[e] = link_req[DRAIN + e];
+            assign link_chain[e] = drain_link[e] ? link_target[DRAIN + e] : link_chain[e + 1];
+        end
+    endgenerate
+
+    wire [DRAINS-1:0] drain_link_lowest = drain_link & (~drain_link + 1'b1);
+    wire [7:0]        drain_link_target = link_chain[0];
+
+    assign link_take[GLOBAL] = shared_open && link_req[GLOBAL];
+
+    generate
+        for (e = 0; e < DRAINS; e = e + 1) begin : drain_link_take
+            assign link_take[DRAIN + e] = shared_open && !link_req[GLOBAL] && drain_link_lowest[e];
+        end
+    endgenerate
+
+    assign lr_valid  = link_take[FIRST] || (shared_open && (link_req[GLOBAL] || (|drain_link)));
     assign lr_urgent = link_take[FIRST];
     assign lr_cell  = wake_req ? wake_read_head :
                       link_take[FIRST] ? link_target[FIRST] :
-                      link_take[GLOBAL] ? link_target[GLOBAL] :
-                                          link_target[DRAIN];
+                      link_req[GLOBAL] ? link_target[GLOBAL] :
+                                         drain_link_target;
 
     always @(posedge clk) begin
         if (!rst_n) begin
@@ -675,7 +788,9 @@ module egress_path #(
     end
 
     assign first_idle = !reader_busy[FIRST] && !f_loading;
-    assign drain_idle = !reader_busy[DRAIN] && !reader_busy[FIRST] && !f_loading && !held_valid;
+
+    // a chain read waits while the first-cell reader may hand over to the last free drain reader
+    assign drain_idle = read_found && (spare_found || (!reader_busy[FIRST] && !f_loading && !held_valid));
 
     assign writeback_valid = held_valid && !drain_free;
     assign writeback_onu   = held_onu;
@@ -683,6 +798,22 @@ module egress_path #(
     assign writeback_flag  = held_phase;
 
     // cells go back to the free list a cycle after readers leave them; their reads are issued by then
+    wire       wait_chain [0:READERS];
+    wire [7:0] wait_cells [0:READERS];
+
+    assign wait_chain[READERS] = 1'b0;
+    assign wait_cells[READERS] = leave_cell[READERS - 1];
+
+    generate
+        for (e = 0; e < READERS; e = e + 1) begin : wait_exit_cell
+            assign wait_chain[e] = leaves_wait[e] || wait_chain[e + 1];
+            assign wait_cells[e] = leaves_wait[e] ? leave_cell[e] : wait_cells[e + 1];
+        end
+    endgenerate
+
+    wire       wait_leaves = wait_chain[0];
+    wire [7:0] wait_cell   = wait_cells[0];
+
     always @(posedge clk) begin
         if (!rst_n) begin
             free_a_valid   <= 1'b0;
@@ -696,11 +827,11 @@ module egress_path #(
         end else begin
             free_a_valid   <= leaves_take[taken] && any_take;
             free_a_cell    <= leave_cell[taken];
-            free_a_held    <= (taken != 2'd0);
-            free_b_valid   <= leaves_wait[GLOBAL] || leaves_wait[FIRST] || leaves_wait[DRAIN];
-            free_b_cell    <= leaves_wait[GLOBAL] ? leave_cell[GLOBAL] : leaves_wait[FIRST] ? leave_cell[FIRST] : leave_cell[DRAIN];
+            free_a_held    <= (taken != GLOBAL);
+            free_b_valid   <= wait_leaves;
+            free_b_cell    <= wait_cell;
             free_b_held    <= !leaves_wait[GLOBAL];
-            chain_done     <= any_take && finishes[taken] && (taken != 2'd0);
+            chain_done     <= any_take && finishes[taken] && (taken != GLOBAL);
             chain_done_onu <= word_onu[taken];
         end
     end

@@ -381,25 +381,27 @@ module hold_queue #(
     endgenerate
 
     // link memory: writes queue and go first, so a granted read sees every earlier write. A read
-    // of the first-cell reader goes ahead of the writes when at most six are queued and none is
-    // for its cell; the reader takes the writes of that cycle from the write ports as they are
-    // issued. A read ahead leaves one more entry in the queue than a drain would; with reads
-    // ahead only up to six entries, the words that still arrive after ready falls fill at most
-    // nine of the ten.
+    // is granted beside a single write of its own cycle while nothing is queued, and that write
+    // waits a cycle in the queue. A read of the first-cell reader goes ahead of the writes when
+    // at most six are queued and none is for its cell. Readers take the writes of a cycle from
+    // the write ports as they are issued. A read ahead leaves one more entry in the queue than a
+    // drain would; with reads ahead only up to six entries, the words that still arrive after
+    // ready falls fill at most nine of the ten.
     reg [3:0]  link_depth;
     reg [31:0] link_queue [0:9];
 
     wire link_writes = lw_valid || lw2_valid;
     wire link_busy   = (link_depth != 4'd0);
     wire urgent      = lr_urgent && lr_valid;
-    wire link_drain  = link_busy && !urgent;
-    wire link_direct = !link_busy && link_writes && !urgent;
+    wire reading     = lr_valid && (lr_grant || urgent);
+    wire link_drain  = link_busy && !reading;
+    wire link_direct = !link_busy && link_writes && !reading;
 
     wire [31:0] push_first  = lw_valid ? {lw_cell, lw_entry} : {lw2_cell, lw2_entry};
     wire [31:0] push_second = {lw2_cell, lw2_entry};
 
     wire [3:0] link_after   = link_depth - {3'd0, link_drain};
-    wire       queue_first  = (link_busy || urgent) && link_writes;
+    wire       queue_first  = (link_busy || reading) && link_writes;
     wire       queue_second = lw_valid && lw2_valid;
 
     integer q;
@@ -440,7 +442,7 @@ module hold_queue #(
         end
     endgenerate
 
-    assign lr_grant   = !link_busy && !link_writes;
+    assign lr_grant   = !link_busy && !(lw_valid && lw2_valid);
     assign link_ahead = !link_busy || ((link_depth <= 4'd6) && (link_match == 6'd0));
 
     // up to two link writes a word and one drained a cycle: the four words that can still
@@ -449,7 +451,7 @@ module hold_queue #(
     assign link_room = (link_depth <= 4'd1);
 
     wire [31:0] link_write = link_drain ? link_queue[0] : push_first;
-    wire        link_ce    = link_drain || link_direct || (lr_valid && (lr_grant || urgent));
+    wire        link_ce    = link_drain || link_direct || reading;
     wire        link_we    = link_drain || link_direct;
     wire [7:0]  link_addr  = link_we ? link_write[31:24] : lr_cell;
     wire [31:0] link_rdata;
