@@ -514,9 +514,13 @@ The egress serves, at each word:
 
 1. a woken ONU whose first held word has not yet been sent, for one cell; woken ONUs
    waiting together are served in increasing ONU index;
-2. otherwise, the frame in progress, to its end;
+2. otherwise, a frame in progress whose next word is ready, to its end;
 3. otherwise, the next frame: the rest of the woken ONUs' held frames alternate at frame
    boundaries with the other stored frames, which leave in the order they were stored.
+
+Held frames of several woken ONUs may be in progress at once. Their words interleave with
+each other and with the other stored frames, and only the order of each ONU's own words is
+fixed.
 
 Wake latency: from the cycle in which a wake event is accepted at the pins (the
 ``ploam_in`` transfer of a Sleep_Request(Awake), or the tick of a timer expiry) to the
