@@ -7,6 +7,9 @@ TOOL_VERSIONS := $(shell gatesyn --version 2>/dev/null | head -1; laypnr --versi
 export CTS_TOOL_ARGS := -max_skew 30 -max_slew 45 -max_sink_slew 45
 export ROUTE_TOOL_ARGS := -droute_time_limit 3600
 
+# settings of the layout tool's own for the top's back end, sourced after each stage reads its database
+export TOP_LAYOUT_HOOK := tools/top_layout.tcl
+
 # $(1) level, $(2) rtl files, $(3) black boxes
 synthesize = SYNTH_TOP=$(1) SYNTH_OUT=$(BUILD)/$(1) SYNTH_FILES="$(2)" SYNTH_BLACKBOX="$(3)" \
 	SYNTH_SDC=flow/$(1).sdc SYNTH_RESETS="$($(1)_RESETS)" THREADS=$(THREADS) \
@@ -24,6 +27,6 @@ equivalence_inputs = tools/eqcheck_run tools/eqcheck_$(1).yaml
 # the tools must be installed; a missing one fails the run
 .PHONY: tools
 tools:
-	@for tool in gatesyn laypnr eqcheck; do \
+	@for tool in gatesyn laypnr eqcheck poppy; do \
 		command -v $$tool >/dev/null || { echo "missing tool: $$tool"; exit 1; }; \
 	done
