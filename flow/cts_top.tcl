@@ -1,5 +1,5 @@
 source flow/load_top.tcl
-read_db $build/place.odb
+read_top_db $build/place.odb
 read_constraints
 set block [ord::get_db_block]
 
@@ -12,13 +12,61 @@ foreach inst [top_macros fakeram*] {
     disconnect_pin [$net getName] [$inst getName]/clk
 }
 
+# every input that switches gets a buffer at its pin; the placement's port buffering passed over
+# dba3_valid, which met its gate straight from the pin
+set port_buffer BUFx2_ASAP7_75t_R
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$bterm getName] in {clk pclk}} {
+        continue
+    }
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads $iterm
+        }
+    }
+    if {[llength $loads] == 0 || ([llength $loads] == 1 && [cell_kind [[lindex $loads 0] getInst]] eq "repeater")} {
+        continue
+    }
+    set name input_[regsub -all {[^A-Za-z0-9]+} [$bterm getName] _]
+    insert_buffer -buffer_cell $port_buffer -net [get_nets [string map {[ \\[ ] \\]} [$net getName]]] \
+        -buffer_name $name -net_name $name
+    puts "cts: buffer at input [$bterm getName]"
+}
+
+# each clock gate moves to the middle of the registers that it drives, so that the subtree behind
+# it stays short; placed by its enable logic, a demux gate stood over 150 um from its registers
+# above the partition and was clocked 160 ps ahead of them, which its enable path paid for
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set sum_x 0
+    set sum_y 0
+    set sinks 0
+    foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+            set box [[$iterm getInst] getBBox]
+            incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
+            incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
+            incr sinks
+        }
+    }
+    if {$sinks > 0} {
+        $inst setLocation [expr {$sum_x / $sinks}] [expr {$sum_y / $sinks}]
+        $inst setPlacementStatus PLACED
+    }
+}
+detailed_placement
+
 # clk feeds the strip's registers and each partition's clock pin, whose routed insertion delay
-# from its timing view the tree balances; pclk has a tree of its own in the strip
+# from its timing view the tree balances; pclk has a tree of its own in the strip; the layout
+# tool's own bounds on skew and slew come in by CTS_TOOL_ARGS
 set buffers {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
-set max_skew 30
-set max_slew 45
+set tool_args [expr {[info exists ::env(CTS_TOOL_ARGS)] ? $::env(CTS_TOOL_ARGS) : {}}]
 clock_tree_synthesis -buf_list $buffers -root_buf BUFx24_ASAP7_75t_L -sink_clustering_size 20 -distance_between_buffers 30 \
-    -max_skew $max_skew -max_slew $max_slew -max_sink_slew $max_slew -apply_ndr root_only
+    -apply_ndr root_only {*}$tool_args
 
 # a clock gate whose subtree input reads a slow edge gets a stronger size, because an ICGx1 into
 # the BUFx24 at the root of its subtree gave 131 ps there at the slow corner; upsizing every gate
@@ -94,6 +142,7 @@ foreach entry $memories {
     tee -file $report -append -quiet [list puts [format "%s/clk by %s from %s, %.1f um from %s" \
         [$inst getName] $name $feed [um $best_distance] [$best getName]]]
 }
+
 detailed_placement
 
 # budgets now follow the tree
@@ -109,7 +158,7 @@ set hold_margin 20
 set slew_margin 10
 repair_design -slew_margin $slew_margin
 repair_timing -setup -setup_margin 10
-repair_timing -hold -hold_margin $hold_margin
+repair_hold_top $hold_margin
 detailed_placement
 check_placement -verbose
 

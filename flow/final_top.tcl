@@ -1,6 +1,6 @@
 set corners {slow fast typical}
 source flow/load_top.tcl
-read_db $build/route.odb
+read_top_db $build/route.odb
 set ::clock_tree_built 1
 read_constraints
 set failures {}

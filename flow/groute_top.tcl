@@ -1,5 +1,5 @@
 source flow/load_top.tcl
-read_db $build/cts.odb
+read_top_db $build/cts.odb
 set ::clock_tree_built 1
 read_constraints
 
@@ -18,7 +18,7 @@ set slew_margin 10
 global_route -start_incremental
 repair_design -slew_margin $slew_margin
 repair_timing -setup -setup_margin 10
-repair_timing -hold -hold_margin 20
+repair_hold_top 20
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/groute_congestion.rpt
 

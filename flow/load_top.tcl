@@ -7,6 +7,14 @@ foreach corner $corners {
     read_liberty -corner $corner $partition_views/psc_port_$corner.lib
 }
 
+# the layout tool's own settings for the top, if it has any, once the database is read
+proc read_top_db {file} {
+    read_db $file
+    if {[info exists ::env(TOP_LAYOUT_HOOK)]} {
+        source $::env(TOP_LAYOUT_HOOK)
+    }
+}
+
 proc top_macros {pattern} {
     set found {}
     foreach inst [[ord::get_db_block] getInsts] {
@@ -15,4 +23,62 @@ proc top_macros {pattern} {
         }
     }
     lmap name [lsort -dictionary [dict keys $found]] { dict get $found $name }
+}
+
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return NULL
+}
+
+# nets on the way from an input port to a pin, back through buffers and gates, that reach the port
+proc nets_from_port {net {depth 4}} {
+    if {$net eq "NULL"} {
+        return {}
+    }
+    if {[llength [$net getBTerms]]} {
+        return [list $net]
+    }
+    set driver [driver_of $net]
+    if {$depth == 0 || $driver eq "NULL" || [[$driver getMaster] isBlock] || [[$driver getMaster] isSequential]} {
+        return {}
+    }
+    set found {}
+    foreach iterm [$driver getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend found {*}[nets_from_port [$iterm getNet] [expr {$depth - 1}]]
+        }
+    }
+    if {[llength $found]} {
+        lappend found $net
+    }
+    return $found
+}
+
+# hold repair that pads no south-edge input on its way into a partition: the budgets leave the top
+# 5% of the period there, which the port buffer and the clock difference take (Port budgets, South
+# edge), and a hold buffer on bwm_ready cost 32 ps of setup at the slow corner while its hold was
+# met by 16 ps without it; hold is still checked there
+proc repair_hold_top {margin} {
+    set held {}
+    foreach inst [top_macros psc_port] {
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isInputSignal] && [regexp {^(fr_ready|bwm_ready|dba_valid|dba_grant)} [[$iterm getMTerm] getName]]} {
+                foreach net [nets_from_port [$iterm getNet]] {
+                    if {![$net isDoNotTouch]} {
+                        $net setDoNotTouch 1
+                        lappend held $net
+                    }
+                }
+            }
+        }
+    }
+    repair_timing -hold -hold_margin $margin
+    foreach net $held {
+        $net setDoNotTouch 0
+    }
+    return [llength $held]
 }

@@ -41,7 +41,14 @@ if {![info exists ::env(TIMING_VIEW)]} {
 set_load 5 [all_outputs]
 
 source /opt/signoff/sdc.tcl
-set core [at_mean_arrival clk]
+# flat timing across the hierarchy names the register that the top's own layout took, because the
+# mean over the flat design takes in the partitions' registers too, and the top's budgets count
+# from its own
+if {[info exists ::env(CORE_REFERENCE_PIN)]} {
+    set core [list -clock clk -reference_pin [get_pins $::env(CORE_REFERENCE_PIN)]]
+} else {
+    set core [at_mean_arrival clk]
+}
 set apb [at_mean_arrival pclk]
 
 proc port_budget {clock direction delay ports} {

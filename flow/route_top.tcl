@@ -1,5 +1,5 @@
 source flow/load_top.tcl
-read_db $build/groute.odb
+read_top_db $build/groute.odb
 set ::clock_tree_built 1
 read_constraints
 set_routing_layers -signal M2-M7 -clock M4-M7
@@ -15,11 +15,12 @@ if {$worst_setup < -0.02 * $period} {
     error "route: setup misses by $worst_setup ps on the global routes"
 }
 
-# a route that has not closed by the limit stops with its violations left, and the stage fails
-set time_limit 2400
+# a route that has not closed stops with its violations left, and the stage fails; the layout
+# tool's own time limit comes in by ROUTE_TOOL_ARGS
+set tool_args [expr {[info exists ::env(ROUTE_TOOL_ARGS)] ? $::env(ROUTE_TOOL_ARGS) : {}}]
 proc route_detail {name} {
-    upvar #0 build build time_limit time_limit
-    detailed_route -output_drc $build/${name}_drc.rpt -droute_end_iter 64 -droute_time_limit $time_limit -verbose 1
+    upvar #0 build build tool_args tool_args
+    detailed_route -output_drc $build/${name}_drc.rpt -droute_end_iter 64 -verbose 1 {*}$tool_args
     set violations 0
     if {[file exists $build/${name}_drc.rpt]} {
         set file [open $build/${name}_drc.rpt]
@@ -43,7 +44,7 @@ report_corners $report
 global_route -start_incremental
 repair_design -slew_margin 10
 repair_timing -setup -setup_margin 10
-repair_timing -hold -hold_margin 20
+repair_hold_top 20
 detailed_placement
 global_route -end_incremental
 set violations [route_detail route]

@@ -1,7 +1,7 @@
 # top back end with the routed partition's abstract, timing views and GDS: clock tree, global and
 # detailed routing, final checks and the merged GDS
 export PARTITION_VIEWS_FINAL := $(FINAL_VIEWS)
-TOP_BACK_END := flow/load_corners.tcl flow/load_top.tcl flow/psc_top.sdc $(ROUTED_VIEWS)
+TOP_BACK_END := flow/load_corners.tcl flow/load_top.tcl flow/psc_top.sdc $(ROUTED_VIEWS) tools/tools.mk $(TOP_LAYOUT_HOOK)
 $(eval $(call layout_stage,psc_top,cts,$(BUILD)/psc_top/place.odb,flow/cts_top.tcl,$(TOP_BACK_END)))
 $(eval $(call layout_stage,psc_top,groute,$(BUILD)/psc_top/cts.odb,flow/groute_top.tcl,$(TOP_BACK_END)))
 $(eval $(call layout_stage,psc_top,route,$(BUILD)/psc_top/groute.odb,flow/route_top.tcl,$(TOP_BACK_END)))
@@ -17,7 +17,7 @@ $(BUILD)/psc_top/final.gds: $(BUILD)/psc_top/gds.sig
 		--allow-empty 'fakeram.*' --out $@ > $(BUILD)/psc_top/gds.log 2>&1 \
 		|| { tail -20 $(BUILD)/psc_top/gds.log; exit 1; }
 
-.PHONY: cts-top groute-top route-top final-top gds-top backend-top flat-timing
+.PHONY: cts-top groute-top route-top final-top gds-top backend-top flat-timing bumps-top
 cts-top: $(BUILD)/psc_top/cts.odb
 groute-top: $(BUILD)/psc_top/groute.odb
 route-top: $(BUILD)/psc_top/route.odb
@@ -25,10 +25,18 @@ final-top: $(BUILD)/psc_top/final.odb
 gds-top: $(BUILD)/psc_top/final.gds
 backend-top: gds-top
 
-# flat timing across the hierarchy on both levels' routed netlists and parasitics
+# the supply feed points of sign-off's power section, from the routed top's M9 straps
+bumps-top: $(BUILD)/psc_top/final.odb
+	$(PYTHON_EXE) flow/bumps_top.py --def $(BUILD)/psc_top/final.def
+
+# flat timing across the hierarchy on both levels' routed netlists and parasitics; every mode
+# runs, and the target fails at the end if one of them failed
 flat-timing: $(BUILD)/psc_top/final.odb $(BUILD)/psc_port/final.odb
+	@failed=0; \
 	for mode in func shift; do \
-		MODE=$$mode TREE=$(BUILD) sta -no_splash -threads $(THREADS) -exit scripts/flat_timing.tcl \
-			> $(BUILD)/psc_top/flat_timing_$$mode.log 2>&1 || { tail -20 $(BUILD)/psc_top/flat_timing_$$mode.log; exit 1; }; \
-		grep '^flat timing' $(BUILD)/psc_top/flat_timing_$$mode.log; \
-	done
+		log=$(BUILD)/psc_top/flat_timing_$$mode.log; \
+		MODE=$$mode TREE=$(BUILD) sta -no_splash -threads $(THREADS) -exit scripts/flat_timing.tcl > $$log 2>&1 \
+			|| { tail -5 $$log; failed=1; }; \
+		grep '^flat timing' $$log || failed=1; \
+	done; \
+	test $$failed -eq 0

@@ -16,16 +16,49 @@ read_verilog $tree/psc_port/final.v
 read_verilog $tree/psc_top/final.v
 link_design psc_top
 
+# the top's port budgets count from the mean clock arrival at its own registers, so the reference
+# register is the one that the top's routed layout took, read from the constraints that it wrote
+set file [open $tree/psc_top/final.sdc]
+set written [read $file]
+close $file
+if {![regexp {clock \[get_clocks \{clk\}\] [^\n]*-reference_pin \[get_pins \{([^\}]+)\}\]} $written -> reference]} {
+    error "flat timing: no reference register of clk in $tree/psc_top/final.sdc"
+}
+set ::env(CORE_REFERENCE_PIN) $reference
+
 set ::env(SIGNOFF_MODE) $mode
 set ::clock_tree_built 1
 read_sdc flow/psc_top.sdc
 set_propagated_clock [all_clocks]
 
-foreach corner {slow fast} {
-    read_spef -corner $corner $tree/psc_top/final.spef
-    foreach instance $partition_instances {
-        read_spef -corner $corner -path $instance $tree/psc_port/final.spef
+# one set of RC rules serves every corner, so each file is read once for all of them; a read with
+# -corner replaces what was read before, so that only the last file stood
+read_spef $tree/psc_top/final.spef
+foreach instance $partition_instances {
+    read_spef -path $instance $tree/psc_port/final.spef
+}
+with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
+puts [join [regexp -all -inline -line {^Found .*$} $annotation] \n]
+if {![regexp {Found (\d+) unannotated drivers} $annotation]} {
+    error "flat timing: no parasitic annotation report"
+}
+
+# a driver without parasitics is allowed only on a net that nothing reads
+set bare 0
+foreach line [split $annotation \n] {
+    set name [string trim $line]
+    if {$name eq "" || [string match Found* $name]} {
+        continue
     }
+    set net [get_nets -quiet -of_objects [get_pins $name]]
+    if {$net ne "" && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} {
+        if {[incr bare] <= 10} {
+            puts "flat timing: no parasitics on $name"
+        }
+    }
+}
+if {$bare} {
+    error "flat timing: $bare read nets without parasitics"
 }
 
 set failures {}

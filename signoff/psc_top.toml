@@ -14,6 +14,130 @@ synth = "$tree/psc_top/synth.v"
 def = "$tree/psc_top/$stage.def"
 gds = "$tree/psc_top/final.gds"
 
+# supply feed points, written by flow/bumps_top.py from the routed DEF: the bumps above the block,
+# 16 um squares on a 50 um grid of each rail with VSS offset by 25 um in x and y, each feeding its
+# rail's M9 strap under it at points at most 4 um apart (Specification, Power)
+[power]
+sources.VDD = [
+    ["M9", 12.41, 21.18], ["M9", 12.41, 24.85], ["M9", 12.41, 28.51], ["M9", 12.41, 32.18],
+    ["M9", 62.41, 21.18], ["M9", 62.41, 24.85], ["M9", 62.41, 28.51], ["M9", 62.41, 32.18],
+    ["M9", 112.41, 21.18], ["M9", 112.41, 24.85], ["M9", 112.41, 28.51], ["M9", 112.41, 32.18],
+    ["M9", 162.41, 21.18], ["M9", 162.41, 24.85], ["M9", 162.41, 28.51], ["M9", 162.41, 32.18],
+    ["M9", 212.41, 21.18], ["M9", 212.41, 24.85], ["M9", 212.41, 28.51], ["M9", 212.41, 32.18],
+    ["M9", 262.41, 21.18], ["M9", 262.41, 24.85], ["M9", 262.41, 28.51], ["M9", 262.41, 32.18],
+    ["M9", 312.41, 21.18], ["M9", 312.41, 24.85], ["M9", 312.41, 28.51], ["M9", 312.41, 32.18],
+    ["M9", 362.41, 21.18], ["M9", 362.41, 24.85], ["M9", 362.41, 28.51], ["M9", 362.41, 32.18],
+    ["M9", 412.41, 21.18], ["M9", 412.41, 24.85], ["M9", 412.41, 28.51], ["M9", 412.41, 32.18],
+    ["M9", 462.41, 21.18], ["M9", 462.41, 24.85], ["M9", 462.41, 28.51], ["M9", 462.41, 32.18],
+    ["M9", 512.41, 21.18], ["M9", 512.41, 24.85], ["M9", 512.41, 28.51], ["M9", 512.41, 32.18],
+    ["M9", 562.41, 21.18], ["M9", 562.41, 24.85], ["M9", 562.41, 28.51], ["M9", 562.41, 32.18],
+    ["M9", 612.41, 21.18], ["M9", 612.41, 24.85], ["M9", 612.41, 28.51], ["M9", 612.41, 32.18],
+    ["M9", 662.41, 21.18], ["M9", 662.41, 24.85], ["M9", 662.41, 28.51], ["M9", 662.41, 32.18],
+    ["M9", 712.41, 21.18], ["M9", 712.41, 24.85], ["M9", 712.41, 28.51], ["M9", 712.41, 32.18],
+    ["M9", 762.41, 21.18], ["M9", 762.41, 24.85], ["M9", 762.41, 28.51], ["M9", 762.41, 32.18],
+    ["M9", 12.41, 71.18], ["M9", 12.41, 74.85], ["M9", 12.41, 78.51], ["M9", 12.41, 82.18],
+    ["M9", 62.41, 71.18], ["M9", 62.41, 74.85], ["M9", 62.41, 78.51], ["M9", 62.41, 82.18],
+    ["M9", 112.41, 71.18], ["M9", 112.41, 74.85], ["M9", 112.41, 78.51], ["M9", 112.41, 82.18],
+    ["M9", 162.41, 71.18], ["M9", 162.41, 74.85], ["M9", 162.41, 78.51], ["M9", 162.41, 82.18],
+    ["M9", 212.41, 71.18], ["M9", 212.41, 74.85], ["M9", 212.41, 78.51], ["M9", 212.41, 82.18],
+    ["M9", 262.41, 71.18], ["M9", 262.41, 74.85], ["M9", 262.41, 78.51], ["M9", 262.41, 82.18],
+    ["M9", 312.41, 71.18], ["M9", 312.41, 74.85], ["M9", 312.41, 78.51], ["M9", 312.41, 82.18],
+    ["M9", 362.41, 71.18], ["M9", 362.41, 74.85], ["M9", 362.41, 78.51], ["M9", 362.41, 82.18],
+    ["M9", 412.41, 71.18], ["M9", 412.41, 74.85], ["M9", 412.41, 78.51], ["M9", 412.41, 82.18],
+    ["M9", 462.41, 71.18], ["M9", 462.41, 74.85], ["M9", 462.41, 78.51], ["M9", 462.41, 82.18],
+    ["M9", 512.41, 71.18], ["M9", 512.41, 74.85], ["M9", 512.41, 78.51], ["M9", 512.41, 82.18],
+    ["M9", 562.41, 71.18], ["M9", 562.41, 74.85], ["M9", 562.41, 78.51], ["M9", 562.41, 82.18],
+    ["M9", 612.41, 71.18], ["M9", 612.41, 74.85], ["M9", 612.41, 78.51], ["M9", 612.41, 82.18],
+    ["M9", 662.41, 71.18], ["M9", 662.41, 74.85], ["M9", 662.41, 78.51], ["M9", 662.41, 82.18],
+    ["M9", 712.41, 71.18], ["M9", 712.41, 74.85], ["M9", 712.41, 78.51], ["M9", 712.41, 82.18],
+    ["M9", 762.41, 71.18], ["M9", 762.41, 74.85], ["M9", 762.41, 78.51], ["M9", 762.41, 82.18],
+    ["M9", 12.41, 121.18], ["M9", 12.41, 124.85], ["M9", 12.41, 128.51], ["M9", 12.41, 132.18],
+    ["M9", 62.41, 121.18], ["M9", 62.41, 124.85], ["M9", 62.41, 128.51], ["M9", 62.41, 132.18],
+    ["M9", 112.41, 121.18], ["M9", 112.41, 124.85], ["M9", 112.41, 128.51], ["M9", 112.41, 132.18],
+    ["M9", 162.41, 121.18], ["M9", 162.41, 124.85], ["M9", 162.41, 128.51], ["M9", 162.41, 132.18],
+    ["M9", 212.41, 121.18], ["M9", 212.41, 124.85], ["M9", 212.41, 128.51], ["M9", 212.41, 132.18],
+    ["M9", 262.41, 121.18], ["M9", 262.41, 124.85], ["M9", 262.41, 128.51], ["M9", 262.41, 132.18],
+    ["M9", 312.41, 121.18], ["M9", 312.41, 124.85], ["M9", 312.41, 128.51], ["M9", 312.41, 132.18],
+    ["M9", 362.41, 121.18], ["M9", 362.41, 124.85], ["M9", 362.41, 128.51], ["M9", 362.41, 132.18],
+    ["M9", 412.41, 121.18], ["M9", 412.41, 124.85], ["M9", 412.41, 128.51], ["M9", 412.41, 132.18],
+    ["M9", 462.41, 121.18], ["M9", 462.41, 124.85], ["M9", 462.41, 128.51], ["M9", 462.41, 132.18],
+    ["M9", 512.41, 121.18], ["M9", 512.41, 124.85], ["M9", 512.41, 128.51], ["M9", 512.41, 132.18],
+    ["M9", 562.41, 121.18], ["M9", 562.41, 124.85], ["M9", 562.41, 128.51], ["M9", 562.41, 132.18],
+    ["M9", 612.41, 121.18], ["M9", 612.41, 124.85], ["M9", 612.41, 128.51], ["M9", 612.41, 132.18],
+    ["M9", 662.41, 121.18], ["M9", 662.41, 124.85], ["M9", 662.41, 128.51], ["M9", 662.41, 132.18],
+    ["M9", 712.41, 121.18], ["M9", 712.41, 124.85], ["M9", 712.41, 128.51], ["M9", 712.41, 132.18],
+    ["M9", 762.41, 121.18], ["M9", 762.41, 124.85], ["M9", 762.41, 128.51], ["M9", 762.41, 132.18],
+]
+sources.VSS = [
+    ["M9", 43.66, 7.18],
+    ["M9", 93.66, 7.18],
+    ["M9", 143.66, 7.18],
+    ["M9", 193.66, 7.18],
+    ["M9", 243.66, 7.18],
+    ["M9", 293.66, 7.18],
+    ["M9", 343.66, 7.18],
+    ["M9", 393.66, 7.18],
+    ["M9", 443.66, 7.18],
+    ["M9", 493.66, 7.18],
+    ["M9", 543.66, 7.18],
+    ["M9", 593.66, 7.18],
+    ["M9", 643.66, 7.18],
+    ["M9", 693.66, 7.18],
+    ["M9", 743.66, 7.18],
+    ["M9", 793.66, 7.18],
+    ["M9", 43.66, 46.18], ["M9", 43.66, 49.85], ["M9", 43.66, 53.51], ["M9", 43.66, 57.18],
+    ["M9", 93.66, 46.18], ["M9", 93.66, 49.85], ["M9", 93.66, 53.51], ["M9", 93.66, 57.18],
+    ["M9", 143.66, 46.18], ["M9", 143.66, 49.85], ["M9", 143.66, 53.51], ["M9", 143.66, 57.18],
+    ["M9", 193.66, 46.18], ["M9", 193.66, 49.85], ["M9", 193.66, 53.51], ["M9", 193.66, 57.18],
+    ["M9", 243.66, 46.18], ["M9", 243.66, 49.85], ["M9", 243.66, 53.51], ["M9", 243.66, 57.18],
+    ["M9", 293.66, 46.18], ["M9", 293.66, 49.85], ["M9", 293.66, 53.51], ["M9", 293.66, 57.18],
+    ["M9", 343.66, 46.18], ["M9", 343.66, 49.85], ["M9", 343.66, 53.51], ["M9", 343.66, 57.18],
+    ["M9", 393.66, 46.18], ["M9", 393.66, 49.85], ["M9", 393.66, 53.51], ["M9", 393.66, 57.18],
+    ["M9", 443.66, 46.18], ["M9", 443.66, 49.85], ["M9", 443.66, 53.51], ["M9", 443.66, 57.18],
+    ["M9", 493.66, 46.18], ["M9", 493.66, 49.85], ["M9", 493.66, 53.51], ["M9", 493.66, 57.18],
+    ["M9", 543.66, 46.18], ["M9", 543.66, 49.85], ["M9", 543.66, 53.51], ["M9", 543.66, 57.18],
+    ["M9", 593.66, 46.18], ["M9", 593.66, 49.85], ["M9", 593.66, 53.51], ["M9", 593.66, 57.18],
+    ["M9", 643.66, 46.18], ["M9", 643.66, 49.85], ["M9", 643.66, 53.51], ["M9", 643.66, 57.18],
+    ["M9", 693.66, 46.18], ["M9", 693.66, 49.85], ["M9", 693.66, 53.51], ["M9", 693.66, 57.18],
+    ["M9", 743.66, 46.18], ["M9", 743.66, 49.85], ["M9", 743.66, 53.51], ["M9", 743.66, 57.18],
+    ["M9", 793.66, 46.18], ["M9", 793.66, 49.85], ["M9", 793.66, 53.51], ["M9", 793.66, 57.18],
+    ["M9", 43.66, 96.18], ["M9", 43.66, 99.85], ["M9", 43.66, 103.51], ["M9", 43.66, 107.18],
+    ["M9", 93.66, 96.18], ["M9", 93.66, 99.85], ["M9", 93.66, 103.51], ["M9", 93.66, 107.18],
+    ["M9", 143.66, 96.18], ["M9", 143.66, 99.85], ["M9", 143.66, 103.51], ["M9", 143.66, 107.18],
+    ["M9", 193.66, 96.18], ["M9", 193.66, 99.85], ["M9", 193.66, 103.51], ["M9", 193.66, 107.18],
+    ["M9", 243.66, 96.18], ["M9", 243.66, 99.85], ["M9", 243.66, 103.51], ["M9", 243.66, 107.18],
+    ["M9", 293.66, 96.18], ["M9", 293.66, 99.85], ["M9", 293.66, 103.51], ["M9", 293.66, 107.18],
+    ["M9", 343.66, 96.18], ["M9", 343.66, 99.85], ["M9", 343.66, 103.51], ["M9", 343.66, 107.18],
+    ["M9", 393.66, 96.18], ["M9", 393.66, 99.85], ["M9", 393.66, 103.51], ["M9", 393.66, 107.18],
+    ["M9", 443.66, 96.18], ["M9", 443.66, 99.85], ["M9", 443.66, 103.51], ["M9", 443.66, 107.18],
+    ["M9", 493.66, 96.18], ["M9", 493.66, 99.85], ["M9", 493.66, 103.51], ["M9", 493.66, 107.18],
+    ["M9", 543.66, 96.18], ["M9", 543.66, 99.85], ["M9", 543.66, 103.51], ["M9", 543.66, 107.18],
+    ["M9", 593.66, 96.18], ["M9", 593.66, 99.85], ["M9", 593.66, 103.51], ["M9", 593.66, 107.18],
+    ["M9", 643.66, 96.18], ["M9", 643.66, 99.85], ["M9", 643.66, 103.51], ["M9", 643.66, 107.18],
+    ["M9", 693.66, 96.18], ["M9", 693.66, 99.85], ["M9", 693.66, 103.51], ["M9", 693.66, 107.18],
+    ["M9", 743.66, 96.18], ["M9", 743.66, 99.85], ["M9", 743.66, 103.51], ["M9", 743.66, 107.18],
+    ["M9", 793.66, 96.18], ["M9", 793.66, 99.85], ["M9", 793.66, 103.51], ["M9", 793.66, 107.18],
+    ["M9", 43.66, 146.18],
+    ["M9", 93.66, 146.18],
+    ["M9", 143.66, 146.18],
+    ["M9", 193.66, 146.18],
+    ["M9", 243.66, 146.18],
+    ["M9", 293.66, 146.18],
+    ["M9", 343.66, 146.18],
+    ["M9", 393.66, 146.18],
+    ["M9", 443.66, 146.18],
+    ["M9", 493.66, 146.18],
+    ["M9", 543.66, 146.18],
+    ["M9", 593.66, 146.18],
+    ["M9", 643.66, 146.18],
+    ["M9", 693.66, 146.18],
+    ["M9", 743.66, 146.18],
+    ["M9", 793.66, 146.18],
+]
+# each partition at the workload, from its own power run on the same layout (signoff run
+# signoff/psc_port.toml --only power), since its timing view carries no power
+macro_mw.psc_port = 27.22
+
 [[mode]]
 name = "func"
 sdc = ["flow/psc_top.sdc"]
