@@ -65,9 +65,14 @@ Checks
    * - timers
      - an ONU expires at the tick at which the frame count reaches its deadline; an arming in
        the last 8 cycles of a frame, or closer to the tick than the PLOAM window, and any
-       arming beyond the 64th of a frame in one port may expire one frame later; when the first expiry of a tick is of an ONU without cells in a low-power
-       state and the grant path is idle, its wake-up grant is first valid exactly 5 cycles
-       after the tick, which places the tick and shows that ticks are ``FRAME_PERIOD`` apart
+       arming beyond the 64th of a frame in one port may expire one frame later; when the
+       first expiry of a tick is of an ONU without cells in a low-power state and the grant
+       path is idle, its wake-up grant is first valid exactly 5 cycles after the tick, which
+       places the tick and shows that ticks are ``FRAME_PERIOD`` apart; in C7 each ONU is woken
+       once, by its timer with one wake-up grant and a log entry of cause timer, or by its
+       request with neither, and both occur: the ONU asked 39 cycles before the tick is woken
+       by its request, and the ONU asked after the tick, the lowest still due and so the
+       tick's first expiry, by its timer
    * - wake latency
      - at most 9 cycles from the wake event to the first held word taken on ``frP_``, for wakes
        that find no earlier wake of the port waiting and have ``frP_ready`` high throughout;
@@ -89,7 +94,8 @@ Checks
      - counters read back after the sources stop, against the model's range; ``LOG_LOST`` no
        more than the logged changes that cannot wait; log entries of each port in order
        against the model, one for each change of state code, with entries lost as
-       ``LOG_LOST`` says, and ``LOG_COUNT``
+       ``LOG_LOST`` says, and ``LOG_COUNT``; in C5, two entries for an ONU that reached
+       LowPowerDoze after its frame had left, since it was deferred first
 
 Runs
 ----
@@ -113,7 +119,8 @@ offset that the seed sets, against ``clk`` at ``+period_ns``.
    * - ``+test=wake +seed=2``
      - timer wake of ONU ``ONUS``-1 holding frames, expiring with six other ONUs at one tick;
        a wake during a 1,518-byte cut-through frame of another ONU, from 3 cycles before its
-       first word to 120 words into it; ``FORCE_WAKE`` and ``PM_EN`` wakes
+       first word to 120 words into it; a wake while the ONU's held frame is still coming in,
+       with gaps between its words; ``FORCE_WAKE`` and ``PM_EN`` wakes; the last 16 log entries
      - R1, R2
    * - ``+test=fill +seed=3``
      - cells for dozing ONUs up to ``LP_ADMIT_LIMIT``, exactly at the limit and beyond, with the
@@ -122,59 +129,70 @@ offset that the seed sets, against ``clk`` at ``+period_ns``.
        enough to fill the port under full-rate traffic; the cells beyond the cap are what keeps
        awake traffic moving (counterexample C9)
      - R3, R4
-   * - ``+test=reset_core +seed=4``
-     - ``rst_n`` alone in mid-traffic at its minimum length and longer, with sleeping ONUs,
-       held frames, transfers waiting on ``tm_``, ``dbaP`` and ``ploam_in`` and APB reads
-       running through it; xon and Sleep_Allow OFF for every ONU afterwards, the OFF held back
-       by ``ploam_out_ready`` while ``PM_EN`` is written (counterexample C3); counters and log
-       cleared
-     - R7
-   * - ``+test=reset_apb +seed=5``
-     - ``presetn`` alone at 24 points and ``rst_n`` alone at 12 points of a write to a core
-       register; both resets together at their minimum lengths in mid-traffic; ``presetn``
-       alone in mid-traffic with an access in the first cycle it is taken
-     - R6
-   * - ``+test=timers +seed=6``
-     - one-frame deadlines armed at cycle 300 of a 600-cycle frame and late in it; a re-arm
-       after the scan; ``FRAME_PERIOD`` rewritten within a frame; expiry order with holders
-       first; alerted expiries; the ONU's own interval; armings at every phase of the scan on
-       ascending and descending ONUs; frames whose first word lands around their ONU's expiry;
-       an alerted ONU with a one-frame interval, armings in the 16 cycles after a tick that
-       applies 31 expiries, re-armings for the same tick in each of the 41 cycles from a tick,
-       and wakes by request from 40 cycles before a tick to 4 after it, each judged as wake by
-       timer or by request (counterexamples C6, C8 and C7)
+   * - ``+test=timers +seed=4``
+     - one-frame deadlines on every port armed at cycle 300 of a 600-cycle frame, after the scan
+       has passed their row, and late in it; a re-arm after the scan; ``FRAME_PERIOD``
+       rewritten within a frame; expiry order with holders first; alerted expiries; the ONU's
+       own interval; armings at every phase of the scan on all four ports, ONUs ascending on two
+       and descending on two; forty one-frame armings ending 32 cycles before a tick, so that
+       most are still queued for the timer table at the tick; frames whose first word lands
+       around their ONU's expiry; an alerted ONU with a one-frame interval, armings in the 16
+       cycles after a tick that applies 31 expiries, re-armings for the same tick in each of
+       the 41 cycles from a tick, and wakes by request from 40 cycles before a tick to 4 after
+       it in decreasing ONU index, each judged as wake by timer or by request
+       (counterexamples C6, C8 and C7)
      - R1, R5, R9
-   * - ``+test=expire_all +seed=7``
-     - every ONU of every port expires at one tick, three of each port holding cells, armed
-       over two frames so that no port arms more than 64 in one; one wake-up grant each; the
-       log read back; ``EXPIRIES``, ``WAKES`` and ``LOG_LOST``
-     - R12
-   * - ``+test=tags +seed=8``
-     - ONU tags ``ONUS`` to 255 on frames, grants, PLOAM events, ``FORCE_WAKE`` and
-       ``ONU_INTERVAL``; bad PLOAM types; stray words, a start inside a frame, oversize frames
-       of 251 and 300 words, frames of exactly 250 words and of 1 to 63 bytes; every counter
-       and some unused rows read back
-     - R10
-   * - ``+test=rate +seed=9``
-     - back-to-back frames of 72, 80 and 88 bytes at full rate on one port with the framer
-       ready, where ingress and egress must both keep up; 12 KB a port of random data so that
-       every cell is rewritten; own intervals of neighbouring ONUs written and read back
-     - R8, R11
-   * - ``+test=pm +seed=10``
+   * - ``+test=pm +seed=5``
      - every row of the power-management table, including bad requests, a request in the
        cycle after an alerted ONU is woken, ``PM_EN`` cleared and set with low-power and
        deferred ONUs; grants in every state; ``WAKE_GRANT``; wake-up grants merged while no
        cycle is free; twenty xoff changes held back by ``tm_xoff_ready``; the register map;
        grants in each cycle from 4 before to 4 after a Sleep_Request (C4); ``PM_EN`` cleared and
        set with the Sleep_Allow OFF held back (C1); wakes answered by Sleep_Request(Awake) with
-       the OFF held back (C2); a frame from 6 cycles before to 6 after a Sleep_Request (C5)
+       the OFF held back (C2); a frame from 6 cycles before to 6 after a Sleep_Request, on
+       ports 1 and 0 (C5)
      - R5
+   * - ``+test=tags +seed=6``
+     - ONU tags ``ONUS`` to 255 on frames, grants, PLOAM events, ``FORCE_WAKE`` and
+       ``ONU_INTERVAL``; bad PLOAM types; stray words, a start inside a frame, oversize frames
+       of 251 and 300 words, frames of exactly 250 words and of 1 to 63 bytes, 120 one-word
+       frames back to back; a ``FRAME_PERIOD`` below 512; every counter and some unused rows
+       read back
+     - R10
+   * - ``+test=rate +seed=7``
+     - back-to-back frames of 72, 80 and 88 bytes at full rate on one port with the framer
+       ready, where ingress and egress must both keep up; 12 KB a port of random data so that
+       every cell is rewritten; own intervals of neighbouring ONUs written and read back
+     - R8, R11
+   * - ``+test=expire_all +seed=8``
+     - every ONU of every port expires at one tick, three of each port holding cells, armed
+       over two frames so that no port arms more than 64 in one; one wake-up grant each; the
+       log read back; ``EXPIRIES``, ``WAKES`` and ``LOG_LOST``; then every ONU of every port in
+       turn: a Sleep_Request refused in AwakeForced while its Sleep_Allow OFF is held back, a
+       Sleep_Request(Awake) while it holds a frame, a deferred sleep, low power when the queue
+       empties, a held frame, and a wake of the whole port by a ``PM_EN`` clear; ``LOG_COUNT``
+     - R5, R12
+   * - ``+test=reset_core +seed=9``
+     - ``rst_n`` alone in mid-traffic at its minimum length and longer, with sleeping ONUs,
+       held frames, transfers waiting on ``tm_``, ``dbaP`` and ``ploam_in`` and APB reads
+       running through it; xon and Sleep_Allow OFF for every ONU afterwards, the OFF held back
+       by ``ploam_out_ready`` while ``PM_EN`` is written (counterexample C3); counters and log
+       cleared
+     - R7
+   * - ``+test=reset_apb +seed=10``
+     - ``presetn`` alone at 24 points and ``rst_n`` alone at 12 points of a write to a core
+       register; both resets together at their minimum lengths in mid-traffic; ``presetn``
+       alone in mid-traffic with an access in the first cycle it is taken
+     - R6
    * - ``+test=stress +seed=11``
      - everything at once at a 512-cycle frame with 1- to 3-frame intervals: frames with 1%
        out-of-range tags, 2% oversize and 1% stray words, grants at 80% with ``bwmP_ready`` at
        85%, every output stalled at times, forced wakes, ``PM_EN`` of one port cleared and set,
        ``FRAME_PERIOD`` rewritten, and a core reset half-way
      - R2, R4, R6, R10
+
+The bench also has ``+test=backlog``, which is not in the run list while it fails (see Open
+misses).
 
 Figures
 -------
@@ -198,3 +216,51 @@ pipeline of at least one register between the update stage and ``ploam_out``. Of
 changes held back, at most eight messages may follow, which allows seven messages past the
 pending set; a queue of changes would send all twenty. The 250th word of an oversize frame
 may leave once it has been taken, because it alone shows that the frame is cut.
+In C7 the requests were first sent in increasing ONU index, the order in which the tick's
+expiries are applied. Each request then reached the update stage one cycle before its ONU's
+expiry, so no ONU was ever woken by its timer and the check could pass with that outcome
+unseen. They are now sent in decreasing index, so that the requests and the expiries meet.
+
+Coverage and mutants
+--------------------
+
+Both are measured by sign-off on the RTL, over the eleven runs above, with no exclusion and
+no pragma. The partition is measured where it stands, in ``u_port0`` of the top's bench.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - lines
+     - branches
+     - mutants, all modules
+     - mutants, control logic
+   * - ``psc_top``
+     - @TOP_LINES@
+     - @TOP_BRANCHES@
+     - @TOP_ALL@
+     - @TOP_CONTROL@
+   * - ``psc_port``
+     - @PORT_LINES@
+     - @PORT_BRANCHES@
+     - @PORT_ALL@
+     - @PORT_CONTROL@
+   * - bar
+     - 90%
+     - 90%
+     - 26 of 30
+     - 14 of 20
+
+The figures come from::
+
+    signoff run signoff/psc_top.toml --only coverage -j 4
+    signoff run signoff/psc_top.toml --only mutants -j 4
+    signoff run signoff/psc_port.toml --only coverage -j 4
+    signoff run signoff/psc_port.toml --only mutants -j 4
+
+@SURVIVORS@
+
+Open misses
+-----------
+
+@MISSES@

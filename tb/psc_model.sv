@@ -884,7 +884,8 @@ package psc_model_pkg;
       w.limit = limit;
       w.measurable = exact && held > 0 && maybe == 0 && wq[p].size() == 0 && !x.lost;
       w.first_in_line = wq[p].size() == 0 && held > 0;
-      w.deadline = t_wake + 400;
+      // a wake waits one cell for every woken ONU ahead of it
+      w.deadline = t_wake + 400 + 8 * wq[p].size();
       w.ready_ok = 1;
       wq[p].push_back(w);
     endfunction
@@ -1233,7 +1234,7 @@ package psc_model_pkg;
       for (int i = 0; i < wq[p].size(); i++) begin
         if (wq[p][i].deadline < now) begin
           if (wq[p][i].measurable || wq[p][i].kind == "forced")
-            fail($sformatf("port %0d ONU %0d: no held word 400 cycles after the %s wake at cycle %0d", p, wq[p][i].onu, wq[p][i].kind, wq[p][i].t_wake));
+            fail($sformatf("port %0d ONU %0d: no held word %0d cycles after the %s wake at cycle %0d", p, wq[p][i].onu, wq[p][i].deadline - wq[p][i].t_wake, wq[p][i].kind, wq[p][i].t_wake));
           wq[p].delete(i);
           break;
         end
@@ -2088,7 +2089,7 @@ package psc_model_pkg;
           if (wq[p][k].onu == o && wq[p][k].kind == "forced") begin
             wq[p][k].t_wake = t_wake;
             wq[p][k].limit = limit;
-            wq[p][k].deadline = t_wake + 400;
+            wq[p][k].deadline = t_wake + 400 + 8 * k;
           end
         end
       end

@@ -224,6 +224,7 @@ module psc_tb;
   bit dba_live[4];
   bit bwm_ready_prev[4];
   longint last_activity;
+  longint ploam_taken_t[4][256];
   int xon_seen[4][256];
   int xon_count[4];
   int resets_seen;
@@ -439,6 +440,7 @@ module psc_tb;
       end
       if (ploam_in_valid && ploam_in_ready) begin
         model.ploam_in(ploam_in_data);
+        ploam_taken_t[ploam_in_data[31:30]][ploam_in_data[29:22]] = cyc;
         last_activity = cyc;
       end
       for (int p = 0; p < 4; p++) begin
@@ -1364,6 +1366,26 @@ module psc_tb;
       wait_frames_out(p, 30 + c, 1000);
     end
 
+    // a wake while the dozing ONU's held frame is still coming in, with gaps between its words:
+    // the words already stored leave at once and the rest follow as they arrive
+    for (int p = 0; p < 4; p++) begin
+      int o = 50 + p;
+      int guard = 0;
+      ploam_safe_send(p, o, 1);
+      wait_cycles(20);
+      tm_rate = 50;
+      void'(queue_frame(p, o, 1518));
+      while (!(model.in_cur[p] != null && model.in_cur[p].onu == o && model.in_cur[p].words.size() >= 30 + 20 * p) && guard < 2000) begin
+        @(posedge clk);
+        guard++;
+      end
+      while (!model.ploam_safe(p, o, 0)) @(posedge clk);
+      ploam_send(p, o, 0);
+      port_drain(p);
+      tm_rate = 100;
+      wait_frames_out(p, o, 1000);
+    end
+
     // forced wake by FORCE_WAKE, then by clearing PM_EN
     for (int p = 0; p < 4; p++) begin
       ploam_safe_send(p, 40, 2);
@@ -1393,6 +1415,7 @@ module psc_tb;
       onu_state_check(p, 41);
     end
     settle("wake");
+    log_check("wake", 16);
     if (model.forced_latency_max > 0) $display("forced wakes: first held word at most %0d cycles after the access ended", model.forced_latency_max);
     first = '{C_WAKES, C_EXPIRIES, C_WAKE_GRANT, C_PLOAM_BAD, C_FRAME_OUT};
     for (int p = 0; p < 4; p++) begin
@@ -1552,23 +1575,33 @@ module psc_tb;
     start_run(600, 1'b1);
     calibrate(0);
     $display("cycle %0d: start of the test proper", cyc);
-    set_own_interval(0, 3, 1);
-    set_own_interval(0, 4, 1);
+    for (int p = 0; p < 4; p++) begin
+      set_own_interval(p, 3, 1);
+      set_own_interval(p, 4, 1);
+    end
     reg_write(port_reg(1, 12'h04), 1);
     reg_write(port_reg(1, 12'h08), 3);
     reg_write(port_reg(2, 12'h04), 2);
     reg_write(port_reg(3, 12'h0c), 5);
     reg_write(port_reg(3, 12'h10), 2);
 
-    // a one-frame deadline armed at cycle 300 of the frame, and one armed late in the frame
+    // a one-frame deadline armed at cycle 300 of the frame, after the scan has passed its row,
+    // and one armed late in the frame, on every port
     wait_phase(0, 300, 300);
-    ploam_send(0, 3, 1);
-    wait_phase(0, 574, 576);
-    ploam_send(0, 4, 1);
+    for (int p = 0; p < 4; p++) ploam_send(p, 3, 1);
+    wait_phase(0, 571, 573);
+    for (int p = 0; p < 4; p++) ploam_send(p, 4, 1);
     wait_phase(0, 60, 100);
-    expect_model_state(0, 3, ST_AWAKE_FREE, "one-frame deadline");
-    onu_state_check(0, 3);
-    onu_state_check(0, 4);
+    for (int p = 0; p < 4; p++) begin
+      expect_model_state(p, 3, ST_AWAKE_FREE, "one-frame deadline");
+      expect_model_state(p, 4, ST_AWAKE_FREE, "one-frame deadline armed late");
+      onu_state_check(p, 3);
+      onu_state_check(p, 4);
+    end
+    for (int p = 1; p < 4; p++) begin
+      set_own_interval(p, 3, 0);
+      set_own_interval(p, 4, 0);
+    end
 
     // re-arm after the scan has passed: the old deadline must not end the new period
     grant_pool[1] = '{5};
@@ -1630,27 +1663,46 @@ module psc_tb;
     expect_model_state(3, 41, ST_AWAKE_FREE, "own interval");
     onu_state_check(3, 41);
 
-    // armings at every phase of the first 180 cycles of a frame, ONUs ascending on one port and
-    // descending on another, so that some land on the row the timer scan is reading
-    for (int p = 1; p < 3; p++) reg_write(port_reg(p, 12'h04), 1);
+    // armings at every phase of the first 220 cycles of a frame, ONUs ascending on two ports and
+    // descending on the others, so that some land on the row the timer scan is reading and the
+    // rest after it has passed
+    for (int p = 0; p < 4; p++) reg_write(port_reg(p, 12'h04), 1);
     onu_list.delete();
     for (int o = 40; o < onus; o++) onu_list.push_back(o);
     wait_phase(1, model.period_now - 40, model.period_now - 30);
     t = model.next_tick[1];
     while (cyc < t + 1) @(posedge clk);
     foreach (onu_list[i]) begin
+      ploam_send(0, onu_list[onu_list.size() - 1 - i], 1);
       ploam_send(1, onu_list[onu_list.size() - 1 - i], 1);
       ploam_send(2, onu_list[i], 1);
+      ploam_send(3, onu_list[i], 1);
     end
     ploam_drain();
     // armings beyond the 64th of a frame may expire a frame later
     wait_cycles(2 * model.period_now + 300);
     foreach (onu_list[i]) begin
-      if (is_low_power(model.u[1][onu_list[i]].st)) model.fail($sformatf("bench: port 1 ONU %0d in %s after the scan sweep", onu_list[i], state_name(model.u[1][onu_list[i]].st)));
-      if (is_low_power(model.u[2][onu_list[i]].st)) model.fail($sformatf("bench: port 2 ONU %0d in %s after the scan sweep", onu_list[i], state_name(model.u[2][onu_list[i]].st)));
+      for (int p = 0; p < 4; p++) if (is_low_power(model.u[p][onu_list[i]].st)) model.fail($sformatf("bench: port %0d ONU %0d in %s after the scan sweep", p, onu_list[i], state_name(model.u[p][onu_list[i]].st)));
     end
     wait_quiet(100, 3000);
+
+    // forty one-frame armings, one a cycle, ending 32 cycles before the tick, so that many are
+    // still queued for the timer table at the tick: each counts from the frame it was made in
+    // and expires after the tick
+    onu_list.delete();
+    for (int o = 10; o < 50; o++) onu_list.push_back(o);
+    wait_messages_settled();
+    wait_phase(0, 40, 100);
+    t = model.next_tick[0];
+    while (cyc < t - 72) @(posedge clk);
+    foreach (onu_list[i]) ploam_send(0, onu_list[i], 1);
+    ploam_drain();
+    wait_cycles(model.period_now + 200);
+    foreach (onu_list[i]) if (is_low_power(model.u[0][onu_list[i]].st)) model.fail($sformatf("bench: port 0 ONU %0d in %s a frame after its one-frame arming", onu_list[i], state_name(model.u[0][onu_list[i]].st)));
+    wait_messages_settled();
+    reg_write(port_reg(0, 12'h04), 16);
     for (int p = 1; p < 3; p++) reg_write(port_reg(p, 12'h04), 2);
+    reg_write(port_reg(3, 12'h04), 16);
 
 
     // counterexample C6: an alerted ONU with a one-frame alerted interval expires once a frame
@@ -1708,7 +1760,9 @@ module psc_tb;
 
     // counterexample C7: Sleep_Request(Awake) of ONUs due at one tick, one a cycle from 40
     // cycles before the tick to 4 after it: each ONU is woken by the timer, with a wake-up
-    // grant and a log entry of cause timer, or by the request, with neither
+    // grant and a log entry of cause timer, or by the request, with neither. The requests go
+    // in decreasing ONU index, against the increasing order of the expiries, so that both
+    // outcomes must occur; in increasing order each request lands just ahead of its expiry.
     reg_write(port_reg(0, 12'h04), 2);
     onu_list.delete();
     for (int o = 50; o < 95 && o < onus; o++) onu_list.push_back(o);
@@ -1724,6 +1778,10 @@ module psc_tb;
       logic [31:0] rows[$];
       longint count;
       int timer_wakes = 0;
+      int cause_of[256];
+      int asked_first = onu_list[onu_list.size() - 1];
+      int asked_last = onu_list[0];
+      foreach (cause_of[o]) cause_of[o] = -1;
       stat_read(0, C_EXPIRIES, 1'b0, expiries_before);
       t = model.next_tick[0] + model.period_now;
       while (cyc < t - 41) @(posedge clk);
@@ -1731,7 +1789,7 @@ module psc_tb;
         model.lose(0, onu_list[i]);
         model.u[0][onu_list[i]].armed = 1'b0;
       end
-      foreach (onu_list[i]) ploam_send(0, onu_list[i], 0);
+      for (int i = onu_list.size() - 1; i >= 0; i--) ploam_send(0, onu_list[i], 0);
       ploam_drain();
       wait_cycles(400);
       wait_quiet(100, 3000);
@@ -1746,6 +1804,7 @@ module psc_tb;
           continue;
         end
         if (rows[i][21:18] != ST_AWAKE_FORCED) model.fail($sformatf("C7: port 0 ONU %0d logged state %s, expected AwakeForced", o, state_name(rows[i][21:18])));
+        cause_of[o] = cause;
         if (cause == CAUSE_TIMER) timer_wakes++;
         if (cause == CAUSE_TIMER && grants[o] != 1) model.fail($sformatf("C7: port 0 ONU %0d woken by its timer with %0d wake-up grants", o, grants[o]));
         if (cause == CAUSE_PLOAM && grants[o] != 0) model.fail($sformatf("C7: port 0 ONU %0d woken by its request with %0d wake-up grants", o, grants[o]));
@@ -1754,6 +1813,17 @@ module psc_tb;
       if (expiries_after - expiries_before != timer_wakes)
         model.fail($sformatf("C7: EXPIRIES rose by %0d with %0d wakes of cause timer", expiries_after - expiries_before, timer_wakes));
       $display("C7: %0d of %0d ONUs woken by their timer", timer_wakes, onu_list.size());
+
+      // the last request comes after the tick, for the lowest ONU still due, whose expiry is the
+      // tick's first and is applied in the cycle after it; the first is applied long before it
+      if (timer_wakes == 0 || timer_wakes == onu_list.size())
+        model.fail($sformatf("C7: %0d of %0d ONUs woken by their timer, expected some of each kind", timer_wakes, onu_list.size()));
+      if (ploam_taken_t[0][asked_last] <= t || ploam_taken_t[0][asked_first] >= t - W_PLOAM - 2)
+        model.fail($sformatf("bench: C7 requests taken from cycle %0d to %0d around the tick at %0d", ploam_taken_t[0][asked_first], ploam_taken_t[0][asked_last], t));
+      if (cause_of[asked_last] != CAUSE_TIMER)
+        model.fail($sformatf("C7: port 0 ONU %0d, asked to wake %0d cycles after the tick of its expiry, logged with cause %0d, expected timer", asked_last, ploam_taken_t[0][asked_last] - t, cause_of[asked_last]));
+      if (cause_of[asked_first] != CAUSE_PLOAM)
+        model.fail($sformatf("C7: port 0 ONU %0d, asked to wake %0d cycles before the tick of its expiry, logged with cause %0d, expected PLOAM", asked_first, t - ploam_taken_t[0][asked_first], cause_of[asked_first]));
     end
     wait_messages_settled();
     foreach (onu_list[i]) if (model.u[0][onu_list[i]].sa_sent == 1 && model.u[0][onu_list[i]].xoff_sent == 0) model.relearn(0, onu_list[i], ST_AWAKE_FREE);
@@ -2006,40 +2076,52 @@ module psc_tb;
 
     // counterexample C5: a frame whose first word comes from 6 cycles before to 6 after a
     // Sleep_Request(Doze) of its ONU: it leaves at once, or it is held and counted in
-    // CELLS_LOW_POWER until the ONU wakes
-    for (int d = -6; d <= 6; d++) begin
-      int o = 60 + d + 6;
-      logic [31:0] st;
-      logic [31:0] lp;
-      wait_settled(1, o);
-      while (!model.ploam_safe(1, o, 1)) @(posedge clk);
-      model.lose(1, o);
-      if (d < 0) begin
-        void'(queue_frame(1, o, 64));
-        wait_cycles(-d);
-        ploam_send(1, o, 1);
-      end else begin
-        ploam_send(1, o, 1);
-        wait_cycles(d);
-        void'(queue_frame(1, o, 64));
+    // CELLS_LOW_POWER until the ONU wakes; on ports 1 and 0, with other ONUs of each
+    for (int k = 0; k < 2; k++) begin
+      int cp = 1 - k;
+      int base = k == 0 ? 60 : 82;
+      for (int d = -6; d <= 6; d++) begin
+        int o = base + d + 6;
+        logic [31:0] st;
+        logic [31:0] lp;
+        logic [31:0] logged_before;
+        logic [31:0] logged_after;
+        wait_settled(cp, o);
+        reg_read(12'h030, logged_before);
+        while (!model.ploam_safe(cp, o, 1)) @(posedge clk);
+        model.lose(cp, o);
+        if (d < 0) begin
+          void'(queue_frame(cp, o, 64));
+          wait_cycles(-d);
+          ploam_send(cp, o, 1);
+        end else begin
+          ploam_send(cp, o, 1);
+          wait_cycles(d);
+          void'(queue_frame(cp, o, 64));
+        end
+        port_drain(cp);
+        ploam_drain();
+        wait_cycles(60);
+        read_onu_state(cp, o, st);
+        reg_read(port_reg(cp, 12'h2c), lp);
+        if (st[3:0] == ST_LOW_POWER && st[4] && lp != 2)
+          model.fail($sformatf("C5 offset %0d: port %0d ONU %0d in LowPowerDoze holding cells with CELLS_LOW_POWER %0d, expected 2", d, cp, o, lp));
+        if (!(st[3:0] == ST_LOW_POWER || is_defer(st[3:0])))
+          model.fail($sformatf("C5 offset %0d: port %0d ONU %0d in %s after Sleep_Request(Doze)", d, cp, o, state_name(st[3:0])));
+        if (st[3:0] == ST_LOW_POWER && !st[4] && model.u[cp][o].q.size() > 0)
+          model.fail($sformatf("C5 offset %0d: port %0d ONU %0d holds no cells while its frame has not left", d, cp, o));
+        // a frame that left before the wake was not held, so the ONU went through a Defer state,
+        // which logs the deferral and the low power that follows it
+        reg_read(12'h030, logged_after);
+        if (st[3:0] == ST_LOW_POWER && !st[4] && model.u[cp][o].q.size() == 0 && model.u[cp][o].eg_cur == null && logged_after - logged_before != 2)
+          model.fail($sformatf("C5 offset %0d: port %0d ONU %0d in LowPowerDoze after its frame left, with %0d log entries, expected 2", d, cp, o, logged_after - logged_before));
+        ploam_send(cp, o, 0);
+        ploam_drain();
+        wait_frames_out(cp, o, 1000);
       end
-      port_drain(1);
-      ploam_drain();
-      wait_cycles(60);
-      read_onu_state(1, o, st);
-      reg_read(port_reg(1, 12'h2c), lp);
-      if (st[3:0] == ST_LOW_POWER && st[4] && lp != 2)
-        model.fail($sformatf("C5 offset %0d: port 1 ONU %0d in LowPowerDoze holding cells with CELLS_LOW_POWER %0d, expected 2", d, o, lp));
-      if (!(st[3:0] == ST_LOW_POWER || is_defer(st[3:0])))
-        model.fail($sformatf("C5 offset %0d: port 1 ONU %0d in %s after Sleep_Request(Doze)", d, o, state_name(st[3:0])));
-      if (st[3:0] == ST_LOW_POWER && !st[4] && model.u[1][o].q.size() > 0)
-        model.fail($sformatf("C5 offset %0d: port 1 ONU %0d holds no cells while its frame has not left", d, o));
-      ploam_send(1, o, 0);
-      ploam_drain();
-      wait_frames_out(1, o, 1000);
+      wait_messages_settled();
+      for (int o = base; o <= base + 12; o++) if (model.u[cp][o].sa_sent == 1 && model.u[cp][o].xoff_sent == 0) model.relearn(cp, o, ST_AWAKE_FREE);
     end
-    wait_messages_settled();
-    for (int o = 60; o <= 72; o++) if (model.u[1][o].sa_sent == 1 && model.u[1][o].xoff_sent == 0) model.relearn(1, o, ST_AWAKE_FREE);
 
     settle("pm");
     rows = '{C_GRANT_PASS, C_GRANT_DROP, C_WAKE_GRANT, C_PLOAM_IN, C_PLOAM_BAD, C_PLOAM_OUT, C_XOFF_OUT, C_WAKES, C_EXPIRIES};
@@ -2059,6 +2141,11 @@ module psc_tb;
     longint v;
     start_run(600, 1'b0);
     $display("cycle %0d: start of the test proper", cyc);
+    // a frame period below the least is raised to it
+    reg_write(12'h010, 100);
+    reg_check(12'h010);
+    reg_write(12'h010, 600);
+    model.period_change(600);
     bad_tags = '{onus, onus + 1, 200, 255};
     for (int p = 0; p < 4; p++) begin
       foreach (bad_tags[i]) begin
@@ -2104,6 +2191,9 @@ module psc_tb;
     void'(queue_frame(3, 17, 40));
     void'(queue_frame(3, 17, 63));
     void'(queue_frame(3, 18, 2001));
+    tm_drain();
+    // one-word frames back to back, which fill the queue-table operations of the port
+    for (int k = 0; k < 120; k++) void'(queue_frame(0, 20 + k % 12, 8));
     tm_drain();
     settle("tags");
     check_counters("tags", 1'b1);
@@ -2234,6 +2324,87 @@ module psc_tb;
     settle("expire_all");
     rows = '{C_EXPIRIES, C_WAKES, C_WAKE_GRANT, C_LOG_LOST, C_XOFF_OUT};
     for (int p = 0; p < 4; p++) check_counter_rows("expire_all", p, rows);
+
+    // every ONU of every port holds a frame behind a stalled framer: a request to stay awake
+    // changes nothing, a sleep request defers, and the empty queue brings low power; then each
+    // ONU gets a held frame and the whole port is woken by clearing PM_EN
+    for (int p = 0; p < 4; p++) set_port_intervals(p, 8, 8, 8, 8);
+    all_onus.delete();
+    for (int o = 0; o < onus; o++) all_onus.push_back(o);
+
+    // first a sleep request of every ONU in AwakeForced, PM_EN cleared while the Sleep_Allow OFF
+    // is held back, so that the ONU still holds Sleep_Allow ON: each is refused
+    wait_messages_settled();
+    ploam_out_stall_until = cyc + 100000;
+    for (int p = 0; p < 4; p++) begin
+      wait_phase(p, 40, 120);
+      reg_write(port_reg(p, 12'h00), 0);
+    end
+    wait_cycles(onus + 40);
+    ploam_burst(ports, all_onus, 1);
+    ploam_out_stall_until = 0;
+    wait_messages_settled();
+    for (int p = 0; p < 4; p++) reg_write(port_reg(p, 12'h00), 1);
+    wait_sleep_allow();
+    wait_cycles(40);
+
+    for (int p = 0; p < 4; p++) fr_stall_until[p] = cyc + 100000;
+    foreach (all_onus[k]) for (int p = 0; p < 4; p++) void'(queue_frame(p, all_onus[k], 64));
+    tm_drain();
+    wait_cycles(30);
+    wait_phase(0, 30, 60);
+    ploam_burst(ports, all_onus, 0);
+    wait_phase(0, 30, 60);
+    foreach (ports[i]) foreach (all_onus[k]) begin
+      if (!model.ploam_safe(ports[i], all_onus[k], 1))
+        model.fail($sformatf("bench: sleep request for port %0d ONU %0d not decidable", ports[i], all_onus[k]));
+      ploam_send(ports[i], all_onus[k], 1 + all_onus[k] % 3);
+    end
+    ploam_drain();
+    wait_cycles(30);
+    for (int p = 0; p < 4; p++) onu_state_check(p, 5 + 30 * p);
+    for (int p = 0; p < 4; p++) fr_stall_until[p] = 0;
+    foreach (all_onus[k]) for (int p = 0; p < 4; p++) wait_frames_out(p, all_onus[k], 3000);
+    wait_cycles(40);
+    foreach (all_onus[k]) for (int p = 0; p < 4; p++) void'(queue_frame(p, all_onus[k], 32));
+    tm_drain();
+    wait_cycles(30);
+    for (int p = 0; p < 4; p++) begin
+      wait_phase(p, 40, 120);
+      reg_write(port_reg(p, 12'h00), 0);
+    end
+    wait_cycles(onus + 100);
+    foreach (all_onus[k]) for (int p = 0; p < 4; p++) wait_frames_out(p, all_onus[k], 3000);
+    for (int p = 0; p < 4; p++) reg_write(port_reg(p, 12'h00), 1);
+    settle("every ONU");
+    rows = '{C_FRAME_IN, C_FRAME_OUT, C_DROP_CAP, C_PLOAM_BAD, C_WAKES, C_WAKE_GRANT, C_XOFF_OUT};
+    for (int p = 0; p < 4; p++) check_counter_rows("every ONU", p, rows);
+    log_check("every ONU", 0);
+  endtask
+
+
+  // forty one-frame armings, one a cycle, ending 30 cycles before a tick, the last ONU holding a
+  // frame: armings still queued for the timer table at the tick must expire at it all the same,
+  // one a cycle with the holder first, and the holder's first word leave within the wake latency
+  task automatic test_backlog();
+    int onu_list[$];
+    longint t;
+    start_run(600, 1'b1);
+    calibrate(0);
+    $display("cycle %0d: start of the test proper", cyc);
+    reg_write(port_reg(3, 12'h04), 1);
+    for (int o = 50; o < 90; o++) onu_list.push_back(o);
+    wait_messages_settled();
+    wait_phase(3, 40, 100);
+    t = model.next_tick[3];
+    while (cyc < t - 72) @(posedge clk);
+    foreach (onu_list[i]) ploam_send(3, onu_list[i], 1);
+    ploam_drain();
+    while (cyc < t - 15) @(posedge clk);
+    void'(queue_frame(3, 89, 64));
+    wait_cycles(model.period_now + 100);
+    foreach (onu_list[i]) if (is_low_power(model.u[3][onu_list[i]].st)) model.fail($sformatf("port 3 ONU %0d in %s a frame after its one-frame arming", onu_list[i], state_name(model.u[3][onu_list[i]].st)));
+    settle("backlog");
   endtask
 
 
@@ -2610,6 +2781,7 @@ module psc_tb;
       "reset_core": test_reset_core();
       "reset_apb": test_reset_apb();
       "stress": test_stress();
+      "backlog": test_backlog();
       default: begin
         model.fail($sformatf("unknown test %s", name));
       end
