@@ -210,10 +210,12 @@ views: backend-port backend-top
 # every level from its RTL to GDS, then sign-off of the partition and of the top, which reads the
 # partition's run, and the project's own checks; every step runs, and any failure fails the target
 SIGNOFF_STEPS := signoff-port signoff-top checks flat-timing
+# --record renews runs/signoff.csv, which is then committed
+SIGNOFF_ARGS ?=
 signoff-port: backend-port
-	signoff run signoff/psc_port.toml -D tree=$(BUILD)/psc_port -j $(THREADS)
+	signoff run signoff/psc_port.toml -D tree=$(BUILD)/psc_port -j $(THREADS) $(SIGNOFF_ARGS)
 signoff-top: backend-top
-	signoff run signoff/psc_top.toml -D tree=$(BUILD) -j $(THREADS)
+	signoff run signoff/psc_top.toml -D tree=$(BUILD) -j $(THREADS) $(SIGNOFF_ARGS)
 signoff: backend-port backend-top
 	@failed=""; \
 	for step in $(SIGNOFF_STEPS); do \
