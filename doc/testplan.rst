@@ -135,7 +135,8 @@ offset that the seed sets, against ``clk`` at ``+period_ns``.
        rewritten within a frame; expiry order with holders first; alerted expiries; the ONU's
        own interval; armings at every phase of the scan on all four ports, ONUs ascending on two
        and descending on two; forty one-frame armings ending 32 cycles before a tick, so that
-       most are still queued for the timer table at the tick; frames whose first word lands
+       most are still queued for the timer table at the tick, the last with a held frame whose
+       wake latency is measured; frames whose first word lands
        around their ONU's expiry; an alerted ONU with a one-frame interval, armings in the 16
        cycles after a tick that applies 31 expiries, re-armings for the same tick in each of
        the 41 cycles from a tick, and wakes by request from 40 cycles before a tick to 4 after
@@ -191,9 +192,6 @@ offset that the seed sets, against ``clk`` at ``+period_ns``.
        ``FRAME_PERIOD`` rewritten, and a core reset half-way
      - R2, R4, R6, R10
 
-The bench also has ``+test=backlog``, which is not in the run list while it fails (see Open
-misses).
-
 Figures
 -------
 
@@ -224,8 +222,14 @@ unseen. They are now sent in decreasing index, so that the requests and the expi
 Coverage and mutants
 --------------------
 
-Both are measured by sign-off on the RTL, over the eleven runs above, with no exclusion and
-no pragma. The partition is measured where it stands, in ``u_port0`` of the top's bench.
+Both are measured by sign-off on the RTL, over the eleven runs above, with no pragma. The
+partition is measured where it stands, in ``u_port0`` of the top's bench. One coverage
+exclusion stands in both configurations: the two else arms of the timer engine's read and data
+states in ``timer_scan``, which no input reaches, because the engine leaves idle only once the
+initialization sweep has ended and only a reset, which also resets the engine, starts a sweep.
+The other points left uncovered are races of the egress readers, of the queue-table
+forwarding, of the ingress close of a frame and of the register crossing, which the runs do not
+produce.
 
 .. list-table::
    :header-rows: 1
@@ -236,15 +240,15 @@ no pragma. The partition is measured where it stands, in ``u_port0`` of the top'
      - mutants, all modules
      - mutants, control logic
    * - ``psc_top``
-     - @TOP_LINES@
-     - @TOP_BRANCHES@
-     - @TOP_ALL@
-     - @TOP_CONTROL@
+     - 97.1%
+     - 96.1%
+     - 26 of 30
+     - 16 of 20
    * - ``psc_port``
-     - @PORT_LINES@
-     - @PORT_BRANCHES@
-     - @PORT_ALL@
-     - @PORT_CONTROL@
+     - 96.8%
+     - 95.7%
+     - 22 of 30, one more proved equivalent
+     - 14 of 20, one more proved equivalent
    * - bar
      - 90%
      - 90%
@@ -258,9 +262,98 @@ The figures come from::
     signoff run signoff/psc_port.toml --only coverage -j 4
     signoff run signoff/psc_port.toml --only mutants -j 4
 
-@SURVIVORS@
+The first runs, on the RTL and bench as they stood before the survivors were answered, left
+24 of 30 and 12 of 20 at the top and 20 of 30 at the partition. The phases below were added
+for the survivors; the timer and egress RTL changed between the two measurements, so a few
+mutants of the second draw are new.
+
+.. list-table::
+   :header-rows: 1
+
+   * - survivor
+     - answered by
+   * - direct due flag of an arming made after the scan passed its row (port 3)
+     - one-frame deadlines on every port, and armings at every phase of the scan on all four
+       ports (timers)
+   * - per-ONU deferral, queue-became-empty, forced-wake and chain-start logic (ports 0 to 3)
+     - the every-ONU sequence of the expire_all run, with ``LOG_COUNT`` checked at its end
+   * - Sleep_Request in AwakeForced taken as a sleep (partition)
+     - the refused sleep request of every ONU while its Sleep_Allow OFF is held back
+       (expire_all)
+   * - forced-wake log entries of port 0 lost
+     - the last 16 log entries read back in the wake run
+   * - direct expiry of an arming still queued at a tick (partition, before the timer change)
+     - forty armings ending 32 cycles before a tick (timers)
+
+Every survivor of the final runs was looked at. Those below are left, each with the reason no
+short test sees it. The numbers are those of mutants.csv for the draw of the current RTL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level, mutant
+     - change
+     - why it survives
+   * - top 0
+     - ``stats_pipe``: bit 4 of the selected byte accumulator lost from its waiting flag
+     - a byte count of exactly 16 waits one more drain round (128 cycles) and still reaches
+       the counter RAM within the 256 cycles that Interface, Statistics allows
+   * - top 9
+     - the reset value of the release scheduler's round-robin pointer
+     - it decides only which ONU's frame goes first after a reset, and the model checks the
+       order of frames within each ONU, not across ONUs
+   * - port 1, port 25, top 101
+     - a lost reset of the log stage registers, or the reset of one queue-table operation
+       entry written to another
+     - the stage registers load zero inputs during reset, and the entry is written before it
+       is read, so no output changes
+   * - port 2
+     - the free-cell bitmap's clock gate loses its reset term
+     - the bitmap refill keeps the gate open during reset while any cell is free, so the
+       bitmap is still reset
+   * - top 11
+     - ``stats_tx``: a queue-became-empty log entry written into a full channel
+     - needs a queue-became-empty change to arrive while the log channel of port 2 is full,
+       which no run places
+   * - top 15
+     - ``apb_slave``: the wait for the previous handshake goes to the wrong state when the
+       core enters reset in that cycle
+     - needs a core reset within one ``pclk`` cycle of the start of a back-to-back access,
+       which no run places
+   * - top 93
+     - a buffered write of bank 3 of port 1 drains during a read of that bank
+     - no run leaves a write waiting for bank 3 of port 1 while that bank is read
+   * - top 100, 105, port 92, port 96
+     - the timer's flag that an ONU's own interval is one frame, for one ONU
+     - the flag is read only for an arming with its own one-frame interval still queued for
+       the timer table at a tick; the queued-arming phase uses the port's interval
+   * - port 12
+     - bit 12 of the partition's frame count stuck at 1
+     - deadlines and the count move together; it shows only when the count passes 4,096
+       frames, more than 2 million cycles at the shortest frame
+   * - port 20, port 110
+     - the frame start of one ONU ignored by a Sleep_Request applied in the same cycle
+     - the result (low power with the frame held) is the one a request one cycle earlier
+       gives, and the pins cannot tell the two apart within the PLOAM and ingress windows
+   * - port 23
+     - the direct expiry of an arming that is due on its write, for ONU 30
+     - since the timer makes one-frame armings still queued at a tick due at the tick itself,
+       no run reaches this path for a timed ONU
+   * - port 24
+     - a queue-table operation written one entry off
+     - the entry is used only with seven operations queued, which no run reaches
+   * - port 30
+     - the ingress flag that the frame in progress is held, loaded in every cycle
+     - the flag is read only while a frame is in progress, and loading it between words
+       changed no output in the runs, those with gaps inside a held frame among them
+   * - port 93, 94, 107
+     - egress: a woken ONU's read flag, a pending-read match and a reader's wait flag
+     - corner cases of the egress readers that the runs do not reach; not analysed further
 
 Open misses
 -----------
 
-@MISSES@
+The partition's mutants, all modules, stand at 22 of 30 against the bar of 26; the row
+``psc_port:mutants`` of the pending list holds it. Of its eight survivors, five cannot be seen
+at the pins in a short run (resets, the frame-count bit and the same-cycle frame start), and
+three (23, 24 and 30) are paths that the runs do not reach.

@@ -92,3 +92,8 @@ names = [
     "plo_data[19]", "plo_data[20]", "plo_data[21]", "plo_data[30]", "plo_data[31]",
 ]
 reason = "the only message that the partition sends is Sleep_Allow (type 2), whose argument bits 17 to 1 are zero, and its port field is 0 (Interface, PLOAM event word)"
+
+[[coverage.exclude]]
+module = "timer_scan"
+text = ["if (eng_issue) begin", "if (eng_data) begin"]
+reason = "the timer engine leaves idle only once the initialization sweep has ended, and only a reset, which also resets the engine, starts a sweep; so its read is issued in the first cycle of the read state, and the data state, one cycle later, always has the read data"

@@ -1687,8 +1687,8 @@ module psc_tb;
     wait_quiet(100, 3000);
 
     // forty one-frame armings, one a cycle, ending 32 cycles before the tick, so that many are
-    // still queued for the timer table at the tick: each counts from the frame it was made in
-    // and expires after the tick
+    // still queued for the timer table at the tick, and a frame held for the last: each counts
+    // from the frame it was made in and expires at the tick, the holder first
     onu_list.delete();
     for (int o = 10; o < 50; o++) onu_list.push_back(o);
     wait_messages_settled();
@@ -1697,6 +1697,8 @@ module psc_tb;
     while (cyc < t - 72) @(posedge clk);
     foreach (onu_list[i]) ploam_send(0, onu_list[i], 1);
     ploam_drain();
+    while (cyc < t - 15) @(posedge clk);
+    void'(queue_frame(0, 49, 64));
     wait_cycles(model.period_now + 200);
     foreach (onu_list[i]) if (is_low_power(model.u[0][onu_list[i]].st)) model.fail($sformatf("bench: port 0 ONU %0d in %s a frame after its one-frame arming", onu_list[i], state_name(model.u[0][onu_list[i]].st)));
     wait_messages_settled();
@@ -2383,31 +2385,6 @@ module psc_tb;
   endtask
 
 
-  // forty one-frame armings, one a cycle, ending 30 cycles before a tick, the last ONU holding a
-  // frame: armings still queued for the timer table at the tick must expire at it all the same,
-  // one a cycle with the holder first, and the holder's first word leave within the wake latency
-  task automatic test_backlog();
-    int onu_list[$];
-    longint t;
-    start_run(600, 1'b1);
-    calibrate(0);
-    $display("cycle %0d: start of the test proper", cyc);
-    reg_write(port_reg(3, 12'h04), 1);
-    for (int o = 50; o < 90; o++) onu_list.push_back(o);
-    wait_messages_settled();
-    wait_phase(3, 40, 100);
-    t = model.next_tick[3];
-    while (cyc < t - 72) @(posedge clk);
-    foreach (onu_list[i]) ploam_send(3, onu_list[i], 1);
-    ploam_drain();
-    while (cyc < t - 15) @(posedge clk);
-    void'(queue_frame(3, 89, 64));
-    wait_cycles(model.period_now + 100);
-    foreach (onu_list[i]) if (is_low_power(model.u[3][onu_list[i]].st)) model.fail($sformatf("port 3 ONU %0d in %s a frame after its one-frame arming", onu_list[i], state_name(model.u[3][onu_list[i]].st)));
-    settle("backlog");
-  endtask
-
-
   // first transfers after the core comes back, reported for the record
   longint first_tm_t;
   longint first_dba_t;
@@ -2781,7 +2758,6 @@ module psc_tb;
       "reset_core": test_reset_core();
       "reset_apb": test_reset_apb();
       "stress": test_stress();
-      "backlog": test_backlog();
       default: begin
         model.fail($sformatf("unknown test %s", name));
       end
