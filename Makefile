@@ -141,11 +141,12 @@ check-floorplan-top: $(BUILD)/psc_top/place.odb
 check-floorplan-case:
 	! DEF=tests/cases/floorplan_bad.def openroad -exit -no_splash scripts/check_floorplan.tcl
 
-# sign-off's front end and early checks
+# sign-off's front end and early checks; the mutants' runs take most of the time and go side by side
+SIGNOFF_JOBS ?= 8
 signoff-front-port:
-	signoff run signoff/psc_port.toml --only lock,design,bench,coverage
+	signoff run signoff/psc_port.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS)
 signoff-front-top:
-	signoff run signoff/psc_top.toml --only lock,design,bench,coverage
+	signoff run signoff/psc_top.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS)
 early-port: $(BUILD)/psc_port/place.odb
 	signoff run signoff/psc_port.toml --early $(BUILD)/psc_port/place.def
 early-top: $(BUILD)/psc_top/synth.v $(PARTITION_VIEWS)
