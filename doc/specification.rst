@@ -324,6 +324,26 @@ egress, cycles with ``frP_ready`` high while the port held a sendable word for a
 may receive), over the sustained workload, least of the four ports. The latencies are the
 largest seen in any run.
 
+RTL freeze
+----------
+
+The RTL of both levels is frozen from the commit that adds this section. From then on an
+RTL change needs a reason from a report, a review or a failing test, written in its commit.
+The outlines at freeze follow from the measured cell area at 56% utilization:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - die (um)
+     - core (um)
+   * - ``psc_port``
+     - 192.672 x 97.200
+     - 188.352 x 92.880
+   * - ``psc_top``
+     - 799.632 x 153.360
+     - 795.312 x 149.040
+
 Timing ECO
 ----------
 
