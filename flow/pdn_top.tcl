@@ -8,9 +8,9 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # rails in the strip and the band, M5, M6 and M7 straps there, and an M8 and M9 mesh over the die
-# whose M9 straps take the bumps; M8 and M9 have 0.4 ohm a square, so each rail has an M9 strap of
-# 5 um every 12.5 um, which puts a whole strap of either rail under every bump, and an M8 pair every
-# 6.25 um, 1.6 um wide at most
+# whose M9 straps take the bumps; M8 and M9 have 0.4 ohm a square and the deck allows them 2 um at
+# most (a 5 um M9 failed M9.W.5), so each rail has a 2 um M9 strap every 6.25 um, two whole straps
+# of either rail under every bump, and a 1.6 um M8 pair every 6.25 um
 define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
@@ -22,7 +22,7 @@ add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offse
 # each pitch lies inside the band's 4.32 um, so the band's M7 reaches both rails
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.288 -pitch 10.8 -offset 1.0
 add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.0 -pitch 6.25 -offset 0.86
-add_pdn_stripe -grid top -layer M9 -width 5.0 -spacing 1.25 -pitch 12.5 -offset 4.0
+add_pdn_stripe -grid top -layer M9 -width 2.0 -spacing 1.125 -pitch 6.25 -offset 4.0
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}

@@ -19,120 +19,120 @@ gds = "$tree/psc_top/final.gds"
 # rail's M9 strap under it at points at most 4 um apart (Specification, Power)
 [power]
 sources.VDD = [
-    ["M9", 12.41, 21.18], ["M9", 12.41, 24.85], ["M9", 12.41, 28.51], ["M9", 12.41, 32.18],
-    ["M9", 62.41, 21.18], ["M9", 62.41, 24.85], ["M9", 62.41, 28.51], ["M9", 62.41, 32.18],
-    ["M9", 112.41, 21.18], ["M9", 112.41, 24.85], ["M9", 112.41, 28.51], ["M9", 112.41, 32.18],
-    ["M9", 162.41, 21.18], ["M9", 162.41, 24.85], ["M9", 162.41, 28.51], ["M9", 162.41, 32.18],
-    ["M9", 212.41, 21.18], ["M9", 212.41, 24.85], ["M9", 212.41, 28.51], ["M9", 212.41, 32.18],
-    ["M9", 262.41, 21.18], ["M9", 262.41, 24.85], ["M9", 262.41, 28.51], ["M9", 262.41, 32.18],
-    ["M9", 312.41, 21.18], ["M9", 312.41, 24.85], ["M9", 312.41, 28.51], ["M9", 312.41, 32.18],
-    ["M9", 362.41, 21.18], ["M9", 362.41, 24.85], ["M9", 362.41, 28.51], ["M9", 362.41, 32.18],
-    ["M9", 412.41, 21.18], ["M9", 412.41, 24.85], ["M9", 412.41, 28.51], ["M9", 412.41, 32.18],
-    ["M9", 462.41, 21.18], ["M9", 462.41, 24.85], ["M9", 462.41, 28.51], ["M9", 462.41, 32.18],
-    ["M9", 512.41, 21.18], ["M9", 512.41, 24.85], ["M9", 512.41, 28.51], ["M9", 512.41, 32.18],
-    ["M9", 562.41, 21.18], ["M9", 562.41, 24.85], ["M9", 562.41, 28.51], ["M9", 562.41, 32.18],
-    ["M9", 612.41, 21.18], ["M9", 612.41, 24.85], ["M9", 612.41, 28.51], ["M9", 612.41, 32.18],
-    ["M9", 662.41, 21.18], ["M9", 662.41, 24.85], ["M9", 662.41, 28.51], ["M9", 662.41, 32.18],
-    ["M9", 712.41, 21.18], ["M9", 712.41, 24.85], ["M9", 712.41, 28.51], ["M9", 712.41, 32.18],
-    ["M9", 762.41, 21.18], ["M9", 762.41, 24.85], ["M9", 762.41, 28.51], ["M9", 762.41, 32.18],
-    ["M9", 12.41, 71.18], ["M9", 12.41, 74.85], ["M9", 12.41, 78.51], ["M9", 12.41, 82.18],
-    ["M9", 62.41, 71.18], ["M9", 62.41, 74.85], ["M9", 62.41, 78.51], ["M9", 62.41, 82.18],
-    ["M9", 112.41, 71.18], ["M9", 112.41, 74.85], ["M9", 112.41, 78.51], ["M9", 112.41, 82.18],
-    ["M9", 162.41, 71.18], ["M9", 162.41, 74.85], ["M9", 162.41, 78.51], ["M9", 162.41, 82.18],
-    ["M9", 212.41, 71.18], ["M9", 212.41, 74.85], ["M9", 212.41, 78.51], ["M9", 212.41, 82.18],
-    ["M9", 262.41, 71.18], ["M9", 262.41, 74.85], ["M9", 262.41, 78.51], ["M9", 262.41, 82.18],
-    ["M9", 312.41, 71.18], ["M9", 312.41, 74.85], ["M9", 312.41, 78.51], ["M9", 312.41, 82.18],
-    ["M9", 362.41, 71.18], ["M9", 362.41, 74.85], ["M9", 362.41, 78.51], ["M9", 362.41, 82.18],
-    ["M9", 412.41, 71.18], ["M9", 412.41, 74.85], ["M9", 412.41, 78.51], ["M9", 412.41, 82.18],
-    ["M9", 462.41, 71.18], ["M9", 462.41, 74.85], ["M9", 462.41, 78.51], ["M9", 462.41, 82.18],
-    ["M9", 512.41, 71.18], ["M9", 512.41, 74.85], ["M9", 512.41, 78.51], ["M9", 512.41, 82.18],
-    ["M9", 562.41, 71.18], ["M9", 562.41, 74.85], ["M9", 562.41, 78.51], ["M9", 562.41, 82.18],
-    ["M9", 612.41, 71.18], ["M9", 612.41, 74.85], ["M9", 612.41, 78.51], ["M9", 612.41, 82.18],
-    ["M9", 662.41, 71.18], ["M9", 662.41, 74.85], ["M9", 662.41, 78.51], ["M9", 662.41, 82.18],
-    ["M9", 712.41, 71.18], ["M9", 712.41, 74.85], ["M9", 712.41, 78.51], ["M9", 712.41, 82.18],
-    ["M9", 762.41, 71.18], ["M9", 762.41, 74.85], ["M9", 762.41, 78.51], ["M9", 762.41, 82.18],
-    ["M9", 12.41, 121.18], ["M9", 12.41, 124.85], ["M9", 12.41, 128.51], ["M9", 12.41, 132.18],
-    ["M9", 62.41, 121.18], ["M9", 62.41, 124.85], ["M9", 62.41, 128.51], ["M9", 62.41, 132.18],
-    ["M9", 112.41, 121.18], ["M9", 112.41, 124.85], ["M9", 112.41, 128.51], ["M9", 112.41, 132.18],
-    ["M9", 162.41, 121.18], ["M9", 162.41, 124.85], ["M9", 162.41, 128.51], ["M9", 162.41, 132.18],
-    ["M9", 212.41, 121.18], ["M9", 212.41, 124.85], ["M9", 212.41, 128.51], ["M9", 212.41, 132.18],
-    ["M9", 262.41, 121.18], ["M9", 262.41, 124.85], ["M9", 262.41, 128.51], ["M9", 262.41, 132.18],
-    ["M9", 312.41, 121.18], ["M9", 312.41, 124.85], ["M9", 312.41, 128.51], ["M9", 312.41, 132.18],
-    ["M9", 362.41, 121.18], ["M9", 362.41, 124.85], ["M9", 362.41, 128.51], ["M9", 362.41, 132.18],
-    ["M9", 412.41, 121.18], ["M9", 412.41, 124.85], ["M9", 412.41, 128.51], ["M9", 412.41, 132.18],
-    ["M9", 462.41, 121.18], ["M9", 462.41, 124.85], ["M9", 462.41, 128.51], ["M9", 462.41, 132.18],
-    ["M9", 512.41, 121.18], ["M9", 512.41, 124.85], ["M9", 512.41, 128.51], ["M9", 512.41, 132.18],
-    ["M9", 562.41, 121.18], ["M9", 562.41, 124.85], ["M9", 562.41, 128.51], ["M9", 562.41, 132.18],
-    ["M9", 612.41, 121.18], ["M9", 612.41, 124.85], ["M9", 612.41, 128.51], ["M9", 612.41, 132.18],
-    ["M9", 662.41, 121.18], ["M9", 662.41, 124.85], ["M9", 662.41, 128.51], ["M9", 662.41, 132.18],
-    ["M9", 712.41, 121.18], ["M9", 712.41, 124.85], ["M9", 712.41, 128.51], ["M9", 712.41, 132.18],
-    ["M9", 762.41, 121.18], ["M9", 762.41, 124.85], ["M9", 762.41, 128.51], ["M9", 762.41, 132.18],
+    ["M9", 9.29, 19.68], ["M9", 9.29, 23.18], ["M9", 9.29, 26.68], ["M9", 9.29, 30.18], ["M9", 9.29, 33.68], ["M9", 15.54, 19.68], ["M9", 15.54, 23.18], ["M9", 15.54, 26.68], ["M9", 15.54, 30.18], ["M9", 15.54, 33.68],
+    ["M9", 59.28, 19.68], ["M9", 59.28, 23.18], ["M9", 59.28, 26.68], ["M9", 59.28, 30.18], ["M9", 59.28, 33.68], ["M9", 65.53, 19.68], ["M9", 65.53, 23.18], ["M9", 65.53, 26.68], ["M9", 65.53, 30.18], ["M9", 65.53, 33.68],
+    ["M9", 109.28, 19.68], ["M9", 109.28, 23.18], ["M9", 109.28, 26.68], ["M9", 109.28, 30.18], ["M9", 109.28, 33.68], ["M9", 115.53, 19.68], ["M9", 115.53, 23.18], ["M9", 115.53, 26.68], ["M9", 115.53, 30.18], ["M9", 115.53, 33.68],
+    ["M9", 159.28, 19.68], ["M9", 159.28, 23.18], ["M9", 159.28, 26.68], ["M9", 159.28, 30.18], ["M9", 159.28, 33.68], ["M9", 165.53, 19.68], ["M9", 165.53, 23.18], ["M9", 165.53, 26.68], ["M9", 165.53, 30.18], ["M9", 165.53, 33.68],
+    ["M9", 209.28, 19.68], ["M9", 209.28, 23.18], ["M9", 209.28, 26.68], ["M9", 209.28, 30.18], ["M9", 209.28, 33.68], ["M9", 215.53, 19.68], ["M9", 215.53, 23.18], ["M9", 215.53, 26.68], ["M9", 215.53, 30.18], ["M9", 215.53, 33.68],
+    ["M9", 259.29, 19.68], ["M9", 259.29, 23.18], ["M9", 259.29, 26.68], ["M9", 259.29, 30.18], ["M9", 259.29, 33.68], ["M9", 265.54, 19.68], ["M9", 265.54, 23.18], ["M9", 265.54, 26.68], ["M9", 265.54, 30.18], ["M9", 265.54, 33.68],
+    ["M9", 309.29, 19.68], ["M9", 309.29, 23.18], ["M9", 309.29, 26.68], ["M9", 309.29, 30.18], ["M9", 309.29, 33.68], ["M9", 315.54, 19.68], ["M9", 315.54, 23.18], ["M9", 315.54, 26.68], ["M9", 315.54, 30.18], ["M9", 315.54, 33.68],
+    ["M9", 359.29, 19.68], ["M9", 359.29, 23.18], ["M9", 359.29, 26.68], ["M9", 359.29, 30.18], ["M9", 359.29, 33.68], ["M9", 365.54, 19.68], ["M9", 365.54, 23.18], ["M9", 365.54, 26.68], ["M9", 365.54, 30.18], ["M9", 365.54, 33.68],
+    ["M9", 409.29, 19.68], ["M9", 409.29, 23.18], ["M9", 409.29, 26.68], ["M9", 409.29, 30.18], ["M9", 409.29, 33.68], ["M9", 415.54, 19.68], ["M9", 415.54, 23.18], ["M9", 415.54, 26.68], ["M9", 415.54, 30.18], ["M9", 415.54, 33.68],
+    ["M9", 459.29, 19.68], ["M9", 459.29, 23.18], ["M9", 459.29, 26.68], ["M9", 459.29, 30.18], ["M9", 459.29, 33.68], ["M9", 465.54, 19.68], ["M9", 465.54, 23.18], ["M9", 465.54, 26.68], ["M9", 465.54, 30.18], ["M9", 465.54, 33.68],
+    ["M9", 509.29, 19.68], ["M9", 509.29, 23.18], ["M9", 509.29, 26.68], ["M9", 509.29, 30.18], ["M9", 509.29, 33.68], ["M9", 515.53, 19.68], ["M9", 515.53, 23.18], ["M9", 515.53, 26.68], ["M9", 515.53, 30.18], ["M9", 515.53, 33.68],
+    ["M9", 559.28, 19.68], ["M9", 559.28, 23.18], ["M9", 559.28, 26.68], ["M9", 559.28, 30.18], ["M9", 559.28, 33.68], ["M9", 565.53, 19.68], ["M9", 565.53, 23.18], ["M9", 565.53, 26.68], ["M9", 565.53, 30.18], ["M9", 565.53, 33.68],
+    ["M9", 609.28, 19.68], ["M9", 609.28, 23.18], ["M9", 609.28, 26.68], ["M9", 609.28, 30.18], ["M9", 609.28, 33.68], ["M9", 615.53, 19.68], ["M9", 615.53, 23.18], ["M9", 615.53, 26.68], ["M9", 615.53, 30.18], ["M9", 615.53, 33.68],
+    ["M9", 659.28, 19.68], ["M9", 659.28, 23.18], ["M9", 659.28, 26.68], ["M9", 659.28, 30.18], ["M9", 659.28, 33.68], ["M9", 665.53, 19.68], ["M9", 665.53, 23.18], ["M9", 665.53, 26.68], ["M9", 665.53, 30.18], ["M9", 665.53, 33.68],
+    ["M9", 709.28, 19.68], ["M9", 709.28, 23.18], ["M9", 709.28, 26.68], ["M9", 709.28, 30.18], ["M9", 709.28, 33.68], ["M9", 715.53, 19.68], ["M9", 715.53, 23.18], ["M9", 715.53, 26.68], ["M9", 715.53, 30.18], ["M9", 715.53, 33.68],
+    ["M9", 759.28, 19.68], ["M9", 759.28, 23.18], ["M9", 759.28, 26.68], ["M9", 759.28, 30.18], ["M9", 759.28, 33.68], ["M9", 765.53, 19.68], ["M9", 765.53, 23.18], ["M9", 765.53, 26.68], ["M9", 765.53, 30.18], ["M9", 765.53, 33.68],
+    ["M9", 9.29, 69.68], ["M9", 9.29, 73.18], ["M9", 9.29, 76.68], ["M9", 9.29, 80.18], ["M9", 9.29, 83.68], ["M9", 15.54, 69.68], ["M9", 15.54, 73.18], ["M9", 15.54, 76.68], ["M9", 15.54, 80.18], ["M9", 15.54, 83.68],
+    ["M9", 59.28, 69.68], ["M9", 59.28, 73.18], ["M9", 59.28, 76.68], ["M9", 59.28, 80.18], ["M9", 59.28, 83.68], ["M9", 65.53, 69.68], ["M9", 65.53, 73.18], ["M9", 65.53, 76.68], ["M9", 65.53, 80.18], ["M9", 65.53, 83.68],
+    ["M9", 109.28, 69.68], ["M9", 109.28, 73.18], ["M9", 109.28, 76.68], ["M9", 109.28, 80.18], ["M9", 109.28, 83.68], ["M9", 115.53, 69.68], ["M9", 115.53, 73.18], ["M9", 115.53, 76.68], ["M9", 115.53, 80.18], ["M9", 115.53, 83.68],
+    ["M9", 159.28, 69.68], ["M9", 159.28, 73.18], ["M9", 159.28, 76.68], ["M9", 159.28, 80.18], ["M9", 159.28, 83.68], ["M9", 165.53, 69.68], ["M9", 165.53, 73.18], ["M9", 165.53, 76.68], ["M9", 165.53, 80.18], ["M9", 165.53, 83.68],
+    ["M9", 209.28, 69.68], ["M9", 209.28, 73.18], ["M9", 209.28, 76.68], ["M9", 209.28, 80.18], ["M9", 209.28, 83.68], ["M9", 215.53, 69.68], ["M9", 215.53, 73.18], ["M9", 215.53, 76.68], ["M9", 215.53, 80.18], ["M9", 215.53, 83.68],
+    ["M9", 259.29, 69.68], ["M9", 259.29, 73.18], ["M9", 259.29, 76.68], ["M9", 259.29, 80.18], ["M9", 259.29, 83.68], ["M9", 265.54, 69.68], ["M9", 265.54, 73.18], ["M9", 265.54, 76.68], ["M9", 265.54, 80.18], ["M9", 265.54, 83.68],
+    ["M9", 309.29, 69.68], ["M9", 309.29, 73.18], ["M9", 309.29, 76.68], ["M9", 309.29, 80.18], ["M9", 309.29, 83.68], ["M9", 315.54, 69.68], ["M9", 315.54, 73.18], ["M9", 315.54, 76.68], ["M9", 315.54, 80.18], ["M9", 315.54, 83.68],
+    ["M9", 359.29, 69.68], ["M9", 359.29, 73.18], ["M9", 359.29, 76.68], ["M9", 359.29, 80.18], ["M9", 359.29, 83.68], ["M9", 365.54, 69.68], ["M9", 365.54, 73.18], ["M9", 365.54, 76.68], ["M9", 365.54, 80.18], ["M9", 365.54, 83.68],
+    ["M9", 409.29, 69.68], ["M9", 409.29, 73.18], ["M9", 409.29, 76.68], ["M9", 409.29, 80.18], ["M9", 409.29, 83.68], ["M9", 415.54, 69.68], ["M9", 415.54, 73.18], ["M9", 415.54, 76.68], ["M9", 415.54, 80.18], ["M9", 415.54, 83.68],
+    ["M9", 459.29, 69.68], ["M9", 459.29, 73.18], ["M9", 459.29, 76.68], ["M9", 459.29, 80.18], ["M9", 459.29, 83.68], ["M9", 465.54, 69.68], ["M9", 465.54, 73.18], ["M9", 465.54, 76.68], ["M9", 465.54, 80.18], ["M9", 465.54, 83.68],
+    ["M9", 509.29, 69.68], ["M9", 509.29, 73.18], ["M9", 509.29, 76.68], ["M9", 509.29, 80.18], ["M9", 509.29, 83.68], ["M9", 515.53, 69.68], ["M9", 515.53, 73.18], ["M9", 515.53, 76.68], ["M9", 515.53, 80.18], ["M9", 515.53, 83.68],
+    ["M9", 559.28, 69.68], ["M9", 559.28, 73.18], ["M9", 559.28, 76.68], ["M9", 559.28, 80.18], ["M9", 559.28, 83.68], ["M9", 565.53, 69.68], ["M9", 565.53, 73.18], ["M9", 565.53, 76.68], ["M9", 565.53, 80.18], ["M9", 565.53, 83.68],
+    ["M9", 609.28, 69.68], ["M9", 609.28, 73.18], ["M9", 609.28, 76.68], ["M9", 609.28, 80.18], ["M9", 609.28, 83.68], ["M9", 615.53, 69.68], ["M9", 615.53, 73.18], ["M9", 615.53, 76.68], ["M9", 615.53, 80.18], ["M9", 615.53, 83.68],
+    ["M9", 659.28, 69.68], ["M9", 659.28, 73.18], ["M9", 659.28, 76.68], ["M9", 659.28, 80.18], ["M9", 659.28, 83.68], ["M9", 665.53, 69.68], ["M9", 665.53, 73.18], ["M9", 665.53, 76.68], ["M9", 665.53, 80.18], ["M9", 665.53, 83.68],
+    ["M9", 709.28, 69.68], ["M9", 709.28, 73.18], ["M9", 709.28, 76.68], ["M9", 709.28, 80.18], ["M9", 709.28, 83.68], ["M9", 715.53, 69.68], ["M9", 715.53, 73.18], ["M9", 715.53, 76.68], ["M9", 715.53, 80.18], ["M9", 715.53, 83.68],
+    ["M9", 759.28, 69.68], ["M9", 759.28, 73.18], ["M9", 759.28, 76.68], ["M9", 759.28, 80.18], ["M9", 759.28, 83.68], ["M9", 765.53, 69.68], ["M9", 765.53, 73.18], ["M9", 765.53, 76.68], ["M9", 765.53, 80.18], ["M9", 765.53, 83.68],
+    ["M9", 9.29, 119.68], ["M9", 9.29, 123.18], ["M9", 9.29, 126.68], ["M9", 9.29, 130.18], ["M9", 9.29, 133.68], ["M9", 15.54, 119.68], ["M9", 15.54, 123.18], ["M9", 15.54, 126.68], ["M9", 15.54, 130.18], ["M9", 15.54, 133.68],
+    ["M9", 59.28, 119.68], ["M9", 59.28, 123.18], ["M9", 59.28, 126.68], ["M9", 59.28, 130.18], ["M9", 59.28, 133.68], ["M9", 65.53, 119.68], ["M9", 65.53, 123.18], ["M9", 65.53, 126.68], ["M9", 65.53, 130.18], ["M9", 65.53, 133.68],
+    ["M9", 109.28, 119.68], ["M9", 109.28, 123.18], ["M9", 109.28, 126.68], ["M9", 109.28, 130.18], ["M9", 109.28, 133.68], ["M9", 115.53, 119.68], ["M9", 115.53, 123.18], ["M9", 115.53, 126.68], ["M9", 115.53, 130.18], ["M9", 115.53, 133.68],
+    ["M9", 159.28, 119.68], ["M9", 159.28, 123.18], ["M9", 159.28, 126.68], ["M9", 159.28, 130.18], ["M9", 159.28, 133.68], ["M9", 165.53, 119.68], ["M9", 165.53, 123.18], ["M9", 165.53, 126.68], ["M9", 165.53, 130.18], ["M9", 165.53, 133.68],
+    ["M9", 209.28, 119.68], ["M9", 209.28, 123.18], ["M9", 209.28, 126.68], ["M9", 209.28, 130.18], ["M9", 209.28, 133.68], ["M9", 215.53, 119.68], ["M9", 215.53, 123.18], ["M9", 215.53, 126.68], ["M9", 215.53, 130.18], ["M9", 215.53, 133.68],
+    ["M9", 259.29, 119.68], ["M9", 259.29, 123.18], ["M9", 259.29, 126.68], ["M9", 259.29, 130.18], ["M9", 259.29, 133.68], ["M9", 265.54, 119.68], ["M9", 265.54, 123.18], ["M9", 265.54, 126.68], ["M9", 265.54, 130.18], ["M9", 265.54, 133.68],
+    ["M9", 309.29, 119.68], ["M9", 309.29, 123.18], ["M9", 309.29, 126.68], ["M9", 309.29, 130.18], ["M9", 309.29, 133.68], ["M9", 315.54, 119.68], ["M9", 315.54, 123.18], ["M9", 315.54, 126.68], ["M9", 315.54, 130.18], ["M9", 315.54, 133.68],
+    ["M9", 359.29, 119.68], ["M9", 359.29, 123.18], ["M9", 359.29, 126.68], ["M9", 359.29, 130.18], ["M9", 359.29, 133.68], ["M9", 365.54, 119.68], ["M9", 365.54, 123.18], ["M9", 365.54, 126.68], ["M9", 365.54, 130.18], ["M9", 365.54, 133.68],
+    ["M9", 409.29, 119.68], ["M9", 409.29, 123.18], ["M9", 409.29, 126.68], ["M9", 409.29, 130.18], ["M9", 409.29, 133.68], ["M9", 415.54, 119.68], ["M9", 415.54, 123.18], ["M9", 415.54, 126.68], ["M9", 415.54, 130.18], ["M9", 415.54, 133.68],
+    ["M9", 459.29, 119.68], ["M9", 459.29, 123.18], ["M9", 459.29, 126.68], ["M9", 459.29, 130.18], ["M9", 459.29, 133.68], ["M9", 465.54, 119.68], ["M9", 465.54, 123.18], ["M9", 465.54, 126.68], ["M9", 465.54, 130.18], ["M9", 465.54, 133.68],
+    ["M9", 509.29, 119.68], ["M9", 509.29, 123.18], ["M9", 509.29, 126.68], ["M9", 509.29, 130.18], ["M9", 509.29, 133.68], ["M9", 515.53, 119.68], ["M9", 515.53, 123.18], ["M9", 515.53, 126.68], ["M9", 515.53, 130.18], ["M9", 515.53, 133.68],
+    ["M9", 559.28, 119.68], ["M9", 559.28, 123.18], ["M9", 559.28, 126.68], ["M9", 559.28, 130.18], ["M9", 559.28, 133.68], ["M9", 565.53, 119.68], ["M9", 565.53, 123.18], ["M9", 565.53, 126.68], ["M9", 565.53, 130.18], ["M9", 565.53, 133.68],
+    ["M9", 609.28, 119.68], ["M9", 609.28, 123.18], ["M9", 609.28, 126.68], ["M9", 609.28, 130.18], ["M9", 609.28, 133.68], ["M9", 615.53, 119.68], ["M9", 615.53, 123.18], ["M9", 615.53, 126.68], ["M9", 615.53, 130.18], ["M9", 615.53, 133.68],
+    ["M9", 659.28, 119.68], ["M9", 659.28, 123.18], ["M9", 659.28, 126.68], ["M9", 659.28, 130.18], ["M9", 659.28, 133.68], ["M9", 665.53, 119.68], ["M9", 665.53, 123.18], ["M9", 665.53, 126.68], ["M9", 665.53, 130.18], ["M9", 665.53, 133.68],
+    ["M9", 709.28, 119.68], ["M9", 709.28, 123.18], ["M9", 709.28, 126.68], ["M9", 709.28, 130.18], ["M9", 709.28, 133.68], ["M9", 715.53, 119.68], ["M9", 715.53, 123.18], ["M9", 715.53, 126.68], ["M9", 715.53, 130.18], ["M9", 715.53, 133.68],
+    ["M9", 759.28, 119.68], ["M9", 759.28, 123.18], ["M9", 759.28, 126.68], ["M9", 759.28, 130.18], ["M9", 759.28, 133.68], ["M9", 765.53, 119.68], ["M9", 765.53, 123.18], ["M9", 765.53, 126.68], ["M9", 765.53, 130.18], ["M9", 765.53, 133.68],
 ]
 sources.VSS = [
-    ["M9", 43.66, 7.18],
-    ["M9", 93.66, 7.18],
-    ["M9", 143.66, 7.18],
-    ["M9", 193.66, 7.18],
-    ["M9", 243.66, 7.18],
-    ["M9", 293.66, 7.18],
-    ["M9", 343.66, 7.18],
-    ["M9", 393.66, 7.18],
-    ["M9", 443.66, 7.18],
-    ["M9", 493.66, 7.18],
-    ["M9", 543.66, 7.18],
-    ["M9", 593.66, 7.18],
-    ["M9", 643.66, 7.18],
-    ["M9", 693.66, 7.18],
-    ["M9", 743.66, 7.18],
-    ["M9", 793.66, 7.18],
-    ["M9", 43.66, 46.18], ["M9", 43.66, 49.85], ["M9", 43.66, 53.51], ["M9", 43.66, 57.18],
-    ["M9", 93.66, 46.18], ["M9", 93.66, 49.85], ["M9", 93.66, 53.51], ["M9", 93.66, 57.18],
-    ["M9", 143.66, 46.18], ["M9", 143.66, 49.85], ["M9", 143.66, 53.51], ["M9", 143.66, 57.18],
-    ["M9", 193.66, 46.18], ["M9", 193.66, 49.85], ["M9", 193.66, 53.51], ["M9", 193.66, 57.18],
-    ["M9", 243.66, 46.18], ["M9", 243.66, 49.85], ["M9", 243.66, 53.51], ["M9", 243.66, 57.18],
-    ["M9", 293.66, 46.18], ["M9", 293.66, 49.85], ["M9", 293.66, 53.51], ["M9", 293.66, 57.18],
-    ["M9", 343.66, 46.18], ["M9", 343.66, 49.85], ["M9", 343.66, 53.51], ["M9", 343.66, 57.18],
-    ["M9", 393.66, 46.18], ["M9", 393.66, 49.85], ["M9", 393.66, 53.51], ["M9", 393.66, 57.18],
-    ["M9", 443.66, 46.18], ["M9", 443.66, 49.85], ["M9", 443.66, 53.51], ["M9", 443.66, 57.18],
-    ["M9", 493.66, 46.18], ["M9", 493.66, 49.85], ["M9", 493.66, 53.51], ["M9", 493.66, 57.18],
-    ["M9", 543.66, 46.18], ["M9", 543.66, 49.85], ["M9", 543.66, 53.51], ["M9", 543.66, 57.18],
-    ["M9", 593.66, 46.18], ["M9", 593.66, 49.85], ["M9", 593.66, 53.51], ["M9", 593.66, 57.18],
-    ["M9", 643.66, 46.18], ["M9", 643.66, 49.85], ["M9", 643.66, 53.51], ["M9", 643.66, 57.18],
-    ["M9", 693.66, 46.18], ["M9", 693.66, 49.85], ["M9", 693.66, 53.51], ["M9", 693.66, 57.18],
-    ["M9", 743.66, 46.18], ["M9", 743.66, 49.85], ["M9", 743.66, 53.51], ["M9", 743.66, 57.18],
-    ["M9", 793.66, 46.18], ["M9", 793.66, 49.85], ["M9", 793.66, 53.51], ["M9", 793.66, 57.18],
-    ["M9", 43.66, 96.18], ["M9", 43.66, 99.85], ["M9", 43.66, 103.51], ["M9", 43.66, 107.18],
-    ["M9", 93.66, 96.18], ["M9", 93.66, 99.85], ["M9", 93.66, 103.51], ["M9", 93.66, 107.18],
-    ["M9", 143.66, 96.18], ["M9", 143.66, 99.85], ["M9", 143.66, 103.51], ["M9", 143.66, 107.18],
-    ["M9", 193.66, 96.18], ["M9", 193.66, 99.85], ["M9", 193.66, 103.51], ["M9", 193.66, 107.18],
-    ["M9", 243.66, 96.18], ["M9", 243.66, 99.85], ["M9", 243.66, 103.51], ["M9", 243.66, 107.18],
-    ["M9", 293.66, 96.18], ["M9", 293.66, 99.85], ["M9", 293.66, 103.51], ["M9", 293.66, 107.18],
-    ["M9", 343.66, 96.18], ["M9", 343.66, 99.85], ["M9", 343.66, 103.51], ["M9", 343.66, 107.18],
-    ["M9", 393.66, 96.18], ["M9", 393.66, 99.85], ["M9", 393.66, 103.51], ["M9", 393.66, 107.18],
-    ["M9", 443.66, 96.18], ["M9", 443.66, 99.85], ["M9", 443.66, 103.51], ["M9", 443.66, 107.18],
-    ["M9", 493.66, 96.18], ["M9", 493.66, 99.85], ["M9", 493.66, 103.51], ["M9", 493.66, 107.18],
-    ["M9", 543.66, 96.18], ["M9", 543.66, 99.85], ["M9", 543.66, 103.51], ["M9", 543.66, 107.18],
-    ["M9", 593.66, 96.18], ["M9", 593.66, 99.85], ["M9", 593.66, 103.51], ["M9", 593.66, 107.18],
-    ["M9", 643.66, 96.18], ["M9", 643.66, 99.85], ["M9", 643.66, 103.51], ["M9", 643.66, 107.18],
-    ["M9", 693.66, 96.18], ["M9", 693.66, 99.85], ["M9", 693.66, 103.51], ["M9", 693.66, 107.18],
-    ["M9", 743.66, 96.18], ["M9", 743.66, 99.85], ["M9", 743.66, 103.51], ["M9", 743.66, 107.18],
-    ["M9", 793.66, 96.18], ["M9", 793.66, 99.85], ["M9", 793.66, 103.51], ["M9", 793.66, 107.18],
-    ["M9", 43.66, 146.18],
-    ["M9", 93.66, 146.18],
-    ["M9", 143.66, 146.18],
-    ["M9", 193.66, 146.18],
-    ["M9", 243.66, 146.18],
-    ["M9", 293.66, 146.18],
-    ["M9", 343.66, 146.18],
-    ["M9", 393.66, 146.18],
-    ["M9", 443.66, 146.18],
-    ["M9", 493.66, 146.18],
-    ["M9", 543.66, 146.18],
-    ["M9", 593.66, 146.18],
-    ["M9", 643.66, 146.18],
-    ["M9", 693.66, 146.18],
-    ["M9", 743.66, 146.18],
-    ["M9", 793.66, 146.18],
+    ["M9", 31.16, 5.18], ["M9", 31.16, 8.68], ["M9", 37.41, 5.18], ["M9", 37.41, 8.68],
+    ["M9", 81.16, 5.18], ["M9", 81.16, 8.68], ["M9", 87.41, 5.18], ["M9", 87.41, 8.68],
+    ["M9", 131.16, 5.18], ["M9", 131.16, 8.68], ["M9", 137.41, 5.18], ["M9", 137.41, 8.68],
+    ["M9", 181.16, 5.18], ["M9", 181.16, 8.68], ["M9", 187.41, 5.18], ["M9", 187.41, 8.68],
+    ["M9", 231.16, 5.18], ["M9", 231.16, 8.68], ["M9", 237.41, 5.18], ["M9", 237.41, 8.68],
+    ["M9", 281.16, 5.18], ["M9", 281.16, 8.68], ["M9", 287.41, 5.18], ["M9", 287.41, 8.68],
+    ["M9", 331.16, 5.18], ["M9", 331.16, 8.68], ["M9", 337.41, 5.18], ["M9", 337.41, 8.68],
+    ["M9", 381.16, 5.18], ["M9", 381.16, 8.68], ["M9", 387.41, 5.18], ["M9", 387.41, 8.68],
+    ["M9", 431.16, 5.18], ["M9", 431.16, 8.68], ["M9", 437.41, 5.18], ["M9", 437.41, 8.68],
+    ["M9", 481.16, 5.18], ["M9", 481.16, 8.68], ["M9", 487.41, 5.18], ["M9", 487.41, 8.68],
+    ["M9", 531.16, 5.18], ["M9", 531.16, 8.68], ["M9", 537.41, 5.18], ["M9", 537.41, 8.68],
+    ["M9", 581.16, 5.18], ["M9", 581.16, 8.68], ["M9", 587.41, 5.18], ["M9", 587.41, 8.68],
+    ["M9", 631.16, 5.18], ["M9", 631.16, 8.68], ["M9", 637.41, 5.18], ["M9", 637.41, 8.68],
+    ["M9", 681.16, 5.18], ["M9", 681.16, 8.68], ["M9", 687.41, 5.18], ["M9", 687.41, 8.68],
+    ["M9", 731.16, 5.18], ["M9", 731.16, 8.68], ["M9", 737.41, 5.18], ["M9", 737.41, 8.68],
+    ["M9", 781.16, 5.18], ["M9", 781.16, 8.68], ["M9", 787.41, 5.18], ["M9", 787.41, 8.68],
+    ["M9", 31.16, 44.68], ["M9", 31.16, 48.18], ["M9", 31.16, 51.68], ["M9", 31.16, 55.18], ["M9", 31.16, 58.68], ["M9", 37.41, 44.68], ["M9", 37.41, 48.18], ["M9", 37.41, 51.68], ["M9", 37.41, 55.18], ["M9", 37.41, 58.68],
+    ["M9", 81.16, 44.68], ["M9", 81.16, 48.18], ["M9", 81.16, 51.68], ["M9", 81.16, 55.18], ["M9", 81.16, 58.68], ["M9", 87.41, 44.68], ["M9", 87.41, 48.18], ["M9", 87.41, 51.68], ["M9", 87.41, 55.18], ["M9", 87.41, 58.68],
+    ["M9", 131.16, 44.68], ["M9", 131.16, 48.18], ["M9", 131.16, 51.68], ["M9", 131.16, 55.18], ["M9", 131.16, 58.68], ["M9", 137.41, 44.68], ["M9", 137.41, 48.18], ["M9", 137.41, 51.68], ["M9", 137.41, 55.18], ["M9", 137.41, 58.68],
+    ["M9", 181.16, 44.68], ["M9", 181.16, 48.18], ["M9", 181.16, 51.68], ["M9", 181.16, 55.18], ["M9", 181.16, 58.68], ["M9", 187.41, 44.68], ["M9", 187.41, 48.18], ["M9", 187.41, 51.68], ["M9", 187.41, 55.18], ["M9", 187.41, 58.68],
+    ["M9", 231.16, 44.68], ["M9", 231.16, 48.18], ["M9", 231.16, 51.68], ["M9", 231.16, 55.18], ["M9", 231.16, 58.68], ["M9", 237.41, 44.68], ["M9", 237.41, 48.18], ["M9", 237.41, 51.68], ["M9", 237.41, 55.18], ["M9", 237.41, 58.68],
+    ["M9", 281.16, 44.68], ["M9", 281.16, 48.18], ["M9", 281.16, 51.68], ["M9", 281.16, 55.18], ["M9", 281.16, 58.68], ["M9", 287.41, 44.68], ["M9", 287.41, 48.18], ["M9", 287.41, 51.68], ["M9", 287.41, 55.18], ["M9", 287.41, 58.68],
+    ["M9", 331.16, 44.68], ["M9", 331.16, 48.18], ["M9", 331.16, 51.68], ["M9", 331.16, 55.18], ["M9", 331.16, 58.68], ["M9", 337.41, 44.68], ["M9", 337.41, 48.18], ["M9", 337.41, 51.68], ["M9", 337.41, 55.18], ["M9", 337.41, 58.68],
+    ["M9", 381.16, 44.68], ["M9", 381.16, 48.18], ["M9", 381.16, 51.68], ["M9", 381.16, 55.18], ["M9", 381.16, 58.68], ["M9", 387.41, 44.68], ["M9", 387.41, 48.18], ["M9", 387.41, 51.68], ["M9", 387.41, 55.18], ["M9", 387.41, 58.68],
+    ["M9", 431.16, 44.68], ["M9", 431.16, 48.18], ["M9", 431.16, 51.68], ["M9", 431.16, 55.18], ["M9", 431.16, 58.68], ["M9", 437.41, 44.68], ["M9", 437.41, 48.18], ["M9", 437.41, 51.68], ["M9", 437.41, 55.18], ["M9", 437.41, 58.68],
+    ["M9", 481.16, 44.68], ["M9", 481.16, 48.18], ["M9", 481.16, 51.68], ["M9", 481.16, 55.18], ["M9", 481.16, 58.68], ["M9", 487.41, 44.68], ["M9", 487.41, 48.18], ["M9", 487.41, 51.68], ["M9", 487.41, 55.18], ["M9", 487.41, 58.68],
+    ["M9", 531.16, 44.68], ["M9", 531.16, 48.18], ["M9", 531.16, 51.68], ["M9", 531.16, 55.18], ["M9", 531.16, 58.68], ["M9", 537.41, 44.68], ["M9", 537.41, 48.18], ["M9", 537.41, 51.68], ["M9", 537.41, 55.18], ["M9", 537.41, 58.68],
+    ["M9", 581.16, 44.68], ["M9", 581.16, 48.18], ["M9", 581.16, 51.68], ["M9", 581.16, 55.18], ["M9", 581.16, 58.68], ["M9", 587.41, 44.68], ["M9", 587.41, 48.18], ["M9", 587.41, 51.68], ["M9", 587.41, 55.18], ["M9", 587.41, 58.68],
+    ["M9", 631.16, 44.68], ["M9", 631.16, 48.18], ["M9", 631.16, 51.68], ["M9", 631.16, 55.18], ["M9", 631.16, 58.68], ["M9", 637.41, 44.68], ["M9", 637.41, 48.18], ["M9", 637.41, 51.68], ["M9", 637.41, 55.18], ["M9", 637.41, 58.68],
+    ["M9", 681.16, 44.68], ["M9", 681.16, 48.18], ["M9", 681.16, 51.68], ["M9", 681.16, 55.18], ["M9", 681.16, 58.68], ["M9", 687.41, 44.68], ["M9", 687.41, 48.18], ["M9", 687.41, 51.68], ["M9", 687.41, 55.18], ["M9", 687.41, 58.68],
+    ["M9", 731.16, 44.68], ["M9", 731.16, 48.18], ["M9", 731.16, 51.68], ["M9", 731.16, 55.18], ["M9", 731.16, 58.68], ["M9", 737.41, 44.68], ["M9", 737.41, 48.18], ["M9", 737.41, 51.68], ["M9", 737.41, 55.18], ["M9", 737.41, 58.68],
+    ["M9", 781.16, 44.68], ["M9", 781.16, 48.18], ["M9", 781.16, 51.68], ["M9", 781.16, 55.18], ["M9", 781.16, 58.68], ["M9", 787.41, 44.68], ["M9", 787.41, 48.18], ["M9", 787.41, 51.68], ["M9", 787.41, 55.18], ["M9", 787.41, 58.68],
+    ["M9", 31.16, 94.68], ["M9", 31.16, 98.18], ["M9", 31.16, 101.68], ["M9", 31.16, 105.18], ["M9", 31.16, 108.68], ["M9", 37.41, 94.68], ["M9", 37.41, 98.18], ["M9", 37.41, 101.68], ["M9", 37.41, 105.18], ["M9", 37.41, 108.68],
+    ["M9", 81.16, 94.68], ["M9", 81.16, 98.18], ["M9", 81.16, 101.68], ["M9", 81.16, 105.18], ["M9", 81.16, 108.68], ["M9", 87.41, 94.68], ["M9", 87.41, 98.18], ["M9", 87.41, 101.68], ["M9", 87.41, 105.18], ["M9", 87.41, 108.68],
+    ["M9", 131.16, 94.68], ["M9", 131.16, 98.18], ["M9", 131.16, 101.68], ["M9", 131.16, 105.18], ["M9", 131.16, 108.68], ["M9", 137.41, 94.68], ["M9", 137.41, 98.18], ["M9", 137.41, 101.68], ["M9", 137.41, 105.18], ["M9", 137.41, 108.68],
+    ["M9", 181.16, 94.68], ["M9", 181.16, 98.18], ["M9", 181.16, 101.68], ["M9", 181.16, 105.18], ["M9", 181.16, 108.68], ["M9", 187.41, 94.68], ["M9", 187.41, 98.18], ["M9", 187.41, 101.68], ["M9", 187.41, 105.18], ["M9", 187.41, 108.68],
+    ["M9", 231.16, 94.68], ["M9", 231.16, 98.18], ["M9", 231.16, 101.68], ["M9", 231.16, 105.18], ["M9", 231.16, 108.68], ["M9", 237.41, 94.68], ["M9", 237.41, 98.18], ["M9", 237.41, 101.68], ["M9", 237.41, 105.18], ["M9", 237.41, 108.68],
+    ["M9", 281.16, 94.68], ["M9", 281.16, 98.18], ["M9", 281.16, 101.68], ["M9", 281.16, 105.18], ["M9", 281.16, 108.68], ["M9", 287.41, 94.68], ["M9", 287.41, 98.18], ["M9", 287.41, 101.68], ["M9", 287.41, 105.18], ["M9", 287.41, 108.68],
+    ["M9", 331.16, 94.68], ["M9", 331.16, 98.18], ["M9", 331.16, 101.68], ["M9", 331.16, 105.18], ["M9", 331.16, 108.68], ["M9", 337.41, 94.68], ["M9", 337.41, 98.18], ["M9", 337.41, 101.68], ["M9", 337.41, 105.18], ["M9", 337.41, 108.68],
+    ["M9", 381.16, 94.68], ["M9", 381.16, 98.18], ["M9", 381.16, 101.68], ["M9", 381.16, 105.18], ["M9", 381.16, 108.68], ["M9", 387.41, 94.68], ["M9", 387.41, 98.18], ["M9", 387.41, 101.68], ["M9", 387.41, 105.18], ["M9", 387.41, 108.68],
+    ["M9", 431.16, 94.68], ["M9", 431.16, 98.18], ["M9", 431.16, 101.68], ["M9", 431.16, 105.18], ["M9", 431.16, 108.68], ["M9", 437.41, 94.68], ["M9", 437.41, 98.18], ["M9", 437.41, 101.68], ["M9", 437.41, 105.18], ["M9", 437.41, 108.68],
+    ["M9", 481.16, 94.68], ["M9", 481.16, 98.18], ["M9", 481.16, 101.68], ["M9", 481.16, 105.18], ["M9", 481.16, 108.68], ["M9", 487.41, 94.68], ["M9", 487.41, 98.18], ["M9", 487.41, 101.68], ["M9", 487.41, 105.18], ["M9", 487.41, 108.68],
+    ["M9", 531.16, 94.68], ["M9", 531.16, 98.18], ["M9", 531.16, 101.68], ["M9", 531.16, 105.18], ["M9", 531.16, 108.68], ["M9", 537.41, 94.68], ["M9", 537.41, 98.18], ["M9", 537.41, 101.68], ["M9", 537.41, 105.18], ["M9", 537.41, 108.68],
+    ["M9", 581.16, 94.68], ["M9", 581.16, 98.18], ["M9", 581.16, 101.68], ["M9", 581.16, 105.18], ["M9", 581.16, 108.68], ["M9", 587.41, 94.68], ["M9", 587.41, 98.18], ["M9", 587.41, 101.68], ["M9", 587.41, 105.18], ["M9", 587.41, 108.68],
+    ["M9", 631.16, 94.68], ["M9", 631.16, 98.18], ["M9", 631.16, 101.68], ["M9", 631.16, 105.18], ["M9", 631.16, 108.68], ["M9", 637.41, 94.68], ["M9", 637.41, 98.18], ["M9", 637.41, 101.68], ["M9", 637.41, 105.18], ["M9", 637.41, 108.68],
+    ["M9", 681.16, 94.68], ["M9", 681.16, 98.18], ["M9", 681.16, 101.68], ["M9", 681.16, 105.18], ["M9", 681.16, 108.68], ["M9", 687.41, 94.68], ["M9", 687.41, 98.18], ["M9", 687.41, 101.68], ["M9", 687.41, 105.18], ["M9", 687.41, 108.68],
+    ["M9", 731.16, 94.68], ["M9", 731.16, 98.18], ["M9", 731.16, 101.68], ["M9", 731.16, 105.18], ["M9", 731.16, 108.68], ["M9", 737.41, 94.68], ["M9", 737.41, 98.18], ["M9", 737.41, 101.68], ["M9", 737.41, 105.18], ["M9", 737.41, 108.68],
+    ["M9", 781.16, 94.68], ["M9", 781.16, 98.18], ["M9", 781.16, 101.68], ["M9", 781.16, 105.18], ["M9", 781.16, 108.68], ["M9", 787.41, 94.68], ["M9", 787.41, 98.18], ["M9", 787.41, 101.68], ["M9", 787.41, 105.18], ["M9", 787.41, 108.68],
+    ["M9", 31.16, 144.68], ["M9", 31.16, 148.18], ["M9", 37.41, 144.68], ["M9", 37.41, 148.18],
+    ["M9", 81.16, 144.68], ["M9", 81.16, 148.18], ["M9", 87.41, 144.68], ["M9", 87.41, 148.18],
+    ["M9", 131.16, 144.68], ["M9", 131.16, 148.18], ["M9", 137.41, 144.68], ["M9", 137.41, 148.18],
+    ["M9", 181.16, 144.68], ["M9", 181.16, 148.18], ["M9", 187.41, 144.68], ["M9", 187.41, 148.18],
+    ["M9", 231.16, 144.68], ["M9", 231.16, 148.18], ["M9", 237.41, 144.68], ["M9", 237.41, 148.18],
+    ["M9", 281.16, 144.68], ["M9", 281.16, 148.18], ["M9", 287.41, 144.68], ["M9", 287.41, 148.18],
+    ["M9", 331.16, 144.68], ["M9", 331.16, 148.18], ["M9", 337.41, 144.68], ["M9", 337.41, 148.18],
+    ["M9", 381.16, 144.68], ["M9", 381.16, 148.18], ["M9", 387.41, 144.68], ["M9", 387.41, 148.18],
+    ["M9", 431.16, 144.68], ["M9", 431.16, 148.18], ["M9", 437.41, 144.68], ["M9", 437.41, 148.18],
+    ["M9", 481.16, 144.68], ["M9", 481.16, 148.18], ["M9", 487.41, 144.68], ["M9", 487.41, 148.18],
+    ["M9", 531.16, 144.68], ["M9", 531.16, 148.18], ["M9", 537.41, 144.68], ["M9", 537.41, 148.18],
+    ["M9", 581.16, 144.68], ["M9", 581.16, 148.18], ["M9", 587.41, 144.68], ["M9", 587.41, 148.18],
+    ["M9", 631.16, 144.68], ["M9", 631.16, 148.18], ["M9", 637.41, 144.68], ["M9", 637.41, 148.18],
+    ["M9", 681.16, 144.68], ["M9", 681.16, 148.18], ["M9", 687.41, 144.68], ["M9", 687.41, 148.18],
+    ["M9", 731.16, 144.68], ["M9", 731.16, 148.18], ["M9", 737.41, 144.68], ["M9", 737.41, 148.18],
+    ["M9", 781.16, 144.68], ["M9", 781.16, 148.18], ["M9", 787.41, 144.68], ["M9", 787.41, 148.18],
 ]
 # each partition at the workload, from its own power run on the same layout (signoff run
 # signoff/psc_port.toml --only power), since its timing view carries no power
