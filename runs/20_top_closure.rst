@@ -1,10 +1,13 @@
 20: top closed on the routed partition
 ======================================
 
-The top was rebuilt from its RTL with the routed partition of the current RTL (39,806 cells,
-+64.0 ps of setup and +20.5 ps of hold in its own final stage) and taken through the clock tree,
-global and detailed routing, the final checks and the GDS merge. Sign-off then ran its slack,
-electrical, clocks, placement, macros, grid, routing and antenna checks on the routed DEF:
+The top was taken from its RTL through the clock tree, global and detailed routing, the final
+checks and the GDS merge, with each partition instance seen through the routed partition's
+abstract and its timing view of each corner, written one corner a session. The partition RTL
+changed twice during the run, so the figures below are of three partition revisions, the last
+with 43,697 cells and +78.3 ps of setup in its own final stage. Sign-off ran its slack,
+electrical, clocks, placement, macros, grid, routing and antenna checks on the routed DEF of the
+second revision, before run 22 changed the grid:
 
 .. code-block:: text
 
@@ -18,31 +21,38 @@ electrical, clocks, placement, macros, grid, routing and antenna checks on the r
    N/A   antenna      the kit has no antenna rules
    figures: die_area_um2=1.1672e+05 core_area_um2=1.1275e+05 cell_area_um2=2447.2 wire_length_um=2.9938e+05 period_ns=1.2987 setup_slack_ns=0.029943 hold_slack_ns=0.018539
 
-The same flow first failed at the start of detailed routing, as run 10 did. At global routing the
-repair of slew and load added 6,618 buffers to nets that run into or over the partitions, sharper
-edges against crosstalk that neither the specification nor sign-off asks for, and setup went from
--45.7 ps before repair to -71.3 ps after it, on a statistics path strung with 20 such buffers.
-Hold repair then added 4,331 buffers. That buffering is now turned off in the router's own
-settings (``tools/top_layout.tcl``), and the repair at global routing adds a handful of buffers.
+A whole sign-off of the layout with run 22's 5 um grid (``make signoff``) passed the same
+checks, power, IR drop and lvs with +48.9 ps of setup, +18.2 ps of hold, 43.0 ps of clock skew,
+25.0 ps of clock-pin slew at TT and 15.9 ps of port skew, and failed drc on M9's width (run 22).
 
-Each clock gate is now moved to the middle of the registers that it drives before the tree is
-built. A demux stage's gate above ``u_port3`` had been placed by its enable logic at the strip's
-centre, 150 um from its registers, and was clocked 160 ps ahead of them (run 10). The gate
-enables now close with room at every stage: the worst, the pin register's gate, has +29.4 ps
-after routing.
+The same flow first failed where run 10 did, at the start of detailed routing. At global routing
+the repair of slew and load buffered 4,630 nets that run into or over the partitions, 6,618
+buffers for sharper edges against crosstalk that neither the specification nor sign-off asks for.
+Setup went from -45.7 ps before the repair to -71.3 ps after it, on a statistics path strung
+with 16 such buffers, and the worst clock-pin slew rose to 71.6 ps, on a register of the xoff
+merge. That buffering is now turned off in the router's own settings (``tools/top_layout.tcl``),
+and the repair at global routing adds a handful of buffers. The clock-gate enables of run 10 then
+close with room (the tightest, the xoff merge's word gate, at +69.9 ps routed, and the demux
+stages' gates of run 10 at more), and the clock-pin slew
+at the slow corner stays under the project's 60 ps at every pin of the tree (48.7 ps at worst),
+with the tree of run 09 unchanged: BUFx8 and larger on M5 estimates, 20 sinks a leaf buffer.
+
+Each clock gate is also moved to the middle of its registers before the tree is built, so that
+its subtree stays short. On this placement the gates already stood near their registers, and a
+run without the move closed as well (+52.1 ps against +48.1 ps at global routing), so the move
+is not what closed the gate enables. It stays, since it bounds a gate's subtree wherever the
+placer leaves it.
 
 The map builder's ready inputs (run 09) were bound by the top's share of the south edge, 5% of
-the period (Port budgets). Hold repair had put a buffer between the port buffer and the
-partition pin of ``bwm3_ready``, which took 31.8 ps of setup at SS while hold there was met by
-16 ps without it. Hold repair now leaves the nets from the south-edge inputs to the partitions'
-pins alone, and these paths are still timed for hold (+23 ps at FF at the tightest,
-``dba_grant``). The partition's registers see the clock within 4 ps of the top's mean at SS and
-within 1 ps at FF, inside the 20 ps that the budget allows, so the split of the budget stands.
+the period (Port budgets). Hold repair had put a buffer between the port buffer and the pin of
+``bwm3_ready`` that cost 31.8 ps of setup at SS, while hold there was met by 16 ps without it.
+Hold repair now leaves the nets from the south-edge inputs to the partitions' pins alone, and
+they are still timed for hold. The partition's registers see the clock within 4 ps of the top's
+mean at SS and 1 ps at FF, inside the 20 ps that the budget allows, so the split stands.
 
 ``dba3_valid`` met its gate straight from the pin, which sign-off's electrical check failed
-(``port_buffers``): the placement's port buffering had passed over it, and over ``scan_en`` and
-``ploam_out_ready``. The clock tree stage now puts a buffer at every input that has no buffer
-alone on its pin.
+(``port_buffers``); the placement's port buffering had passed over it, over ``scan_en`` and over
+``ploam_out_ready``. The clock tree stage now puts a buffer at every input that has none.
 
 .. list-table::
    :header-rows: 1
@@ -52,32 +62,33 @@ alone on its pin.
      - after
    * - setup WNS at global routing, after repair (ps)
      - -71.3
-     - +15.6
+     - +48.1
    * - setup WNS, routed, SS (ps)
      - not routed
-     - +27.7 (flow), +29.9 (sign-off)
+     - +48.8 (flow), +48.9 (sign-off)
    * - hold WNS, routed, FF (ps)
      - not routed
-     - +20.3 (flow), +18.5 (sign-off)
-   * - worst clock-pin slew, slow corner (ps)
+     - +20.1 (flow), +18.2 (sign-off)
+   * - worst clock-pin slew at SS, flow (ps)
      - 71.6 at global routing
-     - 46.2 (flow); 29.0 at TT (sign-off)
-   * - clock skew, port skew (ps)
+     - 48.7
+   * - clock-pin slew at TT, clock skew, port skew (ps)
      - not routed
-     - 46.4, 18.6
-   * - buffers added at global routing, slew and load
+     - 25.0, 43.0, 15.9 (sign-off)
+   * - buffers added at global routing for slew and load
      - 6,618
      - 4
    * - top cells, taps and fillers aside
-     - 26,881 (run 09)
-     - 19,495
+     - not routed
+     - 20,234
 
-The before column is this flow on the first partition of the day, the after column the same
-flow with the fixes on the partition's current revision, whose die is 12 um narrower. The
-project's 60 ps limit on the clock-pin slew at the slow corner (run 09's miss of 67.9 ps) is met
-by the flow's own measure at every pin of the tree, 46.2 ps at worst.
+The before column is the committed flow on the first partition revision of the day, the after
+column the flow with these fixes and run 22's grid on the current RTL. The last tree was built
+with 2 threads, after ``make flat-timing`` with ``THREADS=2`` had rebuilt both levels; a rebuild
+with 4 threads gave the same cells and figures.
 
-Hold repair still adds about 5,300 buffers, mostly on scan inputs between registers that sit on
-different branches of the tree, with the 20 ps margin kept for flat timing. That is a quarter of
-the top's cells; the limit of 24,000 is not reached. Not checked here: power, IR drop, drc and
-lvs (runs 22 and 23) and the levels check, which needs a whole run of the partition on its GDS.
+Hold repair still adds about 6,000 buffers, mostly on scan inputs between registers on different
+branches of the tree, with the 20 ps margin kept for flat timing. That is a quarter of the top's
+cells, under the limit of 24,000. The final layout, with M9 narrowed to 2 um (run 22), routed
+with the same figures (+48.8 ps, +20.1 ps, 0 violations); sign-off's timing and layout checks
+were not run again on it. The levels check stays open until the partition's whole sign-off passes.

@@ -55,13 +55,12 @@ On the current trees 100 drivers are left without parasitics, all on nets that n
      - +955.9
      - +19.3
    * - current RTL, run 22's layout
-     - +45.1
+     - +55.6
      - +19.0
-     - +932.5
+     - +926.7
      - +19.1
 
 On the current layout the worst setup path runs from ``bwm3_ready`` into ``u_port3``'s grant
-filter, the port path of run 20, which sign-off's timing of the top with the partition's view
-reads a few picoseconds lower. The worst hold ends are scan inputs inside the partitions, at the
+filter, the port path of run 20. The worst hold ends are scan inputs inside the partitions, at the
 partition's own hold margin. No real miss is left, so the flow needed no change for flat timing.
 The target now runs both modes and fails at the end if either failed.

@@ -308,6 +308,64 @@ tracks, and DRC is the router's violation count.
      - 0
      - 9,160
      - 33,720
+   * - `14 <14_partition_release_candidate.rst>`_
+     - psc_port
+     - routed, GDS, whole sign-off from a clean checkout
+     - 1298.7
+     - +80.9
+     - 0
+     - +19.4
+     - 0
+     - 0
+     - 9,710
+     - 37,304
+   * - `20 <20_top_closure.rst>`_
+     - psc_top
+     - final, GDS; sign-off timing and layout checks pass, drc fails on M9 width
+     - 1298.7
+     - +48.9 (sign-off, SS)
+     - 0
+     - +18.2 (sign-off, FF)
+     - 0
+     - 0
+     - 79,191
+     - 9,294
+   * - `21 <21_top_flat_timing.rst>`_
+     - psc_top
+     - flat timing of both routed levels, func and shift
+     - 1298.7
+     - +55.6 (flat, SS)
+     - 0
+     - +19.0 (flat, FF)
+     - 0
+     - 0
+     - 79,192
+     - 9,294
+   * - `22 <22_top_power_ir.rst>`_
+     - psc_top
+     - final, GDS; sign-off power, IR drop (1.41%), drc and lvs pass
+     - 1298.7
+     - +48.8 (flow, SS)
+     - 0
+     - +20.1 (flow, FF)
+     - 0
+     - 0 (drc passes)
+     - 79,192
+     - 9,294
+   * - `23 <23_top_release_candidate.rst>`_
+     - psc_top
+     - whole sign-off of run 14's tree; rebuilt with 2 um M9 and judged again
+     - 1298.7
+     - +49.0 (sign-off, SS)
+     - 0
+     - +18.2 (sign-off, FF)
+     - 0
+     - 0
+     - 79,191
+     - 9,263
+
+runs/signoff.csv holds the main figures of the last whole sign-off run of each level, written
+by ``signoff run --record`` (run 14), against which sign-off's record check compares.
 
 Area is the placed cell and macro area, the partitions included at the top (the synthesis area
 at the synth stage, and for a routed run the routed area with taps and fillers aside); cells are
