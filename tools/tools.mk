@@ -15,10 +15,13 @@ synthesize = SYNTH_TOP=$(1) SYNTH_OUT=$(BUILD)/$(1) SYNTH_FILES="$(2)" SYNTH_BLA
 	SYNTH_SDC=flow/$(1).sdc SYNTH_RESETS="$($(1)_RESETS)" THREADS=$(THREADS) \
 	gatesyn tools/synth.tcl > $(BUILD)/$(1)/synth.log 2>&1 || { tail -30 $(BUILD)/$(1)/synth.log; exit 1; }
 
+# $(1) level, $(2) stage, $(3) script, $(4) the level's build folder
+layout_in = LEVEL=$(1) BUILD=$(4) THREADS=$(THREADS) \
+	laypnr -exit -no_splash -threads $(THREADS) $(3) > $(4)/$(2).log 2>&1 \
+	|| { grep -v '^\[INFO' $(4)/$(2).log | tail -30; exit 1; }
+
 # $(1) level, $(2) stage, $(3) script
-layout = LEVEL=$(1) BUILD=$(BUILD)/$(1) THREADS=$(THREADS) \
-	laypnr -exit -no_splash -threads $(THREADS) $(3) > $(BUILD)/$(1)/$(2).log 2>&1 \
-	|| { grep -v '^\[INFO' $(BUILD)/$(1)/$(2).log | tail -30; exit 1; }
+layout = $(call layout_in,$(1),$(2),$(3),$(BUILD)/$(1))
 
 # $(1) level, $(2) netlist; proves it against the RTL with scan held off
 equivalence = tools/eqcheck_run $(1) $(2) $(BUILD)/$(1)/equiv "$($(1)_RTL)" "$($(1)_BLACKBOX)"
