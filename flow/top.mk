@@ -27,16 +27,18 @@ backend-top: gds-top
 
 # the supply feed points of sign-off's power section, from the routed top's M9 straps
 bumps-top: $(BUILD)/psc_top/final.odb
-	$(PYTHON_EXE) flow/bumps_top.py --def $(BUILD)/psc_top/final.def
+	$(PYTHON_EXE) flow/bumps_top.py --def $(BUILD)/psc_top/final.def > signoff/psc_top_bumps.toml
 
 # flat timing across the hierarchy on both levels' routed netlists and parasitics; every mode
 # runs, and the target fails at the end if one of them failed
-flat-timing: $(BUILD)/psc_top/final.odb $(BUILD)/psc_port/final.odb
-	@failed=0; \
+# $(1) build tree with psc_port/ and psc_top/, $(2) core period in ps
+flat_timing = failed=0; \
 	for mode in func shift; do \
-		log=$(BUILD)/psc_top/flat_timing_$$mode.log; \
-		MODE=$$mode TREE=$(BUILD) sta -no_splash -threads $(THREADS) -exit scripts/flat_timing.tcl > $$log 2>&1 \
+		log=$(1)/psc_top/flat_timing_$$mode.log; \
+		MODE=$$mode TREE=$(1) CORE_PERIOD=$(2) sta -no_splash -threads $(THREADS) -exit scripts/flat_timing.tcl > $$log 2>&1 \
 			|| { tail -5 $$log; failed=1; }; \
 		grep '^flat timing' $$log || failed=1; \
 	done; \
 	test $$failed -eq 0
+flat-timing: $(BUILD)/psc_top/final.odb $(BUILD)/psc_port/final.odb
+	@$(call flat_timing,$(BUILD),1298.7)
