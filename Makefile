@@ -183,6 +183,7 @@ clean:
 
 FORCE:
 include flow/top.mk
+include flow/eco.mk
 include scripts/checks.mk
 
 # hand-off views of each level: GDS, abstract, timing views by corner, netlist, parasitics and
@@ -194,9 +195,11 @@ views: backend-port backend-top
 	cp $(ROUTED_VIEWS) $(HANDOFF)/psc_port/
 	cp $(BUILD)/psc_port/final.v $(HANDOFF)/psc_port/psc_port.v
 	cp $(BUILD)/psc_port/final.spef $(HANDOFF)/psc_port/psc_port.spef
+	cp $(BUILD)/psc_port/final.odb $(HANDOFF)/psc_port/psc_port.odb
 	cp $(BUILD)/psc_top/final.gds $(HANDOFF)/psc_top/psc_top.gds
 	cp $(BUILD)/psc_top/final.v $(HANDOFF)/psc_top/psc_top.v
 	cp $(BUILD)/psc_top/final.spef $(HANDOFF)/psc_top/psc_top.spef
+	cp $(BUILD)/psc_top/final.odb $(HANDOFF)/psc_top/psc_top.odb
 	for corner in SS FF TT; do \
 		CORNER=$$corner $(call layout,psc_top,views_final_$$corner,flow/views_final.tcl); \
 	done
