@@ -490,16 +490,12 @@ module hold_queue #(
     end
 
     // queue table operations: ingress, egress and release queues
-    reg [24:0] in_queue [0:15];
-    reg [4:0]  in_depth;
+    reg [24:0] in_queue [0:7];
+    reg [3:0]  in_depth;
     reg [7:0]  dec_queue [0:7];
     reg [3:0]  dec_depth;
     reg [17:0] rs_queue [0:1];
     reg [1:0]  rs_depth;
-
-    // four ingress words can be on their way when the ready falls. Each starts at most one frame,
-    // and together they end at most five, so they carry at most nine operations into the queue
-    assign ops_room = (in_depth <= 5'd6);
 
     // the egress stops picking words while decrements back up; four more frames can still end
     assign dec_room = (dec_depth <= 4'd3);
@@ -527,7 +523,7 @@ module hold_queue #(
     // release requests first, then decrements, then the ingress
     wire take_rs  = op_port_free && !op_valid && (rs_depth != 2'd0);
     wire take_dec = op_port_free && !op_valid && !take_rs && (dec_depth != 4'd0);
-    wire take_in  = op_port_free && !op_valid && !take_rs && !take_dec && (in_depth != 5'd0);
+    wire take_in  = op_port_free && !op_valid && !take_rs && !take_dec && (in_depth != 4'd0);
     wire take_op  = take_rs || take_dec || take_in;
 
     wire [24:0] rs_word  = {rs_queue[0][17] ? OP_READ : OP_SET_HEAD, rs_queue[0][15:8], rs_queue[0][7:0], 5'd0, rs_queue[0][16]};
@@ -611,11 +607,18 @@ module hold_queue #(
     wire [24:0] ia_word = {ia_kind, ia_onu, ia_cell, ia_info};
     wire [24:0] ib_word = {ib_kind, ib_onu, ib_cell, ib_info};
     wire [24:0] ic_word = {ic_kind, ic_onu, ic_cell, ic_info};
-    wire [4:0]  ia_slot = in_depth;
-    wire [4:0]  ib_slot = ia_slot + {4'd0, ia_valid};
-    wire [4:0]  ic_slot = ib_slot + {4'd0, ib_valid};
+    wire [3:0]  ia_slot = in_depth;
+    wire [3:0]  ib_slot = ia_slot + {3'd0, ia_valid};
+    wire [3:0]  ic_slot = ib_slot + {3'd0, ib_valid};
 
-    reg [24:0] in_landed [0:16];
+    wire [3:0]  in_depth_next = ic_slot + {3'd0, ic_valid} - {3'd0, take_in};
+
+    // three ingress words can be on their way behind the next depth when the ready falls. Each
+    // starts at most one frame, and together they end at most four, so they carry at most seven
+    // operations, which fit behind a depth of one
+    assign ops_room = (in_depth_next <= 4'd1);
+
+    reg [24:0] in_landed [0:8];
     reg [7:0]  dec_landed [0:8];
 
     integer e;
@@ -627,15 +630,15 @@ module hold_queue #(
                 dec_landed[e] = dec_onu;
             end
         end
-        for (e = 0; e < 17; e = e + 1) begin
-            in_landed[e] = (e < 16) ? in_queue[e] : 25'd0;
-            if (ia_valid && ia_slot == e[4:0]) begin
+        for (e = 0; e < 9; e = e + 1) begin
+            in_landed[e] = (e < 8) ? in_queue[e] : 25'd0;
+            if (ia_valid && ia_slot == e[3:0]) begin
                 in_landed[e] = ia_word;
             end
-            if (ib_valid && ib_slot == e[4:0]) begin
+            if (ib_valid && ib_slot == e[3:0]) begin
                 in_landed[e] = ib_word;
             end
-            if (ic_valid && ic_slot == e[4:0]) begin
+            if (ic_valid && ic_slot == e[3:0]) begin
                 in_landed[e] = ic_word;
             end
         end
@@ -643,10 +646,10 @@ module hold_queue #(
 
     always @(posedge clk) begin
         if (!rst_n) begin
-            in_depth  <= 5'd0;
+            in_depth  <= 4'd0;
             dec_depth <= 4'd0;
             rs_depth  <= 2'd0;
-            for (e = 0; e < 16; e = e + 1) begin
+            for (e = 0; e < 8; e = e + 1) begin
                 in_queue[e] <= 25'd0;
             end
             for (e = 0; e < 8; e = e + 1) begin
@@ -655,10 +658,10 @@ module hold_queue #(
             rs_queue[0] <= 18'd0;
             rs_queue[1] <= 18'd0;
         end else begin
-            for (e = 0; e < 16; e = e + 1) begin
+            for (e = 0; e < 8; e = e + 1) begin
                 in_queue[e] <= take_in ? in_landed[e + 1] : in_landed[e];
             end
-            in_depth <= ic_slot + {4'd0, ic_valid} - {4'd0, take_in};
+            in_depth <= in_depth_next;
 
             for (e = 0; e < 8; e = e + 1) begin
                 dec_queue[e] <= take_dec ? dec_landed[e + 1] : dec_landed[e];
@@ -686,7 +689,7 @@ module hold_queue #(
     always @(*) begin
         drain_update = 18'd0;
         wake_update  = 18'd0;
-        for (r = 0; r < 16; r = r + 1) begin
+        for (r = 0; r < 8; r = r + 1) begin
             if (r < in_depth) begin
                 if (in_queue[r][21:14] == op_onu && in_queue[r][24:22] == OP_INC_HEAD) begin
                     drain_update[17:9] = {1'b1, in_queue[r][13:6]};
@@ -752,7 +755,7 @@ module hold_queue #(
 
     always @(*) begin
         inc_waiting = 1'b0;
-        for (s = 0; s < 16; s = s + 1) begin
+        for (s = 0; s < 8; s = s + 1) begin
             if ((s < in_depth) && (in_queue[s][21:14] == op_onu) && (in_queue[s][24:22] <= OP_INC_TAIL)) begin
                 inc_waiting = 1'b1;
             end
