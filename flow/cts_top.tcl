@@ -68,6 +68,31 @@ set tool_args [expr {[info exists ::env(CTS_TOOL_ARGS)] ? $::env(CTS_TOOL_ARGS) 
 clock_tree_synthesis -buf_list $buffers -root_buf BUFx24_ASAP7_75t_L -sink_clustering_size 20 -distance_between_buffers 30 \
     -apply_ndr root_only {*}$tool_args
 
+# a tree buffer whose net spans over 100 um gets a stronger size, because a BUFx8 over a 109 um
+# net read 64 ps at a leaf buffer's input once routed, over the 60 ps that the tree is held to
+set span_limit 100.0
+foreach net [tree_nets [$block findNet clk]] {
+    set driver NULL
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+        set box [[$iterm getInst] getBBox]
+        lappend xs [um [expr {([$box xMin] + [$box xMax]) / 2}]]
+        lappend ys [um [expr {([$box yMin] + [$box yMax]) / 2}]]
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        }
+    }
+    if {$driver eq "NULL" || ![string match BUFx8_* [[$driver getMaster] getName]]} {
+        continue
+    }
+    set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {$span > $span_limit} {
+        replace_cell [$driver getName] BUFx12f_ASAP7_75t_L
+        puts [format "cts: %s to BUFx12f_ASAP7_75t_L for a net of %.1f um" [$driver getName] $span]
+    }
+}
+
 # a clock gate whose subtree input reads a slow edge gets a stronger size, because an ICGx1 into
 # the BUFx24 at the root of its subtree gave 131 ps there at the slow corner; upsizing every gate
 # instead loaded the leaf nets, whose gate pins then read 72 ps
