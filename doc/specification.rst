@@ -353,3 +353,23 @@ the period are frozen. The ECO may resize, swap Vt and buffer, adding or moving 
 of each level's instances, and keeps the SLVT cap and hold. Each round runs on the routed
 partition master and top, is proved equivalent to the frozen netlist, and is signed off
 again under its own configuration.
+
+The ECO starts from each level's frozen routed database and changes only the threshold of
+cells on late paths (``flow/eco.tcl``, ``make eco``). A swap keeps the cell's footprint and
+pins, so no cell moves and the clock tree is not touched. Registers keep their threshold,
+because a faster clock-to-output takes hold slack from every path that a register starts,
+among them the scan path to the next register of its chain. The swaps aim at 50 ps of
+setup slack at SS, about the 49 ps that the frozen top kept at 1.2987 ns, so that the final
+revision has no less margin than the first. The router wires the nets of the swapped
+cells again, and the fillers beside each swapped cell are placed again for the implant of
+its new threshold. The partition is changed first, and the top is then changed on the
+partition's new timing views.
+
+Each revision has its own sign-off configuration: ``signoff/psc_port.toml`` and
+``signoff/psc_top.toml`` judge the frozen layouts at 1.2987 ns, and
+``signoff/psc_port_eco.toml`` and ``signoff/psc_top_eco.toml`` judge the ECO's layouts at
+1.25 ns, with the same limits. Their design descriptions differ only in the core clock and
+are written from the frozen ones by ``scripts/eco_design.py``. The final revision is proved
+equivalent to the frozen routed netlist, its frozen table holds ports, logic, clock tree,
+placement, pins and outline to the frozen layout, and its goal holds the cells added or
+moved to at most 4% of the level's placed cells.

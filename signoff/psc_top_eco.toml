@@ -18,8 +18,7 @@ gds = "$tree/eco/psc_top/final.gds"
 [frozen]
 start = "$tree/psc_top/final.def"
 keep = ["ports", "logic", "clock_tree", "placement", "pins", "pin_order", "outline"]
-except = ["FILLER_*", "ECO_FILLER_*"]
-reason = "after sign-off at the frozen period only threshold swaps, sizes and buffers may change (Specification, Timing ECO), and the clock tree, pins, outline, partitions and SRAMs stay; no cell moves, and only the fillers beside a swapped cell are placed again, for the implant of its new threshold"
+reason = "after sign-off at the frozen period only threshold swaps, sizes and buffers may change (Specification, Timing ECO), and the clock tree, pins, outline, partitions and SRAMs stay; no cell moves"
 
 [[mode]]
 name = "func"
