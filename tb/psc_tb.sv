@@ -1424,6 +1424,43 @@ module psc_tb;
       stat_read(1, 64 * p + C_FRAME_OUT, 1'b1, v);
       model.counter_check(p, C_FRAME_OUT, 1, v, "wake");
     end
+    for (int p = 0; p < 2; p++) wake_before_new_frame(p);
+    settle("new frame of a woken ONU");
+  endtask
+
+  // eight dozing ONUs with held frames are woken back to back and get their first held cells in
+  // index order; a frame of the last of them starts after its wake, so it is not held, and it is
+  // still coming in when that ONU's held frames are read: it must leave once, after them
+  task automatic wake_before_new_frame(int p);
+    int onu_list[$] = '{20, 21, 22, 23, 24, 25, 26, 27};
+    int last = onu_list[onu_list.size() - 1];
+    foreach (onu_list[i]) ploam_safe_send(p, onu_list[i], 1);
+    wait_cycles(30);
+    foreach (onu_list[i]) begin
+      void'(queue_frame(p, onu_list[i], 100));
+      void'(queue_frame(p, onu_list[i], 72));
+    end
+    port_drain(p);
+    wait_cycles(30);
+    foreach (onu_list[i]) begin
+      int guard = 0;
+      while (!model.ploam_safe(p, onu_list[i], 0)) begin
+        @(posedge clk);
+        guard++;
+        if (guard > 3 * model.period_now) begin
+          model.fail($sformatf("bench: port %0d ONU %0d never ready for its wake", p, onu_list[i]));
+          return;
+        end
+      end
+    end
+    foreach (onu_list[i]) ploam_send(p, onu_list[i], 0);
+    ploam_drain();
+    wait_cycles(4);
+    tm_rate = 25;
+    void'(queue_frame(p, last, 600));
+    port_drain(p);
+    tm_rate = 100;
+    foreach (onu_list[i]) wait_frames_out(p, onu_list[i], 2000);
   endtask
 
 
@@ -1544,6 +1581,48 @@ module psc_tb;
     for (int p = 0; p < 3; p++) check_counter_rows("fill", p, rows);
     read_cells(0, free_cells, low_power);
     if (free_cells != CELLS || low_power != 0) model.fail($sformatf("port 0 idle with CELLS_FREE %0d CELLS_LOW_POWER %0d", free_cells, low_power));
+    held_burst(0);
+    settle("operations backed up");
+    read_cells(0, free_cells, low_power);
+    if (free_cells != CELLS || low_power != 0) model.fail($sformatf("port 0 idle with CELLS_FREE %0d CELLS_LOW_POWER %0d", free_cells, low_power));
+  endtask
+
+  // one-word frames of a dozing ONU back to back, each with two queue-table operations, which
+  // fill the port's queue of ingress operations to its depth before the ready falls
+  task automatic held_burst(int p);
+    ploam_safe_send(p, 20, 1);
+    wait_cycles(30);
+    for (int k = 0; k < 96; k++) void'(queue_frame(p, 20, 8));
+    port_drain(p);
+    wait_cycles(100);
+    ploam_safe_send(p, 20, 0);
+    wait_frames_out(p, 20, 4000);
+  endtask
+
+  // the same burst while frames of awake ONUs end at the egress and woken ONUs' held frames are
+  // released, so that decrements, release requests and wake-up reads take the queue-table port
+  task automatic held_burst_contended(int p, int release_at);
+    int woken[$] = '{21, 22, 23};
+    ploam_safe_send(p, 20, 1);
+    foreach (woken[i]) ploam_safe_send(p, woken[i], 1 + i);
+    wait_cycles(30);
+    fr_stall_until[p] = cyc + 100000;
+    for (int k = 0; k < 24; k++) void'(queue_frame(p, 60 + k % 8, 64));
+    foreach (woken[i]) for (int k = 0; k < 3; k++) void'(queue_frame(p, woken[i], 72 + 64 * k));
+    port_drain(p);
+    wait_cycles(20);
+    for (int k = 0; k < 96; k++) void'(queue_frame(p, 20, 8));
+    while (port_words[p].size() > release_at) @(posedge clk);
+    fr_stall_until[p] = 0;
+    foreach (woken[i]) begin
+      while (!model.ploam_safe(p, woken[i], 0)) @(posedge clk);
+      ploam_send(p, woken[i], 0);
+    end
+    port_drain(p);
+    wait_cycles(100);
+    ploam_safe_send(p, 20, 0);
+    wait_frames_out(p, 20, 4000);
+    foreach (woken[i]) wait_frames_out(p, woken[i], 2000);
   endtask
 
 
@@ -1853,6 +1932,73 @@ module psc_tb;
     settle("timers");
     rows = '{C_EXPIRIES, C_WAKES, C_WAKE_GRANT, C_PLOAM_OUT, C_GRANT_DROP};
     for (int p = 0; p < 4; p++) check_counter_rows("timers", p, rows);
+    own_interval_queued(0);
+    interval_after_tick(0, 1'b0);
+    settle("queued armings");
+  endtask
+
+  // armings of ONUs 0 to last in consecutive cycles, the last taken at about end_t, on a port
+  // whose sources are idle; each must be decidable when it is queued
+  task automatic arm_run(int p, int last, longint end_t, bit unchecked);
+    while (cyc < end_t - last - 2) @(posedge clk);
+    for (int o = 0; o <= last; o++) begin
+      if (!model.ploam_safe(p, o, 1)) model.fail($sformatf("bench: Sleep_Request for port %0d ONU %0d not decidable", p, o));
+      if (unchecked) model.lose(p, o);
+    end
+    for (int o = 0; o <= last; o++) ploam_send(p, o, 1);
+    ploam_drain();
+  endtask
+
+  // own intervals of one and of two frames on ONUs whose armings are still queued for the timer
+  // table at the tick: the one-frame arming expires at that tick, with its wake-up grant 5 cycles
+  // after it since it is the tick's only expiry, and the two-frame one a frame later
+  task automatic own_interval_queued(int p);
+    longint t;
+    reg_write(port_reg(p, 12'h04), 3);
+    for (int o = 0; o <= 40; o++) if (model.u[p][o].own_interval != 0) set_own_interval(p, o, 0);
+    set_own_interval(p, 40, 2);
+    set_own_interval(p, 18, 1);
+    // a one in the last request's data, which no ONU's own-interval flag may take up
+    reg_write(port_reg(p, 12'h00), 1);
+    wait_messages_settled();
+    wait_phase(p, 40, 100);
+    t = model.next_tick[p];
+    arm_run(p, 40, t - 30, 1'b0);
+    wait_cycles(3 * model.period_now + 100);
+    for (int o = 0; o <= 40; o++) if (is_low_power(model.u[p][o].st)) model.fail($sformatf("bench: port %0d ONU %0d still in %s after its queued arming", p, o, state_name(model.u[p][o].st)));
+    wait_messages_settled();
+    set_own_interval(p, 40, 0);
+    set_own_interval(p, 18, 0);
+  endtask
+
+  // armings still queued for the timer table at the tick, with the port's interval written from
+  // two frames to one just after the tick: an arming taken up before the write expires a frame
+  // later, one taken up after it counts one frame from the frame it was made in and so expires at
+  // once (Test plan, Limits); unless the model judges them, these ONUs are left to the test, and
+  // every one of them must be awake again after the next tick
+  task automatic interval_after_tick(int p, bit by_model);
+    longint t;
+    int guard = 0;
+    bit all;
+    reg_write(port_reg(p, 12'h04), 2);
+    wait_messages_settled();
+    wait_phase(p, 40, 100);
+    t = model.next_tick[p];
+    arm_run(p, 30, t - 15, !by_model);
+    while (cyc < t + 1) @(posedge clk);
+    reg_write(port_reg(p, 12'h04), 1);
+    while (cyc < t + model.period_now + 200) @(posedge clk);
+    do begin
+      @(posedge clk);
+      all = 1'b1;
+      for (int o = 0; o <= 30; o++) all = all && model.u[p][o].xoff_sent == 0 && model.u[p][o].sa_sent == 1;
+      guard++;
+    end while (!all && guard < 2000);
+    for (int o = 0; o <= 30; o++) begin
+      if (model.u[p][o].xoff_sent != 0) model.fail($sformatf("port %0d ONU %0d still asleep a frame after the tick that found its arming queued", p, o));
+      else if (model.u[p][o].sa_sent == 1) model.relearn(p, o, ST_AWAKE_FREE);
+    end
+    reg_write(port_reg(p, 12'h04), 16);
   endtask
 
 
@@ -2129,6 +2275,80 @@ module psc_tb;
     rows = '{C_GRANT_PASS, C_GRANT_DROP, C_WAKE_GRANT, C_PLOAM_IN, C_PLOAM_BAD, C_PLOAM_OUT, C_XOFF_OUT, C_WAKES, C_EXPIRIES};
     for (int p = 0; p < 4; p++) check_counter_rows("pm", p, rows);
     log_check("pm", 48);
+    sleep_at_frame_start(0);
+    settle("sleep at frame start");
+  endtask
+
+  // the next edge's drivers take what is queued here, a quarter cycle after this edge
+  task automatic next_slot();
+    @(posedge clk);
+    #(clk_period * 0.25);
+  endtask
+
+  // an idle ONU that the model has lost is taken up again once ONU_STATE shows it awake, free
+  // and with Sleep_Allow ON sent
+  task automatic take_up(int p, int o);
+    logic [31:0] d;
+    if (!model.u[p][o].lost) return;
+    reg_write(port_reg(p, 12'h1c), o);
+    reg_read(port_reg(p, 12'h20), d);
+    if (d[3:0] == ST_AWAKE_FREE && d[6:4] == 3'b100) model.relearn(p, o, ST_AWAKE_FREE);
+  endtask
+
+  // every ONU of a port asks to sleep in the cycle in which the first word of its own frame is
+  // classified; the frame then counts as held cells, so the ONU defers, the frame leaves, and
+  // the log shows the deferral and the low power that follows the empty queue, while a frame
+  // that is held until the wake comes with the low power alone
+  task automatic sleep_at_frame_start(int p);
+    logic [31:0] count_before;
+    logic [31:0] count_after;
+    longint lost_before;
+    longint lost_after;
+    int expected = 0;
+    int deferred = 0;
+    stat_read(0, 64 * p + C_LOG_LOST, 1'b0, lost_before);
+    reg_read(12'h030, count_before);
+    for (int o = 0; o < onus; o++) begin
+      int guard = 0;
+      take_up(p, o);
+      while (!model.ploam_safe(p, o, 1) || port_words[p].size() > 0 || tm_busy || ploam_busy || ploam_q.size() > 0) begin
+        @(posedge clk);
+        guard++;
+        if (guard > 3 * model.period_now) begin
+          model.fail($sformatf("bench: port %0d ONU %0d never ready for a Sleep_Request (state %s)", p, o, state_name(model.u[p][o].st)));
+          return;
+        end
+      end
+      // a word takes one register more from the pins to its classification than a request
+      // to the update stage, so the request follows the frame's first word by one cycle
+      model.lose(p, o);
+      next_slot();
+      void'(queue_frame(p, o, 64));
+      next_slot();
+      ploam_send(p, o, 1 + o % 3);
+      wait_cycles(60);
+      if (model.u[p][o].q.size() == 0 && model.u[p][o].eg_cur == null) begin
+        expected += 2;
+        deferred++;
+      end else begin
+        expected += 1;
+      end
+      ploam_send(p, o, 0);
+      expected += 1;
+    end
+    ploam_drain();
+    for (int o = 0; o < onus; o++) wait_frames_out(p, o, 2000);
+    wait_messages_settled();
+    wait_cycles(300);
+    reg_read(12'h030, count_after);
+    stat_read(0, 64 * p + C_LOG_LOST, 1'b0, lost_after);
+    $display("sleep at frame start: port %0d, %0d of %0d ONUs deferred, %0d log entries, %0d lost", p, deferred, onus,
+             count_after - count_before, lost_after - lost_before);
+    if (longint'(count_after - count_before) + lost_after - lost_before != expected)
+      model.fail($sformatf("sleep at frame start: port %0d logged %0d entries (%0d lost), expected %0d for %0d deferred ONUs of %0d",
+                           p, count_after - count_before, lost_after - lost_before, expected, deferred, onus));
+    if (deferred == 0) model.fail("sleep at frame start: no ONU deferred, so no request met its frame's classification");
+    for (int o = 0; o < onus; o++) if (model.u[p][o].sa_sent == 1 && model.u[p][o].xoff_sent == 0) model.relearn(p, o, ST_AWAKE_FREE);
   endtask
 
 
@@ -2519,6 +2739,51 @@ module psc_tb;
     rows = '{C_FRAME_IN, C_FRAME_OUT, C_FRAME_ERROR, C_PLOAM_IN, C_XOFF_OUT, C_PLOAM_OUT, C_WAKES};
     for (int p = 0; p < 4; p++) check_counter_rows("reset_core", p, rows);
     log_check("reset_core", 32);
+    reset_full_buffer(0);
+  endtask
+
+  // fills a port behind a stalled framer with frames of awake ONUs until it holds back the
+  // ingress, and returns CELLS_FREE; a frame sized from CELLS_FREE leaves four cells, so that
+  // one-word frames, each of which takes a cell, are still on their way when the ready falls
+  task automatic fill_port(int p, output int free_cells);
+    int low_power;
+    int guard = 0;
+    int stalled = 0;
+    fr_stall_until[p] = cyc + 100000;
+    for (int k = 0; k < 5; k++) void'(queue_frame(p, 40 + k, 1518));
+    port_drain(p);
+    wait_cycles(20);
+    read_cells(p, free_cells, low_power);
+    if (free_cells > 5) void'(queue_frame(p, 45, 32 * (free_cells - 4)));
+    for (int k = 0; k < 12; k++) void'(queue_frame(p, 50 + k % 8, 8));
+    while (stalled < 60 && guard < 4000) begin
+      @(posedge clk);
+      guard++;
+      if (tm_valid && !tm_ready && tm_port == p) stalled++;
+      else stalled = 0;
+    end
+    read_cells(p, free_cells, low_power);
+    if (free_cells > 3) model.fail($sformatf("port %0d holds back the ingress with %0d cells free", p, free_cells));
+  endtask
+
+  // a core reset while a port's hold buffer is full: every cell must be free again after it,
+  // which a second fill to the full buffer and the frames that then leave show
+  task automatic reset_full_buffer(int p);
+    int free_cells;
+    int low_power;
+    fill_port(p, free_cells);
+    $display("full hold buffer: port %0d with %0d cells free before the core reset", p, free_cells);
+    core_reset_pulse(64);
+    port_words[p].delete();
+    fr_stall_until[p] = 0;
+    bring_up(600, 1'b1, "core reset 3");
+    read_cells(p, free_cells, low_power);
+    if (free_cells != CELLS || low_power != 0) model.fail($sformatf("port %0d after the core reset: CELLS_FREE %0d CELLS_LOW_POWER %0d", p, free_cells, low_power));
+    fill_port(p, free_cells);
+    fr_stall_until[p] = 0;
+    settle("full buffer reset");
+    read_cells(p, free_cells, low_power);
+    if (free_cells != CELLS || low_power != 0) model.fail($sformatf("port %0d idle with CELLS_FREE %0d CELLS_LOW_POWER %0d", p, free_cells, low_power));
   endtask
 
   // an APB write cut by one reset at a given delay after its setup phase
@@ -2743,6 +3008,28 @@ module psc_tb;
     log_check("stress", 24);
   endtask
 
+  // the contended held burst, which the partition fails (Test plan, Open misses); it is not
+  // among the sign-off runs until the partition is mended
+  task automatic test_op_race();
+    int free_cells;
+    int low_power;
+    start_run(600, 1'b1);
+    calibrate(0);
+    for (int k = 0; k < 8; k++) held_burst_contended(0, 90 - 5 * k);
+    settle("operations with decrements");
+    read_cells(0, free_cells, low_power);
+    if (free_cells != CELLS || low_power != 0) model.fail($sformatf("port 0 idle with CELLS_FREE %0d CELLS_LOW_POWER %0d", free_cells, low_power));
+  endtask
+
+  // the interval written after the tick, with the model holding every arming to the interval in
+  // force when it was made, which the partition fails (Test plan, Open misses)
+  task automatic test_interval_race();
+    start_run(600, 1'b1);
+    calibrate(0);
+    interval_after_tick(0, 1'b1);
+    settle("interval after the tick");
+  endtask
+
   task automatic run_test(string name);
     run_cycles = name == "workload" ? 30000 : 20000;
     void'($value$plusargs("cycles=%d", run_cycles));
@@ -2758,6 +3045,8 @@ module psc_tb;
       "reset_core": test_reset_core();
       "reset_apb": test_reset_apb();
       "stress": test_stress();
+      "op_race": test_op_race();
+      "interval_race": test_interval_race();
       default: begin
         model.fail($sformatf("unknown test %s", name));
       end
