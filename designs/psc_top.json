@@ -78,7 +78,8 @@
       "+test=expire_all +seed=8",
       "+test=reset_core +seed=9",
       "+test=reset_apb +seed=10",
-      "+test=stress +seed=11"
+      "+test=stress +seed=11",
+      "+test=op_race +seed=3"
     ]
   },
   "spec": "doc/interface.rst",

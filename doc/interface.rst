@@ -420,7 +420,11 @@ The low-power interval is the ONU's own interval if it is not zero, else the por
 ``INTERVAL_DOZE``, ``INTERVAL_SLEEP`` or ``INTERVAL_WATCH`` for the mode. The alerted
 interval is the port's ``INTERVAL_ALERTED``. A write of one of these intervals, or of an
 ONU's own interval, applies to every arming made after the write ends; an arming made while
-the write is under way, or earlier in the same frame, may take either value.
+the write is under way, or earlier in the same frame, may take either value. An arming that
+a tick finds still waiting for the timer table is taken up early in the next frame, with the
+interval in force then, counted from the frame in which it was made. A write early in that
+frame can therefore apply to it, and if its deadline has then been reached, it expires when
+it is taken up instead of at a tick.
 
 Expiries of one tick are applied one per cycle, ONUs that hold cells first, then in
 increasing ONU index within each group. An expiry waits while the port's event log
@@ -495,8 +499,9 @@ Frames of an ONU leave in the order they came, whole and unchanged. A frame for 
 whose state sends downstream may start to leave as soon as its first word is stored (cut
 through); a frame for an ONU whose state holds downstream is held until a wake.
 
-The port lowers its ready only while fewer than four cells are free or, for frames
-shorter than 64 bytes, while its internal queues are full. The cells held for low-power
+The port lowers its ready only while fewer than four cells are free, for frames
+shorter than 64 bytes while its internal queues are full, and while more than one link
+write waits behind the link reads of the egress readers. The cells held for low-power
 ONUs (those of frames admitted for an ONU in LowPower, until they are read out) never
 exceed ``LP_ADMIT_LIMIT + MAX_FRAME_CELLS`` = 192, and an ONU enters a
 low-power state only with an empty queue, so the remaining 64 cells are always drained
