@@ -20,6 +20,11 @@ start = "$tree/psc_top/final.def"
 keep = ["ports", "logic", "clock_tree", "placement", "pins", "pin_order", "outline"]
 reason = "after sign-off at the frozen period only threshold swaps, sizes and buffers may change (Specification, Timing ECO), and the clock tree, pins, outline, partitions and SRAMs stay; no cell moves"
 
+[power]
+# each partition at the workload, from the power of its own run at the final period (signoff run
+# signoff/psc_port_eco.toml --only power), since its timing view carries no power
+macro_mw.psc_port = 27.98
+
 [[mode]]
 name = "func"
 sdc = ["flow/psc_top.sdc"]
