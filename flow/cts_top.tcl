@@ -181,7 +181,7 @@ report_corners $report
 # setup at the slow corner, hold at the fast one with a margin for routing and flat timing
 set hold_margin 20
 set slew_margin 10
-repair_design -slew_margin $slew_margin
+with_scan_enable_free { repair_design -slew_margin $slew_margin }
 repair_timing -setup -setup_margin 10
 repair_hold_top $hold_margin
 detailed_placement

@@ -50,7 +50,18 @@ foreach clock {clk pclk} {
         lappend failures [format "%s slew %.1f ps at %s over %g ps" $clock $slew $pin $clock_slew_limit]
     }
 }
-tee -file $report -append -quiet { report_check_types -max_slew -max_capacitance -max_fanout -violators }
+
+# data slew and load, the scan enable's nets included
+with_scan_enable_free {
+    tee -file $report -append -quiet { report_check_types -max_slew -max_capacitance -max_fanout -violators }
+    set slew_violations [sta::max_slew_violation_count]
+    set load_violations [sta::max_capacitance_violation_count]
+}
+tee -file $report -append -quiet [list puts "slew violations $slew_violations, capacitance violations $load_violations"]
+if {$slew_violations + $load_violations > 0} {
+    lappend failures "$slew_violations slew and $load_violations capacitance violations"
+}
+
 tee -file $report -append -quiet { report_checks -path_delay max -group_path_count 20 -format end -corner slow }
 tee -file $report -append -quiet { report_checks -path_delay min -group_path_count 20 -format end -corner fast }
 tee -file $report -append -quiet { report_checks -path_delay max -corner slow -fields {slew cap fanout} }

@@ -16,7 +16,7 @@ report_corners $report
 # repair on global-route parasitics, with the routes of changed nets updated after
 set slew_margin 10
 global_route -start_incremental
-repair_design -slew_margin $slew_margin
+with_scan_enable_free { repair_design -slew_margin $slew_margin }
 repair_timing -setup -setup_margin 10
 repair_hold_top 20
 detailed_placement

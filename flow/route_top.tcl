@@ -42,7 +42,7 @@ read_extracted route_first
 tee -file $report -append -quiet [list puts "first detailed route, extracted"]
 report_corners $report
 global_route -start_incremental
-repair_design -slew_margin 10
+with_scan_enable_free { repair_design -slew_margin 10 }
 repair_timing -setup -setup_margin 10
 repair_hold_top 20
 detailed_placement
