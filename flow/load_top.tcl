@@ -58,11 +58,12 @@ proc nets_from_port {net {depth 4}} {
     return $found
 }
 
-# hold repair that pads no south-edge input on its way into a partition: the budgets leave the top
-# 5% of the period there, which the port buffer and the clock difference take (Port budgets, South
-# edge), and a hold buffer on bwm_ready cost 32 ps of setup at the slow corner while its hold was
-# met by 16 ps without it; hold is still checked there
-proc repair_hold_top {margin} {
+# hold repair that pads the south-edge inputs on their way into a partition only to a smaller
+# margin: the budgets leave the top 5% of the period there, which the port buffer and the clock
+# difference take (Port budgets, South edge), and a hold buffer on bwm_ready cost 32 ps of setup
+# at the slow corner while its hold was met by 16 ps without it. With no padding at all, sign-off
+# read hold 0.8 ps short on dba2_grant into u_port2, 6 ps under the flow's own reading
+proc repair_hold_top {margin {edge_margin 12}} {
     set held {}
     foreach inst [top_macros psc_port] {
         foreach iterm [$inst getITerms] {
@@ -80,5 +81,6 @@ proc repair_hold_top {margin} {
     foreach net $held {
         $net setDoNotTouch 0
     }
+    repair_timing -hold -hold_margin $edge_margin
     return [llength $held]
 }
