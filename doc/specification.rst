@@ -329,7 +329,10 @@ RTL freeze
 
 The RTL of both levels is frozen from the commit that adds this section. From then on an
 RTL change needs a reason from a report, a review or a failing test, written in its commit.
-The outlines at freeze follow from the measured cell area at 56% utilization:
+One such change was made: the ingress operation queue of the partition overflowed with
+one-word frames of a dozing ONU (test ``op_race``), and its ready now follows the queue's
+next depth. It added about 200 cells, and the outlines, which follow from the measured cell
+area at 56% utilization, were set again:
 
 .. list-table::
    :header-rows: 1
@@ -338,11 +341,11 @@ The outlines at freeze follow from the measured cell area at 56% utilization:
      - die (um)
      - core (um)
    * - ``psc_port``
-     - 192.672 x 97.200
-     - 188.352 x 92.880
+     - 193.104 x 97.200
+     - 188.784 x 92.880
    * - ``psc_top``
-     - 799.632 x 153.360
-     - 795.312 x 149.040
+     - 801.360 x 153.360
+     - 797.040 x 149.040
 
 Timing ECO
 ----------

@@ -411,6 +411,12 @@ passes.
 Open misses
 -----------
 
+The top's mutants at 1.25 ns, the period of the final revision's sign-off, catch 25 of 30. The
+draw is the same as at 1.2987 ns, since it comes from the RTL, but mutant 10 (the grant
+filter's in-flight flag of the second ONU selected in one cycle, in ``u_port0``) is caught at
+1.2987 ns only by the workload run, and at 1.25 ns by no run. The cause is not analysed, and
+the mutant needs a test of its own.
+
 ``+test=interval_race +seed=3`` fails. ONUs 0 to 30 of port 0 ask to doze in frame 5, between
 cycles 4016 and 4046, with ``INTERVAL_DOZE`` at 2, which gives them frame 7. ``INTERVAL_DOZE``
 is written to 1 from cycle 4062, after the tick that starts frame 6, and the wake-up grants of
