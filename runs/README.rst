@@ -363,9 +363,76 @@ tracks, and DRC is the router's violation count.
      - 0
      - 79,191
      - 9,263
+   * - `24 <24_mended_operation_queue.rst>`_
+     - psc_port
+     - final, GDS, with the mended ingress operation queue
+     - 1298.7
+     - +47.1 (flow, SS)
+     - 0
+     - +20.0 (flow, FF)
+     - 0
+     - 0
+     - 9,725
+     - 37,512
+   * - `24 <24_mended_operation_queue.rst>`_
+     - psc_top
+     - final, GDS, on the mended partition, with the long tree nets' drivers at BUFx12f
+     - 1298.7
+     - +24.1 (flow, SS)
+     - 0
+     - +6.3 (flow, FF)
+     - 0
+     - 0
+     - 79,366
+     - 9,287
+   * - `25 <25_release_770.rst>`_
+     - psc_port
+     - whole sign-off, SIGNOFF PASS
+     - 1298.7
+     - +54.8 (sign-off, SS)
+     - 0
+     - +17.8 (sign-off, FF)
+     - 0
+     - 0
+     - 9,725
+     - 37,505
+   * - `25 <25_release_770.rst>`_
+     - psc_top
+     - whole sign-off, SIGNOFF PASS, after the scan-enable repair and the south-edge hold padding
+     - 1298.7
+     - +35.5 (sign-off, SS)
+     - 0
+     - +9.8 (sign-off, FF)
+     - 0
+     - 0
+     - 79,397
+     - 9,287
+   * - `26 <26_timing_eco.rst>`_
+     - psc_port
+     - timing ECO (368 swaps), whole sign-off, SIGNOFF PASS
+     - 1250
+     - +57.0 (sign-off, SS)
+     - 0
+     - +18.5 (sign-off, FF)
+     - 0
+     - 0
+     - 9,725
+     - 37,505
+   * - `26 <26_timing_eco.rst>`_
+     - psc_top
+     - timing ECO (208 resized), whole sign-off, SIGNOFF FAIL on mutants alone (25 of 30)
+     - 1250
+     - +27.0 (sign-off, SS)
+     - 0
+     - +4.2 (sign-off, FF)
+     - 0
+     - 0
+     - 79,397
+     - 9,287
 
-runs/signoff.csv holds the main figures of the last whole sign-off run of each level, written
-by ``signoff run --record`` (run 14), against which sign-off's record check compares.
+runs/signoff.csv holds the main figures of the last whole sign-off run of each level and
+revision, written by ``signoff run --record`` (runs 25 and 26), against which sign-off's record
+check compares.
 
 Area is the placed cell and macro area, the partitions included at the top (the synthesis area
 at the synth stage, and for a routed run the routed area with taps and fillers aside); cells are

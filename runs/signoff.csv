@@ -4,33 +4,70 @@ psc_port,bench_grant_latency,3
 psc_port,bench_grant_rate,1
 psc_port,bench_ingress_rate,1
 psc_port,bench_wake_latency,9
-psc_port,cell_area_um2,5827.58
-psc_port,core_area_um2,17494.1
-psc_port,die_area_um2,18727.7
+psc_port,cell_area_um2,5842.5
+psc_port,core_area_um2,17534.3
+psc_port,die_area_um2,18769.7
 psc_port,excepted_endpoints,0
 psc_port,exceptions,1
-psc_port,hold_slack_ns,0.019409
+psc_port,hold_slack_ns,0.017766
 psc_port,period_ns,1.2987
-psc_port,power_mw,27.2211
-psc_port,setup_slack_ns,0.080922
-psc_port,synth_cells,37304
+psc_port,power_mw,27.3421
+psc_port,setup_slack_ns,0.054824
+psc_port,synth_cells,37505
 psc_port,timed_endpoints,24712
-psc_port,wire_length_um,324235
+psc_port,wire_length_um,329050
+psc_port_eco,bench_egress_rate,1
+psc_port_eco,bench_grant_latency,3
+psc_port_eco,bench_grant_rate,1
+psc_port_eco,bench_ingress_rate,1
+psc_port_eco,bench_wake_latency,9
+psc_port_eco,cell_area_um2,5842.5
+psc_port_eco,core_area_um2,17534.3
+psc_port_eco,die_area_um2,18769.7
+psc_port_eco,eco_change_pct,0
+psc_port_eco,excepted_endpoints,0
+psc_port_eco,exceptions,1
+psc_port_eco,hold_slack_ns,0.018531
+psc_port_eco,period_ns,1.25
+psc_port_eco,power_mw,28.1078
+psc_port_eco,setup_slack_ns,0.057016
+psc_port_eco,synth_cells,44283
+psc_port_eco,timed_endpoints,24712
+psc_port_eco,wire_length_um,329053
 psc_top,bench_egress_rate,1
 psc_top,bench_grant_latency,3
 psc_top,bench_grant_rate,1
 psc_top,bench_ingress_rate,1
 psc_top,bench_wake_latency,9
-psc_top,cell_area_um2,2525.05
-psc_top,core_area_um2,118533
-psc_top,die_area_um2,122632
+psc_top,cell_area_um2,2562.26
+psc_top,core_area_um2,118791
+psc_top,die_area_um2,122897
 psc_top,excepted_endpoints,332
 psc_top,exceptions,7
-psc_top,hold_slack_ns,0.01822
+psc_top,hold_slack_ns,0.009849
 psc_top,max_delays_ns,1.25
 psc_top,period_ns,1.2987
-psc_top,power_mw,121.623
-psc_top,setup_slack_ns,0.048932
+psc_top,power_mw,121.702
+psc_top,setup_slack_ns,0.03547
 psc_top,synth_cells,9287
 psc_top,timed_endpoints,14034
-psc_top,wire_length_um,312567
+psc_top,wire_length_um,316876
+psc_top_eco,bench_egress_rate,1
+psc_top_eco,bench_grant_latency,3
+psc_top_eco,bench_grant_rate,1
+psc_top_eco,bench_ingress_rate,1
+psc_top_eco,bench_wake_latency,9
+psc_top_eco,cell_area_um2,2562.26
+psc_top_eco,core_area_um2,118791
+psc_top_eco,die_area_um2,122897
+psc_top_eco,eco_change_pct,0
+psc_top_eco,excepted_endpoints,332
+psc_top_eco,exceptions,7
+psc_top_eco,hold_slack_ns,0.004198
+psc_top_eco,max_delays_ns,1.25
+psc_top_eco,period_ns,1.25
+psc_top_eco,power_mw,125.095
+psc_top_eco,setup_slack_ns,0.027024
+psc_top_eco,synth_cells,20829
+psc_top_eco,timed_endpoints,14034
+psc_top_eco,wire_length_um,316874
