@@ -414,8 +414,12 @@ Open misses
 The top's mutants at 1.25 ns, the period of the final revision's sign-off, catch 25 of 30. The
 draw is the same as at 1.2987 ns, since it comes from the RTL, but mutant 10 (the grant
 filter's in-flight flag of the second ONU selected in one cycle, in ``u_port0``) is caught at
-1.2987 ns only by the workload run, and at 1.25 ns by no run. The cause is not analysed, and
-the mutant needs a test of its own.
+1.2987 ns only by the workload run, and at 1.25 ns by no run. With two wake-up grants chosen
+and waiting for room, the mutant takes a new request of any other ONU as already in flight and
+drops it, so that ONU gets no wake-up grant. Why the workload at 1.25 ns never has a request
+arrive in that state is not analysed. A test of its own would hold ``bwm0_ready`` low while the
+expiries of one tick are applied, so that the chosen pair waits, and require a wake-up grant of
+every expired ONU once the ready rises.
 
 ``+test=interval_race +seed=3`` fails. ONUs 0 to 30 of port 0 ask to doze in frame 5, between
 cycles 4016 and 4046, with ``INTERVAL_DOZE`` at 2, which gives them frame 7. ``INTERVAL_DOZE``
