@@ -2528,6 +2528,10 @@ module psc_tb;
     for (int p = 0; p < 4; p++) foreach (holders[i]) void'(queue_frame(p, holders[i], 64 + 64 * i));
     tm_drain();
     for (int p = 0; p < 4; p++) start_order[p] = model.wg_order[p].size();
+
+    // port 0's builder stalls over the tick, so that the two wake-up grants chosen first wait
+    // while the tick's other expiries ask for theirs
+    bwm_stall_until[0] = cyc + 2 * model.period_now;
     wait_cycles(2 * model.period_now);
     wait_quiet(200, 5000);
     for (int p = 0; p < 4; p++) begin
