@@ -296,6 +296,9 @@ produce.
      - 26 of 30
      - 14 of 20
 
+The final revision's sign-off at 1.25 ns gives the same mutant figures at both levels (runs 26 and
+27); the top's mutant 10 was first caught at 1.25 ns by the expire_all stall of the table below.
+
 The figures come from::
 
     signoff run signoff/psc_top.toml --only coverage -j 4
@@ -339,6 +342,11 @@ and 14 of 20 until the last eight rows of the table were added.
      - the frame of a woken ONU that starts after its wake (wake)
    * - the timer's flag that an ONU's own interval is one frame, for ONUs 18 and 40 (partition)
      - armings still queued at a tick with own intervals of one and two frames (timers)
+   * - the grant filter's in-flight flag of the second of two chosen wake-up grants (top 10),
+       caught at 1.2987 ns only by the workload and at 1.25 ns by no run
+     - port 0's ``bwm0_ready`` held low over the tick of expire_all, so that the chosen pair
+       waits while the other expiries ask for their grants; the mutant takes their requests as
+       already in flight and drops them
 
 Every survivor of the final runs was looked at. Those below are left, each with the reason no
 short test sees it. The numbers are those of mutants.csv for the draw of the current RTL.
@@ -410,16 +418,6 @@ passes.
 
 Open misses
 -----------
-
-The top's mutants at 1.25 ns, the period of the final revision's sign-off, catch 25 of 30. The
-draw is the same as at 1.2987 ns, since it comes from the RTL, but mutant 10 (the grant
-filter's in-flight flag of the second ONU selected in one cycle, in ``u_port0``) is caught at
-1.2987 ns only by the workload run, and at 1.25 ns by no run. With two wake-up grants chosen
-and waiting for room, the mutant takes a new request of any other ONU as already in flight and
-drops it, so that ONU gets no wake-up grant. Why the workload at 1.25 ns never has a request
-arrive in that state is not analysed. A test of its own would hold ``bwm0_ready`` low while the
-expiries of one tick are applied, so that the chosen pair waits, and require a wake-up grant of
-every expired ONU once the ready rises.
 
 ``+test=interval_race +seed=3`` fails. ONUs 0 to 30 of port 0 ask to doze in frame 5, between
 cycles 4016 and 4046, with ``INTERVAL_DOZE`` at 2, which gives them frame 7. ``INTERVAL_DOZE``

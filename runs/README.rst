@@ -429,9 +429,20 @@ tracks, and DRC is the router's violation count.
      - 0
      - 79,397
      - 9,287
+   * - `27 <27_top_final_revision.rst>`_
+     - psc_top
+     - whole sign-off of the final revision with the sharper expire_all, SIGNOFF PASS
+     - 1250
+     - +27.0 (sign-off, SS)
+     - 0
+     - +4.2 (sign-off, FF)
+     - 0
+     - 0
+     - 79,397
+     - 9,287
 
 runs/signoff.csv holds the main figures of the last whole sign-off run of each level and
-revision, written by ``signoff run --record`` (runs 25 and 26), against which sign-off's record
+revision, written by ``signoff run --record`` (runs 25 to 27), against which sign-off's record
 check compares.
 
 Area is the placed cell and macro area, the partitions included at the top (the synthesis area
