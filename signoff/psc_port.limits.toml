@@ -28,3 +28,8 @@ uncertainty_ns = [0.010, 0.030]
 
 [power]
 macro_mw = { fakeram_256x64 = 1.2, fakeram7_256x32 = 0.6, fakeram7_128x64 = 0.6 }
+
+# outline at RTL freeze: 193.104 x 97.200 um, from the measured cell area at 56% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 18770

@@ -86,15 +86,15 @@ load_ff = 5.0
 macro_mw = { fakeram_256x64 = 1.2, fakeram7_256x32 = 0.6 }
 
 [[goal]]
-figure = "bench_ingress_rate"
+figure = "bench_min_ingress_rate"
 min = 1.0
 
 [[goal]]
-figure = "bench_grant_rate"
+figure = "bench_min_grant_rate"
 min = 1.0
 
 [[goal]]
-figure = "bench_egress_rate"
+figure = "bench_min_egress_rate"
 min = 1.0
 
 [[goal]]
@@ -104,3 +104,8 @@ max = 6
 [[goal]]
 figure = "bench_max_wake_latency"
 max = 9
+
+# outline at RTL freeze: 801.360 x 153.360 um, four partitions with their channels and the strip
+[[goal]]
+figure = "die_area_um2"
+max = 122897
