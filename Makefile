@@ -185,6 +185,7 @@ FORCE:
 include flow/top.mk
 include flow/eco.mk
 include scripts/checks.mk
+include scripts/integration.mk
 
 # hand-off views of each level: GDS, abstract, timing views by corner, netlist, parasitics and
 # the constraints of each mode

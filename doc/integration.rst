@@ -1,53 +1,458 @@
 Integration notes
 =================
 
-These notes are for the chip that places ``psc_top``. The 16-port OLT carries four of these
-blocks.
+``psc_top`` is a hardened block of 801.36 x 153.36 um for the 16-port OLT, which places four
+of them. The four partitions ``u_port0`` to ``u_port3`` stand in a row along the south edge,
+west to east, with 8.208 um channels between them and a band of port buffers south of them.
+The top's logic and its three SRAMs lie in a strip along the north edge. Two revisions of
+the same layout are delivered, the frozen one at 1.2987 ns (770 MHz) and the final one at
+1.25 ns (800 MHz) after the timing ECO, and the chip takes the one that its stepping needs.
 
-Connections
------------
+.. image:: images/psc_top.png
+   :width: 700
+   :alt: routed psc_top
 
-Every interface is valid/ready and registered at the block's edge, except the grant
-and egress paths of each port, which go straight to the partition's pins to keep the
-grant latency within the bandwidth-map builder's budget of 6 cycles. The chip must
-therefore register ``frP_``, ``dbaP_`` and ``bwmP_`` close to the south edge, within the
-budgets of the constraints (40% of the core period on ``frP_`` and ``bwmP_``, 45% on
-``dbaP_``).
+The picture shows the routed top of the frozen revision with layers M1 to M4. The partitions
+are drawn as their outlines, the strip's SRAMs stand at its centre, and the power mesh is left
+out. ``make picture-top TREE=DIR`` draws it with flow/picture.py from the routed top's DEF in
+the build tree DIR. The README shows the partition.
 
-``tm_`` is one bus for all four ports. A port whose hold buffer is full stops it for all
-of them, which the block limits by bounding the cells held for sleeping ONUs (Interface,
-Ingress and hold buffer). The traffic manager must honour ``tm_xoff`` messages, and must
-expect an xon for every ONU after each core reset.
+The pin, clock and picture figures below were measured with ``make pin-report``, ``make
+clock-report``, ``make clock-report-eco`` and ``make picture-top`` on the build tree of runs
+25 to 27 (commit 2df714d). Sign-off figures name their run.
 
-Resets
-------
+Pins
+----
 
-Assert ``rst_n`` for at least 64 ``clk`` cycles and 5 ``pclk`` cycles, and ``presetn`` for at
-least 5 ``pclk`` cycles. Either may be asserted alone. After ``rst_n`` rises the block needs
-up to 320 cycles for its initialization sweep; software can poll ``STATUS`` bit 0, and
-APB accesses to core registers end with ``apb_pslverr`` until the sweep has ended.
+The routed top's abstract, ``build/psc_top/views_final/psc_top.lef``, is the source of every
+pin place. Every signal pin is on M5 at the north or south edge, and none is on the east or
+west edge. Positions are x ranges from the west edge of the block. Port P's south pins repeat
+at a pitch of about 201.4 um, one group in front of each partition.
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - pins
+     - edge
+     - x (um)
+   * - scan
+     - ``scan_en``, ``scan_in[8:0]``, ``scan_out[8:0]``
+     - north
+     - 2.3 to 719.4, spread along the edge
+   * - traffic manager ingress
+     - ``tm_*`` but ``tm_xoff_*`` (81)
+     - north
+     - 325.4 to 341.1
+   * - xon/xoff return
+     - ``tm_xoff_*`` (13)
+     - north
+     - 337.9 to 343.3
+   * - core clock and reset
+     - ``clk``, ``rst_n``
+     - north
+     - 400.7, 419.9
+   * - PLOAM events out and in
+     - ``ploam_out_*``, ``ploam_in_*`` (34 each)
+     - north
+     - 420.1 to 426.4, 426.6 to 432.9
+   * - APB
+     - ``apb_*`` (81), ``presetn``, ``pclk``
+     - north
+     - 433.1 to 450.6, 435.4, 435.6
+   * - framer egress, port 0
+     - ``fr0_*`` (79)
+     - south
+     - 29.5 to 68.5
+   * - DBA grants in and grants out, port 0
+     - ``dba0_*``, ``bwm0_*`` (66 each)
+     - south
+     - 150.5 to 176.6, 155.3 to 174.1
+   * - port 1
+     - ``fr1_*``, ``dba1_*``, ``bwm1_*``
+     - south
+     - 230.9 to 269.9, 351.9 to 378.0, 356.7 to 375.5
+   * - port 2
+     - ``fr2_*``, ``dba2_*``, ``bwm2_*``
+     - south
+     - 432.2 to 471.1, 553.1 to 579.2, 557.9 to 576.7
+   * - port 3
+     - ``fr3_*``, ``dba3_*``, ``bwm3_*``
+     - south
+     - 633.6 to 672.5, 754.5 to 780.6, 759.3 to 778.1
+
+The supply pins ``VDD`` and ``VSS`` are the M9 straps of the top's mesh (see Power).
+
+Budgets at the pins
+-------------------
+
+The block's constraints (flow/psc_top.sdc) leave the share of the core period below outside
+the block, counted from the mean clock arrival at the top's registers, so the figures follow
+the period of each revision. The chip must meet these delays with its own registers and
+wires. Every minimum delay is 0, so the chip's data may change no earlier than its clock
+edge at that mean arrival. Every input is constrained with a ``BUFx4_ASAP7_75t_R`` driver and
+every output with a 5 fF load, which the specification's limits fix (signoff/psc_top.limits.toml).
+Port budgets gives the derivation of the partition's share.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pins
+     - clock
+     - outside, in / out
+     - 1.2987 ns
+     - 1.25 ns
+   * - ``tm_*``, ``tm_xoff_*``
+     - ``clk``
+     - 55% / 55%
+     - 714.3 ps
+     - 687.5 ps
+   * - ``ploam_in_*``, ``ploam_out_*``
+     - ``clk``
+     - 50% / 50%
+     - 649.4 ps
+     - 625.0 ps
+   * - ``dbaP_*``
+     - ``clk``
+     - 45% / 45%
+     - 584.4 ps
+     - 562.5 ps
+   * - ``frP_*``, ``bwmP_*``
+     - ``clk``
+     - 40% / 40%
+     - 519.5 ps
+     - 500.0 ps
+   * - ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``
+     - ``clk``
+     - 50% / 50%
+     - 649.4 ps
+     - 625.0 ps
+   * - ``apb_*``, ``scan_in[8]``, ``scan_out[8]``
+     - ``pclk``
+     - 5 ns / 5 ns
+     - 5 ns
+     - 5 ns
+   * - every port, mode ``shift``
+     - its chain's clock
+     - 50% / 50% of 10 ns
+     - 5 ns
+     - 5 ns
+   * - ``rst_n``, ``presetn``
+     - none
+     - at most 1250 ps to the reset synchronizers, no hold check
+     -
+     -
+
+South-edge registers. The top adds no register between the ``frP_``, ``dbaP_`` and ``bwmP_``
+pins and the partition's pins, so that the grant latency stays within 6 cycles. Each of these
+pins passes one port buffer, and the partition behind it keeps the rest of the period. The
+chip must therefore register these signals within the budgets above, close to the south edge
+in front of the partition of the same port. Their hold margin inside the block is small at
+1.25 ns (+4.2 ps at the fast corner, run 26), so the chip's clock at these registers must not
+arrive earlier than the block's mean arrival, or the chip must add hold delay on its side.
+
+``tm_`` is one bus for the four ports, and a port that cannot take a word stops it for all of
+them (Interface, Ingress and hold buffer). The traffic manager must act on ``tm_xoff``
+messages and expect an xon for every ONU after each core reset.
 
 Clocks
 ------
 
-``clk`` must reach the block's clock pin at the north centre. ``pclk`` is asynchronous to
-``clk``, and the block's constraints time the crossing with a maximum delay of one core
-period, which the chip's own constraints must not tighten into a synchronous path.
+``clk`` enters at the north pin at x = 400.7 um and ``pclk`` at x = 435.6 um. The top's tree
+feeds its own registers, its three SRAMs and the clock pin of each partition at the centre of
+the partition's north edge, and each partition's own tree continues from there. Insertion is
+measured from the clock pin, with its ``BUFx4_ASAP7_75t_R`` driver, to the clock pins of the
+registers and SRAMs, on the routed layout with the extracted parasitics of the corner. It runs
+from the earliest early arrival to the latest late one, without the 5% derate of the
+constraints, which the chip's timer applies itself. Skew is the spread of the late arrivals.
+The top is timed with each partition as its timing view, so a partition's registers are
+reached at its pin's arrival plus the partition's own insertion, measured on the partition's
+layout at the same corner.
 
-In scan shift (mode ``shift``) both clock pins carry the 10 ns scan clock and ``scan_en`` is
-high. Chains 0 to 7 run through the top and then the four partitions, and chain 8 holds
-the APB domain.
+.. list-table:: ``clk``, insertion and skew (ps), both revisions
+   :header-rows: 1
+
+   * - corner
+     - top's registers and SRAMs
+     - partition pins
+     - partition alone
+     - across the levels
+   * - slow (SS, 0.63 V, 100 C)
+     - 486.9 to 567.4, skew 62.4
+     - 231.4 to 248.0
+     - 269.5 to 312.7, skew 29.9
+     - 486.9 to 567.4, skew 62.4
+   * - fast (FF)
+     - 291.2 to 339.0, skew 38.6
+     - 141.6 to 152.8
+     - 165.2 to 188.2, skew 14.6
+     - 291.2 to 341.1, skew 40.7
+   * - typical (TT)
+     - 362.9 to 421.6, skew 45.8
+     - 174.0 to 187.5
+     - 203.9 to 231.7, skew 18.3
+     - 362.9 to 421.6, skew 45.8
+
+.. list-table:: ``pclk``, insertion and skew (ps), 86 registers of the APB domain, both revisions
+   :header-rows: 1
+
+   * - corner
+     - insertion
+     - skew
+   * - slow
+     - 115.6 to 133.4
+     - 13.3
+   * - fast
+     - 67.4 to 76.5
+     - 7.0
+   * - typical
+     - 84.6 to 96.8
+     - 9.2
+
+The two revisions read the same figures to within 0.1 ps, because the ECO left the clock tree
+as it was. At the slow and typical corners the partitions' registers fall inside the spread
+of the top's own, so the skew across the levels is the top's. ``make check-clock-balance``
+holds each partition's mean arrival within 20 ps of the top's (Port budgets).
+
+Crossing. ``pclk`` is asynchronous to ``clk``. The request, acknowledge and busy flags of the
+APB crossing pass two-flop synchronizers, and the address and data are held while they cross.
+The constraints bound every path between the two clocks in either direction to 1250 ps with
+``set_max_delay -ignore_clock_latency`` and remove their hold checks. The chip's constraints
+must keep these bounds and must not time the crossing as a synchronous path.
+
+Resets
+------
+
+Both resets are active low, asserted asynchronously and released through a synchronizer in
+their own domain (Interface, Clocks and resets).
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum low time
+     - after it rises
+   * - ``rst_n``
+     - 64 ``clk`` cycles and 5 ``pclk`` cycles
+     - The initialization sweep takes up to 320 cycles, while ``STATUS`` bit 0 reads 1 and APB
+       accesses to core registers end with ``apb_pslverr``. Every register then holds its
+       reset value (``FRAME_PERIOD`` 96,250, ``PM_EN`` 0, the intervals 16, 64, 64 and 8 frames,
+       ``WAKE_GRANT`` 64), every counter, ``LOG_COUNT`` and log row reads 0, and every ONU is in
+       AwakeForced. Each port then sends a Sleep_Allow(OFF) on ``ploam_out`` and an xon on
+       ``tm_xoff`` for each of its ONUs, in a free order.
+   * - ``presetn``
+     - 5 ``pclk`` cycles
+     - The APB slave answers again from the second ``pclk`` cycle after the synchronized
+       release. Core registers keep their values, and an access under way at the reset is
+       performed at most once, with its response discarded.
+
+Either reset may be asserted alone. A core reset reaches the partitions through two pipeline
+registers, so a transfer in the four ``clk`` edges after ``rst_n`` falls is lost.
+
+Scan
+----
+
+Every register except the synchronizers' first stages is a scan flop. The partition has 8
+chains, and chain k of the top runs through the top's own segment and then chain k of
+``u_port0`` to ``u_port3``. Chain 8 holds the APB domain on ``pclk``. The chains are stitched by
+location after the first global placement (flow/scan_chains.tcl). The lengths below are those
+that ``make check-scan`` traced in the routed netlists of both revisions.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - clock
+     - partition, each
+     - top, with four partitions
+   * - 0, 1, 3, 4, 6
+     - ``clk``
+     - 724
+     - 3,207
+   * - 2, 5, 7
+     - ``clk``
+     - 725
+     - 3,212
+   * - 8
+     - ``pclk``
+     -
+     - 82
+
+A partition holds 5,795 scan flops. In mode ``shift`` both clock pins carry 100 MHz,
+``scan_en`` is held high and every port has 50% of 10 ns outside. In functional mode
+``scan_en`` is held low and is an input on ``clk`` with 50% of the core period. It reaches
+the clock gates' test enables as well as the scan flops.
+The scan outputs are unknown after reset until a shift has loaded the chains.
 
 Power
 -----
 
-The block's grid ends in an M8 and M9 mesh. The chip's bumps feed it on M9; the drop
-budget inside the block is 3% per rail, of which 1% is spent in the partitions and 2% at
-the top.
+.. list-table::
+   :header-rows: 1
 
-Views
+   * - level
+     - grid
+     - supply pins
+   * - partition (flow/pdn_port.tcl)
+     - M1 and M2 rails at 0.54 um, M5 straps 0.12 um wide and M6 straps 0.288 um wide, each
+       at a 5.4 um pitch, M5 over the macros joined to their M4 pins
+     - M6 straps across the partition
+   * - top (flow/pdn_top.tcl)
+     - M1, M2, M5 and M6 as in the partition in the strip and band, M7 straps 0.544 um wide at
+       10.8 um, M8 straps 1.6 um wide and M9 straps 2.0 um wide, each at 6.25 um; stacked vias
+       join the M7 straps to each partition's M6 pins
+     - M9 straps over the whole die, 128 for each rail
+
+Drop analysis assumed the chip's bumps above the block, each 16 um square, with VDD and VSS
+each on a 50 um grid and VSS offset from VDD by 25 um in x and y. Each bump feeds the M9
+strap of its rail under it at points at most 4 um apart (flow/bumps_top.py, which ``make
+bumps-top`` runs to write signoff/psc_top_bumps.toml). The chip's bump plan must give at least
+this feed, or the drop must be analysed again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure, workload run at TT
+     - frozen (run 25)
+     - final (runs 26 and 27)
+   * - power, one partition
+     - 27.3 mW
+     - 28.1 mW
+   * - power, the block
+     - 121.7 mW
+     - 125.1 mW
+   * - static drop in the partition, VDD (budget 1%)
+     - 0.32%
+     - 0.33%
+   * - static drop at the top, VDD and VSS (budget 2%)
+     - 1.37% and 1.30%
+     - 1.41% and 1.34%
+
+The 3% drop budget of each rail is shared as 1% in the partition and 2% at the top, because
+the two drops add. The block's worst rail uses 1.74% of the 3% in the final revision. The
+partition's drop is taken from its own M6 pins, and the top's power counts each partition
+at 27.22 mW (frozen) and 27.98 mW (final), slightly under the figures above.
+
+SRAMs
 -----
 
-``make views`` writes the hand-off views of each level under ``build/views/``: GDS, LEF,
-Liberty for each corner, the netlist, SPEF and the SDC of each mode. Each Liberty view is
-written in a session of its own, from constraints without a driving cell on the ports.
+.. list-table::
+   :header-rows: 1
+
+   * - kit macro
+     - size (um)
+     - use
+     - count
+   * - ``fakeram_256x64``
+     - 16.72 x 42.0
+     - data banks of each partition, counter RAMs of the top
+     - 4 a partition, 2 at the top
+   * - ``fakeram7_256x32``
+     - 8.36 x 42.0
+     - link RAM of each partition, event log of the top
+     - 1 a partition, 1 at the top
+   * - ``fakeram7_128x64``
+     - 16.72 x 21.6
+     - queue table and timer table of each partition
+     - 2 a partition
+
+The kit gives these macros an abstract and one typical Liberty view, which serves at every
+corner, and no layout. They are empty cells in the GDS and black boxes in LVS, and every
+figure that rests on them is an estimate: their timing carries a 10% derate in the
+constraints, and the drop analysis counts 1.2 mW for each 256x64 macro and 0.6 mW for each
+smaller one. The block's simulation uses the project's own models (sim/sram/), because the
+kit's models OR a write into the old word and the 128x64 has none. The chip team must bring,
+for each of the three macros, a layout and an LVS netlist with the same outline and pins,
+Liberty views at the slow, fast and typical corners, and a power figure, and must then run
+timing, drop, DRC and LVS of the block again.
+
+Revisions
+---------
+
+The final revision is the frozen layout after a timing ECO that only swaps the threshold of
+cells on late paths. A swap keeps the footprint, so no cell is added or moved, and registers
+keep their threshold. At both levels sign-off's frozen check found no change of ports, logic,
+clock tree, placement, pins or outline, and its equivalence check passed (runs 26 and 27).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - frozen
+     - final
+   * - core period
+     - 1.2987 ns
+     - 1.25 ns
+   * - cells swapped, partition and top (sign-off frozen)
+     -
+     - 368 and 208, none added or moved
+   * - setup at SS, partition and top
+     - +54.8 and +35.5 ps
+     - +57.0 and +27.0 ps
+   * - hold at FF, partition and top
+     - +17.8 and +9.8 ps
+     - +18.5 and +4.2 ps
+   * - sign-off, partition and top
+     - SIGNOFF PASS, run 25
+     - SIGNOFF PASS, runs 26 and 27
+
+Function, pins, outline, clock tree and macros are therefore identical in both revisions, and
+the abstracts of the two differ only in their first comment line.
+
+Hand-off views
+--------------
+
+``make views`` writes both revisions under ``build/views/REVISION/LEVEL/``, with REVISION
+``frozen`` or ``final`` and LEVEL ``psc_port`` or ``psc_top``. The paths and file names below are
+to be checked against that target once it lands.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - file in build/views/REVISION/LEVEL/
+     - judged by
+   * - routed database
+     - ``LEVEL.odb``
+     - every layout check of the level's sign-off run
+   * - layout
+     - ``LEVEL.gds``, with the partitions as instances of their own GDS at the top
+     - sign-off drc and lvs
+   * - abstract
+     - ``LEVEL.lef``
+     - the top's sign-off, which places the partition by its abstract
+   * - timing views
+     - ``LEVEL_slow.lib``, ``LEVEL_fast.lib``, ``LEVEL_typical.lib``
+     - the top's sign-off, which times the partition by its views; the top's own views are
+       not judged
+   * - routed netlist
+     - ``LEVEL.v``
+     - sign-off equiv and gatesim
+   * - parasitics
+     - ``LEVEL_SS.spef``, ``LEVEL_FF.spef``, ``LEVEL_TT.spef``
+     - not judged; sign-off extracts its own from the same layout
+   * - constraints
+     - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
+     - written from flow/LEVEL.sdc, which sign-off reads; the written files are not judged
+
+The sign-off runs are run 25 for the frozen revision, run 26 for the final partition and run 27
+for the final top. The routed database is that of the layout tool, and OpenROAD cannot read it,
+so the level's DEF in its build folder serves OpenROAD instead. Each timing view is written in a
+session of its own, from constraints without a driver on the ports, so the chip's driver is
+counted once.
+
+Open items
+----------
+
+These items of the README's Open list bear on integration.
+
+- Hold at the partitions' south-edge inputs is +4.2 ps at 1.25 ns, at the fast corner (see
+  Budgets at the pins).
+- The final top kept +27.0 ps of setup, short of the ECO's 50 ps aim, on the same south-edge
+  ports.
+- The SRAMs have no layout, and their timing and power rest on typical-only views, so every
+  figure that includes them is an estimate.
+- The top's power and drop count each partition slightly low (see Power).
+- A timer arming that a tick finds waiting for the timer table takes the interval in force
+  when the timer takes it up (Interface, Timers), and its test stays outside the sign-off runs.
+- The scan shift simulation checks shift only, without cell delays.
