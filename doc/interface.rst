@@ -418,17 +418,18 @@ and an expiry already due for the ONU is then not applied.
 
 The low-power interval is the ONU's own interval if it is not zero, else the port's
 ``INTERVAL_DOZE``, ``INTERVAL_SLEEP`` or ``INTERVAL_WATCH`` for the mode. The alerted
-interval is the port's ``INTERVAL_ALERTED``. A write of one of these intervals, or of an
-ONU's own interval, applies to every arming made after the write ends; an arming made while
-the write is under way, or earlier in the same frame, may take either value. An arming that
-a tick finds still waiting for the timer table is taken up early in the next frame, with the
-interval in force then, counted from the frame in which it was made. A write early in that
-frame can therefore apply to it, and if its deadline has then been reached, it expires when
-it is taken up instead of at a tick.
+interval is the port's ``INTERVAL_ALERTED``. An arming takes the interval in force when it
+is made. A write of one of these intervals, or of an ONU's own interval, applies to every
+arming made after the write ends. An arming made while the write is under way, or earlier in
+the same frame, may take either value. A write that ends in a later frame than the arming
+does not apply to it, even when the arming is still waiting for the timer table at the tick
+that ends its frame.
 
 Expiries of one tick are applied one per cycle, ONUs that hold cells first, then in
 increasing ONU index within each group. An expiry waits while the port's event log
-channel is full. The first expiry of a tick is applied in the cycle after the tick.
+channel is full. The first expiry of a tick is applied in the cycle after the tick. Every
+expiry belongs to a tick and is applied with that tick's expiries, so an ONU never expires
+between ticks, nor at a tick before the one that its deadline names.
 
 The frame timer runs from the end of the initialization sweep. A tick comes every
 ``FRAME_PERIOD`` cycles and increments the 16-bit frame count, which wraps. A write of

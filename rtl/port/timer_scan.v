@@ -74,6 +74,7 @@ module timer_scan #(
     reg         eng_arm;
     reg         eng_write;
     reg         eng_taken;
+    reg         eng_old;
     reg  [7:0]  eng_onu;
     reg  [15:0] eng_base;
     reg  [11:0] eng_own;
@@ -167,7 +168,6 @@ module timer_scan #(
 
     wire [ONUS-1:0] scan_set;
     wire [ONUS-1:0] direct_next;
-    wire [ONUS-1:0] direct_now;
     wire [ONUS-1:0] taken_exp;
     wire [ONUS-1:0] taken_arm;
     wire [ONUS-1:0] in_flight;
@@ -176,8 +176,8 @@ module timer_scan #(
     wire [ONUS-1:0] own_one_n;
 
     // engine due decision at the write, none for an arming that its tick took
-    wire eng_due_next = eng_commit && eng_arm && !eng_taken && (eng_deadline == frame_after);
-    wire eng_due_now  = eng_commit && eng_arm && !eng_taken && (eng_deadline == frame_now);
+    // a deadline already reached waits for the next tick, so that no ONU expires between ticks
+    wire eng_due_next = eng_commit && eng_arm && !eng_taken && ((eng_deadline == frame_after) || (eng_deadline == frame_now));
 
     // arm selection
     wire [7:0] first_arm;
@@ -253,7 +253,6 @@ module timer_scan #(
                 assign scan_set[i]    = scan_data && (scan_data_row == row) && match
                                      && timed[i] && !arm_pending[i] && !eng_on;
                 assign direct_next[i] = eng_due_next && (eng_onu == index) && !arm_pending[i] && timed[i];
-                assign direct_now[i]  = eng_due_now && (eng_onu == index) && !arm_pending[i] && timed[i];
                 assign taken_exp[i]   = exp_valid && (cand_onu == index);
                 assign taken_arm[i]   = eng_select && select_arm && (select_onu == index);
                 assign in_flight[i]   = eng_on;
@@ -279,16 +278,18 @@ module timer_scan #(
     // interval, are due at the tick as if the scan had found them
     wire [ONUS-1:0] tick_set = short & timed & (arm_pending | in_flight);
 
-    wire inflight_taken = |(tick_set & in_flight);
+    // an arming still in flight at the tick goes back to pending and starts again as one of the
+    // frame before, because the engine may have read an interval that the tick no longer holds
+    wire [ONUS-1:0] restart = tick ? in_flight : {ONUS{1'b0}};
 
     wire [ONUS-1:0] due_now_kept = (due_now & ~taken_exp) | (tick ? (due_next | tick_set) : {ONUS{1'b0}});
 
-    wire [ONUS-1:0] due_now_n  = (due_now_kept | direct_now) & ~clear_due;
+    wire [ONUS-1:0] due_now_n  = due_now_kept & ~clear_due;
     wire [ONUS-1:0] due_next_n = ((tick ? {ONUS{1'b0}} : due_next) | scan_set | direct_next) & ~clear_due;
-    wire [ONUS-1:0] pending_n  = ((arm_pending & ~taken_arm) | arm_now) & ~disarm_now;
+    wire [ONUS-1:0] pending_n  = ((arm_pending & ~taken_arm) | restart | arm_now) & ~disarm_now;
     // an arming made in the cycle of the tick belongs to the frame that the tick starts
     wire [ONUS-1:0] old_n      = tick ? (pending_n & ~arm_now) : (arm_old & ~arm_now);
-    wire [ONUS-1:0] taken_n    = (tick ? (tick_set & arm_pending) : arm_due) & ~clear_due;
+    wire [ONUS-1:0] taken_n    = (tick ? tick_set : arm_due) & ~clear_due;
 
     wire bitmap_gated_clk;
 
@@ -379,6 +380,35 @@ module timer_scan #(
         end
     endfunction
 
+    // port intervals in force at the last tick
+    reg  [15:0] held_doze;
+    reg  [15:0] held_sleep;
+    reg  [15:0] held_watch;
+    reg  [15:0] held_alerted;
+
+    wire held_gated_clk;
+
+    clock_gate u_cg_held (
+        .clk       (clk),
+        .enable    (tick || !rst_n),
+        .scan_en   (scan_en),
+        .gated_clk (held_gated_clk)
+    );
+
+    always @(posedge held_gated_clk) begin
+        held_doze    <= interval_doze;
+        held_sleep   <= interval_sleep;
+        held_watch   <= interval_watch;
+        held_alerted <= interval_alerted;
+    end
+
+    // an arming of the frame before takes the intervals of the tick that ended its frame, so a
+    // write after that tick never shortens it
+    wire [15:0] doze_interval    = eng_old ? held_doze : interval_doze;
+    wire [15:0] sleep_interval   = eng_old ? held_sleep : interval_sleep;
+    wire [15:0] watch_interval   = eng_old ? held_watch : interval_watch;
+    wire [15:0] alerted_interval = eng_old ? held_alerted : interval_alerted;
+
     reg [1:0]  read_kind;
     reg [15:0] port_interval;
 
@@ -390,10 +420,10 @@ module timer_scan #(
             default:     read_kind = 2'd3;
         endcase
         case (read_kind)
-            2'd0:    port_interval = interval_doze;
-            2'd1:    port_interval = interval_sleep;
-            2'd2:    port_interval = interval_watch;
-            default: port_interval = interval_alerted;
+            2'd0:    port_interval = doze_interval;
+            2'd1:    port_interval = sleep_interval;
+            2'd2:    port_interval = watch_interval;
+            default: port_interval = alerted_interval;
         endcase
     end
 
@@ -416,6 +446,7 @@ module timer_scan #(
             eng_arm      <= 1'b0;
             eng_write    <= 1'b0;
             eng_taken    <= 1'b0;
+            eng_old      <= 1'b0;
             eng_onu      <= 8'd0;
             eng_base     <= 16'd0;
             eng_own      <= 12'd0;
@@ -436,6 +467,7 @@ module timer_scan #(
                         eng_arm   <= select_arm;
                         eng_write <= own_write;
                         eng_taken <= select_arm && select_due;
+                        eng_old   <= select_arm && select_old;
                         eng_onu   <= select_onu;
                         eng_own   <= own_wdata;
                         eng_base  <= select_old ? frame_before : frame_now;
@@ -485,8 +517,8 @@ module timer_scan #(
                     end
                 end
             endcase
-            if (tick && inflight_taken) begin
-                eng_taken <= 1'b1;
+            if (tick && eng_busy && eng_arm) begin
+                eng_state <= ENG_IDLE;
             end
         end
     end
