@@ -87,11 +87,14 @@ $(BUILD)/psc_port/final.gds: $(BUILD)/psc_port/gds.sig
 		--lef $(GDS_LEFS) --gds $(GDS_CELLS) --allow-empty 'fakeram.*' --out $@ > $(BUILD)/psc_port/gds.log 2>&1 \
 		|| { tail -20 $(BUILD)/psc_port/gds.log; exit 1; }
 
+# each corner's session extracts its own SPEF beside the views; the kit has one set of RC rules, so
+# the three carry the same parasitics but for rounding
 FINAL_VIEWS := $(BUILD)/psc_port/views_final
 ROUTED_VIEWS := $(FINAL_VIEWS)/psc_port.lef $(FINAL_VIEWS)/psc_port_slow.lib $(FINAL_VIEWS)/psc_port_fast.lib $(FINAL_VIEWS)/psc_port_typical.lib
+CORNER_SPEFS = $(foreach corner,SS FF TT,$(1)/views_final_$(corner).spef)
 $(BUILD)/psc_port/views_final.sig: $(BUILD)/psc_port/final.odb FORCE
 	$(SIGN) $< flow/views_final.tcl $(BACK_END) flow/platform.tcl -- $(TOOL_VERSIONS)
-$(ROUTED_VIEWS) &: $(BUILD)/psc_port/views_final.sig
+$(ROUTED_VIEWS) $(call CORNER_SPEFS,$(BUILD)/psc_port) &: $(BUILD)/psc_port/views_final.sig
 	for corner in SS FF TT; do \
 		CORNER=$$corner $(call layout,psc_port,views_final_$$corner,flow/views_final.tcl); \
 	done
@@ -142,33 +145,59 @@ check-floorplan-case:
 	! DEF=tests/cases/floorplan_bad.def openroad -exit -no_splash scripts/check_floorplan.tcl
 
 # sign-off's front end and early checks; the mutants' runs take most of the time and go side by side
+# each in a folder of its own, so that they can run together and leave the whole runs' folders alone
 SIGNOFF_JOBS ?= 8
 signoff-front-port:
-	signoff run signoff/psc_port.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS)
+	signoff run signoff/psc_port.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff_front/psc_port
 signoff-front-top:
-	signoff run signoff/psc_top.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS)
+	signoff run signoff/psc_top.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff_front/psc_top
 early-port: $(BUILD)/psc_port/place.odb
-	signoff run signoff/psc_port.toml --early $(BUILD)/psc_port/place.def
+	signoff run signoff/psc_port.toml --early $(BUILD)/psc_port/place.def --out $(BUILD)/signoff_early/psc_port
 early-top: $(BUILD)/psc_top/synth.v $(PARTITION_VIEWS)
-	signoff run signoff/psc_top.toml --early $(BUILD)/psc_top/synth.v -D view=views_place
+	signoff run signoff/psc_top.toml --early $(BUILD)/psc_top/synth.v -D view=views_place --out $(BUILD)/signoff_early/psc_top
 
 CI_STEPS := tools signoff-front-port signoff-front-top place-port equiv-port early-port early-top \
 	check-floorplan check-floorplan-case check-reset-rtl check-vt-case check-utilization-case check-channels-case \
-	check-clock-balance-case check-reset-case check-scan-placed
+	check-clock-balance-case check-reset-case check-scan-placed check-macro-power-case
 
 # the partition's chains, stitched after the first placement, shifted before routing
 check-scan-placed: $(BUILD)/psc_port/place.odb
 	$(MAKE) --no-print-directory check-scan-port check-scan-case SCAN_STAGE=place
 
+# the steps go side by side, each with its own log under build/ci; a step's result file is written
+# whether it passed or not, so that the steps after it still run
+CI := $(BUILD)/ci
+CI_CORES ?= $(shell nproc)
+CI_SIGNOFF_JOBS ?= $(shell echo $$(( $(CI_CORES) > 3 ? $(CI_CORES) / 2 : 1 )))
+CI_THREADS ?= $(shell echo $$(( $(CI_CORES) > 7 ? $(CI_CORES) / 4 : 2 )))
+
+# steps that share a build product wait for the step that makes it: the placed partition, and the
+# cell models of the simulations
+$(foreach step,equiv-port early-port early-top check-floorplan check-scan-placed,$(eval $(CI)/$(step).result: $(CI)/place-port.result))
+$(foreach step,check-reset-case check-scan-placed,$(eval $(CI)/$(step).result: $(CI)/check-reset-rtl.result))
+
+$(CI)/%.result:
+	@start=$$(date +%s); \
+	if $(MAKE) --no-print-directory -j1 $* THREADS=$(CI_THREADS) SIGNOFF_JOBS=$(CI_SIGNOFF_JOBS) > $(CI)/$*.log 2>&1; \
+	then result=pass; else result=FAIL; fi; \
+	seconds=$$(( $$(date +%s) - start )); \
+	echo "$$result $$seconds" > $@; \
+	echo "$$result  $* ($$seconds s)"
+
 ci:
-	@passed=0; failed=0; \
+	@rm -rf $(CI) && mkdir -p $(CI)
+	@date +%s > $(CI)/start
+	@$(MAKE) --no-print-directory -j $(CI_CORES) $(foreach step,$(CI_STEPS),$(CI)/$(step).result)
+	@passed=0; failed=""; \
+	echo "== CI summary, $(CI_CORES) cores, $(CI_SIGNOFF_JOBS) sign-off jobs and $(CI_THREADS) layout threads a step"; \
 	for step in $(CI_STEPS); do \
-		echo "== $$step"; \
-		if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
-		else failed=$$((failed + 1)); echo "FAILED: $$step"; fi; \
+		if [ -f $(CI)/$$step.result ]; then read result seconds < $(CI)/$$step.result; else result=FAIL; seconds=-; fi; \
+		printf '%-26s %-5s %6s s\n' $$step $$result $$seconds; \
+		if [ "$$result" = pass ]; then passed=$$((passed + 1)); else failed="$$failed $$step"; fi; \
 	done; \
-	echo "$$passed passed, $$failed failed"; \
-	test $$failed -eq 0
+	for step in $$failed; do echo "== $$step, last lines of $(CI)/$$step.log"; tail -30 $(CI)/$$step.log; done; \
+	echo "$$passed passed, $$(echo $$failed | wc -w) failed, $$(( $$(date +%s) - $$(cat $(CI)/start) )) s in all"; \
+	test -z "$$failed"
 
 # the layout picture of the README, from the routed partition
 picture: $(BUILD)/psc_port/final.def
@@ -187,44 +216,95 @@ include flow/eco.mk
 include scripts/checks.mk
 include scripts/integration.mk
 
-# hand-off views of each level: GDS, abstract, timing views by corner, netlist, parasitics and
-# the constraints of each mode
+# hand-off views of both revisions under build/views/REVISION/LEVEL: the routed database, GDS,
+# abstract, timing views and parasitics by corner, routed netlist and the constraints of each mode;
+# a revision's partition views are those that its top was signed off with
 HANDOFF := $(BUILD)/views
-views: backend-port backend-top
-	mkdir -p $(HANDOFF)/psc_port $(HANDOFF)/psc_top
-	cp $(BUILD)/psc_port/final.gds $(HANDOFF)/psc_port/psc_port.gds
-	cp $(ROUTED_VIEWS) $(HANDOFF)/psc_port/
-	cp $(BUILD)/psc_port/final.v $(HANDOFF)/psc_port/psc_port.v
-	cp $(BUILD)/psc_port/final.spef $(HANDOFF)/psc_port/psc_port.spef
-	cp $(BUILD)/psc_port/final.odb $(HANDOFF)/psc_port/psc_port.odb
-	cp $(BUILD)/psc_top/final.gds $(HANDOFF)/psc_top/psc_top.gds
-	cp $(BUILD)/psc_top/final.v $(HANDOFF)/psc_top/psc_top.v
-	cp $(BUILD)/psc_top/final.spef $(HANDOFF)/psc_top/psc_top.spef
-	cp $(BUILD)/psc_top/final.odb $(HANDOFF)/psc_top/psc_top.odb
-	for corner in SS FF TT; do \
-		CORNER=$$corner $(call layout,psc_top,views_final_$$corner,flow/views_final.tcl); \
-	done
-	cp $(BUILD)/psc_top/views_final/* $(HANDOFF)/psc_top/
-	for level in psc_port psc_top; do \
-		for mode in func shift; do \
-			HANDOFF_MODE=$$mode HANDOFF_DIR=$(abspath $(HANDOFF))/$$level \
-				$(call layout,$$level,handoff_$$mode,flow/handoff_sdc.tcl); \
-		done; \
-	done
+role_SS := slow
+role_FF := fast
+role_TT := typical
+copy = mkdir -p $(@D) && cp $< $@
 
-# every level from its RTL to GDS, then sign-off of the partition and of the top, which reads the
-# partition's run, and the project's own checks; every step runs, and any failure fails the target
-SIGNOFF_STEPS := signoff-port signoff-top checks flat-timing
+# $(1) revision folder, $(2) level, $(3) build folder, $(4) corner
+define handoff_spef
+$(1)/$(2)_$(role_$(4)).spef: $(3)/views_final_$(4).spef
+	$$(copy)
+endef
+
+# $(1) revision, $(2) level, $(3) the level's build folder, $(4) settings of its sessions, $(5) the
+# partition views that a top's session reads
+define handoff
+HANDOFF_$(1) += $(addprefix $(HANDOFF)/$(1)/$(2)/$(2),.odb .gds .v .lef _slow.lib _fast.lib _typical.lib \
+	_slow.spef _fast.spef _typical.spef _func.sdc _shift.sdc)
+$(HANDOFF)/$(1)/$(2)/$(2).odb: $(3)/final.odb
+	$$(copy)
+$(HANDOFF)/$(1)/$(2)/$(2).v: $(3)/final.odb
+	mkdir -p $$(@D) && cp $(3)/final.v $$@
+$(HANDOFF)/$(1)/$(2)/$(2).gds: $(3)/final.gds
+	$$(copy)
+$(HANDOFF)/$(1)/$(2)/$(2).lef: $(3)/views_final/$(2).lef
+	$$(copy)
+$(HANDOFF)/$(1)/$(2)/$(2)_%.lib: $(3)/views_final/$(2)_%.lib
+	$$(copy)
+$$(foreach corner,SS FF TT,$$(eval $$(call handoff_spef,$(HANDOFF)/$(1)/$(2),$(2),$(3),$$(corner))))
+$(HANDOFF)/$(1)/$(2)/$(2)_%.sdc: $(3)/final.odb flow/handoff_sdc.tcl flow/$(2).sdc $(5)
+	mkdir -p $$(@D)
+	HANDOFF_MODE=$$* HANDOFF_DIR=$$(abspath $$(@D)) $(4) $$(call layout_in,$(2),handoff_$$*,flow/handoff_sdc.tcl,$(3))
+endef
+
+$(eval $(call handoff,frozen,psc_port,$(BUILD)/psc_port,,))
+$(eval $(call handoff,frozen,psc_top,$(BUILD)/psc_top,,$(ROUTED_VIEWS)))
+$(eval $(call handoff,final,psc_port,$(ECO)/psc_port,CORE_PERIOD=$(ECO_PERIOD),))
+$(eval $(call handoff,final,psc_top,$(ECO)/psc_top,CORE_PERIOD=$(ECO_PERIOD) PARTITION_VIEWS_FINAL=$(ECO_VIEWS),$(ECO_ROUTED_VIEWS)))
+
+.PHONY: views-frozen views-final
+views-frozen: $(HANDOFF_frozen)
+views-final: $(HANDOFF_final)
+views-eco: views-final
+
+$(HANDOFF)/manifest.txt: $(HANDOFF_frozen) $(HANDOFF_final)
+	@cd $(HANDOFF) && for file in $(patsubst $(HANDOFF)/%,%,$^); do \
+		test -s $$file || { echo "empty view: $$file"; exit 1; }; \
+		printf '%12d  %s\n' $$(stat -c %s $$file) $$file; \
+	done > manifest.txt
+
+# files that no rule makes any more are removed, so the folder holds only the current views
+views: $(HANDOFF)/manifest.txt
+	rm -f $(filter-out $(HANDOFF_frozen) $(HANDOFF_final) $<,$(shell find $(HANDOFF) -type f 2>/dev/null))
+	find $(HANDOFF) -mindepth 1 -type d -empty -delete
+	@cat $<
+
+# both revisions from their RTL to GDS, a whole sign-off run of each level, the own checks and flat
+# timing; each revision is a chain in which the partition's run ends before its top's starts, since
+# the top's levels check reads it, and the two chains go side by side; every step runs, and any
+# failure fails the target
+SIGNOFF_FROZEN_STEPS := signoff-port signoff-top checks flat-timing
+SIGNOFF_LOGS := $(BUILD)/signoff_logs
+dry_run = $(findstring n,$(firstword -$(MAKEFLAGS)))
+
+# $(1) chain, $(2) its steps; each step's output goes to its own log, of which the verdicts are printed
+signoff_chain = failed=""; mkdir -p $(SIGNOFF_LOGS); \
+	for step in $(2); do \
+		echo "$(1): $$step started at $$(date +%H:%M)"; \
+		if $(MAKE) --no-print-directory -j1 $$step $(if $(dry_run),,> $(SIGNOFF_LOGS)/$$step.log 2>&1); then \
+			result=passed; else result=FAILED; failed="$$failed $$step"; fi; \
+		grep -hE '^(SIGNOFF |check_|flat timing)' $(SIGNOFF_LOGS)/$$step.log 2>/dev/null | sed 's/^/$(1):   /'; \
+		echo "$(1): $$step $$result at $$(date +%H:%M)"; \
+		test $$result = passed || tail -20 $(SIGNOFF_LOGS)/$$step.log 2>/dev/null; \
+	done; \
+	test -z "$$failed" || { echo "$(1): failed:$$failed"; exit 1; }
+
+.PHONY: signoff-frozen
+signoff-frozen: backend-port backend-top
+	+@$(call signoff_chain,frozen,$(SIGNOFF_FROZEN_STEPS))
+signoff: backend-port backend-top
+	$(MAKE) --no-print-directory -k -j 2 signoff-frozen signoff-eco
+
 # --record renews runs/signoff.csv, which is then committed
 SIGNOFF_ARGS ?=
 signoff-port: backend-port
 	signoff run signoff/psc_port.toml -D tree=$(BUILD)/psc_port -j $(THREADS) $(SIGNOFF_ARGS)
+# the top's run goes on after a stale partition power, which still fails the target
 signoff-top: backend-top
-	signoff run signoff/psc_top.toml -D tree=$(BUILD) -j $(THREADS) $(SIGNOFF_ARGS)
-signoff: backend-port backend-top
-	@failed=""; \
-	for step in $(SIGNOFF_STEPS); do \
-		echo "== $$step"; \
-		$(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
-	done; \
-	test -z "$$failed" || { echo "failed:$$failed"; exit 1; }
+	power=0; $(call macro_power,signoff/psc_top.toml,psc_port) || power=1; \
+	signoff run signoff/psc_top.toml -D tree=$(BUILD) -j $(THREADS) $(SIGNOFF_ARGS) && test $$power -eq 0

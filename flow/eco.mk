@@ -5,7 +5,8 @@ ECO_PERIOD := 1250
 ECO_VIEWS := $(ECO)/psc_port/views_final
 ECO_ROUTED_VIEWS := $(ECO_VIEWS)/psc_port.lef $(ECO_VIEWS)/psc_port_slow.lib $(ECO_VIEWS)/psc_port_fast.lib $(ECO_VIEWS)/psc_port_typical.lib
 
-.PHONY: eco-port eco-top eco eco-designs signoff-eco signoff-eco-port signoff-eco-top flat-timing-eco checks-eco views-eco
+.PHONY: eco-port eco-top eco eco-designs signoff-eco signoff-eco-port signoff-eco-top flat-timing-eco checks-eco views-eco \
+	views-final-eco-top
 
 # the design descriptions of the final revision follow the frozen ones
 designs/%_eco.json: designs/%.json scripts/eco_design.py
@@ -35,7 +36,7 @@ $(ECO)/psc_port/final.gds: $(ECO)/psc_port/gds.sig
 
 $(ECO)/psc_port/views_final.sig: $(ECO)/psc_port/final.odb FORCE
 	$(SIGN) $< flow/views_final.tcl $(BACK_END) flow/platform.tcl -- $(TOOL_VERSIONS) $(ECO_PERIOD)
-$(ECO_ROUTED_VIEWS) &: $(ECO)/psc_port/views_final.sig
+$(ECO_ROUTED_VIEWS) $(call CORNER_SPEFS,$(ECO)/psc_port) &: $(ECO)/psc_port/views_final.sig
 	for corner in SS FF TT; do \
 		CORNER=$$corner CORE_PERIOD=$(ECO_PERIOD) $(call layout_in,psc_port,views_final_$$corner,flow/views_final.tcl,$(ECO)/psc_port); \
 	done
@@ -65,51 +66,34 @@ $(ECO)/psc_top/final.gds: $(ECO)/psc_top/gds.sig
 		--allow-empty 'fakeram.*' --out $@ > $(ECO)/psc_top/gds.log 2>&1 \
 		|| { tail -20 $(ECO)/psc_top/gds.log; exit 1; }
 
+ECO_TOP_VIEWS := $(ECO)/psc_top/views_final
+ECO_TOP_ROUTED_VIEWS := $(ECO_TOP_VIEWS)/psc_top.lef $(ECO_TOP_VIEWS)/psc_top_slow.lib $(ECO_TOP_VIEWS)/psc_top_fast.lib \
+	$(ECO_TOP_VIEWS)/psc_top_typical.lib
+$(ECO)/psc_top/views_final.sig: $(ECO)/psc_top/final.odb FORCE
+	$(SIGN) $< flow/views_final.tcl $(ECO_TOP_BACK_END) flow/platform.tcl -- $(TOOL_VERSIONS) $(ECO_PERIOD)
+$(ECO_TOP_ROUTED_VIEWS) $(call CORNER_SPEFS,$(ECO)/psc_top) &: $(ECO)/psc_top/views_final.sig
+	for corner in SS FF TT; do \
+		CORNER=$$corner CORE_PERIOD=$(ECO_PERIOD) PARTITION_VIEWS_FINAL=$(ECO_VIEWS) \
+			$(call layout_in,psc_top,views_final_$$corner,flow/views_final.tcl,$(ECO)/psc_top); \
+	done
+views-final-eco-top: $(ECO_TOP_ROUTED_VIEWS)
+
 eco-top: $(ECO)/psc_top/final.gds
 eco: eco-port eco-top
 
-# sign-off of the final revision, the partition first since the top reads its run; then the
-# project's own checks and flat timing on the ECO's layouts
-SIGNOFF_ECO_STEPS := signoff-eco-port signoff-eco-top checks-eco flat-timing-eco
+# sign-off of the final revision as a chain from the ECO on: the partition first, since the top reads
+# its run, then the project's own checks and flat timing on the ECO's layouts
+SIGNOFF_ECO_STEPS := eco signoff-eco-port signoff-eco-top checks-eco flat-timing-eco
 signoff-eco-port: eco-port eco-designs
 	signoff run signoff/psc_port_eco.toml -D tree=$(BUILD) -j $(THREADS) $(SIGNOFF_ARGS)
 signoff-eco-top: eco-top eco-designs
-	signoff run signoff/psc_top_eco.toml -D tree=$(BUILD) -j $(THREADS) $(SIGNOFF_ARGS)
+	power=0; $(call macro_power,signoff/psc_top_eco.toml,psc_port_eco) || power=1; \
+	signoff run signoff/psc_top_eco.toml -D tree=$(BUILD) -j $(THREADS) $(SIGNOFF_ARGS) && test $$power -eq 0
 # the own checks that the layout feeds; the four-state reset reads only the RTL and the synthesized netlist
 checks-eco: eco
 	$(MAKE) --no-print-directory check-vt check-utilization check-channels check-clock-balance check-scan \
 		CHECK_TREE=$(ECO) CHECKS=$(ECO)/checks
 flat-timing-eco: eco
 	@$(call flat_timing,$(ECO),$(ECO_PERIOD))
-signoff-eco: eco eco-designs
-	@failed=""; \
-	for step in $(SIGNOFF_ECO_STEPS); do \
-		echo "== $$step"; \
-		$(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
-	done; \
-	test -z "$$failed" || { echo "failed:$$failed"; exit 1; }
-
-# hand-off views of the final revision, as those of the frozen one
-HANDOFF_ECO := $(BUILD)/views_eco
-views-eco: eco
-	mkdir -p $(HANDOFF_ECO)/psc_port $(HANDOFF_ECO)/psc_top
-	cp $(ECO)/psc_port/final.gds $(HANDOFF_ECO)/psc_port/psc_port.gds
-	cp $(ECO_ROUTED_VIEWS) $(HANDOFF_ECO)/psc_port/
-	cp $(ECO)/psc_port/final.v $(HANDOFF_ECO)/psc_port/psc_port.v
-	cp $(ECO)/psc_port/final.spef $(HANDOFF_ECO)/psc_port/psc_port.spef
-	cp $(ECO)/psc_port/final.odb $(HANDOFF_ECO)/psc_port/psc_port.odb
-	cp $(ECO)/psc_top/final.gds $(HANDOFF_ECO)/psc_top/psc_top.gds
-	cp $(ECO)/psc_top/final.v $(HANDOFF_ECO)/psc_top/psc_top.v
-	cp $(ECO)/psc_top/final.spef $(HANDOFF_ECO)/psc_top/psc_top.spef
-	cp $(ECO)/psc_top/final.odb $(HANDOFF_ECO)/psc_top/psc_top.odb
-	for corner in SS FF TT; do \
-		CORNER=$$corner CORE_PERIOD=$(ECO_PERIOD) PARTITION_VIEWS_FINAL=$(ECO_VIEWS) \
-			$(call layout_in,psc_top,views_final_$$corner,flow/views_final.tcl,$(ECO)/psc_top); \
-	done
-	cp $(ECO)/psc_top/views_final/* $(HANDOFF_ECO)/psc_top/
-	for level in psc_port psc_top; do \
-		for mode in func shift; do \
-			HANDOFF_MODE=$$mode HANDOFF_DIR=$(abspath $(HANDOFF_ECO))/$$level CORE_PERIOD=$(ECO_PERIOD) \
-				PARTITION_VIEWS_FINAL=$(ECO_VIEWS) $(call layout_in,$$level,handoff_$$mode,flow/handoff_sdc.tcl,$(ECO)/$$level); \
-		done; \
-	done
+signoff-eco: backend-port backend-top
+	+@$(call signoff_chain,final,$(SIGNOFF_ECO_STEPS))

@@ -17,12 +17,24 @@ $(BUILD)/psc_top/final.gds: $(BUILD)/psc_top/gds.sig
 		--allow-empty 'fakeram.*' --out $@ > $(BUILD)/psc_top/gds.log 2>&1 \
 		|| { tail -20 $(BUILD)/psc_top/gds.log; exit 1; }
 
-.PHONY: cts-top groute-top route-top final-top gds-top backend-top flat-timing bumps-top
+# the top's routed views, a corner a session, with its parasitics beside them
+TOP_FINAL_VIEWS := $(BUILD)/psc_top/views_final
+TOP_ROUTED_VIEWS := $(TOP_FINAL_VIEWS)/psc_top.lef $(TOP_FINAL_VIEWS)/psc_top_slow.lib $(TOP_FINAL_VIEWS)/psc_top_fast.lib \
+	$(TOP_FINAL_VIEWS)/psc_top_typical.lib
+$(BUILD)/psc_top/views_final.sig: $(BUILD)/psc_top/final.odb FORCE
+	$(SIGN) $< flow/views_final.tcl $(TOP_BACK_END) flow/platform.tcl -- $(TOOL_VERSIONS)
+$(TOP_ROUTED_VIEWS) $(call CORNER_SPEFS,$(BUILD)/psc_top) &: $(BUILD)/psc_top/views_final.sig
+	for corner in SS FF TT; do \
+		CORNER=$$corner $(call layout,psc_top,views_final_$$corner,flow/views_final.tcl); \
+	done
+
+.PHONY: cts-top groute-top route-top final-top gds-top views-final-top backend-top flat-timing bumps-top
 cts-top: $(BUILD)/psc_top/cts.odb
 groute-top: $(BUILD)/psc_top/groute.odb
 route-top: $(BUILD)/psc_top/route.odb
 final-top: $(BUILD)/psc_top/final.odb
 gds-top: $(BUILD)/psc_top/final.gds
+views-final-top: $(TOP_ROUTED_VIEWS)
 backend-top: gds-top
 
 # the supply feed points of sign-off's power section, from the routed top's M9 straps

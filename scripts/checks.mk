@@ -18,11 +18,12 @@ SRAM_MODELS := $(wildcard sim/sram/*.v)
 .PHONY: checks checks-case check-vt check-vt-case check-utilization check-utilization-case \
 	check-channels check-channels-case check-clock-balance check-clock-balance-case \
 	check-scan check-scan-port check-scan-top check-scan-case \
-	check-reset check-reset-rtl check-reset-netlist check-reset-case
+	check-reset check-reset-rtl check-reset-netlist check-reset-case \
+	check-macro-power check-macro-power-eco check-macro-power-case
 
 checks: check-vt check-utilization check-channels check-clock-balance check-scan check-reset
 checks-case: check-vt-case check-utilization-case check-channels-case check-clock-balance-case \
-	check-scan-case check-reset-case
+	check-scan-case check-reset-case check-macro-power-case
 
 $(CHECKS):
 	mkdir -p $@
@@ -114,3 +115,19 @@ reset_case = $(call reset_bench,$(RESET_CASE),$(RESET_CASE_RTL)); cat $(RESET_CA
 check-reset-case: $(CHECKS)/cells.v
 	@mkdir -p $(RESET_CASE)
 	@$(call expect_failure,$(CHECKS)/reset_case.log,$(reset_case),apb_pslverr unknown)
+
+# the top's figure of the partition's power against the partition's whole run of the same revision,
+# in sign-off's own folder of runs
+# $(1) top configuration, $(2) the partition run's name
+SIGNOFF_OUT := build/signoff
+macro_power = $(PYTHON) scripts/check_macro_power.py $(1) $(SIGNOFF_OUT)/$(2)/report.json
+check-macro-power:
+	$(call macro_power,signoff/psc_top.toml,psc_port)
+check-macro-power-eco:
+	$(call macro_power,signoff/psc_top_eco.toml,psc_port_eco)
+
+# a figure typed in from an earlier partition run, and a matching one from a run that did not pass
+POWER_CASE := tests/cases/macro_power
+check-macro-power-case: | $(CHECKS)
+	@$(call expect_failure,$(CHECKS)/macro_power_stale.log,$(PYTHON) scripts/check_macro_power.py $(POWER_CASE)/stale.toml $(POWER_CASE)/partition_report.json,off by -0.122 mW)
+	@$(call expect_failure,$(CHECKS)/macro_power_partial.log,$(PYTHON) scripts/check_macro_power.py $(POWER_CASE)/matching.toml $(POWER_CASE)/partial_report.json,is PARTIAL)

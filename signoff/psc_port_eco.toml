@@ -32,3 +32,8 @@ sdc = ["flow/psc_port.sdc"]
 figure = "eco_change_pct"
 value = "100 * (cells_added + cells_moved) / placed_cells"
 max = 4
+
+# the final core period, held here as well as by the mode's CORE_PERIOD
+[[goal]]
+figure = "period_ns"
+max = 1.25

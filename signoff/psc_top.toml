@@ -15,8 +15,8 @@ def = "$tree/psc_top/$stage.def"
 gds = "$tree/psc_top/final.gds"
 
 [power]
-# each partition at the workload, from its own power run on the same layout (signoff run
-# signoff/psc_port.toml --only power), since its timing view carries no power
+# each partition at the workload power of the partition's whole run on the same layout, since its
+# timing view carries no power; make signoff-top fails while this is more than 0.005 mW off that run
 macro_mw.psc_port = 27.22
 
 [[mode]]

@@ -21,8 +21,8 @@ keep = ["ports", "logic", "clock_tree", "placement", "pins", "pin_order", "outli
 reason = "after sign-off at the frozen period only threshold swaps, sizes and buffers may change (Specification, Timing ECO), and the clock tree, pins, outline, partitions and SRAMs stay; no cell moves"
 
 [power]
-# each partition at the workload, from the power of its own run at the final period (signoff run
-# signoff/psc_port_eco.toml --only power), since its timing view carries no power
+# each partition at the workload power of the partition's whole run at the final period, since its
+# timing view carries no power; make signoff-eco-top fails while this is more than 0.005 mW off that run
 macro_mw.psc_port = 27.98
 
 [[mode]]
@@ -47,3 +47,8 @@ report = "$tree/signoff/psc_port_eco/report.json"
 figure = "eco_change_pct"
 value = "100 * (cells_added + cells_moved) / placed_cells"
 max = 4
+
+# the final core period, held here as well as by the mode's CORE_PERIOD
+[[goal]]
+figure = "period_ns"
+max = 1.25
