@@ -63,9 +63,12 @@ Checks
        sources stop, nothing is left pending; after every core reset a Sleep_Allow OFF and an
        xon are sent for each ONU of each port, which also gives ``ONUS``
    * - timers
-     - an ONU expires at the tick at which the frame count reaches its deadline; an arming in
-       the last 8 cycles of a frame, or closer to the tick than the PLOAM window, and any
-       arming beyond the 64th of a frame in one port may expire one frame later; when the
+     - an ONU expires at the tick at which the frame count reaches its deadline, never between
+       ticks; the deadline takes the interval in force when the arming is made, and either value
+       where a write of that interval was under way at the arming or came later in the arming's
+       frame; an arming in the last 8 cycles of a frame, or closer to the tick than the PLOAM
+       window, and any arming beyond the 64th of a frame in one port may expire one frame later;
+       when the
        first expiry of a tick is of an ONU without cells in a low-power state and the grant
        path is idle, its wake-up grant is first valid exactly 5 cycles after the tick, which
        places the tick and shows that ticks are ``FRAME_PERIOD`` apart; in C7 each ONU is woken
@@ -79,7 +82,10 @@ Checks
        for ``FORCE_WAKE`` at most 18 cycles from the edge that ends the setup phase, and for
        ``PM_EN`` cleared 9 cycles plus one per ONU from the end of the access
    * - ingress
-     - ``tm_ready`` falls only while the destination port has fewer than four cells free
+     - ``tm_ready`` falls only while a port has fewer than four cells free, where the port is
+       that of the word on ``tm_`` or of one of the last four words taken, which are all that the
+       pin and demux registers can hold; armed in the fill run and over every workload phase,
+       which send no frame shorter than 64 bytes while it is armed
    * - resets
      - no transfer from the third ``clk`` edge after ``rst_n`` falls, and outputs quiet from
        the eighth, until the sweep ends; every port ready at most 320 cycles after ``rst_n``
@@ -112,9 +118,9 @@ offset that the seed sets, against ``clk`` at ``+period_ns``.
      - covers
      - review finding
    * - ``+test=workload +seed=1``
-     - frames of 64 to 2,000 bytes on all ports, 55% of them 64 bytes, awake and sleeping ONUs,
-       grants every cycle with 1% out-of-range tags, PLOAM sleep and wake traffic, forced
-       wakes, framers ready 100%, 100%, 95% and 90%; prints the five figures
+     - three traffic phases of the mixes below, each from its own reset, with grants every cycle
+       and 1% out-of-range tags, PLOAM sleep and wake traffic and forced wakes; prints each
+       phase's rates and the least of each over the phases as the figures
      - R3, R11
    * - ``+test=wake +seed=2``
      - timer wake of ONU ``ONUS``-1 holding frames, expiring with six other ONUs at one tick;
@@ -150,8 +156,8 @@ offset that the seed sets, against ``clk`` at ``+period_ns``.
        that most are still queued at it, with own intervals of one frame for ONU 18 and of two
        for ONU 40 and a last register request that carries a 1: ONU 18 is the tick's only
        expiry, placed by its wake-up grant, and ONU 40 expires a frame later; then 31 armings
-       still queued at a tick with ``INTERVAL_DOZE`` written from 2 to 1 just after it, every
-       ONU awake again after the next tick
+       still queued at a tick with ``INTERVAL_DOZE`` written from 2 to 1 just after it, each
+       judged by the model against the two frames in force at its arming
      - R1, R5, R9
    * - ``+test=pm +seed=5``
      - every row of the power-management table, including bad requests, a request in the
@@ -208,17 +214,61 @@ offset that the seed sets, against ``clk`` at ``+period_ns``.
 ``+test=op_race +seed=3`` repeats the fill run's burst of one-word held frames eight times
 while frames of awake ONUs end at the egress and three woken ONUs' held frames are released,
 with the framer let go at eight points of the burst. It failed on the partition at freeze (see
-Mended faults) and is the twelfth sign-off run. One more run stands outside the sign-off list.
-``+test=interval_race +seed=3`` is the timers run's phase with ``INTERVAL_DOZE`` written after
-a tick that finds armings queued, with the model judging every ONU by the earlier wording of
-Interface, Timers, which the partition does not follow (see Open misses).
+Mended faults) and is the twelfth sign-off run.
+
+The workload runs its phases in the order below. The first starts at power-up. Each later
+phase asserts both resets and starts again at a falling edge of ``clk``, with ``pclk`` at that
+seed's offset and the random generator, the bench and the model as a run of that seed would
+have them, so a later phase repeats cycle for cycle the first phase of a run of its seed with
+the same mix. Every phase has a 1,024-cycle frame, intervals of 2, 3, 4 and 2 frames, ONUs 8 to
+39 as the sleepy ones, and ``ploam_out_ready`` and ``tm_xoff_ready`` at 90%. The first phase
+reads back every counter, the others ``FRAME_IN``, ``FRAME_OUT``, ``DROP_CAP`` and ``WAKES``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - seed
+     - mix
+     - traffic cycles
+     - frame lengths
+     - frames for sleepy ONUs
+     - framers
+     - forced wakes, Sleep_Request gaps
+   * - the run's own (1)
+     - long
+     - 5,000
+     - 20% 64 bytes, 15% 65 to 1,518, 65% 1,519 to 2,000
+     - 35%
+     - ready 90%, 100%, 100%, 95%; a 50- to 200-cycle stall of one port every 800 to 1,600
+       cycles
+     - every 500 to 1,000 cycles, 4 to 20 cycles
+   * - 4
+     - standard
+     - 12,000
+     - 55% 64 bytes, 20% 65 to 256, 20% 257 to 1,518, 5% 1,519 to 2,000
+     - 20%
+     - ready 100%, 100%, 95%, 90%
+     - every 1,500 to 3,000 cycles, 8 to 40 cycles
+   * - 21
+     - minimum
+     - 4,000
+     - 64 bytes only
+     - 10%
+     - ready 100%; a 100- to 300-cycle stall of one port every 600 to 1,200 cycles
+     - every 900 to 1,800 cycles, 8 to 40 cycles
+
+The stalls are short enough that no port fills its cells at the traffic's share of the bus, so
+the ready check holds through them. ``+mix=NAME`` and ``+cycles=N`` change the mix and length
+of the first phase.
 
 Figures
 -------
 
 The workload prints the five figures of the specification's limits. Rates are taken over
-the traffic phase, after start-up, as accepted transfers over cycles in which the source
-offered one, least over the four ports. For the egress a word counts as sendable 12 cycles
+each traffic phase, after start-up, as accepted transfers over cycles in which the source
+offered one, least over the four ports, and each figure is the least over the phases. No other
+run prints the rate figures. The rate run checks its own ingress and egress counts for
+equality and prints them as plain lines. For the egress a word counts as sendable 12 cycles
 after the later of its own transfer on ``tm_`` and that of its frame's next word, and a held
 word 9 cycles after its ONU's wake; a cycle counts when ``frP_ready`` is high and the port holds
 a sendable word. Every run prints ``grant_latency`` and ``wake_latency`` where it measured them.
@@ -253,12 +303,10 @@ the words still on their way when the ready falls take cells down to the last on
 bounds that figure only from above (fewer than four free), so the run prints it rather than
 checking it; it reads 1 on the present partition.
 
-Interface, Timers gives an arming the interval in force when the timer takes it up, counted
-from the frame in which the arming was made, where a tick finds it still waiting for the timer
-table. An arming taken up after a write from 2 to 1 has then reached its deadline and expires
-at once, a frame earlier than the interval at the arming gave. The timers run leaves the 31
-ONUs of that phase to the test, which accepts either interval and fails only when an ONU is
-still asleep after the next tick.
+The model reads "an arming made while the write is under way, or earlier in the same frame"
+in Interface, Timers as an arming made before the write in the write's own frame. Where such
+an arming is already in the model when the write starts, its deadline range is widened to the
+written value. A write that ends before the arming applies to it alone.
 
 Coverage and mutants
 --------------------
@@ -416,24 +464,30 @@ idle port read ``CELLS_FREE`` 252 and ``CELLS_LOW_POWER`` 4. The partition now g
 on the queue's next depth, which leaves room for what the words in flight carry, and the run
 passes.
 
+The partition took up an arming that a tick found still waiting for the timer table with the
+interval in force at that time, so an interval write just after the tick could end it between
+ticks, a frame early. The timers run shows it in its last phase: ONUs 0 to 30 of port 0 ask to
+doze late in a frame with ``INTERVAL_DOZE`` at 2, and the interval is written to 1 just after
+the tick that follows. On the partition at freeze the wake-up grants of ONUs 12 to 30 left
+between ticks, in ``+test=timers +seed=4`` from ONU 12's at cycle 47667 ("port 0: wake-up
+grant for ONU 12, none pending"), and at the end those 19 ONUs read Sleep_Allow OFF never
+sent. The same case, once run alone as ``+test=interval_race +seed=3``, showed the requests
+between cycles 4016 and 4046 in frame 5, the write from cycle 4062 and the grants from cycle
+4090. The timer now keeps the interval of every arming from the cycle it is made and applies
+every expiry with its tick, and the run passes.
+
 Open misses
 -----------
 
-``+test=interval_race +seed=3`` fails. ONUs 0 to 30 of port 0 ask to doze in frame 5, between
-cycles 4016 and 4046, with ``INTERVAL_DOZE`` at 2, which gives them frame 7. ``INTERVAL_DOZE``
-is written to 1 from cycle 4062, after the tick that starts frame 6, and the wake-up grants of
-ONUs 12 to 30 leave from cycle 4090 on, a frame before that deadline and not at a tick. The run
-holds them to the earlier wording of Interface, Timers. Interface now states what the partition
-does, so the run stands as the record of the case and is not among the sign-off runs.
-
-The workload run with ``+seed=4`` gives an ingress rate of 0.999873, one cycle short on port 0.
-The cycle is 24932, in which ``tm_ready`` is low while the word on ``tm_`` is for port 0. Port 1
-caused it. In cycle 24927 its link RAM granted a read beside one of the ingress's link writes,
-which waited in the queue, and in cycle 24928 the first-cell reader of a woken ONU read ahead of
-it beside the next link write. Two writes queued made the link room fail, so port 1 lowered its
-ready for cycle 24930 with 248 cells free, though every frame of the workload is of 64 bytes or
-more. Its demux register and then the ``tm_`` pin register filled, and the shared bus stopped
-for a cycle. Interface, Ingress and hold buffer now lists this case among those in which a port
-lowers its ready, and the throughput figures come from the seed-1 workload, which reads 1.0. The
-seed is not among the sign-off runs, and the ``tm_ready`` check of the fill run is not armed in
-the workload.
+Port 1 lowered its ready with 248 cells free in ``+test=workload +seed=4`` before the phases
+were added. In cycle 24927 its link RAM granted a read beside one of the ingress's link writes,
+which waited in the queue, and in cycle 24928 the first-cell reader of a woken ONU read ahead
+of it beside the next link write. Two writes queued made the link room fail, so port 1 lowered
+its ready for cycle 24930. Its demux register and then the pin register filled, and in cycle
+24932 ``tm_ready`` was low for a word for port 0, giving an ingress rate of 0.999873. The
+workload's phase of seed 4 does not repeat that cycle on the present partition, and reads 1.0,
+nor does the standard mix with seeds 2, 3 and 5 to 11 over 23,000 cycles. The bench's drivers
+share one random generator and the simulator orders them anew whenever the bench changes, so
+a seed gives other stimulus than it did before the phases were added. The ready check was seen
+to fail on a partition whose ready was forced low for four cycles in every 4,096, first in
+cycle 8198 of the workload with "tm_ready low for port 1 with 13 of its cells in use".

@@ -130,6 +130,14 @@ package psc_model_pkg;
     int val;
   } level_t;
 
+  typedef struct {
+    int off;
+    int onu;
+    int old_value;
+    longint start;
+    longint end_t;
+  } interval_write_t;
+
   class rng_c;
     longint unsigned state;
 
@@ -246,6 +254,9 @@ package psc_model_pkg;
     bit armed;
     int dl_lo;
     int dl_hi;
+    longint arm_lo;
+    longint arm_hi;
+    int arm_off;
     int own_interval;
     frame_c q[$];
     frame_c eg_cur;
@@ -289,6 +300,9 @@ package psc_model_pkg;
       armed = 0;
       dl_lo = 0;
       dl_hi = 0;
+      arm_lo = -FAR;
+      arm_hi = -FAR;
+      arm_off = 0;
       own_interval = 0;
       q.delete();
       eg_cur = null;
@@ -401,9 +415,7 @@ package psc_model_pkg;
 
     int lost_onus[PORTS];
     int ever_lost[PORTS];
-    longint interval_write_until[PORTS];
-    int interval_write_off[PORTS];
-    int interval_write_onu[PORTS];
+    interval_write_t interval_writes[PORTS][$];
     int arms_frame[PORTS];
     int arms_count[PORTS];
     int load_frame;
@@ -543,7 +555,7 @@ package psc_model_pkg;
         last_expiry_order[p].delete();
         lost_onus[p] = 0;
         ever_lost[p] = 0;
-        interval_write_until[p] = -FAR;
+        interval_writes[p].delete();
         arms_frame[p] = -1;
         arms_count[p] = 0;
         log_lossable[p] = 0;
@@ -754,33 +766,78 @@ package psc_model_pkg;
       return prev_tick[p];
     endfunction
 
+    // the value an arming made while a write of its interval was under way may have taken
+    // instead of the one in force; -1 where there is none
+    function int interval_before(int p, int o, int reg_off, longint lo, longint hi, interval_write_t w);
+      if (w.start > hi || lo > w.end_t) return -1;
+      return interval_taken(p, o, reg_off, w.off, w.onu, w.old_value);
+    endfunction
+
+    // the interval that an arming for register reg_off takes when register off holds value, or
+    // -1 where that register does not set it
+    function int interval_taken(int p, int o, int reg_off, int off, int onu, int value);
+      if (off == reg_off && (reg_off == 12'h10 || u[p][o].own_interval == 0)) return value;
+      if (off == 12'h24 && onu == o && reg_off != 12'h10) begin
+        if (value != 0) return value;
+        case (reg_off)
+          12'h04: return interval_doze[p];
+          12'h08: return interval_sleep[p];
+          default: return interval_watch[p];
+        endcase
+      end
+      return -1;
+    endfunction
+
+    // the frames that an arming made somewhere in [lo, hi] with this interval can end in
+    function void deadline_range(int p, int interval, longint lo, longint hi, inout int dmin, inout int dmax);
+      int n = interval < 1 ? 1 : interval;
+      for (longint t = lo; t <= hi; t++) begin
+        int d = frame_at(p, t) + n;
+        if (d < dmin) dmin = d;
+        if (d > dmax) dmax = d;
+        if (tick_after(p, t) - t <= ARM_GUARD && d + 1 > dmax) dmax = d + 1;
+      end
+    endfunction
+
+    // an arming made earlier in the frame of an interval write may take the written value
+    function void widen_arming(int p, int o, int interval);
+      onu_c x = u[p][o];
+      int dmin = x.dl_lo;
+      int dmax = x.dl_hi;
+      deadline_range(p, interval, x.arm_lo, x.arm_hi, dmin, dmax);
+      if (dmin == x.dl_lo && dmax == x.dl_hi) return;
+      x.dl_lo = dmin;
+      x.dl_hi = dmax;
+      begin
+        longint busy_end = tick_after(p, now) + longint'(dmax - fc[p]) * period_now + 64;
+        if (busy_end > x.busy_until) x.busy_until = busy_end;
+      end
+      if (verbose) $display("model %0d: port %0d ONU %0d armed earlier in the frame of an interval write, frame %0d..%0d", now, p, o, dmin, dmax);
+    endfunction
+
     // deadlines that an arming made somewhere in [lo, hi] can have
     function void arm(int p, int o, int interval, int reg_off, longint lo, longint hi);
       onu_c x = u[p][o];
       int dmin = 1 << 30;
       int dmax = -1;
-      if (interval < 1) interval = 1;
-      x.armed = 1;
-      if (lo <= interval_write_until[p] && !x.lost && (interval_write_off[p] == reg_off || (interval_write_off[p] == 12'h24 && interval_write_onu[p] == o && reg_off != 12'h10))) begin
-        note($sformatf("port %0d ONU %0d: armed while an interval register is written; ONU no longer checked", p, o));
-        lose(p, o);
+      int intervals[$];
+      intervals.push_back(interval);
+      foreach (interval_writes[p][i]) begin
+        int v = interval_before(p, o, reg_off, lo, hi, interval_writes[p][i]);
+        if (v >= 0) intervals.push_back(v);
       end
+      x.armed = 1;
+      x.arm_lo = lo;
+      x.arm_hi = hi;
+      x.arm_off = reg_off;
       if (!tick_known[p]) begin
         x.calibrating = 1;
         x.dl_lo = -1;
         x.dl_hi = -1;
         return;
       end
-      for (longint t = lo; t <= hi; t++) begin
-        int f = frame_at(p, t);
-        longint nt = tick_after(p, t);
-        int d = f + interval;
-        if (d < dmin) dmin = d;
-        if (d > dmax) dmax = d;
-        if (nt - t <= ARM_GUARD) begin
-          if (d + 1 > dmax) dmax = d + 1;
-        end
-      end
+      foreach (intervals[i]) deadline_range(p, intervals[i], lo, hi, dmin, dmax);
+      if (intervals.size() > 1 && verbose) $display("model %0d: port %0d ONU %0d armed while a write of its interval was under way", now, p, o);
       begin
         int f = frame_at(p, lo);
         if (f != arms_frame[p]) begin
@@ -2031,9 +2088,30 @@ package psc_model_pkg;
       p = a / 12'h100 - 1;
       off = a & 12'h0ff;
       if ((off >= 12'h04 && off <= 12'h10) || off == 12'h24) begin
-        interval_write_until[p] = hi;
-        interval_write_off[p] = off;
-        interval_write_onu[p] = onu_select[p];
+        interval_write_t w;
+        w.off = off;
+        w.onu = onu_select[p];
+        w.start = lo;
+        w.end_t = hi;
+        case (off)
+          12'h04: w.old_value = interval_doze[p];
+          12'h08: w.old_value = interval_sleep[p];
+          12'h0c: w.old_value = interval_watch[p];
+          12'h10: w.old_value = interval_alerted[p];
+          default: w.old_value = onu_select[p] < onus ? u[p][onu_select[p]].own_interval : 0;
+        endcase
+        interval_writes[p].push_back(w);
+        if (interval_writes[p].size() > 8) void'(interval_writes[p].pop_front());
+        if (tick_known[p]) begin
+          int value = off == 12'h24 ? int'(d[11:0]) : int'(d[15:0]);
+          for (int o = 0; o < onus; o++) begin
+            onu_c x = u[p][o];
+            int v;
+            if (!x.armed || x.calibrating || x.arm_hi < last_tick[p]) continue;
+            v = interval_taken(p, o, x.arm_off, off, onu_select[p], value);
+            if (v >= 0) widen_arming(p, o, v);
+          end
+        end
       end
       case (off)
         12'h00: pm_enable(p, d[0], lo, hi + onus + 4);
@@ -2065,7 +2143,10 @@ package psc_model_pkg;
       if (a >= 12'h100 && a < 12'h500) begin
         int p = a / 12'h100 - 1;
         if (off == 12'h14) wake_grant_change_hi[p] = hi + 8;
-        if ((off >= 12'h04 && off <= 12'h10) || off == 12'h24) interval_write_until[p] = hi;
+        if ((off >= 12'h04 && off <= 12'h10) || off == 12'h24) begin
+          int n = interval_writes[p].size();
+          if (n > 0 && interval_writes[p][n - 1].start == pend_t) interval_writes[p][n - 1].end_t = hi;
+        end
         if (off == 12'h00) begin
           hi = hi + onus + 4;
           limit = 9 + onus;
