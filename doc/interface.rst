@@ -500,9 +500,8 @@ Frames of an ONU leave in the order they came, whole and unchanged. A frame for 
 whose state sends downstream may start to leave as soon as its first word is stored (cut
 through); a frame for an ONU whose state holds downstream is held until a wake.
 
-The port lowers its ready only while fewer than four cells are free, for frames
-shorter than 64 bytes while its internal queues are full, and while more than one link
-write waits behind the link reads of the egress readers. The cells held for low-power
+The port lowers its ready only while fewer than four cells are free, and for frames
+shorter than 64 bytes while its internal queues are full. The cells held for low-power
 ONUs (those of frames admitted for an ONU in LowPower, until they are read out) never
 exceed ``LP_ADMIT_LIMIT + MAX_FRAME_CELLS`` = 192, and an ONU enters a
 low-power state only with an empty queue, so the remaining 64 cells are always drained

@@ -36,11 +36,23 @@ Sizing
 to come nearest the planned 22,000 cells of a partition. The first synthesis gave 45,452
 cells at 128; after the RTL's area reductions the partition synthesized to 37,629 cells at
 128, 32,626 at 96 and 60,635 at 256, so ``ONUS`` is 96, the lowest accepted value (Runs,
-records 01 and 07). The partition stays about 1.5 times its planned size, mainly in the
-per-ONU state and its next-state logic (about 110 cells an ONU) and in the hold buffer's
-control. The ONU tag on every
-interface is 8 bits wide whatever ``ONUS`` is, and tags of ``ONUS`` or more are dropped and
-counted.
+records 01 and 11). The count falls by about 156 cells an ONU, so no accepted value reaches
+the plan.
+
+The measured sizes stand well above the plan. At freeze the partition synthesized to 37,505
+cells, 1.7 times the planned 22,000, and 44,283 cells were placed with scan flops, the clock
+tree, taps and the timing and hold buffers in (Runs, record 25). The top placed 20,829 cells
+against 12,000 planned, so the whole block holds about 198,000 placed cells (four partitions
+and the top) against about 100,000 planned. Most of the difference lies in the per-ONU state
+and its next-state logic, which the plan counted at about 10 bits an ONU but which takes about
+156 cells an ONU once the update stage's read mux, forwarding compares and write decode are in
+(15,000 cells at 96 ONUs), and in the pipelining that 1.25 ns needed and the faults mended
+since (about 4,900 cells from run 11 to freeze), the hold buffer's control and the scan and hold buffers, which add
+about 18% from synthesis to placement. The outline was set from the measured area at RTL
+freeze (Floorplan), not from the plan's estimate.
+
+The ONU tag on every interface is 8 bits wide whatever ``ONUS`` is, and tags of ``ONUS`` or
+more are dropped and counted.
 
 Partition units
 ---------------
@@ -159,9 +171,65 @@ Memory bandwidth at full rate (one word in and one word out a cycle, frames of 6
 frame that does not end on a cell boundary makes the next frame's writes, or reads,
 meet the other stream in one bank, so writes pass through a four-entry buffer shared by
 the banks. Reads go first, and buffered writes to different banks go in the same cycle.
-A model of mixed 9, 10 and 11-word frames used at most two entries. The link RAM and the queue
-table each have 8 access slots in a 64-byte frame time, and append and release fit in
-them with the head and tail of the ONU being written or released kept in registers.
+A model of mixed 9, 10 and 11-word frames used at most two entries. The queue table has 8
+access slots in a 64-byte frame time, and append and release fit in them with the head and
+tail of the ONU being written or released kept in registers.
+
+Link RAM. The link RAM is single-port, and its 8 slots in a 64-byte frame time serve both
+the ingress's link writes and the link reads of the egress readers. A frame of n words
+takes c = ceil(n/4) cells and c + 1 link writes: one at each inner cell boundary, one at
+its end, and one for its place in a list (the rewrite of the global list's tail, or the
+chain append of a held frame, issued when the queue table returns the old tail). The
+egress reads one entry for each cell it sends, and a wake adds at most three reads of the
+first-cell reader: the head, the head again when the first answer was dropped because the
+cell was still being written, and the next cell. Wakes start at least 6 cycles apart,
+because the first-cell reader sends a whole cell before it takes the next one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - traffic, per frame
+     - writes
+     - reads
+     - slots
+   * - 64-byte frames (8 words, 2 cells)
+     - 3
+     - 2
+     - 5 of 8
+   * - 72-byte frames (9 words, 3 cells), the most accesses per slot
+     - 4
+     - 3
+     - 7 of 9
+   * - a wake, over the 6 cycles or more of its first cell
+     - 0
+     - at most 3
+     -
+
+Writes go first. They wait in a queue of 11 entries while a read holds the port, and one
+drains in every cycle without a read. A read of the global or drain readers is granted
+only while the queue and the ingress's own queue of chain appends are empty, beside at most
+one write of its cycle. A read of the first-cell reader goes ahead of queued writes while at
+most ``LINK_LIMIT`` = 6 wait and none is for its cell. The queue therefore grows only in a
+cycle with two writes or with a read ahead of the writes.
+
+With frames of 64 bytes and more, two writes meet in one cycle at a cell boundary that
+ends a frame (frames of 4k + 1 words), or where a chain append meets a cell boundary or a
+tail rewrite. A chain append is issued at least 3 cycles after the one before, because the
+queue table takes the held frame's tail update between the two. While the ready is high
+the operation queue holds at most one entry, so at most three chain appends are pending at
+once: one in that queue, one in the queue table and one waiting for the link RAM. The worst
+case is a frame of 4k + 1 words followed by a frame whose tail rewrite meets a chain
+append, with the three reads of one wake in those cycles, and the two later reads of the
+wake before it just ahead of them: the queue then holds 5 writes. The three pending chain
+appends raise that to 6, which is the bound on the queue for frames of 64 bytes and more,
+mixed lengths and wakes included.
+
+The port keeps its ready while at most ``LINK_LIMIT`` writes wait, so with frames of 64
+bytes and more the link RAM never lowers it, and a wake's reads are never held back.
+Shorter frames can pass the limit. Past it no read is granted, so the queue drains a write
+in every cycle and grows only with the words taken before the ready fell. The cycle that
+crosses the limit adds at most two entries, and each of the three words still on their
+way adds at most one, so the queue holds at most 6 + 2 + 3 = 11 writes.
 
 Wake latency budget, in cycles: top input register 1, partition input register 1,
 update stage 1, queue-table read 2, bank read 2, egress register 1, margin 1, total 9.
@@ -329,10 +397,28 @@ RTL freeze
 
 The RTL of both levels is frozen from the commit that adds this section. From then on an
 RTL change needs a reason from a report, a review or a failing test, written in its commit.
-One such change was made: the ingress operation queue of the partition overflowed with
-one-word frames of a dozing ONU (test ``op_race``), and its ready now follows the queue's
-next depth. It added about 200 cells, and the outlines, which follow from the measured cell
-area at 56% utilization, were set again:
+Three such changes were made, each for a failing test:
+
+.. list-table::
+   :header-rows: 1
+
+   * - test
+     - fault
+     - change
+   * - ``op_race``
+     - the ingress operation queue overflowed with one-word frames of a dozing ONU
+     - the ready follows the queue's next depth (about 200 cells)
+   * - ``workload``, seed 4
+     - a port lowered its ready while two link writes waited behind the egress's link reads
+     - the link write queue and its room are sized from the worst case (Memories)
+   * - ``timers`` (queued armings)
+     - armings that a tick found waiting took an interval written after the tick, and expired
+       between ticks
+     - an arming of the frame before takes the intervals held at its tick, and a deadline
+       already reached waits for the next tick
+
+The outlines, which follow from the measured cell area at 56% utilization, were set again
+after the first change, and the later two fit inside them:
 
 .. list-table::
    :header-rows: 1

@@ -382,13 +382,13 @@ module hold_queue #(
 
     // link memory: writes queue and go first, so a granted read sees every earlier write. A read
     // is granted beside a single write of its own cycle while nothing is queued, and that write
-    // waits a cycle in the queue. A read of the first-cell reader goes ahead of the writes when
-    // at most six are queued and none is for its cell. Readers take the writes of a cycle from
-    // the write ports as they are issued. A read ahead leaves one more entry in the queue than a
-    // drain would; with reads ahead only up to six entries, the words that still arrive after
-    // ready falls fill at most nine of the ten.
+    // waits a cycle in the queue. A read of the first-cell reader goes ahead of the writes while
+    // at most LINK_LIMIT are queued and none is for its cell. Readers take the writes of a cycle
+    // from the write ports as they are issued.
+    localparam [3:0] LINK_LIMIT = 4'd6;
+
     reg [3:0]  link_depth;
-    reg [31:0] link_queue [0:9];
+    reg [31:0] link_queue [0:10];
 
     wire link_writes = lw_valid || lw2_valid;
     wire link_busy   = (link_depth != 4'd0);
@@ -409,13 +409,13 @@ module hold_queue #(
     always @(posedge clk) begin
         if (!rst_n) begin
             link_depth <= 4'd0;
-            for (q = 0; q < 10; q = q + 1) begin
+            for (q = 0; q < 11; q = q + 1) begin
                 link_queue[q] <= 32'd0;
             end
         end else begin
             link_depth <= link_after + {3'd0, queue_first} + {3'd0, queue_second};
             if (link_drain) begin
-                for (q = 0; q < 9; q = q + 1) begin
+                for (q = 0; q < 10; q = q + 1) begin
                     link_queue[q] <= link_queue[q + 1];
                 end
             end
@@ -443,12 +443,13 @@ module hold_queue #(
     endgenerate
 
     assign lr_grant   = !link_busy && !(lw_valid && lw2_valid);
-    assign link_ahead = !link_busy || ((link_depth <= 4'd6) && (link_match == 6'd0));
+    assign link_ahead = !link_busy || ((link_depth <= LINK_LIMIT) && (link_match == 6'd0));
 
-    // up to two link writes a word and one drained a cycle: the four words that can still
-    // arrive after ready falls add at most four entries, and at most one more for each read
-    // ahead, which stops once six are queued
-    assign link_room = (link_depth <= 4'd1);
+    // frames of 64 bytes and more never queue more than six writes, so the room only fails for
+    // shorter ones. Past the limit no read is granted and the queue drains a write a cycle: the
+    // limit, two more from the cycle that crossed it and one from each of the three words still
+    // arriving after ready falls fill at most the eleven entries
+    assign link_room = (link_depth <= LINK_LIMIT);
 
     wire [31:0] link_write = link_drain ? link_queue[0] : push_first;
     wire        link_ce    = link_drain || link_direct || reading;
