@@ -501,7 +501,9 @@ whose state sends downstream may start to leave as soon as its first word is sto
 through); a frame for an ONU whose state holds downstream is held until a wake.
 
 The port lowers its ready only while fewer than four cells are free, and for frames
-shorter than 64 bytes while its internal queues are full. The cells held for low-power
+shorter than 64 bytes while its internal queues are full. The pin register and each demux
+register hold two words, so ``tm_ready`` can be low while the word on ``tm_`` is for a port
+other than the one that holds back. The cells held for low-power
 ONUs (those of frames admitted for an ONU in LowPower, until they are read out) never
 exceed ``LP_ADMIT_LIMIT + MAX_FRAME_CELLS`` = 192, and an ONU enters a
 low-power state only with an empty queue, so the remaining 64 cells are always drained

@@ -476,18 +476,28 @@ between cycles 4016 and 4046 in frame 5, the write from cycle 4062 and the grant
 4090. The timer now keeps the interval of every arming from the cycle it is made and applies
 every expiry with its tick, and the run passes.
 
+Port 1 lowered its ready with 248 cells free in ``+test=workload +seed=4`` of the bench
+before the phases were added. In cycle 24927 its link RAM granted a read beside one of the
+ingress's link writes, which waited in the queue, and in cycle 24928 the first-cell reader of a
+woken ONU read ahead of it beside the next link write. Two writes queued made the link room
+fail, so port 1 lowered its ready for cycle 24930. Its demux register and then the pin register
+filled, and in cycle 24932 ``tm_ready`` was low for a word for port 0, giving an ingress rate of
+0.999873. The link write queue now holds eleven entries and the room fails only past six, the
+worst case for frames of 64 bytes and more (Specification, Memories). That bench, with the
+mended partition, reads 1.0 on seeds 1 to 12.
+
+The workload's phase of seed 4 does not repeat that cycle, even on the partition before the
+change, and reads 1.0 there, as does the earlier mix with seeds 2, 3 and 5 to 11 over 23,000
+cycles. The bench's drivers share one random generator and the simulator orders them anew
+whenever the bench changes, so a seed gives other stimulus than it did before the phases were
+added. The armed ready check of the workload therefore has not been seen to catch this case
+itself. It was seen to fail on a partition whose ready was forced low for four cycles in every
+4,096, first in cycle 8198 of the workload with "tm_ready low for port 1 with 13 of its cells
+in use".
+
 Open misses
 -----------
 
-Port 1 lowered its ready with 248 cells free in ``+test=workload +seed=4`` before the phases
-were added. In cycle 24927 its link RAM granted a read beside one of the ingress's link writes,
-which waited in the queue, and in cycle 24928 the first-cell reader of a woken ONU read ahead
-of it beside the next link write. Two writes queued made the link room fail, so port 1 lowered
-its ready for cycle 24930. Its demux register and then the pin register filled, and in cycle
-24932 ``tm_ready`` was low for a word for port 0, giving an ingress rate of 0.999873. The
-workload's phase of seed 4 does not repeat that cycle on the present partition, and reads 1.0,
-nor does the standard mix with seeds 2, 3 and 5 to 11 over 23,000 cycles. The bench's drivers
-share one random generator and the simulator orders them anew whenever the bench changes, so
-a seed gives other stimulus than it did before the phases were added. The ready check was seen
-to fail on a partition whose ready was forced low for four cycles in every 4,096, first in
-cycle 8198 of the workload with "tm_ready low for port 1 with 13 of its cells in use".
+No run fails. The weaknesses of the bench are the survivors above, the link case above, which
+no run of the present bench reaches, and the scan simulation, which checks shift only.
+
