@@ -43,9 +43,16 @@ set core_area [expr {$core_area + $taps * $tap_area / $utilization}]
 # heights on 2.16 um keep rows and the M4 pins of the macros on their tracks
 set step_y 2.16
 set step_x 0.432
-set height [expr {$step_y * round(sqrt($core_area / 2) / $step_y)}]
-set width [expr {$step_x * ceil($core_area / $height / $step_x)}]
+set need_height [expr {$step_y * round(sqrt($core_area / 2) / $step_y)}]
+set need_width [expr {$step_x * ceil($core_area / $need_height / $step_x)}]
+
+# the outline is frozen at RTL freeze, so a later change must fit it; the area that the netlist
+# asks for is only printed, and the utilization check judges the placed result
+set width 188.784
+set height 92.880
 set margin 2.16
+puts [format "floorplan: the netlist asks for a core of %.3f x %.3f um, frozen at %.3f x %.3f um" \
+    $need_width $need_height $width $height]
 initialize_floorplan -site $site \
     -die_area [list 0 0 [expr {$width + 2 * $margin}] [expr {$height + 2 * $margin}]] \
     -core_area [list $margin $margin [expr {$width + $margin}] [expr {$height + $margin}]]
