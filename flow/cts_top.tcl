@@ -174,6 +174,47 @@ detailed_placement
 set ::clock_tree_built 1
 read_constraints
 estimate_parasitics -placement
+
+# a partition clock pin that the tree reaches more than 8 ps ahead of the latest one gets a buffer
+# in front of it, because the tree builder balanced the four pins only to 22 ps, which left
+# u_port3's registers 21.2 ps ahead of the top's against the 20 ps that the partitions' port
+# budgets allow (Port budgets). The buffer is the size whose arrival comes nearest 5 ps past the
+# latest pin, since the routed tree read the lead about 10 ps larger than placement did, and a
+# BUFx4 in RVT overshot by 20 ps.
+set pin_lead_limit 8.0
+set pin_target 5.0
+set pin_buffers {BUFx2_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx2_ASAP7_75t_R BUFx4_ASAP7_75t_R}
+set pin_arrivals {}
+foreach inst [top_macros psc_port] {
+    dict set pin_arrivals [$inst getName] [get_property [get_pins [$inst getName]/clk] arrival_max_rise]
+}
+set latest_pin [tcl::mathfunc::max {*}[dict values $pin_arrivals]]
+dict for {name arrival} $pin_arrivals {
+    if {$latest_pin - $arrival <= $pin_lead_limit} {
+        continue
+    }
+    set net [[[$block findInst $name] findITerm clk] getNet]
+    set buffer clkbuf_pin_$name
+    insert_buffer -buffer_cell [lindex $pin_buffers 0] -net [get_nets [$net getName]] -load_pins [get_pins $name/clk] \
+        -buffer_name $buffer -net_name $buffer
+    set buffer [[net_driver [[[$block findInst $name] findITerm clk] getNet]] getName]
+    set best {}
+    set best_gap 0
+    foreach cell $pin_buffers {
+        replace_cell $buffer $cell
+        estimate_parasitics -placement
+        set gap [expr {abs([get_property [get_pins $name/clk] arrival_max_rise] - $latest_pin - $pin_target)}]
+        if {$best eq {} || $gap < $best_gap} {
+            set best $cell
+            set best_gap $gap
+        }
+    }
+    replace_cell $buffer $best
+    tee -file $report -append -quiet [list puts [format "%s/clk %.1f ps ahead of the latest partition pin, %s (%s) in front" \
+        $name [expr {$latest_pin - $arrival}] $buffer $best]]
+}
+detailed_placement
+estimate_parasitics -placement
 tee -file $report -append -quiet { report_clock_skew }
 tee -file $report -append -quiet { report_clock_skew -hold }
 report_corners $report
