@@ -17,7 +17,7 @@ gds = "$tree/psc_top/final.gds"
 [power]
 # each partition at the workload power of the partition's whole run on the same layout, since its
 # timing view carries no power; make signoff-top fails while this is more than 0.005 mW off that run
-macro_mw.psc_port = 27.22
+macro_mw.psc_port = 26.900
 
 [[mode]]
 name = "func"

@@ -23,7 +23,7 @@ reason = "after sign-off at the frozen period only threshold swaps, sizes and bu
 [power]
 # each partition at the workload power of the partition's whole run at the final period, since its
 # timing view carries no power; make signoff-eco-top fails while this is more than 0.005 mW off that run
-macro_mw.psc_port = 27.98
+macro_mw.psc_port = 27.622
 
 [[mode]]
 name = "func"
