@@ -158,7 +158,7 @@ early-top: $(BUILD)/psc_top/synth.v $(PARTITION_VIEWS)
 
 CI_STEPS := tools signoff-front-port signoff-front-top place-port equiv-port early-port early-top \
 	check-floorplan check-floorplan-case check-reset-rtl check-vt-case check-utilization-case check-channels-case \
-	check-clock-balance-case check-reset-case check-scan-placed check-macro-power-case
+	check-clock-balance-case check-reset-case check-scan-placed check-macro-power-case check-eco-unchanged-case
 
 # the partition's chains, stitched after the first placement, shifted before routing
 check-scan-placed: $(BUILD)/psc_port/place.odb

@@ -3,11 +3,12 @@ Design review
 
 The plan was reviewed against the requirements before design work, by working concrete
 cases through it. Findings R1 to R12 come from the review of the first plan and S1 to S5
-from the review of the plan with those fixes. Every finding was fixed in the plan and is
-covered by a test or a run. The result column gives the outcome of the runs made so far
-(signoff's testbench runs on the RTL of the commit named in the README), and listed marks a
-miss that stands in signoff/pending. The protocol models are described in Protocol
-models.
+from the review of the plan with those fixes. T1 to T3 are faults that the testbench found
+after RTL freeze, where the plan's budgets had left a case out, and they were reviewed and
+fixed in the same way. Every finding was fixed in the plan and is covered by a test or a
+run. The result column gives the outcome of the release sign-off runs (Runs, record 29), whose
+testbench runs on the RTL of the commit that the README names. No finding is a listed miss.
+The protocol models are described in Protocol models.
 
 .. list-table::
    :header-rows: 1
@@ -27,7 +28,7 @@ models.
      - The scan runs one frame ahead into per-ONU due flags, and at the tick the due ONUs
        enter the update stage through a priority encoder, ONUs holding cells first.
      - bench test=wake (``wake_latency``), pipeline model
-     - model pass; bench wake passes, wake latency 7 cycles
+     - model pass; bench wake passes, wake latency at most 9 cycles
    * - R2
      - A wake while another ONU's 1,518-byte frame (190 words) streams to the framer puts
        the first held word about 193 cycles late.
@@ -35,7 +36,7 @@ models.
      - Egress words carry ONU, sof and eof, frames of different ONUs interleave by word,
        and a woken ONU's held frames take the next word.
      - bench test=wake (``wake_latency``)
-     - bench wake passes, wake latency 7 cycles
+     - bench wake passes, wake latency at most 9 cycles
    * - R3
      - Six dozing ONUs with one 1,518-byte frame each fill the 256 cells, ``in_ready``
        falls and the shared ``tm_`` bus stops all four ports for a sleep interval.
@@ -43,14 +44,14 @@ models.
      - Cells held for low-power ONUs are capped at ``LP_ADMIT_LIMIT`` plus one maximum
        frame, and a frame that finds the cap exceeded is dropped and counted.
      - bench test=fill (``ingress_rate``), pipeline model
-     - model pass; bench fill passes, ingress rate 1.0
+     - model pass; bench fill and workload pass, ingress rate 1.0
    * - R4
      - A 190-word frame held up by the framer for 200 cycles needs about 12,000 flops of
        pass-through FIFO, or else stops the shared ingress.
      - serious
      - Every frame is written into cells and read out cut-through, with no FIFO.
      - bench test=fill (framer stall)
-     - bench fill passes
+     - bench fill and workload pass
    * - R5
      - An append sets the holding bit in the cycle in which a timer expiry rewrites the
        ONU's state from its old value, so the bit is lost and the held cells are never
@@ -60,7 +61,7 @@ models.
        acknowledgements are requests to it, applied in a stated order and forwarded to
        the grant lookup.
      - pipeline model, bench test=timers (frames around their ONU's expiry)
-     - model pass; bench timers fails on a register wait, listed
+     - model pass; bench timers passes
    * - R6
      - A core reset during a write leaves the request toggle set, and the write reported
        as failed is done at the reset's release. An APB reset after the acknowledge
@@ -77,14 +78,14 @@ models.
      - An initialization sweep zeroes the queue and timer tables and the counter RAMs
        after every core reset, and no port accepts a transfer until it ends.
      - gate-level bench runs from random and all-ones starts, bench test=reset_core
-     - bench reset_core fails on a register wait, listed; gate-level runs not yet made
+     - bench reset_core passes; gate-level runs from random and all-ones starts pass
    * - R8
      - The kit's 256-word models OR a write into the old word, so a reused cell delivers A
        OR B, and the 128x64 macro ships no model.
      - serious
      - The project writes its own models of all three macros.
      - bench test=rate (every cell written again), a test that rewrites a row
-     - bench rate passes; no test rewrites one row alone yet
+     - bench rate passes; no test rewrites one row alone
    * - R9
      - The scan reads ONU X's deadline, X is re-armed in the next cycle, and the old
        expiry ends the new period early.
@@ -92,14 +93,14 @@ models.
      - Every arming and disarming voids the ONU's due expiry, and the scan sets no due
        flag from an entry that an arming has overtaken.
      - pipeline model (C7, C8), bench test=timers (re-arm after the scan)
-     - model pass; bench timers fails on a register wait, listed
+     - model pass; bench timers passes
    * - R10
      - ONU tags of ``ONUS`` or more land in table rows that nothing visits, and their
        cells leak.
      - moderate
      - Frames, grants and PLOAM events with such tags are dropped and counted.
      - bench test=tags
-     - bench tags fails on a register wait, listed
+     - bench tags passes
    * - R11
      - Frames of 5 words need 120% of the link RAM, and frames of 1 word two bank
        accesses a cycle.
@@ -107,14 +108,14 @@ models.
      - Frames are 64 to 2,000 bytes, the memory budgets are derived at 64 bytes, and the
        throughput targets hold for 64 bytes and more.
      - bench test=workload, test=rate (``egress_rate``)
-     - bench rate passes; egress rate 0.998 in the workload, listed
+     - bench rate and workload pass; egress rate 1.0
    * - R12
      - 512 transitions at one tick over four ports meet one event-log write a cycle, with
        no back-pressure on ``st_``.
      - moderate
      - ``st_ready`` holds back the partitions, and timer expiries wait for it.
      - bench test=expire_all (log read back)
-     - bench expire_all stops undecided in the model, listed
+     - bench expire_all passes
    * - S1
      - An ONU that dozes with a full queue keeps its cells for the sleep interval, so with
        its framer stalled the buffer fills and the ingress of all four ports stops.
@@ -136,18 +137,47 @@ models.
      - serious
      - Every port sends an xon for each of its ONUs after every core reset.
      - message model, bench test=reset_core
-     - model pass; bench reset_core fails on a register wait, listed
+     - model pass; bench reset_core passes
    * - S4
      - A deadline of one frame armed after the scan has passed its ONU is first seen when
        the frame count wraps, 8.19 s later.
      - serious
      - An arming whose deadline is the next frame sets the ONU's due flag directly.
      - pipeline model (C6, C8), bench test=timers (one-frame deadline at cycle 300)
-     - model pass; bench timers fails on a register wait, listed
+     - model pass; bench timers passes
    * - S5
      - With frames of mixed length (72, 80 and 88 bytes) a frame ends inside a cell, and
        the next frame's writes meet the other stream's reads in one bank.
      - serious
      - A four-entry write buffer sits before the banks, and reads go first.
      - bench test=rate (``ingress_rate``, ``egress_rate``)
-     - bench rate passes; egress rate 0.998 in the workload, listed
+     - bench rate passes; egress rate 1.0 in the workload
+   * - T1
+     - One-word frames of a dozing ONU arrive back to back while a decrement or a release
+       takes the queue-table port, so nine operations meet an eight-entry queue, the ninth is
+       lost, and the held frame leaves after the ONU's later frames.
+     - serious
+     - The ingress ready follows the operation queue's next depth, leaving room for the words
+       still on their way (Interface, Ingress and hold buffer).
+     - bench test=op_race
+     - bench op_race passes
+   * - T2
+     - A link read of the egress is granted beside a link write, and the first-cell reader of a
+       woken ONU reads ahead of the next write, so two link writes wait, the link room fails
+       and a port lowers its ready with 248 cells free. The shared ``tm_`` bus stops for all
+       four ports (workload seed 4, ingress rate 0.999873).
+     - serious
+     - The link write queue and the read-ahead limit are sized from the worst case for frames
+       of 64 bytes and more, so the room can fail only for shorter frames (Specification,
+       Memories).
+     - bench test=workload (three phases, least rate; ``tm_ready`` check armed)
+     - bench workload passes, least ingress rate 1.0 over its three phases; the earlier bench on seed 4 reads 1.0 on the mended partition
+   * - T3
+     - Armings that a tick finds still waiting for the timer table take the interval written
+       early in the next frame, so after a write from 2 to 1 they expire at once, a frame early
+       and between ticks.
+     - serious
+     - An arming of the frame before takes the intervals held at the tick that ended its frame,
+       and a deadline already reached waits for the next tick (Interface, Timers).
+     - bench test=timers (31 armings queued at a tick, interval written after it)
+     - bench timers passes

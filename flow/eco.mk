@@ -91,7 +91,7 @@ signoff-eco-top: eco-top eco-designs
 	signoff run signoff/psc_top_eco.toml -D tree=$(BUILD) -j $(THREADS) $(SIGNOFF_ARGS) && test $$power -eq 0
 # the own checks that the layout feeds; the four-state reset reads only the RTL and the synthesized netlist
 checks-eco: eco
-	$(MAKE) --no-print-directory check-vt check-utilization check-channels check-clock-balance check-scan \
+	$(MAKE) --no-print-directory check-vt check-utilization check-channels check-clock-balance check-scan check-eco-unchanged \
 		CHECK_TREE=$(ECO) CHECKS=$(ECO)/checks
 flat-timing-eco: eco
 	@$(call flat_timing,$(ECO),$(ECO_PERIOD))

@@ -19,11 +19,11 @@ SRAM_MODELS := $(wildcard sim/sram/*.v)
 	check-channels check-channels-case check-clock-balance check-clock-balance-case \
 	check-scan check-scan-port check-scan-top check-scan-case \
 	check-reset check-reset-rtl check-reset-netlist check-reset-case \
-	check-macro-power check-macro-power-eco check-macro-power-case
+	check-macro-power check-macro-power-eco check-macro-power-case check-eco-unchanged check-eco-unchanged-case
 
 checks: check-vt check-utilization check-channels check-clock-balance check-scan check-reset
 checks-case: check-vt-case check-utilization-case check-channels-case check-clock-balance-case \
-	check-scan-case check-reset-case check-macro-power-case
+	check-scan-case check-reset-case check-macro-power-case check-eco-unchanged-case
 
 $(CHECKS):
 	mkdir -p $@
@@ -131,3 +131,15 @@ POWER_CASE := tests/cases/macro_power
 check-macro-power-case: | $(CHECKS)
 	@$(call expect_failure,$(CHECKS)/macro_power_stale.log,$(PYTHON) scripts/check_macro_power.py $(POWER_CASE)/stale.toml $(POWER_CASE)/partition_report.json,off by -0.122 mW)
 	@$(call expect_failure,$(CHECKS)/macro_power_partial.log,$(PYTHON) scripts/check_macro_power.py $(POWER_CASE)/matching.toml $(POWER_CASE)/partial_report.json,is PARTIAL)
+
+# the final revision's partition, where the timing ECO swapped no cell, against the frozen one,
+# file for file; it stands in for sign-off's frozen check, which does not compare a layout with
+# itself
+check-eco-unchanged:
+	$(PYTHON) scripts/check_unchanged.py $(BUILD)/psc_port/final.def $(ECO)/psc_port/final.def \
+		$(BUILD)/psc_port/final.v $(ECO)/psc_port/final.v
+
+# a layout with one cell moved
+UNCHANGED_CASE := tests/cases/unchanged
+check-eco-unchanged-case: | $(CHECKS)
+	@$(call expect_failure,$(CHECKS)/unchanged_case.log,$(PYTHON) scripts/check_unchanged.py $(UNCHANGED_CASE)/frozen.def $(UNCHANGED_CASE)/moved.def,differs from)
