@@ -39,17 +39,18 @@ cells at 128; after the RTL's area reductions the partition synthesized to 37,62
 records 01 and 11). The count falls by about 156 cells an ONU, so no accepted value reaches
 the plan.
 
-The measured sizes stand well above the plan. At freeze the partition synthesized to 37,505
-cells, 1.7 times the planned 22,000, and 44,283 cells were placed with scan flops, the clock
-tree, taps and the timing and hold buffers in (Runs, record 25). The top placed 20,829 cells
-against 12,000 planned, so the whole block holds about 198,000 placed cells (four partitions
-and the top) against about 100,000 planned. Most of the difference lies in the per-ONU state
-and its next-state logic, which the plan counted at about 10 bits an ONU but which takes about
-156 cells an ONU once the update stage's read mux, forwarding compares and write decode are in
-(15,000 cells at 96 ONUs), and in the pipelining that 1.25 ns needed and the faults mended
-since (about 4,900 cells from run 11 to freeze), the hold buffer's control and the scan and hold buffers, which add
-about 18% from synthesis to placement. The outline was set from the measured area at RTL
-freeze (Floorplan), not from the plan's estimate.
+The measured sizes stand well above the plan. The partition synthesizes to 37,551 cells
+(37,505 at freeze), 1.7 times the planned 22,000, and 44,494 cells are placed with scan flops,
+the clock tree, taps and the timing and hold buffers in (Runs, record 29). The top places
+21,082 cells against 12,000 planned, so the whole block holds about 199,000 placed cells (four
+partitions and the top) against about 100,000 planned. Most of the difference lies in the
+per-ONU state and its next-state logic, which the plan counted at about 10 bits an ONU but
+which takes about 156 cells an ONU once the update stage's read mux, forwarding compares and
+write decode are in (15,000 cells at 96 ONUs), and in the pipelining that 1.25 ns needed and
+the faults mended since (about 4,900 cells from run 11 to freeze), the hold buffer's control
+and the scan and hold buffers, which add about 18% from synthesis to placement. The outline
+was set from the measured area at RTL freeze (Floorplan), not from the plan's estimate, and the
+mended RTL fits inside it at 55.90% utilization.
 
 The ONU tag on every interface is 8 bits wide whatever ``ONUS`` is, and tags of ``ONUS`` or
 more are dropped and counted.
@@ -454,6 +455,13 @@ cells again, and the fillers beside each swapped cell are placed again for the i
 its new threshold. The partition is changed first, and the top is then changed on the
 partition's new timing views.
 
+On the layouts rebuilt from the mended RTL the partition already meets 1.25 ns with more than
+the aim (+81.6 ps in the flow's timer), so its ECO swaps no cell and the final revision's
+partition is the frozen one, file for file. Sign-off's frozen check does not compare a layout
+with itself, so that check stands open for the partition's final revision as a fault of the
+command, and ``make check-eco-unchanged`` shows the two routed layouts and netlists equal. The
+top's ECO swaps the threshold of the cells given in Runs, record 29.
+
 Each revision has its own sign-off configuration: ``signoff/psc_port.toml`` and
 ``signoff/psc_top.toml`` judge the frozen layouts at 1.2987 ns, and
 ``signoff/psc_port_eco.toml`` and ``signoff/psc_top_eco.toml`` judge the ECO's layouts at
@@ -461,4 +469,13 @@ Each revision has its own sign-off configuration: ``signoff/psc_port.toml`` and
 are written from the frozen ones by ``scripts/eco_design.py``. The final revision is proved
 equivalent to the frozen routed netlist, its frozen table holds ports, logic, clock tree,
 placement, pins and outline to the frozen layout, and its goal holds the cells added or
-moved to at most 4% of the level's placed cells.
+moved to at most 4% of the level's placed cells. A goal on ``period_ns`` holds each of them to
+its own period of at most 1.25 ns, beside the mode's ``CORE_PERIOD``.
+
+Status
+------
+
+Both levels and both revisions were rebuilt from the mended RTL inside the outlines frozen at
+RTL freeze and judged by whole sign-off runs from one clean checkout (Runs, record 29). The
+README gives the figures of that run against the targets, and signoff/pending what stays
+open.

@@ -440,6 +440,17 @@ tracks, and DRC is the router's violation count.
      - 0
      - 79,397
      - 9,287
+   * - `28 <28_mended_rtl_partition.rst>`_
+     - psc_port
+     - whole sign-off on the mended RTL, SIGNOFF FAIL on the die-area goal (outline grown by a column)
+     - 1298.7
+     - +79.4 (sign-off, SS)
+     - 0
+     - +19.5 (sign-off, FF)
+     - 0
+     - 0
+     - 9,782
+     - 37,551
 
 runs/signoff.csv holds the main figures of the last whole sign-off run of each level and
 revision, written by ``signoff run --record`` (runs 25 to 27), against which sign-off's record
