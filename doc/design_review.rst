@@ -6,7 +6,7 @@ cases through it. Findings R1 to R12 come from the review of the first plan and 
 from the review of the plan with those fixes. T1 to T3 are faults that the testbench found
 after RTL freeze, where the plan's budgets had left a case out, and they were reviewed and
 fixed in the same way. Every finding was fixed in the plan and is covered by a test or a
-run. The result column gives the outcome of the release sign-off runs (Runs, record 29), whose
+run. The result column gives the outcome of the sign-off runs of Runs, record 29, whose
 testbench runs on the RTL of the commit that the README names. No finding is a listed miss.
 The protocol models are described in Protocol models.
 

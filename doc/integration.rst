@@ -18,8 +18,8 @@ out. ``make picture-top TREE=DIR`` draws it with flow/picture.py from the routed
 the build tree DIR. The README shows the partition.
 
 The pin, clock and picture figures below were measured with ``make pin-report``, ``make
-clock-report``, ``make clock-report-eco`` and ``make picture-top`` on the build tree of runs
-25 to 27 (commit 2df714d). Sign-off figures name their run.
+clock-report``, ``make clock-report-eco`` and ``make picture-top`` on the build tree of run 29
+(a clean checkout of commit 2302996, brought to fb89520 by make). Sign-off figures name their run.
 
 Pins
 ----
@@ -39,15 +39,15 @@ at a pitch of about 201.4 um, one group in front of each partition.
    * - scan
      - ``scan_en``, ``scan_in[8:0]``, ``scan_out[8:0]``
      - north
-     - 2.3 to 719.4, spread along the edge
+     - 2.3 to 720.0, spread along the edge
    * - traffic manager ingress
      - ``tm_*`` but ``tm_xoff_*`` (81)
      - north
-     - 325.4 to 341.1
+     - 326.7 to 342.3
    * - xon/xoff return
      - ``tm_xoff_*`` (13)
      - north
-     - 337.9 to 343.3
+     - 356.9 to 359.2
    * - core clock and reset
      - ``clk``, ``rst_n``
      - north
@@ -59,27 +59,27 @@ at a pitch of about 201.4 um, one group in front of each partition.
    * - APB
      - ``apb_*`` (81), ``presetn``, ``pclk``
      - north
-     - 433.1 to 450.6, 435.4, 435.6
+     - 433.1 to 450.4, 435.2, 435.4
    * - framer egress, port 0
      - ``fr0_*`` (79)
      - south
-     - 29.5 to 68.5
+     - 29.9 to 68.5
    * - DBA grants in and grants out, port 0
      - ``dba0_*``, ``bwm0_*`` (66 each)
      - south
-     - 150.5 to 176.6, 155.3 to 174.1
+     - 156.1 to 183.5, 160.5 to 181.8
    * - port 1
      - ``fr1_*``, ``dba1_*``, ``bwm1_*``
      - south
-     - 230.9 to 269.9, 351.9 to 378.0, 356.7 to 375.5
+     - 231.3 to 269.9, 357.5 to 384.9, 361.7 to 383.2
    * - port 2
      - ``fr2_*``, ``dba2_*``, ``bwm2_*``
      - south
-     - 432.2 to 471.1, 553.1 to 579.2, 557.9 to 576.7
+     - 432.5 to 471.1, 558.7 to 586.1, 563.1 to 584.4
    * - port 3
      - ``fr3_*``, ``dba3_*``, ``bwm3_*``
      - south
-     - 633.6 to 672.5, 754.5 to 780.6, 759.3 to 778.1
+     - 633.9 to 672.5, 760.1 to 787.5, 764.5 to 785.8
 
 The supply pins ``VDD`` and ``VSS`` are the M9 straps of the top's mesh (see Power).
 
@@ -147,9 +147,9 @@ South-edge registers. The top adds no register between the ``frP_``, ``dbaP_`` a
 pins and the partition's pins, so that the grant latency stays within 6 cycles. Each of these
 pins passes one port buffer, and the partition behind it keeps the rest of the period. The
 chip must therefore register these signals within the budgets above, close to the south edge
-in front of the partition of the same port. Their hold margin inside the block is small at
-1.25 ns (+4.2 ps at the fast corner, run 26), so the chip's clock at these registers must not
-arrive earlier than the block's mean arrival, or the chip must add hold delay on its side.
+in front of the partition of the same port. Their hold margin inside the block is +20.0 ps at the fast corner in both revisions (``dba3_grant[31]`` to ``u_port3``, run 29),
+so the chip's clock at these registers must not arrive earlier than the block's mean arrival,
+or the chip must add hold delay on its side.
 
 ``tm_`` is one bus for the four ports, and a port that cannot take a word stops it for all of
 them (Interface, Ingress and hold buffer). The traffic manager must act on ``tm_xoff``
@@ -158,7 +158,7 @@ messages and expect an xon for every ONU after each core reset.
 Clocks
 ------
 
-``clk`` enters at the north pin at x = 400.7 um and ``pclk`` at x = 435.6 um. The top's tree
+``clk`` enters at the north pin at x = 400.7 um and ``pclk`` at x = 435.4 um. The top's tree
 feeds its own registers, its three SRAMs and the clock pin of each partition at the centre of
 the partition's north edge, and each partition's own tree continues from there. Insertion is
 measured from the clock pin, with its ``BUFx4_ASAP7_75t_R`` driver, to the clock pins of the
@@ -178,20 +178,20 @@ layout at the same corner.
      - partition alone
      - across the levels
    * - slow (SS, 0.63 V, 100 C)
-     - 486.9 to 567.4, skew 62.4
-     - 231.4 to 248.0
-     - 269.5 to 312.7, skew 29.9
-     - 486.9 to 567.4, skew 62.4
+     - 495.8 to 582.5, skew 76.9
+     - 262.1 to 282.7
+     - 258.3 to 308.9, skew 36.1
+     - 495.8 to 591.5, skew 85.9
    * - fast (FF)
-     - 291.2 to 339.0, skew 38.6
-     - 141.6 to 152.8
-     - 165.2 to 188.2, skew 14.6
-     - 291.2 to 341.1, skew 40.7
+     - 299.7 to 345.3, skew 40.2
+     - 155.4 to 172.0
+     - 156.0 to 179.9, skew 16.2
+     - 299.7 to 351.9, skew 46.8
    * - typical (TT)
-     - 362.9 to 421.6, skew 45.8
-     - 174.0 to 187.5
-     - 203.9 to 231.7, skew 18.3
-     - 362.9 to 421.6, skew 45.8
+     - 371.2 to 431.5, skew 53.1
+     - 194.1 to 212.2
+     - 192.9 to 225.7, skew 22.6
+     - 371.2 to 437.9, skew 59.5
 
 .. list-table:: ``pclk``, insertion and skew (ps), 86 registers of the APB domain, both revisions
    :header-rows: 1
@@ -200,19 +200,21 @@ layout at the same corner.
      - insertion
      - skew
    * - slow
-     - 115.6 to 133.4
-     - 13.3
+     - 94.5 to 117.2
+     - 16.6
    * - fast
-     - 67.4 to 76.5
-     - 7.0
+     - 52.1 to 68.5
+     - 13.7
    * - typical
-     - 84.6 to 96.8
-     - 9.2
+     - 67.1 to 85.8
+     - 14.8
 
-The two revisions read the same figures to within 0.1 ps, because the ECO left the clock tree
-as it was. At the slow and typical corners the partitions' registers fall inside the spread
-of the top's own, so the skew across the levels is the top's. ``make check-clock-balance``
-holds each partition's mean arrival within 20 ps of the top's (Port budgets).
+The two revisions read the same figures, because the ECO left the clock tree as it was. The
+latest partition registers (in ``u_port1``) come up to 9 ps after the top's latest at the slow
+corner, so the skew across the levels is slightly above the top's own. A buffer in front of
+``u_port3``'s clock pin, placed by the top's clock-tree stage, brings that pin within 6 ps of
+the latest one. ``make check-clock-balance`` holds each partition's mean arrival within 20 ps of
+the top's (Port budgets); the worst is ``u_port2`` at -10.1 ps.
 
 Crossing. ``pclk`` is asynchronous to ``clk``. The request, acknowledge and busy flags of the
 APB crossing pass two-flop synchronizers, and the address and data are held while they cross.
@@ -265,20 +267,28 @@ that ``make check-scan`` traced in the routed netlists of both revisions.
      - clock
      - partition, each
      - top, with four partitions
-   * - 0, 1, 3, 4, 6
+   * - 0, 4 and 6
      - ``clk``
-     - 724
-     - 3,207
-   * - 2, 5, 7
+     - 736
+     - 3,255
+   * - 2
      - ``clk``
-     - 725
-     - 3,212
+     - 736
+     - 3,256
+   * - 1 and 3
+     - ``clk``
+     - 737
+     - 3,259
+   * - 5 and 7
+     - ``clk``
+     - 737
+     - 3,260
    * - 8
      - ``pclk``
      -
      - 82
 
-A partition holds 5,795 scan flops. In mode ``shift`` both clock pins carry 100 MHz,
+A partition holds 5,892 scan flops. In mode ``shift`` both clock pins carry 100 MHz,
 ``scan_en`` is held high and every port has 50% of 10 ns outside. In functional mode
 ``scan_en`` is held low and is an input on ``clk`` with 50% of the core period. It reaches
 the clock gates' test enables as well as the scan flops.
@@ -313,25 +323,26 @@ this feed, or the drop must be analysed again.
    :header-rows: 1
 
    * - figure, workload run at TT
-     - frozen (run 25)
-     - final (runs 26 and 27)
+     - frozen (run 29)
+     - final (run 29)
    * - power, one partition
-     - 27.3 mW
-     - 28.1 mW
+     - 26.9 mW
+     - 27.6 mW
    * - power, the block
-     - 121.7 mW
-     - 125.1 mW
+     - 119.8 mW
+     - not measured mW
    * - static drop in the partition, VDD (budget 1%)
      - 0.32%
-     - 0.33%
+     - passed, no figure in the log
    * - static drop at the top, VDD and VSS (budget 2%)
-     - 1.37% and 1.30%
-     - 1.41% and 1.34%
+     - 1.36% VDD and 1.29% VSS
+     - not measured (its ir check stopped in run 29, see Revisions)
 
 The 3% drop budget of each rail is shared as 1% in the partition and 2% at the top, because
-the two drops add. The block's worst rail uses 1.74% of the 3% in the final revision. The
-partition's drop is taken from its own M6 pins, and the top's power counts each partition
-at 27.22 mW (frozen) and 27.98 mW (final), slightly under the figures above.
+the two drops add. The block's worst rail uses 1.68% (0.32% in the partition and 1.36% at the top, frozen revision) of the 3% in the final revision. The
+partition's drop is taken from its own M6 pins, and the top's power counts each partition at
+the power of the partition's own run on the same layout (26.900 and 27.622 mW), which ``make
+signoff`` holds to within 0.005 mW of that run (``check-macro-power``).
 
 SRAMs
 -----
@@ -371,8 +382,10 @@ Revisions
 
 The final revision is the frozen layout after a timing ECO that only swaps the threshold of
 cells on late paths. A swap keeps the footprint, so no cell is added or moved, and registers
-keep their threshold. At both levels sign-off's frozen check found no change of ports, logic,
-clock tree, placement, pins or outline, and its equivalence check passed (runs 26 and 27).
+keep their threshold. On the layouts of run 29 the partition met 1.25 ns with more than the
+ECO's 50 ps aim, so its ECO swapped no cell and the final partition is the frozen one, file
+for file (``make check-eco-unchanged``). The top's ECO swapped 9 cells, and sign-off's frozen
+check found no change of ports, logic, clock tree, placement, pins or outline at the top.
 
 .. list-table::
    :header-rows: 1
@@ -383,76 +396,89 @@ clock tree, placement, pins or outline, and its equivalence check passed (runs 2
    * - core period
      - 1.2987 ns
      - 1.25 ns
-   * - cells swapped, partition and top (sign-off frozen)
+   * - cells swapped, partition and top
      -
-     - 368 and 208, none added or moved
+     - 0 and 9, none added or moved
    * - setup at SS, partition and top
-     - +54.8 and +35.5 ps
-     - +57.0 and +27.0 ps
+     - +151.8 and +90.1 ps
+     - +103.1 and +68.2 ps
    * - hold at FF, partition and top
-     - +17.8 and +9.8 ps
-     - +18.5 and +4.2 ps
-   * - sign-off, partition and top
-     - SIGNOFF PASS, run 25
-     - SIGNOFF PASS, runs 26 and 27
+     - +19.5 and +20.0 ps
+     - +19.5 and +20.0 ps
+   * - sign-off, partition and top (run 29)
+     - SIGNOFF PASS and SIGNOFF PASS
+     - SIGNOFF FAIL on the goal, frozen open and SIGNOFF FAIL on power and ir, levels open, on the tool rows of signoff/pending
 
-Function, pins, outline, clock tree and macros are therefore identical in both revisions, and
-the abstracts of the two differ only in their first comment line.
+Function, pins, outline, clock tree and macros are therefore identical in both revisions. The
+final revision is not signed off: sign-off's frozen check stops on a partition layout that
+equals its start, and the goal on the cells that the ECO added or moved and the final top's
+levels check follow from it (README, Status).
 
 Hand-off views
 --------------
 
 ``make views`` writes both revisions under ``build/views/REVISION/LEVEL/``, with REVISION
-``frozen`` or ``final`` and LEVEL ``psc_port`` or ``psc_top``. The paths and file names below are
-to be checked against that target once it lands.
+``frozen`` (1.2987 ns) or ``final`` (1.25 ns) and LEVEL ``psc_port`` or ``psc_top``, and lists
+every file with its size in ``build/views/manifest.txt``. Each file is copied from the build
+tree by a make rule of its own, so a changed layout renews exactly the views that depend on it.
+The partition's views of each revision are those that the top of the same revision was signed
+off with.
 
 .. list-table::
    :header-rows: 1
 
    * - view
      - file in build/views/REVISION/LEVEL/
+     - made by
      - judged by
    * - routed database
      - ``LEVEL.odb``
+     - ``make backend-port``, ``make backend-top``, ``make eco``
      - every layout check of the level's sign-off run
    * - layout
      - ``LEVEL.gds``, with the partitions as instances of their own GDS at the top
+     - ``make gds-port``, ``make backend-top``, ``make eco``
      - sign-off drc and lvs
    * - abstract
      - ``LEVEL.lef``
+     - the views stage of the level
      - the top's sign-off, which places the partition by its abstract
    * - timing views
      - ``LEVEL_slow.lib``, ``LEVEL_fast.lib``, ``LEVEL_typical.lib``
+     - the views stage, one corner a session
      - the top's sign-off, which times the partition by its views; the top's own views are
        not judged
    * - routed netlist
      - ``LEVEL.v``
-     - sign-off equiv and gatesim
+     - the final stage
+     - sign-off equiv, rtl and gatesim
    * - parasitics
-     - ``LEVEL_SS.spef``, ``LEVEL_FF.spef``, ``LEVEL_TT.spef``
+     - ``LEVEL_slow.spef``, ``LEVEL_fast.spef``, ``LEVEL_typical.spef``
+     - the views stage, one corner a session
      - not judged; sign-off extracts its own from the same layout
    * - constraints
      - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
-     - written from flow/LEVEL.sdc, which sign-off reads; the written files are not judged
+     - ``make views``, from flow/LEVEL.sdc with propagated clocks
+     - sign-off reads flow/LEVEL.sdc itself; the written files are not judged
 
-The sign-off runs are run 25 for the frozen revision, run 26 for the final partition and run 27
-for the final top. The routed database is that of the layout tool, and OpenROAD cannot read it,
-so the level's DEF in its build folder serves OpenROAD instead. Each timing view is written in a
-session of its own, from constraints without a driver on the ports, so the chip's driver is
-counted once.
+The kit has one set of extraction rules, so the three SPEF files of a level carry the same
+parasitics and differ only in rounding. The routed database is that of the layout tool, and
+OpenROAD cannot read it, so the level's DEF in its build folder serves OpenROAD instead. Each
+timing view is written in a session of its own, from constraints without a driver on the
+ports, so the chip's driver is counted once. Run 29 (Runs) signed off the layouts from which
+these views are written.
 
 Open items
 ----------
 
-These items of the README's Open list bear on integration.
+These items of the README bear on integration.
 
-- Hold at the partitions' south-edge inputs is +4.2 ps at 1.25 ns, at the fast corner (see
-  Budgets at the pins).
-- The final top kept +27.0 ps of setup, short of the ECO's 50 ps aim, on the same south-edge
-  ports.
+- The final revision is not signed off, because sign-off's frozen check does not judge the
+  unchanged partition (Revisions).
+- Hold at the partitions' south-edge inputs is the top's thinnest margin at the fast corner
+  (Budgets at the pins).
 - The SRAMs have no layout, and their timing and power rest on typical-only views, so every
   figure that includes them is an estimate.
-- The top's power and drop count each partition slightly low (see Power).
-- A timer arming that a tick finds waiting for the timer table takes the interval in force
-  when the timer takes it up (Interface, Timers), and its test stays outside the sign-off runs.
+- The workload that gives the power runs three traffic phases, each from a reset, so its
+  activity includes two start-ups.
 - The scan shift simulation checks shift only, without cell delays.

@@ -451,10 +451,54 @@ tracks, and DRC is the router's violation count.
      - 0
      - 9,782
      - 37,551
+   * - `29 <29_both_revisions_rebuilt.rst>`_
+     - psc_port
+     - clean checkout to GDS, whole sign-off at 1.2987 ns, SIGNOFF PASS
+     - 1298.7
+     - +151.8 (sign-off, SS)
+     - 0
+     - +19.5 (sign-off, FF)
+     - 0
+     - 0
+     - 9,757
+     - 37,551
+   * - `29 <29_both_revisions_rebuilt.rst>`_
+     - psc_top
+     - whole sign-off at 1.2987 ns, SIGNOFF PASS
+     - 1298.7
+     - +90.1 (sign-off, SS)
+     - 0
+     - +20.0 (sign-off, FF)
+     - 0
+     - 0
+     - 79,466
+     - 9,287
+   * - `29 <29_both_revisions_rebuilt.rst>`_
+     - psc_port
+     - timing ECO (no cell swapped), whole sign-off at 1.25 ns, SIGNOFF FAIL on the ECO-change goal, frozen open (tool rows)
+     - 1250
+     - +103.1 (sign-off, SS)
+     - 0
+     - +19.5 (sign-off, FF)
+     - 0
+     - 0
+     - 9,757
+     - 37,551
+   * - `29 <29_both_revisions_rebuilt.rst>`_
+     - psc_top
+     - timing ECO (9 resized), whole sign-off at 1.25 ns, SIGNOFF FAIL on power and ir (partition report missing), levels open
+     - 1250
+     - +68.2 (sign-off, SS)
+     - 0
+     - +20.0 (sign-off, FF)
+     - 0
+     - 0
+     - 79,466
+     - 9,287
 
-runs/signoff.csv holds the main figures of the last whole sign-off run of each level and
-revision, written by ``signoff run --record`` (runs 25 to 27), against which sign-off's record
-check compares.
+runs/signoff.csv holds the main figures written by ``signoff run --record``, against which
+sign-off's record check compares: the tops' rows from run 29, the partitions' from runs 25 and
+26 (run 29's partition rows were lost, see its record).
 
 Area is the placed cell and macro area, the partitions included at the top (the synthesis area
 at the synth stage, and for a routed run the routed area with taps and fillers aside); cells are

@@ -39,35 +39,34 @@ psc_top,bench_grant_latency,3
 psc_top,bench_grant_rate,1
 psc_top,bench_ingress_rate,1
 psc_top,bench_wake_latency,9
-psc_top,cell_area_um2,2562.26
+psc_top,cell_area_um2,2631.7
 psc_top,core_area_um2,118791
 psc_top,die_area_um2,122897
 psc_top,excepted_endpoints,332
 psc_top,exceptions,7
-psc_top,hold_slack_ns,0.009849
+psc_top,hold_slack_ns,0.019986
 psc_top,max_delays_ns,1.25
 psc_top,period_ns,1.2987
-psc_top,power_mw,121.702
-psc_top,setup_slack_ns,0.03547
+psc_top,power_mw,119.788
+psc_top,setup_slack_ns,0.090137
 psc_top,synth_cells,9287
 psc_top,timed_endpoints,14034
-psc_top,wire_length_um,316876
+psc_top,wire_length_um,320304
 psc_top_eco,bench_egress_rate,1
 psc_top_eco,bench_grant_latency,3
 psc_top_eco,bench_grant_rate,1
 psc_top_eco,bench_ingress_rate,1
-psc_top_eco,bench_wake_latency,9
-psc_top_eco,cell_area_um2,2562.26
+psc_top_eco,bench_wake_latency,8
+psc_top_eco,cell_area_um2,2631.7
 psc_top_eco,core_area_um2,118791
 psc_top_eco,die_area_um2,122897
 psc_top_eco,eco_change_pct,0
 psc_top_eco,excepted_endpoints,332
 psc_top_eco,exceptions,7
-psc_top_eco,hold_slack_ns,0.004198
+psc_top_eco,hold_slack_ns,0.019986
 psc_top_eco,max_delays_ns,1.25
 psc_top_eco,period_ns,1.25
-psc_top_eco,power_mw,125.095
-psc_top_eco,setup_slack_ns,0.027024
-psc_top_eco,synth_cells,20829
+psc_top_eco,setup_slack_ns,0.068222
+psc_top_eco,synth_cells,21082
 psc_top_eco,timed_endpoints,14034
-psc_top_eco,wire_length_um,316874
+psc_top_eco,wire_length_um,320304
