@@ -339,7 +339,8 @@ this feed, or the drop must be analysed again.
      - not measured (its ir check stopped in run 29, see Revisions)
 
 The 3% drop budget of each rail is shared as 1% in the partition and 2% at the top, because
-the two drops add. The block's worst rail uses 1.68% (0.32% in the partition and 1.36% at the top, frozen revision) of the 3% in the final revision. The
+the two drops add. The block's worst rail uses 1.68% of the 3% in the frozen revision (0.32%
+in the partition and 1.36% at the top). The
 partition's drop is taken from its own M6 pins, and the top's power counts each partition at
 the power of the partition's own run on the same layout (26.900 and 27.622 mW), which ``make
 signoff`` holds to within 0.005 mW of that run (``check-macro-power``).
@@ -407,7 +408,7 @@ check found no change of ports, logic, clock tree, placement, pins or outline at
      - +19.5 and +20.0 ps
    * - sign-off, partition and top (run 29)
      - SIGNOFF PASS and SIGNOFF PASS
-     - SIGNOFF FAIL on the goal, frozen open and SIGNOFF FAIL on power and ir, levels open, on the tool rows of signoff/pending
+     - SIGNOFF OPEN on the tool rows of signoff/pending, and SIGNOFF FAIL on power and ir with levels open
 
 Function, pins, outline, clock tree and macros are therefore identical in both revisions. The
 final revision is not signed off: sign-off's frozen check stops on a partition layout that

@@ -155,13 +155,20 @@ views`` in the same tree (48 files).
 What was not done
 -----------------
 
-The final partition's run was started again by hand, with the goal's pending row in place, so
-that it would end SIGNOFF OPEN on its tool rows alone. A run empties its folder first, and the
-final top's run, which was under way, reads the partition's report for the partition's power:
-its power and ir checks stopped with "macro.report: there is no file
-build/signoff/psc_port_eco/report.json". The second partition run was stopped before it ended,
-to land between runs, so the final revision has no complete run of both levels on one report;
-the next run of ``make signoff-eco`` gives it. A subset run to renew the frozen partition's rows
-of runs/signoff.csv was stopped too, for memory, after the first run's rows had been lost by a
-``git checkout`` of the file in the build tree, so runs/signoff.csv holds the rows that the
-tops' runs wrote and the earlier rows of the partition. No ``--release`` run was made.
+The final partition was judged again by hand with the goal's pending row in place, and ended
+on its tool rows alone:
+
+.. code-block:: text
+
+   OPEN  frozen       0 of 1 items passed, 13 s
+   OPEN  goals        2 of 3 items passed, 0 s
+   SIGNOFF OPEN psc_port_eco (not signed off): 27 passed; open: frozen, goals
+
+A run empties its folder first, and the final top's run, which was under way, reads the
+partition's report for the partition's power: its power and ir checks stopped with
+"macro.report: there is no file build/signoff/psc_port_eco/report.json", so the final top has
+no power or drop figure on this layout. The next ``make signoff-eco`` runs the two in order. The
+first runs' rows of the partitions in runs/signoff.csv were lost by a ``git checkout`` of the
+file in the build tree; runs/signoff.csv holds the rows of the final partition's second run and
+of both tops, and the frozen partition's rows of run 25. No ``--release`` run was made, since
+the tool rows stay open.

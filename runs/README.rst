@@ -475,7 +475,7 @@ tracks, and DRC is the router's violation count.
      - 9,287
    * - `29 <29_both_revisions_rebuilt.rst>`_
      - psc_port
-     - timing ECO (no cell swapped), whole sign-off at 1.25 ns, SIGNOFF FAIL on the ECO-change goal, frozen open (tool rows)
+     - timing ECO (no cell swapped), whole sign-off at 1.25 ns, SIGNOFF FAIL on the ECO-change goal with frozen open, then SIGNOFF OPEN on both tool rows
      - 1250
      - +103.1 (sign-off, SS)
      - 0
@@ -497,8 +497,8 @@ tracks, and DRC is the router's violation count.
      - 9,287
 
 runs/signoff.csv holds the main figures written by ``signoff run --record``, against which
-sign-off's record check compares: the tops' rows from run 29, the partitions' from runs 25 and
-26 (run 29's partition rows were lost, see its record).
+sign-off's record check compares: run 29's rows of both tops and of the final partition, and
+the frozen partition's rows of run 25 (run 29's were lost, see its record).
 
 Area is the placed cell and macro area, the partitions included at the top (the synthesis area
 at the synth stage, and for a routed run the routed area with taps and fillers aside); cells are

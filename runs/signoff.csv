@@ -20,20 +20,19 @@ psc_port_eco,bench_egress_rate,1
 psc_port_eco,bench_grant_latency,3
 psc_port_eco,bench_grant_rate,1
 psc_port_eco,bench_ingress_rate,1
-psc_port_eco,bench_wake_latency,9
-psc_port_eco,cell_area_um2,5842.5
+psc_port_eco,bench_wake_latency,8
+psc_port_eco,cell_area_um2,5874.24
 psc_port_eco,core_area_um2,17534.3
 psc_port_eco,die_area_um2,18769.7
-psc_port_eco,eco_change_pct,0
 psc_port_eco,excepted_endpoints,0
 psc_port_eco,exceptions,1
-psc_port_eco,hold_slack_ns,0.018531
+psc_port_eco,hold_slack_ns,0.01949
 psc_port_eco,period_ns,1.25
-psc_port_eco,power_mw,28.1078
-psc_port_eco,setup_slack_ns,0.057016
-psc_port_eco,synth_cells,44283
-psc_port_eco,timed_endpoints,24712
-psc_port_eco,wire_length_um,329053
+psc_port_eco,power_mw,27.6217
+psc_port_eco,setup_slack_ns,0.103082
+psc_port_eco,synth_cells,44494
+psc_port_eco,timed_endpoints,25102
+psc_port_eco,wire_length_um,332187
 psc_top,bench_egress_rate,1
 psc_top,bench_grant_latency,3
 psc_top,bench_grant_rate,1
