@@ -6,7 +6,8 @@ export FLOW_HOME
 include tools/tools.mk
 
 .PHONY: all ci model views signoff signoff-port signoff-top check-scan-placed port top synth-port synth-top place-port place-top equiv-port early-port early-top timing-top \
-	check-floorplan check-floorplan-top check-floorplan-case signoff-front-port signoff-front-top timing-port views-port clean FORCE
+	check-floorplan check-floorplan-top check-floorplan-case signoff-front-port signoff-front-top signoff-bench-port signoff-bench-top \
+	signoff-mutants-port signoff-mutants-top timing-port views-port clean FORCE
 .DELETE_ON_ERROR:
 .PRECIOUS: $(BUILD)/%/synth.sig $(BUILD)/%/synth.v
 
@@ -144,19 +145,28 @@ check-floorplan-top: $(BUILD)/psc_top/place.odb
 check-floorplan-case:
 	! DEF=tests/cases/floorplan_bad.def openroad -exit -no_splash scripts/check_floorplan.tcl
 
-# sign-off's front end and early checks; the mutants' runs take most of the time and go side by side
-# each in a folder of its own, so that they can run together and leave the whole runs' folders alone
+# sign-off's front end and early checks, each run in a folder of its own, so that they can go side
+# by side and leave the whole runs' folders alone; the mutant check builds and runs its own bench,
+# so it runs apart from the bench and coverage checks and starts with them
 SIGNOFF_JOBS ?= 8
-signoff-front-port:
-	signoff run signoff/psc_port.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff_front/psc_port
-signoff-front-top:
-	signoff run signoff/psc_top.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff_front/psc_top
+MUTANT_JOBS_PORT ?= $(SIGNOFF_JOBS)
+MUTANT_JOBS_TOP ?= $(SIGNOFF_JOBS)
+signoff-front-port: signoff-bench-port signoff-mutants-port
+signoff-front-top: signoff-bench-top signoff-mutants-top
+signoff-bench-port:
+	signoff run signoff/psc_port.toml --only lock,design,bench,coverage -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff_front/psc_port
+signoff-bench-top:
+	signoff run signoff/psc_top.toml --only lock,design,bench,coverage -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff_front/psc_top
+signoff-mutants-port:
+	signoff run signoff/psc_port.toml --only mutants -j $(MUTANT_JOBS_PORT) --out $(BUILD)/signoff_mutants/psc_port
+signoff-mutants-top:
+	signoff run signoff/psc_top.toml --only mutants -j $(MUTANT_JOBS_TOP) --out $(BUILD)/signoff_mutants/psc_top
 early-port: $(BUILD)/psc_port/place.odb
 	signoff run signoff/psc_port.toml --early $(BUILD)/psc_port/place.def --out $(BUILD)/signoff_early/psc_port
 early-top: $(BUILD)/psc_top/synth.v $(PARTITION_VIEWS)
 	signoff run signoff/psc_top.toml --early $(BUILD)/psc_top/synth.v -D view=views_place --out $(BUILD)/signoff_early/psc_top
 
-CI_STEPS := tools signoff-front-port signoff-front-top place-port equiv-port early-port early-top \
+CI_STEPS := tools signoff-mutants-top signoff-mutants-port signoff-bench-top signoff-bench-port place-port equiv-port early-port early-top \
 	check-floorplan check-floorplan-case check-reset-rtl check-vt-case check-utilization-case check-channels-case \
 	check-clock-balance-case check-reset-case check-scan-placed check-macro-power-case check-eco-unchanged-case
 
@@ -168,7 +178,11 @@ check-scan-placed: $(BUILD)/psc_port/place.odb
 # whether it passed or not, so that the steps after it still run
 CI := $(BUILD)/ci
 CI_CORES ?= $(shell nproc)
-CI_SIGNOFF_JOBS ?= $(shell echo $$(( $(CI_CORES) > 3 ? $(CI_CORES) / 2 : 1 )))
+# the top's mutant run is the longest step, so it gets the most jobs
+ci_share = $(shell echo $$(( $(CI_CORES) / $(1) > 1 ? $(CI_CORES) / $(1) : 1 )))
+CI_MUTANT_JOBS_TOP ?= $(shell echo $$(( $(CI_CORES) * 2 / 3 > 1 ? $(CI_CORES) * 2 / 3 : 1 )))
+CI_MUTANT_JOBS_PORT ?= $(call ci_share,3)
+CI_SIGNOFF_JOBS ?= $(call ci_share,5)
 CI_THREADS ?= $(shell echo $$(( $(CI_CORES) > 7 ? $(CI_CORES) / 4 : 2 )))
 
 # steps that share a build product wait for the step that makes it: the placed partition, and the
@@ -178,7 +192,8 @@ $(foreach step,check-reset-case check-scan-placed,$(eval $(CI)/$(step).result: $
 
 $(CI)/%.result:
 	@start=$$(date +%s); \
-	if $(MAKE) --no-print-directory -j1 $* THREADS=$(CI_THREADS) SIGNOFF_JOBS=$(CI_SIGNOFF_JOBS) > $(CI)/$*.log 2>&1; \
+	if $(MAKE) --no-print-directory -j1 $* THREADS=$(CI_THREADS) SIGNOFF_JOBS=$(CI_SIGNOFF_JOBS) \
+		MUTANT_JOBS_TOP=$(CI_MUTANT_JOBS_TOP) MUTANT_JOBS_PORT=$(CI_MUTANT_JOBS_PORT) > $(CI)/$*.log 2>&1; \
 	then result=pass; else result=FAIL; fi; \
 	seconds=$$(( $$(date +%s) - start )); \
 	echo "$$result $$seconds" > $@; \
@@ -189,7 +204,7 @@ ci:
 	@date +%s > $(CI)/start
 	@$(MAKE) --no-print-directory -j $(CI_CORES) $(foreach step,$(CI_STEPS),$(CI)/$(step).result)
 	@passed=0; failed=""; \
-	echo "== CI summary, $(CI_CORES) cores, $(CI_SIGNOFF_JOBS) sign-off jobs and $(CI_THREADS) layout threads a step"; \
+	echo "== CI summary, $(CI_CORES) cores; sign-off jobs: $(CI_MUTANT_JOBS_TOP) and $(CI_MUTANT_JOBS_PORT) for the mutants of the top and the partition, $(CI_SIGNOFF_JOBS) for the other runs; $(CI_THREADS) layout threads a step"; \
 	for step in $(CI_STEPS); do \
 		if [ -f $(CI)/$$step.result ]; then read result seconds < $(CI)/$$step.result; else result=FAIL; seconds=-; fi; \
 		printf '%-26s %-5s %6s s\n' $$step $$result $$seconds; \
