@@ -324,23 +324,23 @@ this feed, or the drop must be analysed again.
 
    * - figure, workload run at TT
      - frozen (run 29)
-     - final (run 29)
+     - final (runs 29 and 30)
    * - power, one partition
      - 26.9 mW
      - 27.6 mW
    * - power, the block
      - 119.8 mW
-     - not measured mW
+     - 123.0 mW
    * - static drop in the partition, VDD (budget 1%)
      - 0.32%
-     - passed, no figure in the log
+     - 0.32%, the frozen layout, which the ECO did not change
    * - static drop at the top, VDD and VSS (budget 2%)
      - 1.36% VDD and 1.29% VSS
-     - not measured (its ir check stopped in run 29, see Revisions)
+     - 1.39% VDD and 1.32% VSS
 
 The 3% drop budget of each rail is shared as 1% in the partition and 2% at the top, because
 the two drops add. The block's worst rail uses 1.68% of the 3% in the frozen revision (0.32%
-in the partition and 1.36% at the top). The
+in the partition and 1.36% at the top) and 1.71% in the final revision (0.32% and 1.39%). The
 partition's drop is taken from its own M6 pins, and the top's power counts each partition at
 the power of the partition's own run on the same layout (26.900 and 27.622 mW), which ``make
 signoff`` holds to within 0.005 mW of that run (``check-macro-power``).
@@ -406,9 +406,9 @@ check found no change of ports, logic, clock tree, placement, pins or outline at
    * - hold at FF, partition and top
      - +19.5 and +20.0 ps
      - +19.5 and +20.0 ps
-   * - sign-off, partition and top (run 29)
+   * - sign-off, partition and top (runs 29 and 30)
      - SIGNOFF PASS and SIGNOFF PASS
-     - SIGNOFF OPEN on the tool rows of signoff/pending, and SIGNOFF FAIL on power and ir with levels open
+     - SIGNOFF OPEN on the tool rows of signoff/pending, at both levels
 
 Function, pins, outline, clock tree and macros are therefore identical in both revisions. The
 final revision is not signed off: sign-off's frozen check stops on a partition layout that

@@ -495,10 +495,32 @@ tracks, and DRC is the router's violation count.
      - 0
      - 79,466
      - 9,287
+   * - `30 <30_final_top_measured.rst>`_
+     - psc_port
+     - whole sign-off at 1.2987 ns on run 29's layout, SIGNOFF PASS, rows recorded
+     - 1298.7
+     - +151.8 (sign-off, SS)
+     - 0
+     - +19.5 (sign-off, FF)
+     - 0
+     - 0
+     - 9,757
+     - 37,551
+   * - `30 <30_final_top_measured.rst>`_
+     - psc_top
+     - whole sign-off at 1.25 ns on run 29's ECO layout, SIGNOFF OPEN on levels alone (123.0 mW, drop 1.39%)
+     - 1250
+     - +68.2 (sign-off, SS)
+     - 0
+     - +20.0 (sign-off, FF)
+     - 0
+     - 0
+     - 79,466
+     - 9,287
 
 runs/signoff.csv holds the main figures written by ``signoff run --record``, against which
-sign-off's record check compares: run 29's rows of both tops and of the final partition, and
-the frozen partition's rows of run 25 (run 29's were lost, see its record).
+sign-off's record check compares: run 29's rows of the frozen top and the final partition, and
+run 30's of the frozen partition and the final top.
 
 Area is the placed cell and macro area, the partitions included at the top (the synthesis area
 at the synth stage, and for a routed run the routed area with taps and fillers aside); cells are

@@ -4,18 +4,18 @@ psc_port,bench_grant_latency,3
 psc_port,bench_grant_rate,1
 psc_port,bench_ingress_rate,1
 psc_port,bench_wake_latency,9
-psc_port,cell_area_um2,5842.5
+psc_port,cell_area_um2,5874.24
 psc_port,core_area_um2,17534.3
 psc_port,die_area_um2,18769.7
 psc_port,excepted_endpoints,0
 psc_port,exceptions,1
-psc_port,hold_slack_ns,0.017766
+psc_port,hold_slack_ns,0.01949
 psc_port,period_ns,1.2987
-psc_port,power_mw,27.3421
-psc_port,setup_slack_ns,0.054824
-psc_port,synth_cells,37505
-psc_port,timed_endpoints,24712
-psc_port,wire_length_um,329050
+psc_port,power_mw,26.8998
+psc_port,setup_slack_ns,0.151782
+psc_port,synth_cells,37551
+psc_port,timed_endpoints,25102
+psc_port,wire_length_um,332187
 psc_port_eco,bench_egress_rate,1
 psc_port_eco,bench_grant_latency,3
 psc_port_eco,bench_grant_rate,1
@@ -65,6 +65,7 @@ psc_top_eco,exceptions,7
 psc_top_eco,hold_slack_ns,0.019986
 psc_top_eco,max_delays_ns,1.25
 psc_top_eco,period_ns,1.25
+psc_top_eco,power_mw,122.975
 psc_top_eco,setup_slack_ns,0.068222
 psc_top_eco,synth_cells,21082
 psc_top_eco,timed_endpoints,14034
