@@ -19,7 +19,8 @@ the build tree DIR. The README shows the partition.
 
 The pin, clock and picture figures below were measured with ``make pin-report``, ``make
 clock-report``, ``make clock-report-eco`` and ``make picture-top`` on the build tree of run 29
-(a clean checkout of commit 2302996, brought to fb89520 by make). Sign-off figures name their run.
+(a clean checkout of commit 2302996, brought to fb89520 by ``git pull``), whose routed DEFs equal
+those of release 1.0 (run 31) byte for byte. Sign-off figures name their run.
 
 Pins
 ----
@@ -323,8 +324,8 @@ this feed, or the drop must be analysed again.
    :header-rows: 1
 
    * - figure, workload run at TT
-     - frozen (run 29)
-     - final (runs 29 and 30)
+     - frozen (runs 29 and 31)
+     - final (runs 30 and 31)
    * - power, one partition
      - 26.9 mW
      - 27.6 mW
@@ -333,14 +334,14 @@ this feed, or the drop must be analysed again.
      - 123.0 mW
    * - static drop in the partition, VDD (budget 1%)
      - 0.32%
-     - 0.32%, the frozen layout, which the ECO did not change
+     - 0.33%
    * - static drop at the top, VDD and VSS (budget 2%)
      - 1.36% VDD and 1.29% VSS
      - 1.39% VDD and 1.32% VSS
 
 The 3% drop budget of each rail is shared as 1% in the partition and 2% at the top, because
 the two drops add. The block's worst rail uses 1.68% of the 3% in the frozen revision (0.32%
-in the partition and 1.36% at the top) and 1.71% in the final revision (0.32% and 1.39%). The
+in the partition and 1.36% at the top) and 1.72% in the final revision (0.33% and 1.39%). The
 partition's drop is taken from its own M6 pins, and the top's power counts each partition at
 the power of the partition's own run on the same layout (26.900 and 27.622 mW), which ``make
 signoff`` holds to within 0.005 mW of that run (``check-macro-power``).
@@ -406,9 +407,10 @@ check found no change of ports, logic, clock tree, placement, pins or outline at
    * - hold at FF, partition and top
      - +19.5 and +20.0 ps
      - +19.5 and +20.0 ps
-   * - sign-off, partition and top (runs 29 and 30)
+   * - sign-off at the release bars, partition and top (run 31)
      - SIGNOFF PASS and SIGNOFF PASS
-     - SIGNOFF OPEN on the tool rows of signoff/pending, at both levels
+     - SIGNOFF FAIL on the tool rows of signoff/pending alone, at both levels (SIGNOFF OPEN
+       on them without ``--release``, runs 29 and 30)
 
 Function, pins, outline, clock tree and macros are therefore identical in both revisions. The
 final revision is not signed off: sign-off's frozen check stops on a partition layout that
@@ -466,8 +468,9 @@ The kit has one set of extraction rules, so the three SPEF files of a level carr
 parasitics and differ only in rounding. The routed database is that of the layout tool, and
 OpenROAD cannot read it, so the level's DEF in its build folder serves OpenROAD instead. Each
 timing view is written in a session of its own, from constraints without a driver on the
-ports, so the chip's driver is counted once. Run 29 (Runs) signed off the layouts from which
-these views are written.
+ports, so the chip's driver is counted once. Release 1.0 (run 31) built these views by ``make
+views`` in the tree of its sign-off runs, from a clean checkout of commit 4a03746, and its
+layouts equal those of runs 29 and 30.
 
 Open items
 ----------

@@ -1,5 +1,5 @@
 30: the final top's power and drop measured, and the frozen partition's record renewed
-=====================================================================================
+======================================================================================
 
 Run 29's build tree was brought to commit 9be7458 by ``git pull``, which changed documents,
 runs/signoff.csv and signoff/pending and rebuilt no stage, so the layouts are those of run 29.
@@ -30,8 +30,8 @@ Results
 
 The final top now passes every check but levels, which follows the final partition's tool rows.
 Its power is 3.2 mW above the frozen top's, of which the four partitions give 2.9 mW (0.72 mW
-each at the shorter period). With the partition's 0.32%, the final revision uses 1.71% of the 3%
-drop budget on VDD.
+each at the shorter period). The final partition's own drop is not in run 29's log (run 31 gives
+0.33%), so the final revision's share of the 3% drop budget on VDD follows there.
 
 .. list-table::
    :header-rows: 1
