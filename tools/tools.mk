@@ -33,3 +33,12 @@ tools:
 	@for tool in gatesyn laypnr eqcheck poppy; do \
 		command -v $$tool >/dev/null || { echo "missing tool: $$tool"; exit 1; }; \
 	done
+
+# $(1) level, $(2) rtl files, $(3) black boxes, $(4) output folder
+synthesize_in = SYNTH_TOP=$(1) SYNTH_OUT=$(4) SYNTH_FILES="$(2)" SYNTH_BLACKBOX="$(3)" \
+	SYNTH_SDC=flow/$(1).sdc SYNTH_RESETS="$($(1)_RESETS)" THREADS=$(THREADS) \
+	gatesyn tools/synth.tcl > $(4)/synth.log 2>&1 || { tail -30 $(4)/synth.log; exit 1; }
+
+# $(1) old netlist, $(2) new netlist, $(3) output name; the compare points at which two synthesized
+# netlists of one level differ, registers paired by name and scan held off
+netlist_differences = tools/eqcheck_points $(1) $(2) $(3)
