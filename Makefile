@@ -166,7 +166,8 @@ early-port: $(BUILD)/psc_port/place.odb
 early-top: $(BUILD)/psc_top/synth.v $(PARTITION_VIEWS)
 	signoff run signoff/psc_top.toml --early $(BUILD)/psc_top/synth.v -D view=views_place --out $(BUILD)/signoff_early/psc_top
 
-CI_STEPS := tools signoff-mutants-top signoff-mutants-port signoff-bench-top signoff-bench-port place-port equiv-port early-port early-top \
+CI_STEPS := tools signoff-mutants-top signoff-mutants-port signoff-bench-top signoff-bench-port signoff-bench-fix-top \
+	signoff-bench-fix-port place-port equiv-port early-port early-top \
 	check-floorplan check-floorplan-case check-reset-rtl check-vt-case check-utilization-case check-channels-case \
 	check-clock-balance-case check-reset-case check-scan-placed check-macro-power-case check-eco-unchanged-case
 
@@ -228,10 +229,11 @@ clean:
 FORCE:
 include flow/top.mk
 include flow/eco.mk
+include flow/fix.mk
 include scripts/checks.mk
 include scripts/integration.mk
 
-# hand-off views of both revisions under build/views/REVISION/LEVEL: the routed database, GDS,
+# hand-off views of the three revisions under build/views/REVISION/LEVEL: the routed database, GDS,
 # abstract, timing views and parasitics by corner, routed netlist and the constraints of each mode;
 # a revision's partition views are those that its top was signed off with
 HANDOFF := $(BUILD)/views
@@ -271,13 +273,16 @@ $(eval $(call handoff,frozen,psc_port,$(BUILD)/psc_port,,))
 $(eval $(call handoff,frozen,psc_top,$(BUILD)/psc_top,,$(ROUTED_VIEWS)))
 $(eval $(call handoff,final,psc_port,$(ECO)/psc_port,CORE_PERIOD=$(ECO_PERIOD),))
 $(eval $(call handoff,final,psc_top,$(ECO)/psc_top,CORE_PERIOD=$(ECO_PERIOD) PARTITION_VIEWS_FINAL=$(ECO_VIEWS),$(ECO_ROUTED_VIEWS)))
+$(eval $(call handoff,fix,psc_port,$(FIX)/psc_port,CORE_PERIOD=$(ECO_PERIOD),))
+$(eval $(call handoff,fix,psc_top,$(FIX)/psc_top,CORE_PERIOD=$(ECO_PERIOD) PARTITION_VIEWS_FINAL=$(FIX_VIEWS),$(FIX_ROUTED_VIEWS)))
 
-.PHONY: views-frozen views-final
+.PHONY: views-frozen views-final views-fix
 views-frozen: $(HANDOFF_frozen)
 views-final: $(HANDOFF_final)
 views-eco: views-final
+views-fix: $(HANDOFF_fix)
 
-$(HANDOFF)/manifest.txt: $(HANDOFF_frozen) $(HANDOFF_final)
+$(HANDOFF)/manifest.txt: $(HANDOFF_frozen) $(HANDOFF_final) $(HANDOFF_fix)
 	@cd $(HANDOFF) && for file in $(patsubst $(HANDOFF)/%,%,$^); do \
 		test -s $$file || { echo "empty view: $$file"; exit 1; }; \
 		printf '%12d  %s\n' $$(stat -c %s $$file) $$file; \
@@ -285,14 +290,14 @@ $(HANDOFF)/manifest.txt: $(HANDOFF_frozen) $(HANDOFF_final)
 
 # files that no rule makes any more are removed, so the folder holds only the current views
 views: $(HANDOFF)/manifest.txt
-	rm -f $(filter-out $(HANDOFF_frozen) $(HANDOFF_final) $<,$(shell find $(HANDOFF) -type f 2>/dev/null))
+	rm -f $(filter-out $(HANDOFF_frozen) $(HANDOFF_final) $(HANDOFF_fix) $<,$(shell find $(HANDOFF) -type f 2>/dev/null))
 	find $(HANDOFF) -mindepth 1 -type d -empty -delete
 	@cat $<
 
-# both revisions from their RTL to GDS, a whole sign-off run of each level, the own checks and flat
-# timing; each revision is a chain in which the partition's run ends before its top's starts, since
-# the top's levels check reads it, and the two chains go side by side; every step runs, and any
-# failure fails the target
+# the three revisions from their RTL to GDS, a whole sign-off run of each level, the own checks and
+# flat timing; each revision is a chain in which the partition's run ends before its top's starts,
+# since the top's levels check reads it, and the three chains go side by side; every step runs, and
+# any failure fails the target
 SIGNOFF_FROZEN_STEPS := signoff-port signoff-top checks flat-timing
 SIGNOFF_LOGS := $(BUILD)/signoff_logs
 dry_run = $(findstring n,$(firstword -$(MAKEFLAGS)))
@@ -312,14 +317,16 @@ signoff_chain = failed=""; mkdir -p $(SIGNOFF_LOGS); \
 .PHONY: signoff-frozen
 signoff-frozen: backend-port backend-top
 	+@$(call signoff_chain,frozen,$(SIGNOFF_FROZEN_STEPS))
-signoff: backend-port backend-top
-	$(MAKE) --no-print-directory -k -j 2 signoff-frozen signoff-eco
+signoff: backend-port backend-top eco
+	$(MAKE) --no-print-directory -k -j 3 signoff-frozen signoff-eco signoff-fix
 
 # --record renews runs/signoff.csv, which is then committed
 SIGNOFF_ARGS ?=
+# the sign-off runs' own jobs, which leave the layouts alone
+SIGNOFF_THREADS ?= $(THREADS)
 signoff-port: backend-port
-	signoff run signoff/psc_port.toml -D tree=$(BUILD)/psc_port -j $(THREADS) $(SIGNOFF_ARGS)
+	signoff run signoff/psc_port.toml -D tree=$(BUILD)/psc_port -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS)
 # the top's run goes on after a stale partition power, which still fails the target
 signoff-top: backend-top
 	power=0; $(call macro_power,signoff/psc_top.toml,psc_port) || power=1; \
-	signoff run signoff/psc_top.toml -D tree=$(BUILD) -j $(THREADS) $(SIGNOFF_ARGS) && test $$power -eq 0
+	signoff run signoff/psc_top.toml -D tree=$(BUILD) -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) && test $$power -eq 0
