@@ -166,7 +166,7 @@ early-port: $(BUILD)/psc_port/place.odb
 early-top: $(BUILD)/psc_top/synth.v $(PARTITION_VIEWS)
 	signoff run signoff/psc_top.toml --early $(BUILD)/psc_top/synth.v -D view=views_place --out $(BUILD)/signoff_early/psc_top
 
-CI_STEPS := tools signoff-mutants-top signoff-mutants-port signoff-bench-top signoff-bench-port signoff-bench-fix-top \
+CI_STEPS := tools signoff-mutants-top signoff-mutants-port signoff-bench-top signoff-bench-port fix-inputs signoff-bench-fix-top \
 	signoff-bench-fix-port place-port equiv-port early-port early-top \
 	check-floorplan check-floorplan-case check-reset-rtl check-vt-case check-utilization-case check-channels-case \
 	check-clock-balance-case check-reset-case check-scan-placed check-macro-power-case check-eco-unchanged-case
@@ -186,10 +186,11 @@ CI_MUTANT_JOBS_PORT ?= $(call ci_share,3)
 CI_SIGNOFF_JOBS ?= $(call ci_share,5)
 CI_THREADS ?= $(shell echo $$(( $(CI_CORES) > 7 ? $(CI_CORES) / 4 : 2 )))
 
-# steps that share a build product wait for the step that makes it: the placed partition, and the
-# cell models of the simulations
+# steps that share a build product wait for the step that makes it: the placed partition, the
+# cell models of the simulations, and the fix revision's patched sources
 $(foreach step,equiv-port early-port early-top check-floorplan check-scan-placed,$(eval $(CI)/$(step).result: $(CI)/place-port.result))
 $(foreach step,check-reset-case check-scan-placed,$(eval $(CI)/$(step).result: $(CI)/check-reset-rtl.result))
+$(foreach step,signoff-bench-fix-port signoff-bench-fix-top,$(eval $(CI)/$(step).result: $(CI)/fix-inputs.result))
 
 $(CI)/%.result:
 	@start=$$(date +%s); \

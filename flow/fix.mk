@@ -8,7 +8,7 @@ FIX_VIEWS := $(FIX)/psc_port/views_final
 FIX_ROUTED_VIEWS := $(FIX_VIEWS)/psc_port.lef $(FIX_VIEWS)/psc_port_slow.lib $(FIX_VIEWS)/psc_port_fast.lib $(FIX_VIEWS)/psc_port_typical.lib
 FIX_LEFS := $(PLATFORM)/lef/*.lef
 
-.PHONY: fix-source fix-port fix-top fix fix-designs signoff-fix signoff-fix-port signoff-fix-top checks-fix flat-timing-fix \
+.PHONY: fix-source fix-inputs fix-port fix-top fix fix-designs signoff-fix signoff-fix-port signoff-fix-top checks-fix flat-timing-fix \
 	check-macro-power-fix check-fix-removed
 
 $(FIX)/psc_port $(FIX)/psc_top:
@@ -25,6 +25,7 @@ $(FIX_SOURCE)/.applied: $(FIX)/src.sig
 	for patch in $(FIX_PATCHES); do patch -s -p1 -d $(FIX_SOURCE) < $$patch || exit 1; done
 	touch $@
 fix-source: $(FIX_SOURCE)/.applied
+fix-inputs: fix-source fix-designs
 
 # the fix revision's design descriptions follow the frozen ones, with the patched copy's files
 designs/%_fix.json: designs/%.json scripts/eco_design.py
