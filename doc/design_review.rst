@@ -5,9 +5,12 @@ The plan was reviewed against the requirements before design work, by working co
 cases through it. Findings R1 to R12 come from the review of the first plan and S1 to S5
 from the review of the plan with those fixes. T1 to T3 are faults that the testbench found
 after RTL freeze, where the plan's budgets had left a case out, and they were reviewed and
-fixed in the same way. Every finding was fixed in the plan and is covered by a test or a
-run. The result column gives the outcome of the sign-off runs of Runs, record 29, whose
-testbench runs on the RTL of the commit that the README names. No finding is a listed miss.
+fixed in the same way. E1 to E4 come from the review of the plan for the functional ECO
+revision after release 1.0, and F1 and F2 are the two cases that it was made for. Every
+finding was fixed in the plan and is covered by a test or a run. The result column of R1 to
+T3 gives the outcome of the sign-off runs of Runs, record 29, whose testbench runs on the
+RTL of the commit that the README names, and that of E1 to F2 names its run. No finding is a
+listed miss.
 The protocol models are described in Protocol models.
 
 .. list-table::
@@ -181,3 +184,60 @@ The protocol models are described in Protocol models.
        and a deadline already reached waits for the next tick (Interface, Timers).
      - bench test=timers (31 armings queued at a tick, interval written after it)
      - bench timers passes
+   * - E1
+     - Every design description already lists twelve bench runs, the most that sign-off
+       allows, and they take 34 to 40 s of the 40 s. A new timer run and a new link run make
+       fourteen, and the design check fails in every configuration that carries them.
+     - serious
+     - The directed sequences join existing runs, the timer case ``timers`` and the link case
+       ``fill``, and each revision's bench time is measured.
+     - design and bench checks of every configuration; bench time in Runs, record 33
+     - see Runs, record 33
+   * - E2
+     - The bench may not reach inside the design, and the only effect at the pins is
+       ``tm_ready`` falling past the link queue's bound, so a run that queues four link writes
+       passes exactly as one that queues six. The test in the released bench would also
+       change the released revisions.
+     - serious
+     - Both directed sequences are patches under ``eco/`` for the fix revision alone, and the
+       depth reached is shown by a probe in a simulation of the project's own (``make
+       check-link-depth``).
+     - probe figure of the largest link-queue depth; bench on the fix revision
+     - see Runs, record 32
+   * - E3
+     - The timer fault is reachable at the real frame period: with ``FRAME_PERIOD`` at 96,250
+       and ``INTERVAL_DOZE`` at 16, ONU 95 armed in frame F stays pending through two ticks
+       while ONUs 0 to 4 are re-armed every cycle, and an ``INTERVAL_DOZE`` write of 1 in F+1
+       makes it expire 14 frames early. A ``FRAME_PERIOD`` floor alone would not protect A0.
+     - serious
+     - The A0 erratum states both conditions, and the fix chooses the armings that a tick
+       found pending ahead of newer ones, which bounds the wait at 5 x ``ONUS`` + 5 cycles
+       (Specification, Partition units). The directed test is built on the re-arming stream.
+     - bench test=timers on the released RTL and on the fix revision
+     - fails on the released RTL, passes on the fix revision (Runs, record 32)
+   * - E4
+     - The top's GDS merges the partition's GDS, its levels check needs the partition's run on
+       the same GDS and RTL, and its partition power must equal that run's within 0.005 mW.
+       A top left as B0 would hand off the unfixed partition and fail make.
+     - serious
+     - The top gets its own fix build every time: the GDS merged again with the fixed
+       partition, new views, and the fixed partition's power and report. Only its DEF stays
+       B0's.
+     - ``psc_top_fix`` sign-off run; views of the fix revision
+     - see Runs, record 33
+   * - F1
+     - An arming that waits through two ticks behind a stream of lower-index re-armings is
+       taken as one of the later frame, so it expires early after a lowered interval and late
+       otherwise (Integration notes, Erratum of revision A0).
+     - serious
+     - The fix revision's arming order, above; A0 tapes out with the erratum.
+     - bench test=timers (re-arming stream across two ticks)
+     - as E3
+   * - F2
+     - The link write queue's bound of six entries for frames of 64 bytes and more was argued
+       but never reached; the bench had queued at most four.
+     - moderate
+     - A directed sequence drives the queue to its stated worst case, and a probe reports the
+       depth reached.
+     - bench test=fill on the fix revision; ``make check-link-depth``
+     - see Runs, record 32

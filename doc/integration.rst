@@ -417,6 +417,57 @@ final revision is not signed off: sign-off's frozen check stops on a partition l
 equals its start, and the goal on the cells that the ECO added or moved and the final top's
 levels check follow from it (README, Status).
 
+Erratum of revision A0
+----------------------
+
+In the frozen and final revisions the timer engine writes one arming to the timer table every
+5 cycles and always takes the lowest pending ONU index first. An arming is made on entry to a
+low-power state, on a Sleep_Request to an ONU already in a low-power state, on a forced wake
+and on each expiry in an alerted state. Interface, Timers gives an arming made in frame F with
+interval I the deadline F + I.
+
+The fault occurs when an arming is still pending at the tick that ends frame F + 1, which
+needs a lower-index arming or an access to an ONU's own interval to be waiting at every choice
+that the engine makes between the tick that ends frame F and the next one. Two cases reach it:
+
+- Armings of lower-index ONUs of the same port arrive at one every 5 cycles or faster for a
+  whole frame, for example Sleep_Requests to ONUs already in a low-power state sent one a
+  cycle. This case does not depend on ``FRAME_PERIOD``.
+- ``FRAME_PERIOD`` is near its minimum of 512 cycles, and a burst of about ``ONUS`` armings is
+  pending at a tick, followed within the next frame by a few more armings of lower-index ONUs
+  or by own-interval accesses.
+
+The arming is then taken as one of frame F + 1, with the interval I' in force at the tick that
+ends frame F + 1, and the ONU expires:
+
+- one frame late if the interval was not changed;
+- I - I' - 1 frames early if the port's interval was lowered by a write that ended in frame
+  F + 1 (14 frames early with ``INTERVAL_DOZE`` written from 16 to 1);
+- I' - I + 1 frames late if it was raised.
+
+Each further tick that the arming waits across adds one frame in the same way. A write of the
+ONU's own interval waits for the ONU's pending arming, so only the port's ``INTERVAL_DOZE``,
+``INTERVAL_SLEEP``, ``INTERVAL_WATCH`` and ``INTERVAL_ALERTED`` can shorten the period.
+
+A system with revision A0 avoids the fault when no arming can wait across two ticks. The
+engine is busy throughout such a frame, so it is enough that, for each port and over any two
+consecutive frames, 5 cycles for each arming and 9 cycles for each own-interval access stay
+under ``FRAME_PERIOD`` less 10 cycles. The system must keep to these rules:
+
+- The PLOAM processor must not pass Sleep_Requests to one port faster than one in every 10
+  core cycles on average over two frames, about 9,600 a frame at the frame period of 96,250
+  cycles.
+- A ``FRAME_PERIOD`` below 5 cycles times the armings of two frames, such as a test setting
+  near 512, must be used only where no burst of armings is sent.
+- A port's interval must not be lowered while a large burst of armings is in progress,
+  because that turns a late expiry into an early one.
+
+The fix revision (B0 with the functional ECO) chooses the armings that a tick found pending
+ahead of newer ones, so none waits past the next tick at any ``FRAME_PERIOD`` of 650 or more,
+and at 512 to 649 while no own-interval access is made in the first 500 cycles of a frame
+(Specification, Partition units). The testbench's ``timers`` run shows the fault on the
+released RTL and its absence on the fix revision (Runs, record 32).
+
 Hand-off views
 --------------
 

@@ -422,8 +422,8 @@ interval is the port's ``INTERVAL_ALERTED``. An arming takes the interval in for
 is made. A write of one of these intervals, or of an ONU's own interval, applies to every
 arming made after the write ends. An arming made while the write is under way, or earlier in
 the same frame, may take either value. A write that ends in a later frame than the arming
-does not apply to it, even when the arming is still waiting for the timer table at the tick
-that ends its frame.
+does not apply to it, however many ticks pass while the arming waits for the timer table.
+Revision A0 breaks this rule in the case of Integration notes, Erratum of revision A0.
 
 Expiries of one tick are applied one per cycle, ONUs that hold cells first, then in
 increasing ONU index within each group. An expiry waits while the port's event log

@@ -103,8 +103,23 @@ expires at that tick. The scan sets no due flag from an entry that an arming or
 disarming of its ONU has overtaken (an arming still pending, or one made between the
 row's read and its compare); in a cycle in which both write the flag, the arming wins. The timer
 engine writes one arming to the table every five cycles at most, so a burst of armings can
-still be waiting at the tick. An arming of the frame before that is still pending or being
-written at the tick is then made due at once when its interval is one frame. Beside the
+still be waiting at the tick. The engine chooses its next operation a cycle ahead, in this
+order: an access to an ONU's own interval, then an arming that the last tick found pending,
+then any other pending arming, lowest ONU index first within each class. An arming pending at
+a tick belongs to the frame before, and its deadline counts from that frame with the
+intervals held at that tick, so it must be written before the next tick. At the tick an
+arming in flight goes back to pending, and an own-interval access that is under way or chosen
+ends within 4 cycles. Each later choice takes an arming of the frame before while one is
+pending, and each arming holds the engine for 5 cycles, so the last of at most ``ONUS`` of
+them is written within 5 x ``ONUS`` + 5 cycles of the tick, 485 cycles at 96 ONUs against the
+shortest ``FRAME_PERIOD`` of 512. Own-interval accesses keep their place, because a core
+register answers with 3 to 5 wait states (Interface, Registers). Each holds the engine for at
+most 9 cycles, and a port takes at most one every 5 ``pclk`` cycles (38 core cycles at
+770 MHz), so with such accesses back to back the wait W satisfies W = 485 + 9 (W / 38 + 1),
+which gives at most 647 cycles. A ``FRAME_PERIOD`` of 650 or more therefore keeps every
+arming inside its own frame and the next. The frozen and final revisions choose the lowest
+pending arming alone, whatever its frame (Integration notes, Erratum of revision A0). An arming of the frame before that is still
+pending or being written at the tick is made due at once when its interval is one frame. Beside the
 pending-arm bitmap each ONU keeps two flags, own interval set and own interval equal to
 one, so that this is decided without reading the table; the engine then writes the tick's
 frame as that arming's deadline and sets no second due flag. At
@@ -471,6 +486,74 @@ equivalent to the frozen routed netlist, its frozen table holds ports, logic, cl
 placement, pins and outline to the frozen layout, and its goal holds the cells added or
 moved to at most 4% of the level's placed cells. A goal on ``period_ns`` holds each of them to
 its own period of at most 1.25 ns, beside the mode's ``CORE_PERIOD``.
+
+Functional ECO
+--------------
+
+Release 1.0 delivers the frozen layouts at 1.2987 ns (A0) and the timing ECO at 1.25 ns
+(B0). Two cases of the timer and the link RAM were found after release, and a third revision,
+the fix revision, takes the timer's mended arming order into B0 as a functional ECO. A0 tapes
+out as released, with the erratum of the integration notes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - revision
+     - configurations
+     - start
+     - period
+     - proved equal to
+   * - frozen (A0)
+     - ``psc_port``, ``psc_top``
+     - RTL
+     - 1.2987 ns
+     - RTL
+   * - final (B0)
+     - ``psc_port_eco``, ``psc_top_eco``
+     - frozen routed layouts
+     - 1.25 ns
+     - frozen routed netlist
+   * - fix (B0 with the functional ECO)
+     - ``psc_port_fix``, ``psc_top_fix``
+     - final routed layouts
+     - 1.25 ns
+     - the patched RTL, synthesized
+
+The released RTL, testbench and flow scripts stay as released, so that make rebuilds A0 and B0
+with their released figures. The RTL change and the testbench's two directed sequences are the
+patches under ``eco/``, which make applies to a copy of the sources (``build/fix/src``). The
+fix revision's design descriptions name the copy's files and are written from the frozen ones
+by ``scripts/eco_design.py``.
+
+No tool computes a functional patch, so the ECO is built from two netlists (``flow/fix.mk``).
+The patched RTL is synthesized with the frozen revision's script and constraints, and a sweep
+of every compare point of the frozen and the patched synthesized netlists, registers paired by
+name, lists the points whose function changed. For each of them ``flow/fix_cones.py`` copies
+the patched netlist's fan-in cone, cell for cell, back to registers, macros and ports, which
+keep their names in both netlists, and lists the final layout's cells that fed only the old
+cones. ``flow/fix.tcl`` then works on the final revision's routed partition. It removes those
+cells, adds the new cones with their nets, and rewires the changed points. Each new cell starts
+at the mean place of what it connects to and is legalized into free sites with every old cell
+locked, so no cell of the final layout moves. The repair of slew, setup (an aim of 50 ps, as
+in the timing ECO) and hold (a margin of 20 ps over both corners) may size and buffer only the
+new cells and the nets that the patch touched. The router wires the changed nets
+incrementally, and the fillers are placed again. The same final checks, GDS and views as for
+the other revisions follow. No register is added, so the scan chains and the clock tree are
+unchanged, and the own scan shift and clock balance checks run again on the fixed layout.
+
+The fix configurations hold the fix revision to the locked limits of its level at 1.25 ns
+(a goal on ``period_ns``), to at most 4% of the level's instances added or moved (a goal on
+``eco_change_pct``), and to equivalence with the synthesized netlist of the patched RTL. Their
+frozen table starts from the frozen (A0) routed layout of the level, which the final revision
+left unchanged in the partition. The partition keeps ports, clock tree, placement, pins, pin
+order and outline. Logic and netlist are left out, because the change is a change of function.
+The cells that the ECO removes stand in ``signoff/psc_port_fix.removed.toml``, which
+``scripts/fix_removed.py`` writes from the ECO's list and ``make check-fix-removed`` compares
+with it, so that placement still fails on any other cell that moves or goes. The top's layout
+is the final revision's, so its frozen table keeps all seven kinds. Its GDS is merged again
+with the fixed partition, its views are written again with the fixed partition's timing views,
+and its power counts each partition at the fixed partition's own run (``make
+check-macro-power-fix``).
 
 Status
 ------

@@ -495,6 +495,31 @@ itself. It was seen to fail on a partition whose ready was forced low for four c
 4,096, first in cycle 8198 of the workload with "tm_ready low for port 1 with 13 of its cells
 in use".
 
+Fix revision
+------------
+
+The fix revision's bench is the released bench with the patches under ``eco/``, and the
+released revisions keep the bench as released. ``eco/01-timer-test.patch`` adds one phase at
+the end of ``+test=timers +seed=4``. On port 0, ONUs 0 to 4 are put in LowPowerSleep and sent
+Sleep_Request(Sleep) one a cycle, from 20 cycles after a tick until 10 cycles after the second
+tick, so that a lower-index arming is pending at every choice of the timer engine. ONU
+``ONUS``-1 enters LowPowerDoze with ``INTERVAL_DOZE`` at 4 early in the first of the two
+frames, and ``INTERVAL_DOZE`` is written to 1 forty cycles after the first tick. The ONU must
+expire at the tick at which the frame count reaches its arming frame plus 4, which its wake-up
+grant shows, and the model must keep every ONU of the stream checked. The phase adds 4,144
+cycles to the run's 49,098. ``eco/03-bench-speed.patch`` ties the scan inputs low at the
+instance and lets the model's grant lookup search from the newest state, which takes 4.5% of
+the instructions from every run and leaves every log line but that of ``$finish`` as it was.
+
+On the released RTL the phase fails ("port 0 ONU 95: arming of frame 82 left waiting across
+two ticks expired at frame count 84, deadline frame 86"): the arming, made in frame 82 with an
+interval of 4, waited behind the stream through the ticks that ended frames 82 and 83 and was
+taken as one of frame 83 with the interval of 1. On the fix revision the ONU's wake-up grant
+comes 10 cycles after the tick at which the frame count reaches 86, and the run passes. Only the
+early case is checked directly. The late case, in which the interval is not lowered, is left
+to the rule of Interface, Timers that one of more than 64 armings in a frame may expire a frame
+later, and the streamed ONUs 0 to 4 are checked only within that window.
+
 Open misses
 -----------
 
