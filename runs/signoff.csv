@@ -88,3 +88,22 @@ psc_top_eco,setup_slack_ns,0.068222
 psc_top_eco,synth_cells,21082
 psc_top_eco,timed_endpoints,14034
 psc_top_eco,wire_length_um,320304
+psc_top_fix,bench_egress_rate,1
+psc_top_fix,bench_grant_latency,3
+psc_top_fix,bench_grant_rate,1
+psc_top_fix,bench_ingress_rate,1
+psc_top_fix,bench_wake_latency,8
+psc_top_fix,cell_area_um2,2631.7
+psc_top_fix,core_area_um2,118791
+psc_top_fix,die_area_um2,122897
+psc_top_fix,eco_change_pct,0
+psc_top_fix,excepted_endpoints,332
+psc_top_fix,exceptions,7
+psc_top_fix,hold_slack_ns,0.019473
+psc_top_fix,max_delays_ns,1.25
+psc_top_fix,period_ns,1.25
+psc_top_fix,power_mw,122.979
+psc_top_fix,setup_slack_ns,0.068222
+psc_top_fix,synth_cells,9287
+psc_top_fix,timed_endpoints,14034
+psc_top_fix,wire_length_um,320304
