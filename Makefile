@@ -233,6 +233,7 @@ include flow/eco.mk
 include flow/fix.mk
 include scripts/checks.mk
 include scripts/link_depth.mk
+include scripts/ops_room.mk
 include scripts/integration.mk
 
 # hand-off views of the three revisions under build/views/REVISION/LEVEL: the routed database, GDS,

@@ -1,0 +1,25 @@
+# the ready of the ingress under pairs of 72-byte frames on port 3, one of each pair held for a
+# dozing ONU, which Interface allows to fall only for frames shorter than 64 bytes; the case is
+# a test added to a copy of the bench of OPS_TREE, by default the fix revision's patched copy
+OPS_TREE ?= $(FIX_SOURCE)
+OPS_ROOM ?= $(BUILD)/ops_room
+
+.PHONY: check-ops-room check-ops-room-good
+
+# $(1) folder, $(2) tree, $(3) test of the patched bench
+ops_room_run = rm -rf $(1) && mkdir -p $(1)/tb && cp $(2)/tb/psc_tb.sv $(1)/tb/ && \
+	patch -s -p1 -d $(1) < tests/ops_room/ops_room.patch && \
+	$(call simulate,$(1)/sim.log,psc_tb,$(CHECKS)/cells.v $(wildcard $(2)/sim/sram/*.v) \
+	$(filter-out %/tb/psc_tb.sv,$(call link_files,$(2))) $(1)/tb/psc_tb.sv +test=$(3) +seed=3)
+
+# a run passes with the bench's pass and no fall of the ready; a run without a verdict fails
+ops_room_judge = status=$$?; grep -E '^BENCH (PASS|FAIL)' $(1)/sim.log || echo "$@: no verdict in $(1)/sim.log"; \
+	grep -m 1 '^ERROR.*tm_ready low' $(1)/sim.log; \
+	test $$status -eq 0 && grep -q '^BENCH PASS' $(1)/sim.log && ! grep -q 'tm_ready low' $(1)/sim.log
+
+check-ops-room: $(CHECKS)/cells.v fix-source
+	@$(call ops_room_run,$(OPS_ROOM),$(OPS_TREE),ops_room); $(call ops_room_judge,$(OPS_ROOM))
+
+# the same sequence without the held frames
+check-ops-room-good: $(CHECKS)/cells.v fix-source
+	@$(call ops_room_run,$(OPS_ROOM)_good,$(OPS_TREE),ops_room_awake); $(call ops_room_judge,$(OPS_ROOM)_good)
