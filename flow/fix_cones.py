@@ -122,10 +122,17 @@ def main():
     old = Netlist(args.old, directions)
     new = Netlist(args.new, directions)
 
+    # the sweep names each point that differs among its reasons; the diagnosis after it has a time
+    # budget and may list fewer, so it is not read
     report = json.load(open(args.points))
-    diagnosis = report.get('diagnosis') or {}
-    points = [d['candidate'] for d in diagnosis.get('failing', [])]
-    # the sweep's verdict gives the count of points that differ and of those left undecided
+    points = []
+    for reason in report.get('reasons', []):
+        for item in reason.get('objects', []):
+            kind, _, point = item.partition(' ')
+            if kind == 'differs':
+                points.append(point)
+            else:
+                raise SystemExit('%s: a compare point is left %s: %s' % (args.points, kind, point))
     counts = re.search(r'(\d+) compare points seem to differ and (\d+) are not decided', report.get('why') or '')
     if not counts or int(counts.group(2)) != 0 or int(counts.group(1)) != len(points) or not points:
         raise SystemExit('%s: no complete list of differing points (%s)' % (args.points, report.get('why')))
