@@ -4,9 +4,11 @@ Integration notes
 ``psc_top`` is a hardened block of 801.36 x 153.36 um for the 16-port OLT, which places four
 of them. The four partitions ``u_port0`` to ``u_port3`` stand in a row along the south edge,
 west to east, with 8.208 um channels between them and a band of port buffers south of them.
-The top's logic and its three SRAMs lie in a strip along the north edge. Two revisions of
-the same layout are delivered, the frozen one at 1.2987 ns (770 MHz) and the final one at
-1.25 ns (800 MHz) after the timing ECO, and the chip takes the one that its stepping needs.
+The top's logic and its three SRAMs lie in a strip along the north edge. Three revisions of
+the same floorplan are built: the frozen one at 1.2987 ns (770 MHz), which the A0 stepping
+tapes out with the erratum below, the final one at 1.25 ns (800 MHz) after the timing ECO,
+and the fix revision, the final one after a functional ECO of the timer's arming order, which
+is the 800 MHz database for B0 to tape out.
 
 .. image:: images/psc_top.png
    :width: 700
@@ -412,10 +414,40 @@ check found no change of ports, logic, clock tree, placement, pins or outline at
      - SIGNOFF FAIL on the tool rows of signoff/pending alone, at both levels (SIGNOFF OPEN
        on them without ``--release``, runs 29 and 30)
 
-Function, pins, outline, clock tree and macros are therefore identical in both revisions. The
-final revision is not signed off: sign-off's frozen check stops on a partition layout that
-equals its start, and the goal on the cells that the ECO added or moved and the final top's
-levels check follow from it (README, Status).
+Function, pins, outline, clock tree and macros are therefore identical in the frozen and final
+revisions. The final revision is not signed off: sign-off's frozen check stops on a partition
+layout that equals its start, and the goal on the cells that the ECO added or moved and the
+final top's levels check follow from it (README, Status).
+
+The fix revision is the one to tape out at 800 MHz. It differs from the final revision in the
+partition alone: the timer engine chooses the armings that a tick found pending ahead of
+newer ones (Erratum of revision A0), which changes the next state of ``next_onu`` in
+``u_timer_scan`` and nothing else. The ECO added 498 cells in free sites and removed 127, moved
+no cell and added no register, so pins, outline, macros, scan chains and the clock tree are
+those of the final revision, and the partition's abstract keeps every pin. The top's layout is
+the final revision's, with its GDS merged again with the fixed partition and its views written
+again on the fixed partition's timing views (Specification, Functional ECO).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (sign-off, 1.25 ns)
+     - final partition
+     - fix partition
+   * - setup at SS
+     - +103.1 ps
+     - +86.1 ps
+   * - hold at FF
+     - +19.5 ps
+     - +19.5 ps
+   * - power at the workload (TT)
+     - 27.62 mW
+     - 27.62 mW
+   * - placed cells
+     - 44,494
+     - 44,865
+
+The fix partition's figures are those of Runs, record 32.
 
 Erratum of revision A0
 ----------------------
@@ -471,8 +503,9 @@ released RTL and its absence on the fix revision (Runs, record 32).
 Hand-off views
 --------------
 
-``make views`` writes both revisions under ``build/views/REVISION/LEVEL/``, with REVISION
-``frozen`` (1.2987 ns) or ``final`` (1.25 ns) and LEVEL ``psc_port`` or ``psc_top``, and lists
+``make views`` writes the three revisions under ``build/views/REVISION/LEVEL/``, with REVISION
+``frozen`` (1.2987 ns), ``final`` (1.25 ns) or ``fix`` (1.25 ns, the one to tape out at 800
+MHz) and LEVEL ``psc_port`` or ``psc_top``, and lists
 every file with its size in ``build/views/manifest.txt``. Each file is copied from the build
 tree by a make rule of its own, so a changed layout renews exactly the views that depend on it.
 The partition's views of each revision are those that the top of the same revision was signed
@@ -487,11 +520,11 @@ off with.
      - judged by
    * - routed database
      - ``LEVEL.odb``
-     - ``make backend-port``, ``make backend-top``, ``make eco``
+     - ``make backend-port``, ``make backend-top``, ``make eco``, ``make fix``
      - every layout check of the level's sign-off run
    * - layout
      - ``LEVEL.gds``, with the partitions as instances of their own GDS at the top
-     - ``make gds-port``, ``make backend-top``, ``make eco``
+     - ``make gds-port``, ``make backend-top``, ``make eco``, ``make fix``
      - sign-off drc and lvs
    * - abstract
      - ``LEVEL.lef``
@@ -529,7 +562,12 @@ Open items
 These items of the README bear on integration.
 
 - The final revision is not signed off, because sign-off's frozen check does not judge the
-  unchanged partition (Revisions).
+  unchanged partition (Revisions). The fix revision, which replaces it for B0, has its own
+  sign-off configurations.
+- Revision A0 carries the timer erratum (Erratum of revision A0).
+- The ingress lowers ``tm_ready`` for frames of 64 bytes and more in one case of held frames,
+  in every revision (Test plan, Open misses). The shared ``tm_`` bus then waits for all four
+  ports for a few cycles.
 - Hold at the partitions' south-edge inputs is the top's thinnest margin at the fast corner
   (Budgets at the pins).
 - The SRAMs have no layout, and their timing and power rest on typical-only views, so every

@@ -240,6 +240,18 @@ wake before it just ahead of them: the queue then holds 5 writes. The three pend
 appends raise that to 6, which is the bound on the queue for frames of 64 bytes and more,
 mixed lengths and wakes included.
 
+The bound rests on this argument. The fix revision's ``fill`` run drives the queue with the
+ingress at one word a cycle: 72-byte frames for awake ONUs go to port 3 behind a 40-cycle
+framer stall, so the global reader keeps a backlog and every frame end writes two link
+entries in one cycle, and eight dozing ONUs with held frames are woken one after another, 5
+idle cycles apart, so that their first-cell reads go ahead of the queued writes. A simulation
+outside the testbench binds a probe to each port's link write queue and reports the largest
+depth (``make check-link-depth``). The run reaches three queued writes, and ``tm_ready`` stays
+high. No run reaches six, because the worst case also needs chain appends of held frames in
+the cycles of a wake's reads, and every stimulus tried that puts held 72-byte frames between
+the awake ones first lowers the ready through the ingress operation queue (Test plan, Open
+misses). Above three writes the bound therefore stands on the argument alone.
+
 The port keeps its ready while at most ``LINK_LIMIT`` writes wait, so with frames of 64
 bytes and more the link RAM never lowers it, and a wake's reads are never held back.
 Shorter frames can pass the limit. Past it no read is granted, so the queue drains a write

@@ -138,8 +138,11 @@ offset that the seed sets, against ``clk`` at ``+period_ns``.
        enough to fill the port under full-rate traffic; the cells beyond the cap are what keeps
        awake traffic moving (counterexample C9); 96 one-word frames of a dozing ONU back to
        back, two queue-table operations each, which fill the port's queue of ingress operations
-       to its eight entries before the ready falls
-     - R3, R4
+       to its eight entries before the ready falls; in the fix revision's bench, on port 3,
+       72-byte frames for awake ONUs at one word a cycle behind a framer stall, with eight dozing
+       ONUs woken one after another, so that link writes queue behind their first-cell reads,
+       the ingress check armed
+     - R3, R4, F2
    * - ``+test=timers +seed=4``
      - one-frame deadlines on every port armed at cycle 300 of a 600-cycle frame, after the scan
        has passed their row, and late in it; a re-arm after the scan; ``FRAME_PERIOD``
@@ -157,8 +160,9 @@ offset that the seed sets, against ``clk`` at ``+period_ns``.
        for ONU 40 and a last register request that carries a 1: ONU 18 is the tick's only
        expiry, placed by its wake-up grant, and ONU 40 expires a frame later; then 31 armings
        still queued at a tick with ``INTERVAL_DOZE`` written from 2 to 1 just after it, each
-       judged by the model against the two frames in force at its arming
-     - R1, R5, R9
+       judged by the model against the two frames in force at its arming; in the fix revision's
+       bench, an arming that waits across two ticks behind a re-arming stream (Fix revision)
+     - R1, R5, R9, F1
    * - ``+test=pm +seed=5``
      - every row of the power-management table, including bad requests, a request in the
        cycle after an alerted ONU is woken, ``PM_EN`` cleared and set with low-power and
@@ -520,9 +524,31 @@ early case is checked directly. The late case, in which the interval is not lowe
 to the rule of Interface, Timers that one of more than 64 armings in a frame may expire a frame
 later, and the streamed ONUs 0 to 4 are checked only within that window.
 
+The testbench cannot see the link write queue. ``make check-link-depth`` runs the fix
+revision's fill run in the simulator with a probe bound into each port's hold buffer and
+prints each port's largest depth. It fails when a port passes ``LINK_BOUND`` (6) or a port
+does not report, and ``LINK_TREE`` names the tree simulated. ``make check-link-depth-case``
+runs it against a bound of 2, which port 3 passes, and expects that failure.
+
 Open misses
 -----------
 
-No run fails. The weaknesses of the bench are the survivors above, the link case above, which
-no run of the present bench reaches, and the scan simulation, which checks shift only.
+No run of the sign-off bench fails. One case of the project's own fails and is listed in
+signoff/pending. The ingress lowers ``tm_ready`` for frames of 64 bytes and more when a held
+frame's tail update and the next frame's count queue behind an operation that holds the queue
+table, which takes the queue of ingress operations past its room. ``make check-ops-room`` runs
+the case on a copy of the fix revision's bench, 16 pairs of 72-byte frames on port 3 at one word
+a cycle with one frame of each pair held for one of four dozing ONUs, and fails in cycle 4221
+with 22 of port 3's cells in use ("tm_ready low for port 3 with 22 of its cells in use").
+Interface allows a fall only for frames shorter than 64 bytes. The released RTL fails in the
+same cycle, and the same sequence without the held frames passes (``make check-ops-room-good``).
+The case stays out of the twelve sign-off runs, because every configuration would then fail on
+it, and it was found while the link write queue was driven towards its bound.
+
+The link write queue reaches three entries in the fix revision's fill run (``make
+check-link-depth``), against the bound of six that Specification, Memories argues. On the hold
+buffer before the link queue was mended, whose room failed once two writes waited, the same run
+fails the ingress check ("tm_ready low for port 3 with 31 of its cells in use" in cycle 13596).
+The other weaknesses of the bench are the survivors above, the workload's link case above, and
+the scan simulation, which checks shift only.
 
