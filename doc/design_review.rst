@@ -10,7 +10,7 @@ revision after release 1.0, and F1 and F2 are the two cases that it was made for
 finding was fixed in the plan and is covered by a test or a run. The result column of R1 to
 T3 gives the outcome of the sign-off runs of Runs, record 29, whose testbench runs on the
 RTL of the commit that the README names, and that of E1 to F2 names its run. No finding is a
-listed miss.
+listed miss, but F2 is covered only up to three of the six queued writes.
 The protocol models are described in Protocol models.
 
 .. list-table::
@@ -192,7 +192,8 @@ The protocol models are described in Protocol models.
      - The directed sequences join existing runs, the timer case ``timers`` and the link case
        ``fill``, and each revision's bench time is measured.
      - design and bench checks of every configuration; bench time in Runs, record 33
-     - see Runs, record 33
+     - every configuration passes its design and bench checks with twelve runs, which took 35.1
+       to 38.8 s in release 1.1
    * - E2
      - The bench may not reach inside the design, and the only effect at the pins is
        ``tm_ready`` falling past the link queue's bound, so a run that queues four link writes
@@ -203,7 +204,8 @@ The protocol models are described in Protocol models.
        depth reached is shown by a probe in a simulation of the project's own (``make
        check-link-depth``).
      - probe figure of the largest link-queue depth; bench on the fix revision
-     - see Runs, record 32
+     - the released bench is unchanged; the fix revision's fill run passes and reaches three
+       queued writes on port 3
    * - E3
      - The timer fault is reachable at the real frame period: with ``FRAME_PERIOD`` at 96,250
        and ``INTERVAL_DOZE`` at 16, ONU 95 armed in frame F stays pending through two ticks
@@ -224,7 +226,8 @@ The protocol models are described in Protocol models.
        partition, new views, and the fixed partition's power and report. Only its DEF stays
        B0's.
      - ``psc_top_fix`` sign-off run; views of the fix revision
-     - see Runs, record 33
+     - ``psc_top_fix`` SIGNOFF PASS at the release bars, and ``make views`` writes its 24 views
+       (Runs, record 33)
    * - F1
      - An arming that waits through two ticks behind a stream of lower-index re-armings is
        taken as one of the later frame, so it expires early after a lowered interval and late
@@ -240,4 +243,6 @@ The protocol models are described in Protocol models.
      - A directed sequence drives the queue to its stated worst case, and a probe reports the
        depth reached.
      - bench test=fill on the fix revision; ``make check-link-depth``
-     - see Runs, record 32
+     - three queued writes reached, not six; above three the bound rests on the argument of
+       Specification, Memories, and the stimulus that went further met the ingress miss of Test
+       plan, Open misses

@@ -150,7 +150,9 @@ South-edge registers. The top adds no register between the ``frP_``, ``dbaP_`` a
 pins and the partition's pins, so that the grant latency stays within 6 cycles. Each of these
 pins passes one port buffer, and the partition behind it keeps the rest of the period. The
 chip must therefore register these signals within the budgets above, close to the south edge
-in front of the partition of the same port. Their hold margin inside the block is +20.0 ps at the fast corner in both revisions (``dba3_grant[31]`` to ``u_port3``, run 29),
+in front of the partition of the same port. Their hold margin inside the block is +20.0 ps at the fast corner in the frozen and final
+revisions (``dba3_grant[31]`` to ``u_port3``, run 29), and the fix top's worst hold is +19.5 ps
+(run 33),
 so the chip's clock at these registers must not arrive earlier than the block's mean arrival,
 or the chip must add hold delay on its side.
 
@@ -261,7 +263,8 @@ Every register except the synchronizers' first stages is a scan flop. The partit
 chains, and chain k of the top runs through the top's own segment and then chain k of
 ``u_port0`` to ``u_port3``. Chain 8 holds the APB domain on ``pclk``. The chains are stitched by
 location after the first global placement (flow/scan_chains.tcl). The lengths below are those
-that ``make check-scan`` traced in the routed netlists of both revisions.
+that ``make check-scan`` traced in the routed netlists of every revision; the fix revision's
+ECO adds no register, so its chains are the same (run 33).
 
 .. list-table::
    :header-rows: 1
@@ -552,9 +555,9 @@ The kit has one set of extraction rules, so the three SPEF files of a level carr
 parasitics and differ only in rounding. The routed database is that of the layout tool, and
 OpenROAD cannot read it, so the level's DEF in its build folder serves OpenROAD instead. Each
 timing view is written in a session of its own, from constraints without a driver on the
-ports, so the chip's driver is counted once. Release 1.0 (run 31) built these views by ``make
-views`` in the tree of its sign-off runs, from a clean checkout of commit 4a03746, and its
-layouts equal those of runs 29 and 30.
+ports, so the chip's driver is counted once. Release 1.1 (Runs, record 33) built these views
+by ``make views`` in the tree of its sign-off runs, from a clean checkout of commit 74e2f7d,
+72 files, and its frozen and final layouts equal those of release 1.0 (run 31) byte for byte.
 
 Open items
 ----------

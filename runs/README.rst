@@ -561,10 +561,88 @@ tracks, and DRC is the router's violation count.
      - 0
      - 79,466
      - 9,287
+   * - `32 <32_functional_eco.rst>`_
+     - psc_port
+     - fix revision: functional ECO on the final partition, whole sign-off at 1.25 ns, SIGNOFF PASS
+     - 1250
+     - +86.1 (sign-off, SS)
+     - 0
+     - +19.5 (sign-off, FF)
+     - 0
+     - 0
+     - 9,788
+     - 37,688
+   * - `33 <33_release_1_1.rst>`_
+     - psc_port
+     - release 1.1, ``--release`` at 1.2987 ns, SIGNOFF PASS
+     - 1298.7
+     - +151.8 (sign-off, SS)
+     - 0
+     - +19.5 (sign-off, FF)
+     - 0
+     - 0
+     - 9,757
+     - 37,551
+   * - `33 <33_release_1_1.rst>`_
+     - psc_top
+     - release 1.1, ``--release`` at 1.2987 ns, SIGNOFF PASS
+     - 1298.7
+     - +90.1 (sign-off, SS)
+     - 0
+     - +20.0 (sign-off, FF)
+     - 0
+     - 0
+     - 79,466
+     - 9,287
+   * - `33 <33_release_1_1.rst>`_
+     - psc_port
+     - release 1.1, ``--release`` at 1.25 ns, SIGNOFF FAIL on the tool rows (frozen, goals)
+     - 1250
+     - +103.1 (sign-off, SS)
+     - 0
+     - +19.5 (sign-off, FF)
+     - 0
+     - 0
+     - 9,757
+     - 37,551
+   * - `33 <33_release_1_1.rst>`_
+     - psc_top
+     - release 1.1, ``--release`` at 1.25 ns, SIGNOFF FAIL on the tool row (levels)
+     - 1250
+     - +68.2 (sign-off, SS)
+     - 0
+     - +20.0 (sign-off, FF)
+     - 0
+     - 0
+     - 79,466
+     - 9,287
+   * - `33 <33_release_1_1.rst>`_
+     - psc_port
+     - release 1.1, fix revision, ``--release`` at 1.25 ns, SIGNOFF PASS
+     - 1250
+     - +86.1 (sign-off, SS)
+     - 0
+     - +19.5 (sign-off, FF)
+     - 0
+     - 0
+     - 9,788
+     - 37,688
+   * - `33 <33_release_1_1.rst>`_
+     - psc_top
+     - release 1.1, fix revision, ``--release`` at 1.25 ns, SIGNOFF PASS
+     - 1250
+     - +68.2 (sign-off, SS)
+     - 0
+     - +19.5 (sign-off, FF)
+     - 0
+     - 0
+     - 79,466
+     - 9,287
 
 runs/signoff.csv holds the main figures written by ``signoff run --record``, against which
-sign-off's record check compares: run 29's rows of the frozen top and the final partition, and
-run 30's of the frozen partition and the final top.
+sign-off's record check compares: run 29's rows of the frozen top and the final partition, run
+30's of the frozen partition and the final top, and run 32's of the fix revision's partition and
+top, the top's power from a run of its power and drop checks alone.
 
 Area is the placed cell and macro area, the partitions included at the top (the synthesis area
 at the synth stage, and for a routed run the routed area with taps and fillers aside); cells are
