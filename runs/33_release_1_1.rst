@@ -154,6 +154,56 @@ list, and scan shift through the 8 and 9 chains of each revision. Flat timing ga
 setup and +18.78 ps hold at 1.2987 ns, +60.69 and +18.78 ps in the final revision and +56.90
 and +18.78 ps in the fix revision at 1.25 ns in func, and +1008.07 and +18.79 ps in shift.
 
+Link write queue
+----------------
+
+The fix revision's fill run queues port 3's link writes behind the first-cell reads of eight
+woken ONUs under 72-byte frames at one word a cycle (``eco/04-link-test.patch``), and passed in
+the six runs above. ``make check-link-depth`` runs the same run in the simulator with a probe
+bound into each port's hold buffer (tree of commit 08ea7ea, whose fix revision's sources equal
+the release's):
+
+.. code-block:: text
+
+   link_depth psc_tb.dut.u_port0.u_hold_queue.u_link_depth_probe: most 1 queued writes at 5567.8 ns, bound 6
+   link_depth psc_tb.dut.u_port1.u_hold_queue.u_link_depth_probe: most 0 queued writes at 0.0 ns, bound 6
+   link_depth psc_tb.dut.u_port2.u_hold_queue.u_link_depth_probe: most 1 queued writes at 7294.1 ns, bound 6
+   link_depth psc_tb.dut.u_port3.u_hold_queue.u_link_depth_probe: most 3 queued writes at 17680.7 ns, bound 6
+
+``make check-link-depth-case`` fails the same run against a bound of 2 ("over the bound of 2").
+With the hold buffer before the link queue was mended, whose room failed once two writes
+waited, the run reaches the same depths and fails the testbench's armed ingress check:
+
+.. code-block:: text
+
+   ERROR cycle 13596: tm_ready low for port 3 with 31 of its cells in use; ports of the last words taken: 3 (31 in use) 3 (31 in use) 3 (31 in use) 3 (31 in use)
+   ERROR cycle 13683: tm_ready low in 5 cycles while woken ONUs read ahead of link writes
+   BENCH FAIL
+
+.. list-table::
+   :header-rows: 1
+
+   * - hold buffer
+     - largest depth, ports 0 to 3
+     - fill run
+   * - before the link queue was mended
+     - 1, 0, 1, 3
+     - fails, ``tm_ready`` low with 31 cells in use
+   * - released, with the fix revision's bench
+     - 1, 0, 1, 3
+     - passes
+   * - fix revision
+     - 1, 0, 1, 3
+     - passes
+
+The queue reaches three of the six writes that Specification, Memories argues. Only first-cell
+reads go ahead of queued writes, two or three a wake, and two writes meet in one cycle once a
+72-byte frame and where a chain append meets a cell boundary. The case of six also needs chain
+appends of held frames in the cycles of a wake's reads, and in 52 stimuli tried on the released
+RTL every one that put held 72-byte frames between the awake ones lowered the ready first
+through the ingress operation queue, which ``make check-ops-room`` keeps as an open miss. Above
+three writes the bound rests on the argument alone.
+
 Bench time
 ----------
 
