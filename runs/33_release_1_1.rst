@@ -32,8 +32,9 @@ At a release nothing may be open, so the three tool rows of signoff/pending coun
 in the final revision's runs, as in release 1.0. The final top's run of the chain was stopped
 by the kernel at 08:34, after its sdc check, when the three top runs and their tools held the
 machine's 47 GB ("Out of memory: Killed process 32523 (python3)", 10.8 GB), so ``make`` ended
-with status 2 on that step as well. It was run again alone in the same tree by ``make
-signoff-eco-top THREADS=6 SIGNOFF_THREADS=4 SIGNOFF_ARGS=--release``, which gave the line above.
+with status 2 on that step as well. It was run again in the same tree by ``make signoff-eco-top THREADS=6 SIGNOFF_THREADS=4
+SIGNOFF_ARGS=--release``, at the lowest kernel priority for memory and beside the other two top
+runs for its first half hour, which gave the line above.
 Every other check of the six runs passed, and the own checks and flat timing of the three
 revisions passed.
 
