@@ -325,11 +325,33 @@ signoff: backend-port backend-top eco
 
 # --record renews runs/signoff.csv, which is then committed
 SIGNOFF_ARGS ?=
-# the sign-off runs' own jobs, which leave the layouts alone
-SIGNOFF_THREADS ?= $(THREADS)
+
+# sign-off runs share the machine's memory in slots of about 10 GB: a partition's run takes one
+# and a top's run two (run 34 measured 10.0 GB and 19.1 GB at four jobs), and four slots leave
+# room for the layout steps on a machine of 47 GB. A run waits until it holds its slots, each a
+# lock on file descriptor 4 plus its number, and gives them back at once when it gets too few,
+# so that two waiting runs never hold each other's.
+SIGNOFF_SLOTS ?= 4
+with_slots = mkdir -p $(SIGNOFF_LOGS); \
+	while :; do \
+		held=""; \
+		for slot in $$(seq $(SIGNOFF_SLOTS)); do \
+			eval "exec $$((slot + 4))> $(SIGNOFF_LOGS)/slot$$slot.lock"; \
+			if flock -n $$((slot + 4)); then held="$$held $$slot"; else eval "exec $$((slot + 4))>&-"; fi; \
+			test $$(echo $$held | wc -w) -eq $(1) && break; \
+		done; \
+		test $$(echo $$held | wc -w) -eq $(1) && break; \
+		for slot in $$held; do eval "exec $$((slot + 4))>&-"; done; \
+		sleep $$((10 + $$$$ % 20)); \
+	done; \
+	echo "$@: slots$$held taken at $$(date +%H:%M)"; \
+	{ $(2); }; status=$$?; \
+	for slot in $$held; do eval "exec $$((slot + 4))>&-"; done; \
+	exit $$status
+
 signoff-port: backend-port
-	signoff run signoff/psc_port.toml -D tree=$(BUILD)/psc_port -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS)
+	$(call with_slots,1,signoff run signoff/psc_port.toml -D tree=$(BUILD)/psc_port -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS))
 # the top's run goes on after a stale partition power, which still fails the target
 signoff-top: backend-top
 	power=0; $(call macro_power,signoff/psc_top.toml,psc_port) || power=1; \
-	signoff run signoff/psc_top.toml -D tree=$(BUILD) -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) && test $$power -eq 0
+	$(call with_slots,2,signoff run signoff/psc_top.toml -D tree=$(BUILD) -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) && test $$power -eq 0)

@@ -85,15 +85,15 @@ eco: eco-port eco-top
 # its run, then the project's own checks and flat timing on the ECO's layouts
 SIGNOFF_ECO_STEPS := eco signoff-eco-port signoff-eco-top checks-eco flat-timing-eco
 signoff-eco-port: eco-port eco-designs
-	signoff run signoff/psc_port_eco.toml -D tree=$(BUILD) -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS)
+	$(call with_slots,1,signoff run signoff/psc_port_eco.toml -D tree=$(BUILD) -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS))
 signoff-eco-top: eco-top eco-designs
 	power=0; $(call macro_power,signoff/psc_top_eco.toml,psc_port_eco) || power=1; \
-	signoff run signoff/psc_top_eco.toml -D tree=$(BUILD) -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) && test $$power -eq 0
+	$(call with_slots,2,signoff run signoff/psc_top_eco.toml -D tree=$(BUILD) -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) && test $$power -eq 0)
 # the own checks that the layout feeds; the four-state reset reads only the RTL and the synthesized netlist
 checks-eco: eco
 	$(MAKE) --no-print-directory check-vt check-utilization check-channels check-clock-balance check-scan check-eco-unchanged \
 		CHECK_TREE=$(ECO) CHECKS=$(ECO)/checks
 flat-timing-eco: eco
-	@$(call flat_timing,$(ECO),$(ECO_PERIOD))
+	@$(call with_slots,1,$(call flat_timing,$(ECO),$(ECO_PERIOD)))
 signoff-eco: backend-port backend-top
 	+@$(call signoff_chain,final,$(SIGNOFF_ECO_STEPS))

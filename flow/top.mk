@@ -53,4 +53,4 @@ flat_timing = failed=0; \
 	done; \
 	test $$failed -eq 0
 flat-timing: $(BUILD)/psc_top/final.odb $(BUILD)/psc_port/final.odb
-	@$(call flat_timing,$(BUILD),1298.7)
+	@$(call with_slots,1,$(call flat_timing,$(BUILD),1298.7))
