@@ -1,10 +1,12 @@
 # the ready of the ingress under pairs of 72-byte frames on port 3, one of each pair held for a
 # dozing ONU, which Interface allows to fall only for frames shorter than 64 bytes; the case is
-# a test added to a copy of the bench of OPS_TREE, by default the fix revision's patched copy
-OPS_TREE ?= $(FIX_SOURCE)
+# a test added to a copy of the bench of OPS_TREE, by default the released tree of the frozen and
+# final revisions, where it fails as their erratum, and check-ops-room-fix runs it on the fix
+# revision's patched copy
+OPS_TREE ?= .
 OPS_ROOM ?= $(BUILD)/ops_room
 
-.PHONY: check-ops-room check-ops-room-good
+.PHONY: check-ops-room check-ops-room-good check-ops-room-fix
 
 # $(1) folder, $(2) tree, $(3) test of the patched bench
 ops_room_run = rm -rf $(1) && mkdir -p $(1)/tb && cp $(2)/tb/psc_tb.sv $(1)/tb/ && \
@@ -17,9 +19,12 @@ ops_room_judge = status=$$?; grep -E '^BENCH (PASS|FAIL)' $(1)/sim.log || echo "
 	grep -m 1 '^ERROR.*tm_ready low' $(1)/sim.log; \
 	test $$status -eq 0 && grep -q '^BENCH PASS' $(1)/sim.log && ! grep -q 'tm_ready low' $(1)/sim.log
 
-check-ops-room: $(CHECKS)/cells.v fix-source
+check-ops-room: $(CHECKS)/cells.v
 	@$(call ops_room_run,$(OPS_ROOM),$(OPS_TREE),ops_room); $(call ops_room_judge,$(OPS_ROOM))
 
 # the same sequence without the held frames
-check-ops-room-good: $(CHECKS)/cells.v fix-source
+check-ops-room-good: $(CHECKS)/cells.v
 	@$(call ops_room_run,$(OPS_ROOM)_good,$(OPS_TREE),ops_room_awake); $(call ops_room_judge,$(OPS_ROOM)_good)
+
+check-ops-room-fix: $(CHECKS)/cells.v fix-source
+	@$(call ops_room_run,$(OPS_ROOM)_fix,$(FIX_SOURCE),ops_room); $(call ops_room_judge,$(OPS_ROOM)_fix)
