@@ -6,11 +6,11 @@
 OPS_TREE ?= .
 OPS_ROOM ?= $(BUILD)/ops_room
 
-.PHONY: check-ops-room check-ops-room-good check-ops-room-fix
+.PHONY: check-ops-room check-ops-room-good check-ops-room-fix check-wake-run
 
-# $(1) folder, $(2) tree, $(3) test of the patched bench
+# $(1) folder, $(2) tree, $(3) test of the patched bench, $(4) the patch that adds it
 ops_room_run = rm -rf $(1) && mkdir -p $(1)/tb && cp $(2)/tb/psc_tb.sv $(1)/tb/ && \
-	patch -s -p1 -d $(1) < tests/ops_room/ops_room.patch && \
+	patch -s -p1 -d $(1) < $(or $(4),tests/ops_room/ops_room.patch) && \
 	$(call simulate,$(1)/sim.log,psc_tb,$(CHECKS)/cells.v $(wildcard $(2)/sim/sram/*.v) \
 	$(filter-out %/tb/psc_tb.sv,$(call link_files,$(2))) $(1)/tb/psc_tb.sv +test=$(3) +seed=3)
 
@@ -28,3 +28,10 @@ check-ops-room-good: $(CHECKS)/cells.v
 
 check-ops-room-fix: $(CHECKS)/cells.v fix-source
 	@$(call ops_room_run,$(OPS_ROOM)_fix,$(FIX_SOURCE),ops_room); $(call ops_room_judge,$(OPS_ROOM)_fix)
+
+# a run of sixteen wakes whose chains go back to the queue table, under held 64-byte frames at one
+# word a cycle on the same port; WAKE_TREE is the tree simulated, by default the fix revision's copy
+WAKE_TREE ?= $(FIX_SOURCE)
+check-wake-run: $(CHECKS)/cells.v fix-source
+	@$(call ops_room_run,$(OPS_ROOM)_wake,$(WAKE_TREE),wake_run,tests/wake_run/wake_run.patch); \
+		$(call ops_room_judge,$(OPS_ROOM)_wake)
