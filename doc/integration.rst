@@ -425,7 +425,9 @@ final top's levels check follow from it (README, Status).
 The fix revision is the one to tape out at 800 MHz. It differs from the final revision in the
 partition alone: the timer engine chooses the armings that a tick found pending ahead of
 newer ones (Erratum of revision A0), which changes the next state of ``next_onu`` in
-``u_timer_scan`` and nothing else. The ECO added 498 cells in free sites and removed 127, moved
+``u_timer_scan``, and the ingress counts the room of its operation queue from the words in
+flight (Erratum of the operation queue), which changes the next state of ``in_ready`` in
+``u_ingress_path``. The ECO of the timer's change added 498 cells in free sites and removed 127, moved
 no cell and added no register, so pins, outline, macros, scan chains and the clock tree are
 those of the final revision, and the partition's abstract keeps every pin. The top's layout is
 the final revision's, with its GDS merged again with the fixed partition and its views written
@@ -503,6 +505,42 @@ and at 512 to 649 while no own-interval access is made in the first 500 cycles o
 (Specification, Partition units). The testbench's ``timers`` run shows the fault on the
 released RTL and its absence on the fix revision (Runs, record 32).
 
+Erratum of the operation queue
+------------------------------
+
+The frozen and final revisions, and so revision A0, lower ``tm_ready`` for frames of 64
+bytes and more in one traffic case. A port must queue a frame count for each frame and a
+tail update for each held frame in the queue table, and it keeps the ready high only while at
+most one of these operations waits, because it takes every word still in flight as the worst
+case. When a held frame's tail update and the next frame's count wait behind a decrement or a
+release request of the egress, two wait and the port lowers its ready.
+
+The case needs all of these on one port:
+
+- frames for awake ONUs and held frames for dozing ONUs alternate at one word a cycle;
+- the frames are 72 bytes (9 words) long;
+- the egress works off a backlog, after a framer stall, or serves wakes at the same time.
+
+With 72-byte frames at one word a cycle on port 3, every second one held for one of four
+dozing ONUs, after a framer stall of 40 cycles, the port's ready fell twice, 20 cycles apart,
+for 1 and 2 cycles, and ``tm_ready`` was low for 3 cycles in all (``make check-ops-room``,
+first fall in cycle 4221). With the same stream kept up for 200 pairs it fell only in those
+first 100 cycles after the stall. Without the stall, and with 64 or 80-byte frames, it did not
+fall. With eight wakes 5 cycles apart in the same stream (the fix revision's ``fill``
+sequence on the RTL before the fix) the ready fell three times for 8 cycles in all, at most
+3 cycles at once. Each fall stops the shared ``tm_`` bus for all four ports. No word is lost,
+since the traffic manager holds the word until ``tm_ready`` is high.
+
+A system with revision A0 avoids the fall when the traffic manager honours xoff: it sends no
+new frame for an ONU after the xoff for that ONU has reached it. Held frames are then only
+those already in flight when the ONU entered its low-power state, a few per ONU, and not a
+stream. Where that cannot be kept, the loss is a few cycles of the bus in each burst of held
+72-byte frames.
+
+The fix revision counts the operations that the words in flight can carry from their start
+and end flags (Specification, Memories), so the case does not lower its ready there (``make
+check-ops-room-fix``).
+
 Hand-off views
 --------------
 
@@ -568,9 +606,12 @@ These items of the README bear on integration.
   unchanged partition (Revisions). The fix revision, which replaces it for B0, has its own
   sign-off configurations.
 - Revision A0 carries the timer erratum (Erratum of revision A0).
-- The ingress lowers ``tm_ready`` for frames of 64 bytes and more in one case of held frames,
-  in every revision (Test plan, Open misses). The shared ``tm_`` bus then waits for all four
-  ports for a few cycles.
+- Revisions A0 and the final revision lower ``tm_ready`` for frames of 64 bytes and more in
+  one case of held 72-byte frames (Erratum of the operation queue).
+- Every revision lowers ``tm_ready`` for frames of 64 bytes and more when a run of wakes hands
+  chains back to the queue table while held frames come in at one word a cycle on the same
+  port (Test plan, Open misses): 34 cycles in the frozen revision and 9 in the fix revision
+  with sixteen wakes. The shared ``tm_`` bus then waits for all four ports.
 - Hold at the partitions' south-edge inputs is the top's thinnest margin at the fast corner
   (Budgets at the pins).
 - The SRAMs have no layout, and their timing and power rest on typical-only views, so every

@@ -500,10 +500,15 @@ Frames of an ONU leave in the order they came, whole and unchanged. A frame for 
 whose state sends downstream may start to leave as soon as its first word is stored (cut
 through); a frame for an ONU whose state holds downstream is held until a wake.
 
-The port lowers its ready only while fewer than four cells are free, and for frames
-shorter than 64 bytes while its internal queues are full. The pin register and each demux
+A port's ``in_ready``, and with it ``tm_ready``, may fall in two cases only: while fewer than
+four of its cells are free, and while one of its internal queues (queue-table operations,
+link writes, chain appends) has no room for what the words already taken can still add.
+Frames of 64 bytes and more, of any mix of held and awake frames, never fill those queues, so
+only frames shorter than 64 bytes and frame errors (a start while a frame is in progress)
+can cause the second case. The pin register and each demux
 register hold two words, so ``tm_ready`` can be low while the word on ``tm_`` is for a port
-other than the one that holds back. The cells held for low-power
+other than the one that holds back. The frozen and final revisions also lower it in one case
+of held 72-byte frames (Integration notes, Erratum of the operation queue). The cells held for low-power
 ONUs (those of frames admitted for an ONU in LowPower, until they are read out) never
 exceed ``LP_ADMIT_LIMIT + MAX_FRAME_CELLS`` = 192, and an ONU enters a
 low-power state only with an empty queue, so the remaining 64 cells are always drained

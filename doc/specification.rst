@@ -191,6 +191,69 @@ A model of mixed 9, 10 and 11-word frames used at most two entries. The queue ta
 access slots in a 64-byte frame time, and append and release fit in them with the head and
 tail of the ONU being written or released kept in registers.
 
+Queue table. The queue table is single-port. An operation reads its ONU's row in one cycle
+and writes it back in the next, and a chain read, by which a drain reader takes a chain back
+from the table, holds the port for the same two cycles. A wake-up read takes the port at once
+for one cycle, and an operation's write that it meets goes in the next free cycle, so a wake's
+reads are never delayed. Release requests (head write-backs and chain reads) go first, then
+the egress's decrements, then the ingress's operations. In 8 cycles, the time of a 64-byte
+frame at one word a cycle, the sources need these port cycles:
+
+.. list-table::
+   :header-rows: 1
+
+   * - source
+     - operations
+     - port cycles in 8
+   * - ingress, frame for an awake ONU
+     - frame count
+     - 2
+   * - ingress, held frame
+     - frame count, tail update
+     - 4
+   * - egress, each frame sent
+     - decrement
+     - 2
+   * - wake
+     - wake-up read
+     - 1
+   * - chain that finds the three drain readers busy
+     - head write-back, later a chain read
+     - 4
+
+With held frames coming in at one word a cycle and one frame leaving in every 8 cycles, each
+for a woken ONU of its own, the port is busy for 4 + 2 + 1 = 7 of 8 cycles and keeps up.
+It falls short when chains go back to the table. In a run of wakes the first-cell reader
+sends one cell every 6 cycles or more ahead of the drain readers, so once all three drain
+readers hold chains, each later wake writes its chain's head back. As the
+drain readers free up, they read those chains again. With one 72-byte frame in each chain, a
+chain read and a decrement then take the port in every 4 cycles, ahead of the ingress, which
+gets no operation until the last such chain is read. Sixteen such wakes under held 64-byte
+frames at one word a cycle take the ingress queue to six operations and lower the ready for
+9 cycles (``make check-wake-run``, Test plan, Open misses). No room in the queue mends this,
+because the port is fully booked for as long as such chains are read back.
+
+The ingress's operations wait in a queue of eight entries. A word carries at most three: the
+tail update of a held frame that its start closes early (a start while a frame is open), the
+new frame's count, and its own frame's tail update when it also ends that frame (a one-word
+frame, or the 250th word of a frame that is cut). A word of a frame of 64 bytes and more
+carries at most one. The ready is registered, so when it is judged in a cycle, three words
+can still add operations behind the depth that the queue has after that cycle: the word in
+the input register, the word taken at the pins in that cycle, and the word that a high ready
+takes in the next. The first two are counted from their start and end flags and from whether
+a frame is open (a word without end of frame is counted as an end once the frame has 248
+words), and the third is counted as three, because its flags are not known yet. The ready
+stays high while that depth plus the operations counted for the first two words is at most 5,
+so the three words fill at most the eight entries. A word with start and end of frame for an
+ONU whose held frame is still open, followed by one-word frames for it while other operations
+hold the port, fills them exactly, and a rule that kept the ready high while at most two
+operations wait, without this count, reaches nine (Test plan, Fix revision).
+With frames of 64 bytes and more the two counted words carry at most two operations, so the
+ready stays high while at most three operations wait, and four can wait only after the port
+has served no ingress operation for 9 cycles. The frozen and final revisions count every word
+in flight as the worst case, seven operations, and keep the ready high only while at most one
+operation waits (Integration notes, Erratum of the operation queue).
+
 Link RAM. The link RAM is single-port, and its 8 slots in a 64-byte frame time serve both
 the ingress's link writes and the link reads of the egress readers. A frame of n words
 takes c = ceil(n/4) cells and c + 1 link writes: one at each inner cell boundary, one at
@@ -231,9 +294,12 @@ cycle with two writes or with a read ahead of the writes.
 With frames of 64 bytes and more, two writes meet in one cycle at a cell boundary that
 ends a frame (frames of 4k + 1 words), or where a chain append meets a cell boundary or a
 tail rewrite. A chain append is issued at least 3 cycles after the one before, because the
-queue table takes the held frame's tail update between the two. While the ready is high
-the operation queue holds at most one entry, so at most three chain appends are pending at
-once: one in that queue, one in the queue table and one waiting for the link RAM. The worst
+queue table takes the held frame's tail update between the two. The argument counts at most
+three chain appends pending at once: one in the operation queue, one in the queue table and
+one waiting for the link RAM, as in the frozen revision, whose operation queue holds at most
+one entry while the ready is high. In the fix revision that queue can hold up to five entries
+with the ready high, so up to five chain appends can be pending, still issued 3 cycles apart
+at least, and the argument has not been carried out again for them. The worst
 case is a frame of 4k + 1 words followed by a frame whose tail rewrite meets a chain
 append, with the three reads of one wake in those cycles, and the two later reads of the
 wake before it just ahead of them: the queue then holds 5 writes. The three pending chain
@@ -246,11 +312,13 @@ framer stall, so the global reader keeps a backlog and every frame end writes tw
 entries in one cycle, and eight dozing ONUs with held frames are woken one after another, 5
 idle cycles apart, so that their first-cell reads go ahead of the queued writes. A simulation
 outside the testbench binds a probe to each port's link write queue and reports the largest
-depth (``make check-link-depth``). The run reaches three queued writes, and ``tm_ready`` stays
-high. No run reaches six, because the worst case also needs chain appends of held frames in
-the cycles of a wake's reads, and every stimulus tried that puts held 72-byte frames between
-the awake ones first lowers the ready through the ingress operation queue (Test plan, Open
-misses). Above three writes the bound therefore stands on the argument alone.
+depth (``make check-link-depth``). Held 72-byte frames for four other dozing ONUs go between
+the awake ones, so that chain appends meet the wakes' reads. The run reaches three queued
+writes, and ``tm_ready`` stays high. Variants with the wakes 6 or 7 cycles apart, a longer
+framer stall, two awake frames to each held one, and 64 or 80-byte frames reached two or
+three. No run reaches six, because the worst case needs a frame end with two writes, a chain
+append and a tail rewrite in the cycles of one wake's three reads, and no stimulus tried
+lines them up. Above three writes the bound therefore stands on the argument alone.
 
 The port keeps its ready while at most ``LINK_LIMIT`` writes wait, so with frames of 64
 bytes and more the link RAM never lowers it, and a wake's reads are never held back.
@@ -552,6 +620,14 @@ new cells and the nets that the patch touched. The router wires the changed nets
 incrementally, and the fillers are placed again. The same final checks, GDS and views as for
 the other revisions follow. No register is added, so the scan chains and the clock tree are
 unchanged, and the own scan shift and clock balance checks run again on the fixed layout.
+
+A second round takes the operation queue's room of Memories, Hold buffer into the fix
+revision (``eco/05-ops-test.patch`` for the testbench, ``eco/06-ops-fix.patch`` for the RTL).
+It changes the next state of ``in_ready`` in ``u_ingress_path`` alone and adds no register. The
+take of the operation queue and the flags of the word at the pins arrive late, so they only
+select among compares of the depth settled from registers. Synthesized with the frozen
+script, the patched partition differs from that of the first round at that one compare point,
+with 214 cells and 0.12% of the cell area added.
 
 The fix configurations hold the fix revision to the locked limits of its level at 1.25 ns
 (a goal on ``period_ns``), to at most 4% of the level's instances added or moved (a goal on

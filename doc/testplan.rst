@@ -139,9 +139,10 @@ offset that the seed sets, against ``clk`` at ``+period_ns``.
        awake traffic moving (counterexample C9); 96 one-word frames of a dozing ONU back to
        back, two queue-table operations each, which fill the port's queue of ingress operations
        to its eight entries before the ready falls; in the fix revision's bench, on port 3,
-       72-byte frames for awake ONUs at one word a cycle behind a framer stall, with eight dozing
-       ONUs woken one after another, so that link writes queue behind their first-cell reads,
-       the ingress check armed
+       72-byte frames for awake ONUs at one word a cycle behind a framer stall, with held
+       72-byte frames for four other dozing ONUs between them and eight dozing ONUs woken one
+       after another, so that link writes queue behind their first-cell reads, the ingress
+       check armed
      - R3, R4, F2
    * - ``+test=timers +seed=4``
      - one-frame deadlines on every port armed at cycle 300 of a 600-cycle frame, after the scan
@@ -218,7 +219,8 @@ offset that the seed sets, against ``clk`` at ``+period_ns``.
 ``+test=op_race +seed=3`` repeats the fill run's burst of one-word held frames eight times
 while frames of awake ONUs end at the egress and three woken ONUs' held frames are released,
 with the framer let go at eight points of the burst. It failed on the partition at freeze (see
-Mended faults) and is the twelfth sign-off run.
+Mended faults) and is the twelfth sign-off run. In the fix revision's bench it adds two
+malformed bursts and the held 72-byte pairs of Fix revision.
 
 The workload runs its phases in the order below. The first starts at power-up. Each later
 phase asserts both resets and starts again at a falling edge of ``clk``, with ``pclk`` at that
@@ -524,6 +526,37 @@ early case is checked directly. The late case, in which the interval is not lowe
 to the rule of Interface, Timers that one of more than 64 armings in a frame may expire a frame
 later, and the streamed ONUs 0 to 4 are checked only within that window.
 
+``eco/05-ops-test.patch`` adds two sequences for the operation queue's room to
+``+test=op_race +seed=3`` and puts held frames into the fill run's link sequence.
+
+- Malformed bursts. Before each of two bursts, 24 frames of 16 bytes for awake ONUs wait
+  behind a stalled framer, so that once it is let go a decrement reaches the queue table
+  every other cycle, ahead of the ingress. The burst for dozing ONU 20 is 24 groups of a held
+  frame left open after two words, a word with start and end of frame for ONU 20, which closes
+  that frame and carries three operations, and two one-word frames. The model checks every
+  frame of ONU 20 after its wake, in order and whole, and the port's cells at the end.
+- Held pairs. On port 3, 16 pairs of 72-byte frames at one word a cycle behind a framer stall
+  of 40 cycles, one of each pair for an awake ONU and one held for one of four dozing ONUs,
+  with the ingress check armed. This is the case of ``make check-ops-room``.
+- Link sequence. In the fill run's sequence on port 3, a held 72-byte frame for one of four
+  other dozing ONUs follows each awake one, and those ONUs are woken at the end.
+
+On the RTL of release 1.1 the held pairs fail in ``op_race`` ("tm_ready low for port 3 with
+22 of its cells in use" in cycle 15764) and the link sequence fails in ``fill`` (the same
+message with 46 cells in use, cycle 13664), both with seed 3. The malformed bursts pass there,
+because the rule of one waiting operation leaves room for seven in flight. A variant of that
+RTL that keeps the ready high while two operations wait, without a ninth entry, loses an
+operation in the first malformed burst ("port 0 ONU 20: frame serial 1109 sent ahead of 1
+earlier frame(s)" in cycle 13367), and a variant of the fix that counts the last word in
+flight as two operations instead of three loses one too (serial 1095, cycle 13264). With
+``eco/06-ops-fix.patch`` both runs pass, and the malformed bursts fill the operation queue's
+eight entries. These runs were made in the simulator with a probe of the queue's next depth
+outside the testbench. The fix revision's twelve runs took 39.4 s together at the partition
+and 41.7 s at the top in their sign-off runs, on a machine loaded by other jobs, against
+41.2 s for the partition's runs before the patch, so the 40 s limit is met only when the
+machine is quiet. The new sequences add about 0.6 s to ``op_race`` and nothing measurable to
+``fill``.
+
 The testbench cannot see the link write queue. ``make check-link-depth`` runs the fix
 revision's fill run in the simulator with a probe bound into each port's hold buffer and
 prints each port's largest depth. It fails when a port passes ``LINK_BOUND`` (6) or a port
@@ -533,20 +566,33 @@ runs it against a bound of 2, which port 3 passes, and expects that failure.
 Open misses
 -----------
 
-No run of the sign-off bench fails. One case of the project's own fails and is listed in
-signoff/pending. The ingress lowers ``tm_ready`` for frames of 64 bytes and more when a held
+No run of the sign-off bench fails. Two cases of the project's own fail. In the frozen and
+final revisions the ingress lowers ``tm_ready`` for frames of 64 bytes and more when a held
 frame's tail update and the next frame's count queue behind an operation that holds the queue
 table, which takes the queue of ingress operations past its room. ``make check-ops-room`` runs
-the case on a copy of the fix revision's bench, 16 pairs of 72-byte frames on port 3 at one word
-a cycle with one frame of each pair held for one of four dozing ONUs, and fails in cycle 4221
-with 22 of port 3's cells in use ("tm_ready low for port 3 with 22 of its cells in use").
-Interface allows a fall only for frames shorter than 64 bytes. The released RTL fails in the
-same cycle, and the same sequence without the held frames passes (``make check-ops-room-good``).
-The case stays out of the twelve sign-off runs, because every configuration would then fail on
-it, and it was found while the link write queue was driven towards its bound.
+the case on a copy of the released bench, 16 pairs of 72-byte frames on port 3 at one word a
+cycle with one frame of each pair held for one of four dozing ONUs, and fails in cycle 4221 with
+22 of port 3's cells in use ("tm_ready low for port 3 with 22 of its cells in use"). Interface
+allows a fall only for frames shorter than 64 bytes. The same sequence without the held frames
+passes (``make check-ops-room-good``), and the fix revision passes it (``make
+check-ops-room-fix``). It is their erratum (Integration notes, Erratum of the operation queue).
 
-The link write queue reaches three entries in the fix revision's fill run (``make
-check-link-depth``), against the bound of six that Specification, Memories argues. On the hold
+In every revision the ingress also lowers ``tm_ready`` for frames of 64 bytes and more during a
+run of wakes whose chains go back to the queue table. ``make check-wake-run`` puts sixteen
+dozing ONUs on port 3, each with one held 72-byte frame, and wakes them back to back while held
+64-byte frames for four other dozing ONUs come in at one word a cycle. Once the three drain
+readers hold chains, the later chains are written back to the table and read again, and each
+chain read and its frame's decrement take the queue-table port ahead of the ingress. The fix
+revision fails in cycle 4493 with 57 of port 3's cells in use and the ready low for 9 cycles,
+the released RTL in cycle 4399 with 66 in use and 34 cycles low (Specification, Memories). The
+operation queue's room cannot mend it, since the port is fully booked while such chains are read
+back. An arbitration of the queue table that serves the ingress ahead of the egress, without
+delaying a wake's reads, might, and has not been tried. Both cases stay out of the twelve sign-off runs, because a
+configuration would then fail on them.
+
+The link write queue reaches three entries in the fix revision's fill run, with held 72-byte
+frames between the awake ones (``make check-link-depth``), against the bound of six that
+Specification, Memories argues. On the hold
 buffer before the link queue was mended, whose room failed once two writes waited, the same run
 fails the ingress check ("tm_ready low for port 3 with 31 of its cells in use" in cycle 13596).
 The other weaknesses of the bench are the survivors above, the workload's link case above, and
