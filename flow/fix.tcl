@@ -49,8 +49,13 @@ foreach item $fix_rewired {
 }
 
 # new cones
+# a create call returns nothing when the name is taken, and the patch's pins would then join the
+# layout's own net or cell of that name, so a round whose names reach an earlier round's stops here
 foreach item $fix_nets {
-    odb::dbNet_create $block [lindex $item 0]
+    set name [lindex $item 0]
+    if {[odb::dbNet_create $block $name] eq "NULL"} {
+        error "fix: cannot create net $name, the layout has one of that name"
+    }
 }
 set new_cells {}
 foreach item $fix_cells {
@@ -59,7 +64,11 @@ foreach item $fix_cells {
     if {$master eq "NULL"} {
         error "fix: no master $master_name"
     }
-    lappend new_cells [odb::dbInst_create $block $master $name]
+    set inst [odb::dbInst_create $block $master $name]
+    if {$inst eq "NULL"} {
+        error "fix: cannot create cell $name ($master_name), the layout has one of that name"
+    }
+    lappend new_cells $inst
 }
 foreach item [concat $fix_connections $fix_rewired] {
     lassign $item name pin net_name
@@ -225,6 +234,13 @@ foreach inst [$block getInsts] {
 tee -file $report -append -quiet [list puts "\nafter repair: cells added $added"]
 
 # nets without wires are the patch's and the repair's; the router wires them
+set unrouted 0
+foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+        incr unrouted
+    }
+}
+tee -file $report -append -quiet [list puts "nets to route $unrouted"]
 set tool_args [expr {[info exists ::env(ROUTE_TOOL_ARGS)] ? $::env(ROUTE_TOOL_ARGS) : {}}]
 detailed_route -output_drc $build/fix_drc.rpt -droute_end_iter 64 -verbose 1 {*}$tool_args
 set violations 0

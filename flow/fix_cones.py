@@ -88,6 +88,7 @@ class Netlist:
                     self.driver[net] = (name, pin)
                 else:
                     self.loads[net].append((name, pin))
+        self.nets = set(self.driver) | set(self.loads) | set(self.ports)
         self.by_base = {}
         for name, (master, _) in self.cells.items():
             if self.bound(master):
@@ -231,6 +232,12 @@ def main():
         cells.append((args.prefix + 'tie_cell' + value, 'TIEHIx1_ASAP7_75t_R' if value == '1' else 'TIELOx1_ASAP7_75t_R'))
         connections.append((args.prefix + 'tie_cell' + value, 'H' if value == '1' else 'L', args.prefix + 'tie' + value))
         nets.add(args.prefix + 'tie' + value)
+
+    # an earlier round's cells and nets keep their names in the layout
+    taken = sorted(name for name, _ in cells if name in old.cells) + sorted(net for net in nets if net in old.nets)
+    if taken:
+        raise SystemExit('%d names of the patch are taken in %s, among them %s; the round needs a prefix of its own' %
+                         (len(taken), args.old, ', '.join(taken[:3])))
 
     # each changed point takes its new cone's net
     rewired = []
