@@ -1,29 +1,43 @@
-# functional ECO to the fix revision: the patches under eco/ applied to a copy of the RTL and
-# testbench, the copy synthesized, and the cones that changed copied into the final revision's
-# routed partition; the top keeps the final revision's layout and takes the fixed partition
+# functional ECO to the fix revision, in rounds on the final revision's routed partition: each round
+# applies its patches under eco/ to a copy of the RTL and testbench, synthesizes the copy, and copies
+# the cones that changed since the round before into the layout that round started from; the top
+# keeps the final revision's layout and takes the fixed partition
 FIX := $(BUILD)/fix
-FIX_SOURCE := $(FIX)/src
 FIX_PATCHES := $(sort $(wildcard eco/*.patch))
 FIX_VIEWS := $(FIX)/psc_port/views_final
 FIX_ROUTED_VIEWS := $(FIX_VIEWS)/psc_port.lef $(FIX_VIEWS)/psc_port_slow.lib $(FIX_VIEWS)/psc_port_fast.lib $(FIX_VIEWS)/psc_port_typical.lib
 FIX_LEFS := $(PLATFORM)/lef/*.lef
 
-.PHONY: fix-source fix-inputs fix-port fix-top fix fix-designs signoff-fix signoff-fix-port signoff-fix-top checks-fix flat-timing-fix \
-	check-macro-power-fix check-fix-removed
+# round 1 is release 1.1's fix revision, so its patches are named here and a later patch never
+# changes it; round 2 takes every patch and ends in the folders that sign-off reads
+FIX_ROUND1_PATCHES := $(addprefix eco/,01-timer-test.patch 02-timer-fix.patch 03-bench-speed.patch 04-link-test.patch)
+FIX_ROUND1 := $(FIX)/round1
+FIX_ROUND1_SOURCE := $(FIX_ROUND1)/src
+FIX_SOURCE := $(FIX)/src
 
-$(FIX)/psc_port $(FIX)/psc_top:
+.PHONY: fix-source fix-inputs fix-round1 fix-port fix-top fix fix-designs signoff-fix signoff-fix-port signoff-fix-top checks-fix \
+	flat-timing-fix check-macro-power-fix check-fix-removed check-fix-removed-case check-fix-area check-fix-area-case \
+	check-fix-name-stop check-fix-round1
+
+$(FIX)/psc_port $(FIX)/psc_top $(FIX_ROUND1)/psc_port:
 	mkdir -p $@
 
-# the patched copy of the sources; sign-off's fix configurations read their RTL and bench from it
-$(FIX)/src.sig: FORCE
-	@mkdir -p $(FIX)
-	$(SIGN) $(shell find rtl tb sim -type f | sort) $(FIX_PATCHES)
-$(FIX_SOURCE)/.applied: $(FIX)/src.sig
-	rm -rf $(FIX_SOURCE)
-	mkdir -p $(FIX_SOURCE)
-	cp -r rtl tb sim $(FIX_SOURCE)/
-	for patch in $(FIX_PATCHES); do patch -s -p1 -d $(FIX_SOURCE) < $$patch || exit 1; done
-	touch $@
+# a patched copy of the sources; sign-off's fix configurations read their RTL and bench from the
+# copy with every patch
+# $(1) folder of the stamp, $(2) copy, $(3) patches
+define fix_source
+$(1)/src.sig: FORCE
+	@mkdir -p $(1)
+	$$(SIGN) $$(shell find rtl tb sim -type f | sort) $(3)
+$(2)/.applied: $(1)/src.sig
+	rm -rf $(2)
+	mkdir -p $(2)
+	cp -r rtl tb sim $(2)/
+	for patch in $(3); do patch -s -p1 -d $(2) < $$$$patch || exit 1; done
+	touch $$@
+endef
+$(eval $(call fix_source,$(FIX_ROUND1),$(FIX_ROUND1_SOURCE),$(FIX_ROUND1_PATCHES)))
+$(eval $(call fix_source,$(FIX),$(FIX_SOURCE),$(FIX_PATCHES)))
 fix-source: $(FIX_SOURCE)/.applied
 fix-inputs: fix-source fix-designs
 
@@ -32,15 +46,52 @@ designs/%_fix.json: designs/%.json scripts/eco_design.py
 	python3 scripts/eco_design.py $< $@ --period-ns 1.25 --copy $(FIX_SOURCE)
 fix-designs: designs/psc_port_fix.json designs/psc_top_fix.json
 
-# synthesis of the patched partition, with the frozen revision's script and constraints
-FIX_RTL := $(addprefix $(FIX_SOURCE)/,$(psc_port_RTL))
-$(FIX)/psc_port/synth.sig: $(FIX_SOURCE)/.applied FORCE | $(FIX)/psc_port
-	$(SIGN) $(FIX_RTL) tools/synth.tcl flow/platform.tcl flow/psc_port.sdc -- $(TOOL_VERSIONS)
-$(FIX)/psc_port/synth.v: $(FIX)/psc_port/synth.sig
-	rm -rf $(FIX)/psc_port/stages
-	$(call synthesize_in,psc_port,$(FIX_RTL),,$(FIX)/psc_port)
+# one round of the partition: synthesis of its copy with the frozen revision's script and
+# constraints, the compare points at which it differs from the synthesis before it, and the patch
+# of the routed partition that the round starts from (the new cones, named with the round's prefix,
+# and the old cells that only they fed), applied with every cell of that layout locked
+# $(1) round folder, $(2) patched copy, $(3) synthesis before the round, $(4) layout folder at the
+# start, $(5) name prefix
+define fix_round
+$(1)/psc_port/synth.sig: $(2)/.applied FORCE | $(1)/psc_port
+	$$(SIGN) $$(addprefix $(2)/,$$(psc_port_RTL)) tools/synth.tcl flow/platform.tcl flow/psc_port.sdc -- $$(TOOL_VERSIONS)
+$(1)/psc_port/synth.v: $(1)/psc_port/synth.sig
+	rm -rf $(1)/psc_port/stages
+	$$(call synthesize_in,psc_port,$$(addprefix $(2)/,$$(psc_port_RTL)),,$(1)/psc_port)
 
-# the top's RTL from the patched copy too, with the partition as a black box
+$(1)/psc_port/points.json: $(3) $(1)/psc_port/synth.v tools/eqcheck_points
+	$$(call netlist_differences,$(3),$(1)/psc_port/synth.v,$(1)/psc_port/points)
+$(1)/psc_port/patch.tcl: $(1)/psc_port/points.json $(4)/final.odb flow/fix_cones.py
+	python3 flow/fix_cones.py --old $(4)/final.v --new $(1)/psc_port/synth.v --points $$< \
+		--lef $$(FIX_LEFS) --prefix $(5) --tcl $$@ --removed $(1)/psc_port/removed.txt
+
+$(1)/psc_port/route.sig: $(1)/psc_port/patch.tcl FORCE
+	$$(SIGN) $(4)/final.odb $$< flow/fix.tcl $$(BACK_END) $$(COMMON) -- $$(TOOL_VERSIONS) $$(THREADS) $$(ECO_PERIOD)
+$(1)/psc_port/route.odb: $(1)/psc_port/route.sig
+	FINAL=$(4) PATCH=$(1)/psc_port/patch.tcl CORE_PERIOD=$$(ECO_PERIOD) \
+		$$(call layout_in,psc_port,fix,flow/fix.tcl,$(1)/psc_port)
+
+$(1)/psc_port/final.sig: $(1)/psc_port/route.odb FORCE
+	$$(SIGN) $$< flow/final.tcl $$(BACK_END) $$(COMMON) -- $$(TOOL_VERSIONS) $$(THREADS) $$(ECO_PERIOD)
+$(1)/psc_port/final.odb: $(1)/psc_port/final.sig
+	CORE_PERIOD=$$(ECO_PERIOD) $$(call layout_in,psc_port,final,flow/final.tcl,$(1)/psc_port)
+endef
+
+# round 1: the timer's arming order, on the final revision's layout
+$(eval $(call fix_round,$(FIX_ROUND1),$(FIX_ROUND1_SOURCE),$(BUILD)/psc_port/synth.v,$(ECO)/psc_port,fix_))
+fix-round1: $(FIX_ROUND1)/psc_port/final.odb
+
+# round 1 is release 1.1's layout; RELEASE_FIX names that release's routed partition
+RELEASE_FIX ?=
+check-fix-round1: $(FIX_ROUND1)/psc_port/final.odb
+	@test -n "$(RELEASE_FIX)" || { echo "check-fix-round1: RELEASE_FIX names no release layout"; exit 1; }
+	$(PYTHON) scripts/check_unchanged.py $(RELEASE_FIX)/final.def $(FIX_ROUND1)/psc_port/final.def \
+		$(RELEASE_FIX)/final.v $(FIX_ROUND1)/psc_port/final.v
+
+# round 2: the later patches, on round 1's layout
+$(eval $(call fix_round,$(FIX),$(FIX_SOURCE),$(FIX_ROUND1)/psc_port/synth.v,$(FIX_ROUND1)/psc_port,fix2_))
+
+# the top's RTL from the copy with every patch, with the partition as a black box
 FIX_TOP_RTL := $(addprefix $(FIX_SOURCE)/,$(psc_top_RTL))
 $(FIX)/psc_top/synth.sig: $(FIX_SOURCE)/.applied FORCE | $(FIX)/psc_top
 	$(SIGN) $(FIX_TOP_RTL) tools/synth.tcl flow/platform.tcl flow/psc_top.sdc -- $(TOOL_VERSIONS) $(psc_top_BLACKBOX)
@@ -48,28 +99,39 @@ $(FIX)/psc_top/synth.v: $(FIX)/psc_top/synth.sig
 	rm -rf $(FIX)/psc_top/stages
 	$(call synthesize_in,psc_top,$(FIX_TOP_RTL),$(psc_top_BLACKBOX),$(FIX)/psc_top)
 
-# the compare points at which the patched RTL differs from the frozen one, from the two synthesized
-# netlists, and the patch of the routed partition: the new cones and the old cells that they free
-$(FIX)/psc_port/points.json: $(BUILD)/psc_port/synth.v $(FIX)/psc_port/synth.v tools/eqcheck_points
-	$(call netlist_differences,$(BUILD)/psc_port/synth.v,$(FIX)/psc_port/synth.v,$(FIX)/psc_port/points)
-$(FIX)/psc_port/patch.tcl: $(FIX)/psc_port/points.json $(ECO)/psc_port/final.odb flow/fix_cones.py
-	python3 flow/fix_cones.py --old $(ECO)/psc_port/final.v --new $(FIX)/psc_port/synth.v --points $< \
-		--lef $(FIX_LEFS) --tcl $@ --removed $(FIX)/psc_port/removed.txt
+# the area that round 2 adds must keep the routed partition inside the utilization check's band,
+# and the cells added in both rounds inside the change goal, before its layout run starts
+FIX_AREA_LIMIT_PCT ?=
+fix_area = $(PYTHON) scripts/check_fix_area.py --layout $(FIX_ROUND1)/psc_port/final.def --patch $(FIX)/psc_port/patch.tcl \
+	--frozen $(BUILD)/psc_port/final.def $(if $(1),--limit-pct $(1))
+$(FIX)/psc_port/area.txt: $(FIX)/psc_port/patch.tcl $(FIX_ROUND1)/psc_port/final.odb scripts/check_fix_area.py
+	$(call fix_area,$(FIX_AREA_LIMIT_PCT)) > $@ || { cat $@; exit 1; }
+	@cat $@
+$(FIX)/psc_port/route.odb: | $(FIX)/psc_port/area.txt
+check-fix-area: $(FIX)/psc_port/area.txt
 
-# the removed cells, which sign-off's frozen check lets go, are committed with the configuration
-check-fix-removed: $(FIX)/psc_port/patch.tcl
-	python3 scripts/fix_removed.py $(FIX)/psc_port/removed.txt signoff/psc_port_fix.removed.toml --check
+# a limit under the partition's present utilization, which any round must fail
+check-fix-area-case: $(FIX)/psc_port/patch.tcl $(FIX_ROUND1)/psc_port/final.odb
+	@mkdir -p $(FIX)/cases
+	@$(call expect_failure,$(FIX)/cases/area.log,$(call fix_area,56.0),over the room)
 
-$(FIX)/psc_port/route.sig: $(FIX)/psc_port/patch.tcl FORCE
-	$(SIGN) $(ECO)/psc_port/final.odb $< flow/fix.tcl $(BACK_END) $(COMMON) -- $(TOOL_VERSIONS) $(THREADS) $(ECO_PERIOD)
-$(FIX)/psc_port/route.odb: $(FIX)/psc_port/route.sig
-	FINAL=$(ECO)/psc_port PATCH=$(FIX)/psc_port/patch.tcl CORE_PERIOD=$(ECO_PERIOD) \
-		$(call layout_in,psc_port,fix,flow/fix.tcl,$(FIX)/psc_port)
+# the A0 cells that either round removed, which sign-off's frozen check lets go, are committed with
+# the configuration; a round-2 removal of a cell that round 1 added is no A0 cell and is not listed
+FIX_REMOVED := $(FIX_ROUND1)/psc_port/removed.txt $(FIX)/psc_port/removed.txt
+fix_removed = $(PYTHON) scripts/fix_removed.py --frozen $(BUILD)/psc_port/final.def $(FIX_REMOVED) --toml $(1)
+check-fix-removed: $(FIX_ROUND1)/psc_port/patch.tcl $(FIX)/psc_port/patch.tcl
+	$(call fix_removed,signoff/psc_port_fix.removed.toml) --check
 
-$(FIX)/psc_port/final.sig: $(FIX)/psc_port/route.odb FORCE
-	$(SIGN) $< flow/final.tcl $(BACK_END) $(COMMON) -- $(TOOL_VERSIONS) $(THREADS) $(ECO_PERIOD)
-$(FIX)/psc_port/final.odb: $(FIX)/psc_port/final.sig
-	CORE_PERIOD=$(ECO_PERIOD) $(call layout_in,psc_port,final,flow/final.tcl,$(FIX)/psc_port)
+# round 1's list alone
+check-fix-removed-case: $(FIX_ROUND1)/psc_port/patch.tcl $(FIX)/psc_port/patch.tcl
+	@mkdir -p $(FIX)/cases
+	@$(call expect_failure,$(FIX)/cases/removed.log,$(call fix_removed,tests/cases/fix_removed_round1.toml) --check,lacks [1-9])
+
+# a patch whose net takes a name that round 1 gave, on round 1's layout
+check-fix-name-stop: $(FIX_ROUND1)/psc_port/final.odb
+	@mkdir -p $(FIX)/cases/name_stop
+	@$(call expect_failure,$(FIX)/cases/name_stop.log,(FINAL=$(FIX_ROUND1)/psc_port PATCH=tests/cases/fix_name_reused.tcl \
+		CORE_PERIOD=$(ECO_PERIOD) $(call layout_in,psc_port,fix,flow/fix.tcl,$(FIX)/cases/name_stop)),cannot create net fix__11341_)
 
 $(FIX)/psc_port/gds.sig: $(FIX)/psc_port/final.odb FORCE
 	$(SIGN) $(FIX)/psc_port/final.def flow/gds.py -- $(GDS_LEFS) $(GDS_CELLS)
@@ -85,7 +147,7 @@ $(FIX_ROUTED_VIEWS) $(call CORNER_SPEFS,$(FIX)/psc_port) &: $(FIX)/psc_port/view
 		CORNER=$$corner CORE_PERIOD=$(ECO_PERIOD) $(call layout_in,psc_port,views_final_$$corner,flow/views_final.tcl,$(FIX)/psc_port); \
 	done
 
-fix-port: $(FIX)/psc_port/final.gds $(FIX_ROUTED_VIEWS) check-fix-removed
+fix-port: $(FIX)/psc_port/final.gds $(FIX_ROUTED_VIEWS) check-fix-removed check-fix-area
 
 # the top keeps the final revision's routed layout; its GDS is merged again with the fixed partition,
 # and its views are written again with the fixed partition's timing views
@@ -143,6 +205,6 @@ signoff-bench-fix-port: fix-source fix-designs
 signoff-bench-fix-top: fix-source fix-designs
 	signoff run signoff/psc_top_fix.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff_front/psc_top_fix
 
-# writes the list of removed cells that the configuration includes, after a change of the patch
-fix-removed: $(FIX)/psc_port/patch.tcl
-	python3 scripts/fix_removed.py $(FIX)/psc_port/removed.txt signoff/psc_port_fix.removed.toml
+# writes the list of removed cells that the configuration includes, after a change of a round's patch
+fix-removed: $(FIX_ROUND1)/psc_port/patch.tcl $(FIX)/psc_port/patch.tcl
+	$(call fix_removed,signoff/psc_port_fix.removed.toml)

@@ -1,5 +1,5 @@
-# written by scripts/fix_removed.py from the functional ECO's list of removed cells; make check-fix-removed
-# fails while it differs from the list that the ECO writes
+# written by scripts/fix_removed.py from the cells of the frozen layout that the functional ECO's rounds removed;
+# make check-fix-removed fails while it differs from the union of the rounds' lists
 
 [frozen]
 except = [
