@@ -553,15 +553,41 @@ incrementally, and the fillers are placed again. The same final checks, GDS and 
 the other revisions follow. No register is added, so the scan chains and the clock tree are
 unchanged, and the own scan shift and clock balance checks run again on the fixed layout.
 
+The fix revision is one B0 database made in rounds, and each round starts from the routed
+partition that the round before it left. Round 1 is the timer's arming order of release 1.1.
+Its patches (``01`` to ``04``) are named in ``flow/fix.mk``, so that a later patch never
+changes it. They are applied to a copy of their own (``build/fix/round1/src``), and the round
+works on the final revision's routed partition under ``build/fix/round1/psc_port``, where it
+gives release 1.1's layout byte for byte. Round 2 takes every patch under ``eco/`` in the copy
+that the fix configurations read (``build/fix/src``). Its sweep compares round 1's synthesized
+netlist with the synthesis of all patches, so it copies only what the later patches change,
+and it works on round 1's routed partition with every cell locked, round 1's cells included.
+Its layout under ``build/fix/psc_port`` is the fix revision.
+
+Each round names its cells and nets with a prefix of its own (``fix_`` and ``fix2_``), because
+the two syntheses number their cells over the same range. ``flow/fix_cones.py`` refuses a patch
+that uses a name the layout already holds, and ``flow/fix.tcl`` stops when a net or cell can't
+be created, since the patch's pins would otherwise join the layout's own net of that name.
+
+Before round 2's layout run, ``scripts/check_fix_area.py`` adds the area of the patch's cells,
+less that of the cells it removes, to round 1's routed partition. It fails when the partition
+would reach 56.5%, the upper edge of the utilization check. Round 1 stands at 56.08% of a core
+of 17,534 um2, so about 74 um2 (0.42% of the core) remain. The same check gives the cells
+added by both rounds as a share of the partition's instances, against the 4% change goal,
+which round 1 fills to 1.11%. Repair may still add buffers after it, and the utilization check
+of the routed layout counts them.
+
 The fix configurations hold the fix revision to the locked limits of its level at 1.25 ns
 (a goal on ``period_ns``), to at most 4% of the level's instances added or moved (a goal on
 ``eco_change_pct``), and to equivalence with the synthesized netlist of the patched RTL. Their
 frozen table starts from the frozen (A0) routed layout of the level, which the final revision
 left unchanged in the partition. The partition keeps ports, clock tree, placement, pins, pin
 order and outline. Logic and netlist are left out, because the change is a change of function.
-The cells that the ECO removes stand in ``signoff/psc_port_fix.removed.toml``, which
-``scripts/fix_removed.py`` writes from the ECO's list and ``make check-fix-removed`` compares
-with it, so that placement still fails on any other cell that moves or goes. The top's layout
+The frozen layout's cells that either round removes stand in
+``signoff/psc_port_fix.removed.toml``, which ``scripts/fix_removed.py`` writes from the union of
+the rounds' lists and ``make check-fix-removed`` compares with it, so that placement still fails
+on any other cell that moves or goes. A cell that round 2 removes and round 1 added was never
+in the frozen layout, so the frozen check does not see it go, and it is left out of the list. The top's layout
 is the final revision's, so its frozen table keeps all seven kinds. Its GDS is merged again
 with the fixed partition, its views are written again with the fixed partition's timing views,
 and its power counts each partition at the fixed partition's own run (``make

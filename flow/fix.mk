@@ -17,7 +17,7 @@ FIX_SOURCE := $(FIX)/src
 
 .PHONY: fix-source fix-inputs fix-round1 fix-port fix-top fix fix-designs signoff-fix signoff-fix-port signoff-fix-top checks-fix \
 	flat-timing-fix check-macro-power-fix check-fix-removed check-fix-removed-case check-fix-area check-fix-area-case \
-	check-fix-name-stop check-fix-round1
+	check-fix-name-stop check-fix-round1 checks-fix-case
 
 $(FIX)/psc_port $(FIX)/psc_top $(FIX_ROUND1)/psc_port:
 	mkdir -p $@
@@ -133,6 +133,8 @@ check-fix-name-stop: $(FIX_ROUND1)/psc_port/final.odb
 	@$(call expect_failure,$(FIX)/cases/name_stop.log,(FINAL=$(FIX_ROUND1)/psc_port PATCH=tests/cases/fix_name_reused.tcl \
 		CORE_PERIOD=$(ECO_PERIOD) $(call layout_in,psc_port,fix,flow/fix.tcl,$(FIX)/cases/name_stop)),cannot create net fix__11341_)
 
+checks-fix-case: check-fix-area-case check-fix-removed-case check-fix-name-stop
+
 $(FIX)/psc_port/gds.sig: $(FIX)/psc_port/final.odb FORCE
 	$(SIGN) $(FIX)/psc_port/final.def flow/gds.py -- $(GDS_LEFS) $(GDS_CELLS)
 $(FIX)/psc_port/final.gds: $(FIX)/psc_port/gds.sig
@@ -183,7 +185,7 @@ fix: fix-port fix-top
 
 # sign-off of the fix revision as a chain: the partition first, since the top reads its run, then
 # the own checks and flat timing on the fix revision's layouts
-SIGNOFF_FIX_STEPS := fix signoff-fix-port signoff-fix-top checks-fix flat-timing-fix
+SIGNOFF_FIX_STEPS := fix signoff-fix-port signoff-fix-top checks-fix checks-fix-case flat-timing-fix
 signoff-fix-port: fix-port fix-designs fix-source
 	signoff run signoff/psc_port_fix.toml -D tree=$(BUILD) -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS)
 signoff-fix-top: fix-top fix-designs fix-source
