@@ -103,17 +103,19 @@ $(FIX)/psc_top/synth.v: $(FIX)/psc_top/synth.sig
 # and the cells added in both rounds inside the change goal, before its layout run starts
 FIX_AREA_LIMIT_PCT ?=
 fix_area = $(PYTHON) scripts/check_fix_area.py --layout $(FIX_ROUND1)/psc_port/final.def --patch $(FIX)/psc_port/patch.tcl \
-	--frozen $(BUILD)/psc_port/final.def $(if $(1),--limit-pct $(1))
+	--frozen $(BUILD)/psc_port/final.def $(if $(1),--limit-pct $(1)) $(if $(2),--change-goal-pct $(2))
 $(FIX)/psc_port/area.txt: $(FIX)/psc_port/patch.tcl $(FIX_ROUND1)/psc_port/final.odb scripts/check_fix_area.py
 	$(call fix_area,$(FIX_AREA_LIMIT_PCT)) > $@ || { cat $@; exit 1; }
 	@cat $@
 $(FIX)/psc_port/route.odb: | $(FIX)/psc_port/area.txt
 check-fix-area: $(FIX)/psc_port/area.txt
 
-# a limit under the partition's present utilization, which any round must fail
+# a limit under the partition's present utilization, and a change goal under round 1's share,
+# which any round must fail
 check-fix-area-case: $(FIX)/psc_port/patch.tcl $(FIX_ROUND1)/psc_port/final.odb
 	@mkdir -p $(FIX)/cases
 	@$(call expect_failure,$(FIX)/cases/area.log,$(call fix_area,56.0),over the room)
+	@$(call expect_failure,$(FIX)/cases/change.log,$(call fix_area,,1.0),over the change goal)
 
 # the A0 cells that either round removed, which sign-off's frozen check lets go, are committed with
 # the configuration; a round-2 removal of a cell that round 1 added is no A0 cell and is not listed

@@ -23,6 +23,7 @@ def main():
     parser.add_argument("--patch", required=True, help="the round's patch")
     parser.add_argument("--frozen", required=True, help="routed DEF of the frozen layout")
     parser.add_argument("--limit-pct", type=float, default=HIGH_PCT, help="utilization that the round must stay under")
+    parser.add_argument("--change-goal-pct", type=float, default=CHANGE_GOAL_PCT, help="cells added over all rounds")
     args = parser.parse_args()
 
     sizes = read_lef_sizes(CELL_LEFS + MACRO_LEFS)
@@ -78,13 +79,13 @@ def main():
     total = len(present) - len(removed) + len(cells)
     change = 100.0 * added / total
     print(f"check_fix_area: cells added in every round so far {len(earlier)}, with this patch {added} of {total} "
-          f"instances ({change:.2f}%, goal {CHANGE_GOAL_PCT:.0f}%), none moved")
+          f"instances ({change:.2f}%, goal {args.change_goal_pct:.2f}%), none moved")
 
     if net_area >= room:
         fail("check_fix_area", f"the patch's {net_area:+.2f} um2 is over the room of {room:.2f} um2 "
              f"({after:.2f}% against {args.limit_pct:.2f}%)")
-    if change > CHANGE_GOAL_PCT:
-        fail("check_fix_area", f"{change:.2f}% of the instances added is over the change goal of {CHANGE_GOAL_PCT:.0f}%")
+    if change > args.change_goal_pct:
+        fail("check_fix_area", f"{change:.2f}% of the instances added is over the change goal of {args.change_goal_pct:.2f}%")
     print("check_fix_area: pass")
 
 
