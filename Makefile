@@ -301,7 +301,7 @@ views: $(HANDOFF)/manifest.txt
 # flat timing; each revision is a chain in which the partition's run ends before its top's starts,
 # since the top's levels check reads it, and the three chains go side by side; every step runs, and
 # any failure fails the target
-SIGNOFF_FROZEN_STEPS := signoff-port signoff-top checks flat-timing
+SIGNOFF_FROZEN_STEPS := signoff-port signoff-top checks flat-timing check-ops-room
 SIGNOFF_LOGS := $(BUILD)/signoff_logs
 dry_run = $(findstring n,$(firstword -$(MAKEFLAGS)))
 

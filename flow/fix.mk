@@ -17,7 +17,7 @@ FIX_SOURCE := $(FIX)/src
 
 .PHONY: fix-source fix-inputs fix-round1 fix-port fix-top fix fix-designs signoff-fix signoff-fix-port signoff-fix-top checks-fix \
 	flat-timing-fix check-macro-power-fix check-fix-removed check-fix-removed-case check-fix-area check-fix-area-case \
-	check-fix-name-stop check-fix-round1 checks-fix-case
+	check-fix-name-stop check-fix-round1 checks-fix-case checks-fix-ingress
 
 $(FIX)/psc_port $(FIX)/psc_top $(FIX_ROUND1)/psc_port:
 	mkdir -p $@
@@ -137,6 +137,10 @@ check-fix-name-stop: $(FIX_ROUND1)/psc_port/final.odb
 
 checks-fix-case: check-fix-area-case check-fix-removed-case check-fix-name-stop
 
+# the ingress cases on the fix revision's copy, with the chain's own cell models
+checks-fix-ingress: fix-source
+	$(MAKE) --no-print-directory -k check-ops-room-fix check-wake-run CHECKS=$(FIX)/checks
+
 $(FIX)/psc_port/gds.sig: $(FIX)/psc_port/final.odb FORCE
 	$(SIGN) $(FIX)/psc_port/final.def flow/gds.py -- $(GDS_LEFS) $(GDS_CELLS)
 $(FIX)/psc_port/final.gds: $(FIX)/psc_port/gds.sig
@@ -187,19 +191,19 @@ fix: fix-port fix-top
 
 # sign-off of the fix revision as a chain: the partition first, since the top reads its run, then
 # the own checks and flat timing on the fix revision's layouts
-SIGNOFF_FIX_STEPS := fix signoff-fix-port signoff-fix-top checks-fix checks-fix-case flat-timing-fix
+SIGNOFF_FIX_STEPS := fix signoff-fix-port signoff-fix-top checks-fix checks-fix-case flat-timing-fix checks-fix-ingress
 signoff-fix-port: fix-port fix-designs fix-source
-	signoff run signoff/psc_port_fix.toml -D tree=$(BUILD) -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS)
+	$(call with_slots,1,signoff run signoff/psc_port_fix.toml -D tree=$(BUILD) -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS))
 signoff-fix-top: fix-top fix-designs fix-source
 	power=0; $(call macro_power,signoff/psc_top_fix.toml,psc_port_fix) || power=1; \
-	signoff run signoff/psc_top_fix.toml -D tree=$(BUILD) -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) && test $$power -eq 0
+	$(call with_slots,2,signoff run signoff/psc_top_fix.toml -D tree=$(BUILD) -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) && test $$power -eq 0)
 check-macro-power-fix:
 	$(call macro_power,signoff/psc_top_fix.toml,psc_port_fix)
 checks-fix: fix
 	$(MAKE) --no-print-directory check-vt check-utilization check-channels check-clock-balance check-scan \
 		CHECK_TREE=$(FIX) CHECKS=$(FIX)/checks
 flat-timing-fix: fix
-	@$(call flat_timing,$(FIX),$(ECO_PERIOD))
+	@$(call with_slots,1,$(call flat_timing,$(FIX),$(ECO_PERIOD)))
 signoff-fix: backend-port backend-top
 	+@$(call signoff_chain,fix,$(SIGNOFF_FIX_STEPS))
 

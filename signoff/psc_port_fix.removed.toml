@@ -130,4 +130,10 @@ except = [
     "_58337_",
     "_58338_",
     "_58339_",
+    "_69255_",
+    "_69256_",
+    "_69257_",
+    "_69258_",
+    "_69259_",
+    "rebuffer3039",
 ]
