@@ -327,11 +327,15 @@ signoff: backend-port backend-top eco
 SIGNOFF_ARGS ?=
 
 # sign-off runs share the machine's memory in slots of about 10 GB: a partition's run takes one
-# and a top's run two (run 34 measured 10.0 GB and 19.1 GB at four jobs), and four slots leave
-# room for the layout steps on a machine of 47 GB. A run waits until it holds its slots, each a
-# lock on file descriptor 4 plus its number, and gives them back at once when it gets too few,
-# so that two waiting runs never hold each other's.
+# and a top's run two, four slots in all. Run 34 measured 11.5 GB for a partition's run and
+# 19.1 GB for a top's, both at four jobs; the top's peak falls in its first 37 minutes, before
+# drc, which then takes about 45 minutes at 11.5 GB, so a top's run gives its second slot back
+# after SIGNOFF_TOP_HEAVY_MINUTES. A run waits until it holds its slots, each a lock on file
+# descriptor 4 plus its number that the waiting shell keeps, and gives them back at once when it
+# gets too few, so that two waiting runs never hold each other's.
 SIGNOFF_SLOTS ?= 4
+SIGNOFF_TOP_HEAVY_MINUTES ?= 50
+# $(1) slots, $(2) command, $(3) seconds after which every slot but the first is given back
 with_slots = mkdir -p $(SIGNOFF_LOGS); \
 	while :; do \
 		held=""; \
@@ -345,13 +349,25 @@ with_slots = mkdir -p $(SIGNOFF_LOGS); \
 		sleep $$((10 + $$$$ % 20)); \
 	done; \
 	echo "$@: slots$$held taken at $$(date +%H:%M)"; \
-	{ $(2); }; status=$$?; \
+	( $(2) ) 5>&- 6>&- 7>&- 8>&- & run=$$!; \
+	$(if $(3),start=$$(date +%s); \
+	while kill -0 $$run 2> /dev/null; do \
+		if [ $$(( $$(date +%s) - start )) -ge $(3) ]; then \
+			set -- $$held; shift; \
+			for slot in $$*; do eval "exec $$((slot + 4))>&-"; done; \
+			echo "$@: slots $$* given back at $$(date +%H:%M)"; \
+			break; \
+		fi; \
+		sleep 20; \
+	done;) \
+	wait $$run; status=$$?; \
 	for slot in $$held; do eval "exec $$((slot + 4))>&-"; done; \
 	exit $$status
+top_slots = $(call with_slots,2,$(1),$$(( $(SIGNOFF_TOP_HEAVY_MINUTES) * 60 )))
 
 signoff-port: backend-port
 	$(call with_slots,1,signoff run signoff/psc_port.toml -D tree=$(BUILD)/psc_port -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS))
 # the top's run goes on after a stale partition power, which still fails the target
 signoff-top: backend-top
 	power=0; $(call macro_power,signoff/psc_top.toml,psc_port) || power=1; \
-	$(call with_slots,2,signoff run signoff/psc_top.toml -D tree=$(BUILD) -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) && test $$power -eq 0)
+	$(call top_slots,signoff run signoff/psc_top.toml -D tree=$(BUILD) -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) && test $$power -eq 0)

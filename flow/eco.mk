@@ -88,7 +88,7 @@ signoff-eco-port: eco-port eco-designs
 	$(call with_slots,1,signoff run signoff/psc_port_eco.toml -D tree=$(BUILD) -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS))
 signoff-eco-top: eco-top eco-designs
 	power=0; $(call macro_power,signoff/psc_top_eco.toml,psc_port_eco) || power=1; \
-	$(call with_slots,2,signoff run signoff/psc_top_eco.toml -D tree=$(BUILD) -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) && test $$power -eq 0)
+	$(call top_slots,signoff run signoff/psc_top_eco.toml -D tree=$(BUILD) -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) && test $$power -eq 0)
 # the own checks that the layout feeds; the four-state reset reads only the RTL and the synthesized netlist
 checks-eco: eco
 	$(MAKE) --no-print-directory check-vt check-utilization check-channels check-clock-balance check-scan check-eco-unchanged \

@@ -196,7 +196,7 @@ signoff-fix-port: fix-port fix-designs fix-source
 	$(call with_slots,1,signoff run signoff/psc_port_fix.toml -D tree=$(BUILD) -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS))
 signoff-fix-top: fix-top fix-designs fix-source
 	power=0; $(call macro_power,signoff/psc_top_fix.toml,psc_port_fix) || power=1; \
-	$(call with_slots,2,signoff run signoff/psc_top_fix.toml -D tree=$(BUILD) -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) && test $$power -eq 0)
+	$(call top_slots,signoff run signoff/psc_top_fix.toml -D tree=$(BUILD) -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) && test $$power -eq 0)
 check-macro-power-fix:
 	$(call macro_power,signoff/psc_top_fix.toml,psc_port_fix)
 checks-fix: fix
