@@ -6,11 +6,13 @@ cases through it. Findings R1 to R12 come from the review of the first plan and 
 from the review of the plan with those fixes. T1 to T3 are faults that the testbench found
 after RTL freeze, where the plan's budgets had left a case out, and they were reviewed and
 fixed in the same way. E1 to E4 come from the review of the plan for the functional ECO
-revision after release 1.0, and F1 and F2 are the two cases that it was made for. Every
-finding was fixed in the plan and is covered by a test or a run. The result column of R1 to
-T3 gives the outcome of the sign-off runs of Runs, record 29, whose testbench runs on the
-RTL of the commit that the README names, and that of E1 to F2 names its run. No finding is a
-listed miss, but F2 is covered only up to three of the six queued writes.
+revision after release 1.0, and F1 and F2 are the two cases that it was made for. G1 to G5
+come from the review of the plan for the second functional ECO round after release 1.1, H1 is
+the case that the round was made for, and H2 was found while its count was written. Every
+finding was fixed in the plan and is covered by a test or a run, except H2, which is a listed
+miss. The result column of R1 to T3 gives the outcome of the sign-off runs of Runs, record 29,
+whose testbench runs on the RTL of the commit that the README names, and that of E1 to H2
+names its run. F2 is covered only up to three of the six queued writes.
 The protocol models are described in Protocol models.
 
 .. list-table::
@@ -246,3 +248,83 @@ The protocol models are described in Protocol models.
      - three queued writes reached, not six; above three the bound rests on the argument of
        Specification, Memories, and the stimulus that went further met the ingress miss of Test
        plan, Open misses
+
+   * - G1
+     - Room within eight entries: the rule of release 1.1 (ready while the next depth is at
+       most one) already counts seven operations for the three words in flight, so a
+       threshold within eight entries stays at one and the 72-byte case still fails. Letting
+       operations wait with the ready high reaches 2 + 7 = 9 of 8 when a word with start and
+       end of frame arrives for an ONU whose frame is still open, followed by one-word frames.
+     - serious
+     - Specification, Memories counts the queue-table port's demand and derives the room from
+       the start and end flags of the words in flight, the malformed word counted at three
+       operations. The fix revision's ingress holds the ready while the depth and those
+       operations leave room for three more.
+     - bench test=op_race on the fix revision (malformed bursts with the port busy);
+       ``make check-ops-room-fix``
+     - the malformed bursts fill exactly the eight entries and pass; a rule of next depth two
+       without a ninth entry loses an operation in them (cycle 13367), and the release 1.1
+       rule passes them, since it is conservative (Runs, record 34)
+   * - G2
+     - The cone copy reaches only registers already in the layout, so a fix that adds
+       registers stops, and the ECO has no step that swaps, clocks, ties or stitches a new
+       flop.
+     - serious
+     - The fix adds no register: only the next state of ``in_ready`` changes, so round 2 is
+       a combinational cone as round 1 was, and the chains and the clock tree stay.
+     - sweep of round 1's synthesis against round 2's; sign-off frozen and equiv of
+       ``psc_port_fix``
+     - one compare point (``u_ingress_path.in_ready``), 189 cells copied, no register added
+       (Runs, record 34)
+   * - G3
+     - Round 2 writing only its own removals leaves round 1's 127 unlisted, and the frozen
+       check fails; committing both lists makes the removed-cell check fail.
+     - serious
+     - The list is the union of both rounds' removals of frozen cells (133), written by
+       ``make fix-removed`` and compared by ``make check-fix-removed``.
+     - ``psc_port_fix`` frozen check; ``make check-fix-removed-case`` (round 1's list alone)
+     - the check fails on round 1's list alone and passes on the union (Runs, record 34)
+   * - G4
+     - Both rounds named their cells with one prefix over the same numbers, so a round-2 net
+       could take a round-1 name; the create call then returns nothing unchecked and the
+       pins join round 1's net.
+     - serious
+     - A prefix a round (``fix_``, ``fix2_``); the cone copy refuses a name that the layout
+       holds, and the ECO script stops when a net or cell can't be created.
+     - ``make check-fix-name-stop`` (a patch that reuses a round-1 net); equiv of
+       ``psc_port_fix``
+     - the ECO script stops with "cannot create net fix__11341_" (Runs, record 34)
+   * - G5
+     - The utilization check allows 56.0 +/- 0.5% and round 1 left 56.08%, so about two queue
+       entries fill the room while the 4% change goal still allows far more.
+     - medium
+     - ``make check-fix-area`` holds round 2's patch to the room under 56.5% before its
+       layout run, beside the change goal over both rounds.
+     - ``make check-fix-area``, ``make check-fix-area-case``; ``make check-utilization`` of
+       the fix revision
+     - +16.6 um2 of 74.0 um2 of room, 56.17% before repair; 1.53% of instances added over
+       both rounds (Runs, record 34)
+   * - H1
+     - With 72-byte frames at one word a cycle on port 3, every second one held for a dozing
+       ONU, ``tm_ready`` falls in cycle 4221 with 22 of the port's cells in use, while
+       Interface lets it fall only for frames shorter than 64 bytes.
+     - serious
+     - The fix revision counts the operation queue's room from the words in flight (G1). A0
+       and the final revision keep it as their second erratum (Integration notes).
+     - bench test=op_race and test=fill on the fix revision; ``make check-ops-room`` on the
+       released RTL
+     - fails on the release 1.1 fix RTL (op_race cycle 15764, fill cycle 13664) and passes on
+       the fix revision; ``make check-ops-room`` still fails on the released RTL as listed
+       (Runs, record 34)
+   * - H2
+     - Sixteen dozing ONUs, each holding one 72-byte frame, woken back to back under held
+       64-byte frames at one word a cycle on the same port: the chains that the three drain
+       readers can't hold go back to the queue table, and their reads and decrements take its
+       port every 4 cycles ahead of the ingress, so ``tm_ready`` falls.
+     - serious
+     - None in this round. No room rule mends it, and serving the ingress first would change
+       the next state of about 325 registers, far beyond round 2's area room. It is a listed
+       miss of every revision.
+     - ``make check-wake-run``
+     - fails on the fix revision (cycle 4493, 9 cycles low) and on the released RTL (cycle
+       4399, 34 cycles low); listed in signoff/pending (Runs, record 34)

@@ -38,19 +38,19 @@ psc_port_fix,bench_grant_latency,3
 psc_port_fix,bench_grant_rate,1
 psc_port_fix,bench_ingress_rate,1
 psc_port_fix,bench_wake_latency,8
-psc_port_fix,cell_area_um2,5905.72
+psc_port_fix,cell_area_um2,5921.13
 psc_port_fix,core_area_um2,17534.3
 psc_port_fix,die_area_um2,18769.7
-psc_port_fix,eco_change_pct,1.11
+psc_port_fix,eco_change_pct,1.50755
 psc_port_fix,excepted_endpoints,0
 psc_port_fix,exceptions,1
 psc_port_fix,hold_slack_ns,0.01949
 psc_port_fix,period_ns,1.25
-psc_port_fix,power_mw,27.6233
-psc_port_fix,setup_slack_ns,0.086122
-psc_port_fix,synth_cells,37688
+psc_port_fix,power_mw,27.6259
+psc_port_fix,setup_slack_ns,0.085689
+psc_port_fix,synth_cells,37902
 psc_port_fix,timed_endpoints,25102
-psc_port_fix,wire_length_um,336627
+psc_port_fix,wire_length_um,338039
 psc_top,bench_egress_rate,1
 psc_top,bench_grant_latency,3
 psc_top,bench_grant_rate,1
