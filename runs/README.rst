@@ -638,11 +638,23 @@ tracks, and DRC is the router's violation count.
      - 0
      - 79,466
      - 9,287
+   * - `34 <34_functional_eco_round_2.rst>`_
+     - psc_port
+     - fix revision, ECO round 2 on round 1's routed partition, whole sign-off at 1.25 ns, SIGNOFF PASS
+     - 1250
+     - +85.7 (sign-off, SS)
+     - 0
+     - +19.5 (sign-off, FF)
+     - 0
+     - 0
+     - 9,803
+     - 37,902
 
 runs/signoff.csv holds the main figures written by ``signoff run --record``, against which
 sign-off's record check compares: run 29's rows of the frozen top and the final partition, run
-30's of the frozen partition and the final top, and run 32's of the fix revision's partition and
-top, the top's power from a run of its power and drop checks alone.
+30's of the frozen partition and the final top, run 34's of the fix revision's partition, and
+run 32's of the fix revision's top, the top's power from a run of its power and drop checks
+alone.
 
 Area is the placed cell and macro area, the partitions included at the top (the synthesis area
 at the synth stage, and for a routed run the routed area with taps and fillers aside); cells are
