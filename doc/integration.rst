@@ -427,8 +427,9 @@ partition alone: the timer engine chooses the armings that a tick found pending 
 newer ones (Erratum of revision A0), which changes the next state of ``next_onu`` in
 ``u_timer_scan``, and the ingress counts the room of its operation queue from the words in
 flight (Erratum of the operation queue), which changes the next state of ``in_ready`` in
-``u_ingress_path``. The ECO of the timer's change added 498 cells in free sites and removed 127, moved
-no cell and added no register, so pins, outline, macros, scan chains and the clock tree are
+``u_ingress_path``. The two changes were taken in two ECO rounds. The first added 498 cells in
+free sites and removed 127, and the second 181 and 6, on the first round's layout. Neither
+moved a cell or added a register, so pins, outline, macros, scan chains and the clock tree are
 those of the final revision, and the partition's abstract keeps every pin. The top's layout is
 the final revision's, with its GDS merged again with the fixed partition and its views written
 again on the fixed partition's timing views (Specification, Functional ECO).
@@ -441,18 +442,18 @@ again on the fixed partition's timing views (Specification, Functional ECO).
      - fix partition
    * - setup at SS
      - +103.1 ps
-     - +86.1 ps
+     - +85.7 ps
    * - hold at FF
      - +19.5 ps
      - +19.5 ps
    * - power at the workload (TT)
      - 27.62 mW
-     - 27.62 mW
+     - 27.63 mW
    * - placed cells
      - 44,494
-     - 44,865
+     - 45,040
 
-The fix partition's figures are those of Runs, record 32.
+The fix partition's figures are those of Runs, record 34, after both rounds.
 
 Erratum of revision A0
 ----------------------
