@@ -192,9 +192,11 @@ $(foreach step,equiv-port early-port early-top check-floorplan check-scan-placed
 $(foreach step,check-reset-case check-scan-placed,$(eval $(CI)/$(step).result: $(CI)/check-reset-rtl.result))
 $(foreach step,signoff-bench-fix-port signoff-bench-fix-top,$(eval $(CI)/$(step).result: $(CI)/fix-inputs.result))
 
+# the mutant runs are the longest steps, so every other step yields the cores to them
+CI_LEAD_STEPS := signoff-mutants-top signoff-mutants-port
 $(CI)/%.result:
 	@start=$$(date +%s); \
-	if $(MAKE) --no-print-directory -j1 $* THREADS=$(CI_THREADS) SIGNOFF_JOBS=$(CI_SIGNOFF_JOBS) \
+	if $(if $(filter $*,$(CI_LEAD_STEPS)),,nice -n 10) $(MAKE) --no-print-directory -j1 $* THREADS=$(CI_THREADS) SIGNOFF_JOBS=$(CI_SIGNOFF_JOBS) \
 		MUTANT_JOBS_TOP=$(CI_MUTANT_JOBS_TOP) MUTANT_JOBS_PORT=$(CI_MUTANT_JOBS_PORT) > $(CI)/$*.log 2>&1; \
 	then result=pass; else result=FAIL; fi; \
 	seconds=$$(( $$(date +%s) - start )); \
