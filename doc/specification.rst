@@ -676,7 +676,8 @@ Both levels and both revisions were rebuilt from the mended RTL inside the outli
 RTL freeze and judged by whole sign-off runs from one clean checkout (Runs, record 29). Release
 1.0 rebuilt them from a clean checkout of commit 4a03746 and judged them at the release bars
 (Runs, record 31). Release 1.1 rebuilt the three revisions from one clean checkout and judged
-them at the release bars (Runs, record 33): the frozen and the fix revisions are judged at both
-levels as the README gives, and the final revision fails there on the three faults of the
-command in signoff/pending alone. The RTL, the testbench and the frozen flow's scripts stay as
+them at the release bars (Runs, record 33). Release 1.2 did the same with the fix revision's
+second ECO round, in one uninterrupted ``make signoff`` (Runs, record 35): the frozen and the
+fix revisions pass at both levels, and the final revision fails there on the three faults of
+the command in signoff/pending alone. The RTL, the testbench and the frozen flow's scripts stay as
 released, and the fix revision's changes are the patches under ``eco/``.

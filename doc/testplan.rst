@@ -551,11 +551,11 @@ earlier frame(s)" in cycle 13367), and a variant of the fix that counts the last
 flight as two operations instead of three loses one too (serial 1095, cycle 13264). With
 ``eco/06-ops-fix.patch`` both runs pass, and the malformed bursts fill the operation queue's
 eight entries. These runs were made in the simulator with a probe of the queue's next depth
-outside the testbench. In their sign-off runs the fix revision's twelve runs took 40 s
-together at the partition and 43 s at the top, on a machine that other jobs kept at a load of
-about 13 of its 15 cores, and the partition's runs before the patch took 41 s there. Run
-alternately three times, ``op_race`` went from 1.24 to 1.64 s and ``fill`` stayed at 1.74 s,
-so the sequences add 0.4 s, and the 40 s limit is met only on a quieter machine.
+outside the testbench. Run alternately three times, ``op_race`` went from 1.24 to 1.64 s and
+``fill`` stayed at 1.74 s, so the sequences add 0.4 s. In release 1.2 the fix revision's twelve
+runs took 36.0 s together at the partition and 29.3 s at the top (Runs, record 35), and 40 and
+43 s in earlier runs on a machine that other jobs kept at a load of about 13 of its 15 cores,
+so the 40 s limit is met only while the machine is not overloaded.
 
 The testbench cannot see the link write queue. ``make check-link-depth`` runs the fix
 revision's fill run in the simulator with a probe bound into each port's hold buffer and

@@ -649,6 +649,72 @@ tracks, and DRC is the router's violation count.
      - 0
      - 9,803
      - 37,902
+   * - `35 <35_release_1_2.rst>`_
+     - psc_port
+     - release 1.2, ``--release`` at 1.2987 ns, SIGNOFF PASS
+     - 1298.7
+     - +151.8 (sign-off, SS)
+     - 0
+     - +19.5 (sign-off, FF)
+     - 0
+     - 0
+     - 9,757
+     - 37,551
+   * - `35 <35_release_1_2.rst>`_
+     - psc_top
+     - release 1.2, ``--release`` at 1.2987 ns, SIGNOFF PASS
+     - 1298.7
+     - +90.1 (sign-off, SS)
+     - 0
+     - +20.0 (sign-off, FF)
+     - 0
+     - 0
+     - 79,466
+     - 9,287
+   * - `35 <35_release_1_2.rst>`_
+     - psc_port
+     - release 1.2, ``--release`` at 1.25 ns, SIGNOFF FAIL on the tool rows (frozen, goals)
+     - 1250
+     - +103.1 (sign-off, SS)
+     - 0
+     - +19.5 (sign-off, FF)
+     - 0
+     - 0
+     - 9,757
+     - 37,551
+   * - `35 <35_release_1_2.rst>`_
+     - psc_top
+     - release 1.2, ``--release`` at 1.25 ns, SIGNOFF FAIL on the tool row (levels)
+     - 1250
+     - +68.2 (sign-off, SS)
+     - 0
+     - +20.0 (sign-off, FF)
+     - 0
+     - 0
+     - 79,466
+     - 9,287
+   * - `35 <35_release_1_2.rst>`_
+     - psc_port
+     - release 1.2, fix revision after two ECO rounds, ``--release`` at 1.25 ns, SIGNOFF PASS
+     - 1250
+     - +85.7 (sign-off, SS)
+     - 0
+     - +19.5 (sign-off, FF)
+     - 0
+     - 0
+     - 9,803
+     - 37,902
+   * - `35 <35_release_1_2.rst>`_
+     - psc_top
+     - release 1.2, fix revision, ``--release`` at 1.25 ns, SIGNOFF PASS
+     - 1250
+     - +68.2 (sign-off, SS)
+     - 0
+     - +19.4 (sign-off, FF)
+     - 0
+     - 0
+     - 79,466
+     - 9,287
 
 runs/signoff.csv holds the main figures written by ``signoff run --record``, against which
 sign-off's record check compares: run 29's rows of the frozen top and the final partition, run
