@@ -125,6 +125,9 @@ after the final stage.
    * - synthesized cells, cell area
      - 37,688, 5,905.7 um2
      - 37,902, 5,921.1 um2
+   * - utilization, SLVT share (own checks)
+     - 56.08%, 2.03%
+     - 56.17%, 2.02% (release build, Runs, record 35)
 
 A whole sign-off run of the round-2 partition (``signoff run signoff/psc_port_fix.toml -j 8
 --record``, 32 minutes) ended ``SIGNOFF PASS psc_port_fix: 29 passed``, with frozen, equivalence
