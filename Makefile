@@ -233,6 +233,7 @@ FORCE:
 include flow/top.mk
 include flow/eco.mk
 include flow/fix.mk
+include flow/derivative.mk
 include scripts/checks.mk
 include scripts/link_depth.mk
 include scripts/ops_room.mk

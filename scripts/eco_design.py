@@ -9,6 +9,7 @@ def main():
     parser.add_argument("--clock", default="clk")
     parser.add_argument("--period-ns", type=float, required=True)
     parser.add_argument("--copy", help="folder of a patched copy of the sources, which the files are read from")
+    parser.add_argument("--add", action="append", default=[], help="a file of the copy that its patches add to the level")
     args = parser.parse_args()
 
     with open(args.source) as file:
@@ -22,7 +23,7 @@ def main():
     # the revision after the timing ECO differs from the frozen one only in the core clock, and the
     # fix revision also in the patched copy of its RTL and bench
     if args.copy:
-        design["files"] = [f"{args.copy}/{path}" for path in design["files"]]
+        design["files"] = [f"{args.copy}/{path}" for path in design["files"] + args.add]
         bench = design["bench"]
         bench["files"] = [f"{args.copy}/{path}" for path in bench["files"]]
         design["model"] = f"{args.copy}/{design['model']}"

@@ -1,0 +1,29 @@
+include = ["signoff/psc_top_128.limits.toml", "signoff/psc_top_base.toml"]
+design = "designs/psc_top_128.json"
+
+# the derivative's top, laid out anew with the derivative's partition, both under build/d128
+# (-D tree=... for another build tree)
+[vars]
+stage = "final"
+view = "views_final"
+tree = "build/d128"
+
+[files]
+synth = "$tree/psc_top/synth.v"
+def = "$tree/psc_top/$stage.def"
+gds = "$tree/psc_top/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["flow/psc_top.sdc"]
+vars = { CORE_PERIOD = "1250" }
+
+[[mode]]
+name = "shift"
+sdc = ["flow/psc_top.sdc"]
+
+[[macro]]
+name = "psc_port"
+lef = "$tree/psc_port/$view/psc_port.lef"
+gds = "$tree/psc_port/final.gds"
+lib = { slow = "$tree/psc_port/$view/psc_port_slow.lib", fast = "$tree/psc_port/$view/psc_port_fast.lib", typical = "$tree/psc_port/$view/psc_port_typical.lib" }
