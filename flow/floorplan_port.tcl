@@ -47,9 +47,14 @@ set need_height [expr {$step_y * round(sqrt($core_area / 2) / $step_y)}]
 set need_width [expr {$step_x * ceil($core_area / $need_height / $step_x)}]
 
 # the outline is frozen at RTL freeze, so a later change must fit it; the area that the netlist
-# asks for is only printed, and the utilization check judges the placed result
+# asks for is only printed, and the utilization check judges the placed result. A level laid out
+# in another outline (the 128-ONU derivative) gives its core by CORE_WIDTH and CORE_HEIGHT
 set width 188.784
 set height 92.880
+if {[info exists ::env(CORE_WIDTH)] && [info exists ::env(CORE_HEIGHT)]} {
+    set width $::env(CORE_WIDTH)
+    set height $::env(CORE_HEIGHT)
+}
 set margin 2.16
 puts [format "floorplan: the netlist asks for a core of %.3f x %.3f um, frozen at %.3f x %.3f um" \
     $need_width $need_height $width $height]
