@@ -95,14 +95,17 @@ check-scan-case: $(CHECKS)/cells.v
 	$(PYTHON) tests/scan/scan_chains.py --partition $(PORT_TREE)/$(SCAN_STAGE).v --case tests/cases/scan_enable_low.txt --out $(SCAN_CASE)
 	@$(call expect_failure,$(CHECKS)/scan_case.log,$(scan_case),^SCAN FAIL: 1 of 8)
 
-# four-state reset of the top, on its RTL and with the partition's synthesized netlist
-TOP_ONLY_RTL := $(filter-out rtl/port/%,$(psc_top_RTL))
+# four-state reset of the top, on its RTL and with the partition's synthesized netlist; a patched
+# copy of the sources is named by RESET_SOURCE, the folder that holds its rtl/
+RESET_SOURCE ?=
+RESET_RTL = $(addprefix $(RESET_SOURCE),$(psc_top_RTL))
+TOP_ONLY_RTL = $(addprefix $(RESET_SOURCE),$(filter-out rtl/port/%,$(psc_top_RTL)))
 reset_bench = $(call simulate,$(1)/sim.log,reset_tb,tests/reset/reset_tb.sv $(2) $(SRAM_MODELS) $(CHECKS)/cells.v)
 
 check-reset: check-reset-rtl check-reset-netlist
 check-reset-rtl: $(CHECKS)/cells.v
 	@mkdir -p $(CHECKS)/reset_rtl
-	@$(call reset_bench,$(CHECKS)/reset_rtl,$(psc_top_RTL)); $(call judge,$(CHECKS)/reset_rtl/sim.log,RESET)
+	@$(call reset_bench,$(CHECKS)/reset_rtl,$(RESET_RTL)); $(call judge,$(CHECKS)/reset_rtl/sim.log,RESET)
 check-reset-netlist: $(CHECKS)/cells.v
 	@mkdir -p $(CHECKS)/reset_netlist
 	@$(call reset_bench,$(CHECKS)/reset_netlist,$(TOP_ONLY_RTL) $(PORT_TREE)/synth.v); \
