@@ -300,10 +300,10 @@ views: $(HANDOFF)/manifest.txt
 	find $(HANDOFF) -mindepth 1 -type d -empty -delete
 	@cat $<
 
-# the three revisions from their RTL to GDS, a whole sign-off run of each level, the own checks and
-# flat timing; each revision is a chain in which the partition's run ends before its top's starts,
-# since the top's levels check reads it, and the three chains go side by side; every step runs, and
-# any failure fails the target
+# the three revisions and the 128-ONU derivative from their RTL to GDS, a whole sign-off run of each
+# level, the own checks and flat timing; each revision is a chain in which the partition's run ends
+# before its top's starts, since the top's levels check reads it, and the four chains go side by
+# side; every step runs, and any failure fails the target
 SIGNOFF_FROZEN_STEPS := signoff-port signoff-top checks flat-timing check-ops-room
 SIGNOFF_LOGS := $(BUILD)/signoff_logs
 dry_run = $(findstring n,$(firstword -$(MAKEFLAGS)))
@@ -324,7 +324,7 @@ signoff_chain = failed=""; mkdir -p $(SIGNOFF_LOGS); \
 signoff-frozen: backend-port backend-top
 	+@$(call signoff_chain,frozen,$(SIGNOFF_FROZEN_STEPS))
 signoff: backend-port backend-top eco
-	$(MAKE) --no-print-directory -k -j 3 signoff-frozen signoff-eco signoff-fix
+	$(MAKE) --no-print-directory -k -j 4 signoff-frozen signoff-eco signoff-fix signoff-128
 
 # --record renews runs/signoff.csv, which is then committed
 SIGNOFF_ARGS ?=
@@ -333,39 +333,16 @@ SIGNOFF_ARGS ?=
 # and a top's run two, four slots in all. Run 34 measured 11.5 GB for a partition's run and
 # 19.1 GB for a top's, both at four jobs; the top's peak falls in its first 37 minutes, before
 # drc, which then takes about 45 minutes at 11.5 GB, so a top's run gives its second slot back
-# after SIGNOFF_TOP_HEAVY_MINUTES. A run waits until it holds its slots, each a lock on file
-# descriptor 4 plus its number that the waiting shell keeps, and gives them back at once when it
-# gets too few, so that two waiting runs never hold each other's.
+# after SIGNOFF_TOP_HEAVY_MINUTES. scripts/slots.sh waits for the slots, each a lock file under
+# SIGNOFF_LOGS, and runs the command in a shell of its own, so the partition-power result that
+# a top's command reads goes to it through the environment.
 SIGNOFF_SLOTS ?= 4
 SIGNOFF_TOP_HEAVY_MINUTES ?= 50
+SIGNOFF_THREADS ?= 4
+shell_quote = '$(subst ','\'',$(1))'
 # $(1) slots, $(2) command, $(3) seconds after which every slot but the first is given back
-with_slots = mkdir -p $(SIGNOFF_LOGS); \
-	while :; do \
-		held=""; \
-		for slot in $$(seq $(SIGNOFF_SLOTS)); do \
-			eval "exec $$((slot + 4))> $(SIGNOFF_LOGS)/slot$$slot.lock"; \
-			if flock -n $$((slot + 4)); then held="$$held $$slot"; else eval "exec $$((slot + 4))>&-"; fi; \
-			test $$(echo $$held | wc -w) -eq $(1) && break; \
-		done; \
-		test $$(echo $$held | wc -w) -eq $(1) && break; \
-		for slot in $$held; do eval "exec $$((slot + 4))>&-"; done; \
-		sleep $$((10 + $$$$ % 20)); \
-	done; \
-	echo "$@: slots$$held taken at $$(date +%H:%M)"; \
-	( $(2) ) 5>&- 6>&- 7>&- 8>&- & run=$$!; \
-	$(if $(3),start=$$(date +%s); \
-	while kill -0 $$run 2> /dev/null; do \
-		if [ $$(( $$(date +%s) - start )) -ge $(3) ]; then \
-			set -- $$held; shift; \
-			for slot in $$*; do eval "exec $$((slot + 4))>&-"; done; \
-			echo "$@: slots $$* given back at $$(date +%H:%M)"; \
-			break; \
-		fi; \
-		sleep 20; \
-	done;) \
-	wait $$run; status=$$?; \
-	for slot in $$held; do eval "exec $$((slot + 4))>&-"; done; \
-	exit $$status
+with_slots = SIGNOFF_SLOTS=$(SIGNOFF_SLOTS) SIGNOFF_LOGS=$(SIGNOFF_LOGS) power=$${power-} \
+	scripts/slots.sh $@ $(1) $(3) -- $(call shell_quote,$(2))
 top_slots = $(call with_slots,2,$(1),$$(( $(SIGNOFF_TOP_HEAVY_MINUTES) * 60 )))
 
 signoff-port: backend-port
