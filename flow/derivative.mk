@@ -162,3 +162,20 @@ check-floorplan-128: $(D128)/psc_port/place.odb
 check-floorplan-128-top: $(D128)/psc_top/place.odb
 	DEF=$(D128)/psc_top/place.def LEVEL=psc_top PARTITION_LEF=$(word 1,$(D128_PARTITION_VIEWS)) \
 		openroad -exit -no_splash scripts/check_floorplan.tcl
+
+# sign-off of the derivative as a chain of its own from synthesis on: the partition first, since
+# the top reads its run, then the own checks and flat timing. Each run writes to its own folder
+# under SIGNOFF_OUT, where the top's configuration and its power check read the partition's run.
+# The partition's run takes two memory slots, since it places about 52,000 cells against the
+# released 44,494
+SIGNOFF_128_STEPS := d128-backend signoff-128-port signoff-128-top checks-128 flat-timing-128
+.PHONY: signoff-128 signoff-128-port signoff-128-top check-macro-power-128
+signoff-128-port: d128-port d128-inputs
+	$(call with_slots,2,signoff run signoff/psc_port_128.toml -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT)/psc_port_128 $(SIGNOFF_ARGS))
+signoff-128-top: d128-top d128-inputs
+	power=0; $(call macro_power,signoff/psc_top_128.toml,psc_port_128) || power=1; \
+	$(call top_slots,signoff run signoff/psc_top_128.toml -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT)/psc_top_128 $(SIGNOFF_ARGS) && test $$power -eq 0)
+check-macro-power-128:
+	$(call macro_power,signoff/psc_top_128.toml,psc_port_128)
+signoff-128: d128-inputs
+	+@$(call signoff_chain,d128,$(SIGNOFF_128_STEPS))
