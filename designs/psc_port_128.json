@@ -19,7 +19,8 @@
     "build/d128/src/rtl/lib/clock_gate.v",
     "build/d128/src/rtl/lib/sram_128x64.v",
     "build/d128/src/rtl/lib/sram_256x32.v",
-    "build/d128/src/rtl/lib/sram_256x64.v"
+    "build/d128/src/rtl/lib/sram_256x64.v",
+    "build/d128/src/rtl/port/chain_queue.v"
   ],
   "inc": [],
   "clocks": [

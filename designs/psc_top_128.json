@@ -32,7 +32,8 @@
     "build/d128/src/rtl/lib/sram_128x64.v",
     "build/d128/src/rtl/lib/sram_256x32.v",
     "build/d128/src/rtl/lib/sram_256x64.v",
-    "build/d128/src/rtl/lib/sync_cell.v"
+    "build/d128/src/rtl/lib/sync_cell.v",
+    "build/d128/src/rtl/port/chain_queue.v"
   ],
   "inc": [],
   "clocks": [

@@ -12,8 +12,8 @@ $(eval $(call fix_source,$(D128),$(D128_SOURCE),$(FIX_PATCHES) $(D128_PATCHES)))
 d128-source: $(D128_SOURCE)/.applied
 
 # the derivative's design descriptions follow the frozen ones, with the copy's files
-D128_ADDED_psc_port :=
-D128_ADDED_psc_top :=
+D128_ADDED_psc_port := rtl/port/chain_queue.v
+D128_ADDED_psc_top := rtl/port/chain_queue.v
 designs/%_128.json: designs/%.json scripts/eco_design.py flow/derivative.mk
 	python3 scripts/eco_design.py $< $@ --period-ns $(D128_PERIOD) --copy $(D128_SOURCE) $(addprefix --add ,$(D128_ADDED_$*))
 d128-designs: designs/psc_port_128.json designs/psc_top_128.json
