@@ -237,6 +237,7 @@ include flow/derivative.mk
 include scripts/checks.mk
 include scripts/link_depth.mk
 include scripts/ops_room.mk
+include scripts/chain_queue.mk
 include scripts/integration.mk
 
 # hand-off views of the three revisions under build/views/REVISION/LEVEL: the routed database, GDS,

@@ -829,3 +829,25 @@ Partition ports
 South edge (to the top's pins of the same port): ``fr_valid``, ``fr_ready``, ``fr_data``,
 ``fr_onu``, ``fr_sof``, ``fr_eof``, ``fr_bytes``, ``dba_valid``, ``dba_ready``, ``dba_grant``,
 ``bwm_valid``, ``bwm_ready``, ``bwm_grant``, each as at the top.
+
+128-ONU derivative
+------------------
+
+The derivative keeps every port, register and rule of this document, with these differences:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - derivative
+   * - ``ONUS``
+     - 128
+   * - ``FRAME_PERIOD``
+     - a write below 1,024 sets 1,024; reset value 100,000 (125 us at 800 MHz)
+   * - egress order
+     - while woken ONUs' held frames wait for a drain reader, they go ahead of the other
+       stored frames at every word; item 3 of Egress applies once none waits
+   * - ``in_ready`` during a run of wakes
+     - held frames at one word a cycle do not lower it; the exception of Ingress and hold
+       buffer for the run of wakes does not apply
+

@@ -669,6 +669,135 @@ with the fixed partition, its views are written again with the fixed partition's
 and its power counts each partition at the fixed partition's own run (``make
 check-macro-power-fix``).
 
+128-ONU derivative
+------------------
+
+The derivative is the block of the OLT's next product: the same function, interfaces and
+targets at 800 MHz with ``ONUS`` = 128, and the run of wakes mended at its cause. It is a new
+tape-out, laid out anew in outlines of its own, so no ECO limit applies to it. Its sign-off
+configurations are ``psc_port_128`` and ``psc_top_128``, whose limits are those of the levels at
+1.25 ns from the first run. Its sources are a copy under ``build/d128/src`` of the released RTL
+and testbench with every patch under ``eco/`` and then the derivative's own patches under
+``derivative/`` (``flow/derivative.mk``), so the released revisions still rebuild from the
+same checkout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - patch
+     - change
+   * - ``01-onus-128``
+     - ``ONUS`` = 128
+   * - ``02-chain-queue``
+     - places of woken chains wait in a register queue (``chain_queue``) instead of the queue
+       table, and the drain readers go ahead of the global stream while places wait
+   * - ``03-frame-floor``
+     - ``FRAME_PERIOD`` floor 1,024 cycles, reset value 100,000 (125 us at 800 MHz)
+
+Sizing. At the RTL of run 11, 128 ONUs gave about 5,000 cells more than 96, about 156 an ONU,
+so the derivative's partition was estimated at 37,551 + 32 x 156 = 42,600 cells and about
+44,000 with the fix revision's changes and the chain queue. The limits keep ``cells`` at 44,000,
+twice the planned 22,000 that were counted at 128 ONUs. Runs gives the measured counts.
+
+Queue table in a run of wakes. The queue table's port is counted as in Memories. In a run of
+wakes the first-cell reader sends the first cell of each woken chain and hands the chain's
+next cell, its place, to a free drain reader. In the fix revision a place that finds the three
+drain readers busy is written back to the table (a read-modify-write of two port cycles) and
+read again later (two more). The derivative keeps such places in a register queue, so they
+cost the port nothing:
+
+.. list-table::
+   :header-rows: 1
+
+   * - source
+     - port cycles, fix revision
+     - port cycles, derivative
+   * - ingress, frame for an awake ONU
+     - 2
+     - 2
+   * - ingress, held frame
+     - 4
+     - 4
+   * - egress, each frame sent
+     - 2
+     - 2
+   * - wake
+     - 1
+     - 1
+   * - place that finds the drain readers busy
+     - 4
+     - 0 (4 only when the chain queue is full)
+
+During the run a wake comes at most every 6 cycles, because the first-cell reader sends four
+words and then waits two cycles for the next wake-up read. The other readers get the other
+two words or more. A frame of 64 bytes or more ends at most once in every four of those words,
+since the part of a woken frame that the drain readers send is at least one cell. In 6 cycles
+the port then takes one wake-up read, at most one decrement cycle and, with held 64-byte frames
+at one word a cycle, three ingress cycles: 5 of 6, or 6.7 in 8. With awake frames already
+stored the global stream gets a word only when no drain reader has one (below), so the awake
+backlog adds nothing. The fix revision needed 8.4 in 8 in this phase, of which 10 cycles in 36
+were head write-backs. While the queued places are read out the drain readers take every word.
+A 64-byte frame's place is one cell of four words and ends the frame, so a decrement comes
+every 4 cycles, and with held 64-byte frames at one word a cycle the port is busy for
+4 + 4 = 8 of 8 cycles. A 72-byte frame's place is five words, 7.2 of 8. The fix revision
+needed a chain read as well for every such place, 10.4 in 8 at 72 bytes. Both phases
+therefore stay within 8 cycles in 8, and the operation queue's room of Memories holds
+unchanged.
+
+Chain queue. The queue takes one place for each wake after the three drain readers are loaded,
+and the drain readers empty one for each place's words. The longest run is set by
+``LP_ADMIT_LIMIT``: a held 64-byte frame takes two cells and is admitted while at most 129
+cells are held, so at most 65 dozing ONUs can each hold one. In a run of 65 wakes the drain
+readers send at least two words for each wake and empty a 64-byte place in four, so about half
+of the places after the first three wait, (65 - 3) / 2 = 31. A probe in the project's own
+simulation (``make check-chain-queue``, Runs, record 41) read 32 places at most with 64-byte
+frames, 32 with 96-byte frames
+(44 ONUs, places of 8 words), 26 with 72-byte and 25 with 128-byte frames, each with awake
+frames of 64 or 2,000 bytes already stored. Longer frames give fewer chains. The queue holds
+40 places of 35 bits (ONU, cell, tail, first cell of a frame still being stored, and three
+flags), which leaves room for the drain readers' link reads before their first words. With the
+framer taking fewer words than one a cycle, the first-cell reader still takes its four words
+first and the drain readers get fewer, so more places wait: 39 at 75% and 40 at 60% in the same
+probe, still without a write-back. When the queue is full a place goes back to the table as in
+the fix revision, and the chain reads then come at the framer's rate. Below one word in two
+the table keeps up with them, and between 50% and 60% it has not been simulated.
+
+Egress order. While places wait in the chain queue the drain readers go ahead of the global
+stream at every word, not only at frame boundaries. Without that, the global stream's frame in
+progress, up to 250 words, and the alternation at frame boundaries would leave the drain readers
+about one word in four during a run with awake frames stored, and the queue would need about
+50 places. The global stream goes on as before once the queue is empty. Only the order of each
+ONU's own words is fixed at the pins, so this changes no rule that a framer can rely on, and
+Interface, 128-ONU derivative states it.
+
+Queue-empty request. The queue-empty request of an ONU is raised only when the framer takes
+the last word of the ONU's last counted frame, and only if no frame of the ONU was counted in
+the meantime, as in the fix revision. A place that waits in the chain queue or in the table
+changes no count, so an ONU that asks for doze while its place waits stays in its deferred
+state until the framer has taken its last word.
+
+Link RAM. The drain reader loaded from the chain queue reads its cell's link entry again, as
+after a chain read, so the link RAM sees the same reads as in the fix revision. The argument of
+Memories for the link write queue's bound is not carried out again for up to five waiting chain
+appends. The probe read at most 3 queued writes in the fill run and 2 in runs of 16 and 40
+wakes with held frames coming in.
+
+Frame-time bounds at 128 ONUs and 800 MHz. The timer engine writes the armings pending at a
+tick within 5 x 128 + 5 = 645 cycles. With own-interval accesses back to back, one every 5
+``pclk`` cycles (40 core cycles at 800 MHz) and 9 cycles each, the wait W satisfies
+W = 645 + 9 (W / 40 + 1), so W is at most 844 cycles. At one tick the four ports can expire
+4 x 128 = 512 ONUs, and the event log takes one write a cycle, so the last expiry is applied
+about 512 cycles after the tick. Both bounds pass the fix revision's floor of 512 cycles, so
+the derivative's ``FRAME_PERIOD`` floor is 1,024 cycles, which holds both with room. Its reset
+value is 100,000 cycles, one 125 us frame at 800 MHz. The engine and the log are unchanged.
+
+Timing. The update stage's read mux, forwarding compares and next-state logic grow with 128
+entries. Long paths are cut in the RTL until placed timing at the slow corner, with scan
+flops, clock gates, OCV and uncertainty in, is within 5% of 1.25 ns. The wake latency already
+uses its 9 cycles, so no register is added on the wake path and the update stage stays one
+cycle. The chain queue adds no register on the wake path: it lies behind the first-cell
+reader, whose first cell sets the wake latency.
+
 Status
 ------
 

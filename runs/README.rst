@@ -715,6 +715,17 @@ tracks, and DRC is the router's violation count.
      - 0
      - 79,466
      - 9,287
+   * - `41 <41_derivative_chain_queue.rst>`_
+     - psc_port
+     - 128-ONU derivative, simulation of the chain queue
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     -
 
 runs/signoff.csv holds the main figures written by ``signoff run --record``, against which
 sign-off's record check compares: run 29's rows of the frozen top and the final partition, run
