@@ -759,8 +759,10 @@ flags), which leaves room for the drain readers' link reads before their first w
 framer taking fewer words than one a cycle, the first-cell reader still takes its four words
 first and the drain readers get fewer, so more places wait: 39 at 75% and 40 at 60% in the same
 probe, still without a write-back. When the queue is full a place goes back to the table as in
-the fix revision, and the chain reads then come at the framer's rate. Below one word in two
-the table keeps up with them, and between 50% and 60% it has not been simulated.
+the fix revision: at 50%, 2 of the 65 places went back and every frame was delivered in order.
+The chain reads of such places come at the framer's rate, so at one word in two or less the
+port keeps up with them (a chain read and a decrement, 4 cycles, for each 8 cycles of a 64-byte
+place), but the ingress's ready under held frames with a slow framer has not been simulated.
 
 Egress order. While places wait in the chain queue the drain readers go ahead of the global
 stream at every word, not only at frame boundaries. Without that, the global stream's frame in

@@ -61,8 +61,9 @@ readers counts the places queued and written back:
      - 25
      - 0
 
-With the framer ready in 75% and 60% of the cycles during the 65-ONU run the queue held 39 and
-40 places, still with none written back. With 40 wakes and 24 held 64-byte frames coming in
+With the framer ready in 75%, 60%, 40% and 30% of the cycles during the 65-ONU run the queue
+held 39, 40, 39 and 40 places, with none written back. At 50% it held 40 and wrote 2 back to
+the table, and every frame was still delivered in order, so the table's path is reached. With 40 wakes and 24 held 64-byte frames coming in
 during the run, the fix RTL wrote back 32 places (38 with 2,000-byte awake frames stored) and
 the derivative queued 19 (20), and neither lowered the ready in that sequence, whose held frames
 arrive before the places are read back. The link write queue reached 2 entries in the 16- and
@@ -83,6 +84,6 @@ Not checked
 -----------
 
 The sign-off bench's own run-of-wakes sequences, coverage and mutants of the derivative, and
-its synthesis and timing are other records. A framer ready in 50% to 60% of the cycles, where
-places could go back to the table faster than it serves their reads, was not simulated. The
+its synthesis and timing are other records. The ingress's ready with a slow framer and held
+frames coming in while places go back to the table was not simulated. The
 link write queue's bound of six is not argued again for up to five waiting chain appends.
