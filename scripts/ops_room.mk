@@ -6,7 +6,8 @@
 OPS_TREE ?= .
 OPS_ROOM ?= $(BUILD)/ops_room
 
-.PHONY: check-ops-room check-ops-room-good check-ops-room-fix check-wake-run
+.PHONY: check-ops-room check-ops-room-good check-ops-room-fix check-wake-run check-wake-run-stored \
+	check-wake-run-good check-wake-run-stored-good
 
 # $(1) folder, $(2) tree, $(3) test of the patched bench, $(4) the patch that adds it
 ops_room_run = rm -rf $(1) && mkdir -p $(1)/tb && cp $(2)/tb/psc_tb.sv $(1)/tb/ && \
@@ -16,7 +17,7 @@ ops_room_run = rm -rf $(1) && mkdir -p $(1)/tb && cp $(2)/tb/psc_tb.sv $(1)/tb/ 
 
 # a run passes with the bench's pass and no fall of the ready; a run without a verdict fails
 ops_room_judge = status=$$?; grep -E '^BENCH (PASS|FAIL)' $(1)/sim.log || echo "$@: no verdict in $(1)/sim.log"; \
-	grep -m 1 '^ERROR.*tm_ready low' $(1)/sim.log; \
+	grep -m 1 '^ERROR.*tm_ready low' $(1)/sim.log; grep '^wake_run:' $(1)/sim.log; \
 	test $$status -eq 0 && grep -q '^BENCH PASS' $(1)/sim.log && ! grep -q 'tm_ready low' $(1)/sim.log
 
 check-ops-room: $(CHECKS)/cells.v
@@ -29,9 +30,23 @@ check-ops-room-good: $(CHECKS)/cells.v
 check-ops-room-fix: $(CHECKS)/cells.v fix-source
 	@$(call ops_room_run,$(OPS_ROOM)_fix,$(FIX_SOURCE),ops_room); $(call ops_room_judge,$(OPS_ROOM)_fix)
 
-# a run of sixteen wakes whose chains go back to the queue table, under held 64-byte frames at one
-# word a cycle on the same port; WAKE_TREE is the tree simulated, by default the fix revision's copy
+# runs of wakes whose chains go back to the queue table, under 64-byte frames at one word a cycle
+# on the same port: sixteen wakes, and 32 wakes behind a stored backlog of awake frames, each with
+# the stream held for dozing ONUs (which fails in every revision) and with the xoff kept, so that
+# only the frames in flight at the xoff are held; WAKE_TREE is the tree simulated, by default the
+# fix revision's copy, and . the released RTL of the frozen and final revisions
 WAKE_TREE ?= $(FIX_SOURCE)
+wake_run_case = $(call ops_room_run,$(OPS_ROOM)_$(1),$(WAKE_TREE),$(1),tests/wake_run/wake_run.patch); \
+	$(call ops_room_judge,$(OPS_ROOM)_$(1))
+
 check-wake-run: $(CHECKS)/cells.v fix-source
-	@$(call ops_room_run,$(OPS_ROOM)_wake,$(WAKE_TREE),wake_run,tests/wake_run/wake_run.patch); \
-		$(call ops_room_judge,$(OPS_ROOM)_wake)
+	@$(call wake_run_case,wake_run)
+
+check-wake-run-stored: $(CHECKS)/cells.v fix-source
+	@$(call wake_run_case,wake_run_stored)
+
+check-wake-run-good: $(CHECKS)/cells.v fix-source
+	@$(call wake_run_case,wake_run_good)
+
+check-wake-run-stored-good: $(CHECKS)/cells.v fix-source
+	@$(call wake_run_case,wake_run_stored_good)
