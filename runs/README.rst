@@ -715,6 +715,17 @@ tracks, and DRC is the router's violation count.
      - 0
      - 79,466
      - 9,287
+   * - `36 <36_run_of_wakes_erratum.rst>`_
+     - psc_port
+     - RTL simulation of the run of wakes in two cases on the released and fix RTL: ``tm_ready`` low for 9 and 4 cycles on the fix revision, 34 and 47 on the released RTL
+     - none
+     - not timed
+     - not timed
+     - not timed
+     - none
+     - not routed
+     - none
+     - none
 
 runs/signoff.csv holds the main figures written by ``signoff run --record``, against which
 sign-off's record check compares: run 29's rows of the frozen top and the final partition, run
