@@ -6,9 +6,9 @@ of them. The four partitions ``u_port0`` to ``u_port3`` stand in a row along the
 west to east, with 8.208 um channels between them and a band of port buffers south of them.
 The top's logic and its three SRAMs lie in a strip along the north edge. Three revisions of
 the same floorplan are built: the frozen one at 1.2987 ns (770 MHz), which the A0 stepping
-tapes out with the erratum below, the final one at 1.25 ns (800 MHz) after the timing ECO,
-and the fix revision, the final one after a functional ECO of the timer's arming order, which
-is the 800 MHz database for B0 to tape out.
+tapes out with the errata below, the final one at 1.25 ns (800 MHz) after the timing ECO,
+and the fix revision, the final one after two functional ECO rounds (the timer's arming order
+and the operation queue's room), which is the 800 MHz database for B0 to tape out.
 
 .. image:: images/psc_top.png
    :width: 700
@@ -542,6 +542,88 @@ The fix revision counts the operations that the words in flight can carry from t
 and end flags (Specification, Memories), so the case does not lower its ready there (``make
 check-ops-room-fix``).
 
+Erratum of the run of wakes
+---------------------------
+
+Every revision, A0, the final revision and B0 alike, lowers ``tm_ready`` for frames of 64 bytes
+and more when a run of wakes on one port meets held frames coming in on the same port. A woken
+ONU's first cell is sent by the first-cell reader and the rest of its chain by one of three drain
+readers. A chain that finds all three busy is written back to the queue table and read again
+later, and while such chains are read back, their chain reads and the decrements of their frames
+take the queue-table port ahead of the ingress. A held frame needs two operations of the port (a
+frame count and a tail update) where a frame for an awake ONU needs one, so under a stream of held
+frames the ingress's operations wait past the room of their queue and the port lowers its ready
+(Specification, Memories).
+
+The case needs all of these on one port:
+
+- more than three ONUs with held frames woken one after another, so that chains go back to the
+  table (PLOAM events and the expiries of one tick can each make such a run, and the measured
+  runs used PLOAM events);
+- held frames for other low-power ONUs coming in while the handed-back chains are read back. In
+  B0 a stream at one word a cycle with three held frames in every four lowered the ready, and one
+  with two in every three did not. In A0 and the final revision one held frame in eight among
+  awake ones was enough.
+
+Awake frames already stored on the port, after an earlier framer stall, change where the fall
+comes. The egress then alternates awake and held frames, so the drain readers free up more slowly,
+more chains go back to the table and the read-back is slower, and the shortfall comes during the
+run itself. With 16 stored frames B0 kept its ready up to 28 wakes and lowered it from 30.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case, port 3, 64-byte frames at one word a cycle
+     - revision
+     - first fall (cycle)
+     - cells in use
+     - cycles low
+     - falls, longest
+   * - sixteen wakes of ONUs with one held 72-byte frame each, all 32 frames of the stream held
+       (``make check-wake-run``)
+     - A0 and the final revision
+     - 4399
+     - 66
+     - 34
+     - 8, 13 cycles
+   * - the same
+     - B0
+     - 4493
+     - 57
+     - 9
+     - 1, 9 cycles
+   * - 32 such wakes behind 16 stored 72-byte frames of awake ONUs (``make
+       check-wake-run-stored``)
+     - A0 and the final revision
+     - 4730
+     - 162
+     - 47
+     - 18, 5 cycles
+   * - the same
+     - B0
+     - 4872
+     - 161
+     - 4
+     - 1, 4 cycles
+
+The figures are those of Runs, record 36. Cycles low are cycles in which a word waits on ``tm_``
+with the ready low. On A0 and the final revision the stored case also meets the erratum of the
+operation queue, which without the wakes keeps the ready low for 13 cycles. Runs of 32 wakes without stored frames kept
+the ready low for 45 cycles on B0. Each fall stops the shared ``tm_`` bus for all four ports. No
+word is lost, since the traffic manager holds the word until ``tm_ready`` is high.
+
+A system avoids the fall when the traffic manager honours xoff, the rule of the erratum of the
+operation queue: it sends no new frame for an ONU after the xoff for that ONU has reached it,
+until the xon. Held frames are then only those already in flight at the xoff. Both cases, with
+the stream's first four frames held (one for each dozing ONU) and the other 28 for awake ONUs,
+keep the ready high in every revision (``make check-wake-run-good``, ``make
+check-wake-run-stored-good``), and streams of awake frames alone did so for runs of up to 40
+wakes. B0 also kept its ready with two held frames in every three, and A0 lowered it with one in
+eight, so the rule is the same for all three revisions. Spacing the wakes out is no rule for the
+system, because the expiries of one tick are applied one a cycle.
+
+The run of wakes is not mended in a released revision. The 128-ONU derivative takes the fix.
+
 Hand-off views
 --------------
 
@@ -601,22 +683,39 @@ by ``make views`` in the tree of its sign-off runs, from a clean checkout of com
 Open items
 ----------
 
-These items of the README bear on integration.
+These items bear on integration. The weaknesses of verification are in Test plan, Open misses
+and Weaknesses.
 
 - The final revision is not signed off, because sign-off's frozen check does not judge the
   unchanged partition (Revisions). The fix revision, which replaces it for B0, has its own
   sign-off configurations.
-- Revision A0 carries the timer erratum (Erratum of revision A0).
-- Revisions A0 and the final revision lower ``tm_ready`` for frames of 64 bytes and more in
-  one case of held 72-byte frames (Erratum of the operation queue).
+- Revision A0 and the final revision carry the timer erratum (Erratum of revision A0). In the fix
+  revision an arming waits at most 485 cycles after a tick, and with own-interval accesses back
+  to back at most 647, so at a ``FRAME_PERIOD`` of 512 to 649 the bound holds only while no such
+  access is made early in a frame. An own-interval access for an ONU that is re-armed every 5
+  cycles or faster waits as long as that stream lasts, in every revision. Only the early case of
+  the erratum is checked directly by a run.
+- Revision A0 and the final revision lower ``tm_ready`` for frames of 64 bytes and more in one
+  case of held 72-byte frames (Erratum of the operation queue).
 - Every revision lowers ``tm_ready`` for frames of 64 bytes and more when a run of wakes hands
-  chains back to the queue table while held frames come in at one word a cycle on the same
-  port (Test plan, Open misses): 34 cycles in the frozen revision and 9 in the fix revision
-  with sixteen wakes. The shared ``tm_`` bus then waits for all four ports.
+  chains back to the queue table while held frames come in on the same port (Erratum of the run
+  of wakes). A traffic manager that honours xoff avoids both this and the erratum of the
+  operation queue.
 - Hold at the partitions' south-edge inputs is the top's thinnest margin at the fast corner
   (Budgets at the pins).
-- The SRAMs have no layout, and their timing and power rest on typical-only views, so every
-  figure that includes them is an estimate.
+- The top's clock tree reaches the partitions' clock pins within 22 ps of each other, and a
+  buffer sized from placement estimates brings the late one in (Runs, record 29).
+- The SRAMs have no layout in the kit, so they are empty cells in the GDS and black boxes in LVS,
+  and their timing and power rest on typical-only views, so every figure that includes them is
+  an estimate.
 - The workload that gives the power runs three traffic phases, each from a reset, so its
-  activity includes two start-ups.
-- The scan shift simulation checks shift only, without cell delays.
+  activity includes the resets and start-ups of the second and third phases, and the power
+  figures are those of that mix.
+- The scan shift simulation checks shift only, without cell delays, and the scan outputs are
+  unknown after reset until shifted.
+- The duplicates tool pairs ``flow/cts.tcl`` with ``flow/cts_top.tcl``, ``flow/final.tcl`` with
+  ``flow/final_top.tcl``, ``rtl/port/ploam_tx.v`` with ``rtl/port/xoff_tx.v``, the four partition
+  instances in ``rtl/top/psc_top.v``, the ECOs' filler and routing steps (``flow/eco.tcl``,
+  ``flow/fix.tcl``) with the routing scripts', which the frozen flow keeps as they are, the two
+  placement passes of the new cells in ``flow/fix.tcl``, and the fix revision's make rules with
+  the final revision's.

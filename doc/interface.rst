@@ -505,9 +505,9 @@ four of its cells are free, and while one of its internal queues (queue-table op
 link writes, chain appends) has no room for what the words already taken can still add.
 Frames of 64 bytes and more, of any mix of held and awake frames, never fill those queues, so
 only frames shorter than 64 bytes and frame errors (a start while a frame is in progress)
-can cause the second case. One exception is a listed miss of every revision: a run of wakes
+can cause the second case. One exception is an erratum of every revision: a run of wakes
 that hands chains back to the queue table while held frames come in at one word a cycle on the
-same port (Test plan, Open misses). The pin register and each demux
+same port (Integration notes, Erratum of the run of wakes). The pin register and each demux
 register hold two words, so ``tm_ready`` can be low while the word on ``tm_`` is for a port
 other than the one that holds back. The frozen and final revisions also lower it in one case
 of held 72-byte frames (Integration notes, Erratum of the operation queue). The cells held for low-power

@@ -566,35 +566,92 @@ runs it against a bound of 2, which port 3 passes, and expects that failure.
 Open misses
 -----------
 
-No run of the sign-off bench fails. Two cases of the project's own fail. In the frozen and
-final revisions the ingress lowers ``tm_ready`` for frames of 64 bytes and more when a held
-frame's tail update and the next frame's count queue behind an operation that holds the queue
-table, which takes the queue of ingress operations past its room. ``make check-ops-room`` runs
-the case on a copy of the released bench, 16 pairs of 72-byte frames on port 3 at one word a
-cycle with one frame of each pair held for one of four dozing ONUs, and fails in cycle 4221 with
-22 of port 3's cells in use ("tm_ready low for port 3 with 22 of its cells in use"). Interface
-allows a fall only for frames shorter than 64 bytes. The same sequence without the held frames
-passes (``make check-ops-room-good``), and the fix revision passes it (``make
-check-ops-room-fix``). It is their erratum (Integration notes, Erratum of the operation queue).
+No run of the sign-off bench fails. A sequence joins the sign-off bench only once it passes.
+Until then it stays in a make target of its own, which fails, and the target is listed in
+signoff/pending. Each of these targets adds its sequence to a copy of the bench and runs it in
+the simulator with seed 3 on port 3, with the ingress check armed.
 
-In every revision the ingress also lowers ``tm_ready`` for frames of 64 bytes and more during a
-run of wakes whose chains go back to the queue table. ``make check-wake-run`` puts sixteen
-dozing ONUs on port 3, each with one held 72-byte frame, and wakes them back to back while held
-64-byte frames for four other dozing ONUs come in at one word a cycle. Once the three drain
-readers hold chains, the later chains are written back to the table and read again, and each
-chain read and its frame's decrement take the queue-table port ahead of the ingress. The fix
-revision fails in cycle 4493 with 57 of port 3's cells in use and the ready low for 9 cycles,
-the released RTL in cycle 4399 with 66 in use and 34 cycles low (Specification, Memories). The
-operation queue's room cannot mend it, since the port is fully booked while such chains are read
-back. An arbitration of the queue table that serves the ingress ahead of the egress, without
-delaying a wake's reads, might, and has not been tried. Both cases stay out of the twelve sign-off runs, because a
-configuration would then fail on them.
+.. list-table::
+   :header-rows: 1
 
-The link write queue reaches three entries in the fix revision's fill run, with held 72-byte
-frames between the awake ones (``make check-link-depth``), against the bound of six that
-Specification, Memories argues. On the hold
-buffer before the link queue was mended, whose room failed once two writes waited, the same run
-fails the ingress check ("tm_ready low for port 3 with 31 of its cells in use" in cycle 13596).
-The other weaknesses of the bench are the survivors above, the workload's link case above, and
-the scan simulation, which checks shift only.
+   * - target
+     - sequence
+     - fails on
+     - result
+   * - ``check-ops-room``
+     - 16 pairs of 72-byte frames at one word a cycle behind a framer stall of 40 cycles, one of
+       each pair held for one of four dozing ONUs
+     - the released RTL of the frozen and final revisions
+     - "tm_ready low for port 3 with 22 of its cells in use" in cycle 4221, 3 cycles low in all
+       (Runs, record 34)
+   * - ``check-wake-run``
+     - sixteen dozing ONUs with one held 72-byte frame each woken back to back, while 32 held
+       64-byte frames for four other dozing ONUs come in at one word a cycle
+     - every revision
+     - fix revision: cycle 4493 with 57 cells in use, 9 cycles low in one fall; released RTL:
+       cycle 4399 with 66 cells in use, 34 cycles low in 8 falls, the longest 13 (Runs, record 36)
+   * - ``check-wake-run-stored``
+     - 16 frames of 72 bytes for awake ONUs stored behind a framer stall that ends at the first
+       wake, then 32 such wakes under the same stream
+     - every revision
+     - fix revision: cycle 4872 with 161 cells in use, 4 cycles low in one fall; released RTL:
+       cycle 4730 with 162 cells in use, 47 cycles low in 18 falls, the longest 5 (Runs, record
+       36)
 
+For frames of 64 bytes and more Interface lets the ready fall only while a port has fewer than
+four cells free, so each of these cases is an erratum (Integration notes, Erratum of the operation
+queue and Erratum of the run of wakes). The fix revision passes the held pairs (``make check-ops-room-fix``), and the same
+pairs without the held frames pass on the released RTL (``make check-ops-room-good``). The run of
+wakes fails in every revision because the chains handed back to the queue table are read again
+with their decrements ahead of the ingress (Specification, Memories). With stored awake frames
+the egress alternates awake and held frames, and the shortfall comes during the run itself. The
+operation queue's room cannot mend it, and an arbitration that serves the ingress first only
+moves the shortfall to the egress, which must also send one word a cycle. The fix must cut the
+port cycles of a handed-back chain, and it is made in the 128-ONU derivative, not in a released
+revision.
+
+``make check-wake-run-good`` and ``make check-wake-run-stored-good`` run both sequences of the
+run of wakes with the xoff kept: the stream's first four frames are held, one for each dozing ONU
+as if in flight at its xoff, and the other 28 are for awake ONUs. Both pass on the released RTL
+and on the fix revision, which checks the rule of the erratum. ``WAKE_TREE=.`` runs any of the
+four targets on the released RTL instead of the fix revision's copy. Each target prints its
+figures in a line of its own ("wake_run: port 3 tm_ready first low in cycle 4493 with 57 cells in
+use; cycles low 9, falls 1, longest 9"), and the failing targets show the ready check failing on
+a bad input.
+
+Weaknesses
+----------
+
+Beside the misses above, verification has these weaknesses. Those that bear on integration are
+in Integration notes, Open items.
+
+- The bound of six queued link writes rests on the argument in Specification, Memories. The
+  link write queue reaches three entries in the fix revision's fill run, with held 72-byte frames
+  between the awake ones (``make check-link-depth``), and no run reaches six. The argument counts
+  at most three chain appends pending, while the fix revision's operation queue lets up to five
+  wait with the ready high, and it has not been carried out again for them. On the hold buffer
+  before the link queue was mended, whose room failed once two writes waited, the same run fails
+  the ingress check ("tm_ready low for port 3 with 31 of its cells in use" in cycle 13596).
+- The link stall of the earlier workload's seed 4 is not reached by the present bench, whose
+  drivers share one random generator (Mended faults).
+- The bench's time is mostly the design's own evaluation (about 90%, a third of it in
+  ``pm_state``), so it follows the machine's load. Its twelve runs take about 33.5 s one after
+  another on an idle machine, and took 29.3 to 39.5 s in the six runs of release 1.2, against the
+  40 that sign-off asks for, so the room is small. The fix revision's bench adds the operation
+  queue's sequences to two runs (0.4 s) and took 36.0 and 29.3 s (Runs, record 35).
+- ``make signoff`` runs the three revisions side by side, and their three top runs together
+  outgrew the machine's 47 GB in release 1.1. The runs now take memory slots sized from a
+  measurement (Runs, record 34), and release 1.2 ran through in 192 minutes, 26 more than release
+  1.1, with the fix top starting 50 minutes after the other two. The slots rest on that one
+  measurement of each kind of run, not on a limit that the machine enforces.
+- CI's time rests on the mutant runs. A clean checkout of commit cccb5b8 passed all 23 steps of
+  ``make ci`` in 15 min 14 s on the build machine's 15 cores, beside the release's fix top in drc,
+  with the top's mutant run the longest step (914 s) and the other steps below its priority (Runs,
+  record 35). It was not timed on an idle machine, and a machine with fewer cores takes longer.
+- Survivors of the mutant draws are listed with their reasons under Coverage and mutants.
+- The bench counts a frame that starts near ``LP_ADMIT_LIMIT`` as possibly dropped until a later
+  frame of its ONU shows the outcome. A dropped last frame has no later frame, so a wait for an
+  ONU's frames to leave runs out in that case. The run of wakes with 36 wakes or more behind a
+  backlog ends that way (Runs, record 36).
+- The runs of wakes cover PLOAM wakes on one port with one seed. ``FORCE_WAKE`` and the expiries
+  of one tick, other frame lengths and the netlists were not run with them.
