@@ -715,17 +715,28 @@ tracks, and DRC is the router's violation count.
      - 0
      - 79,466
      - 9,287
+   * - `36 <36_run_of_wakes_erratum.rst>`_
+     - psc_port
+     - RTL simulation of the run of wakes in two cases on the released and fix RTL: ``tm_ready`` low for 9 and 4 cycles on the fix revision, 34 and 47 on the released RTL
+     - none
+     - not timed
+     - not timed
+     - not timed
+     - none
+     - not routed
+     - none
+     - none
    * - `41 <41_derivative_chain_queue.rst>`_
      - psc_port
-     - 128-ONU derivative, simulation of the chain queue
-     -
-     -
-     -
-     -
-     -
-     -
-     -
-     -
+     - 128-ONU derivative, RTL simulation of the chain queue: at most 32 places of 40 in the longest run of wakes, none written back
+     - none
+     - not timed
+     - not timed
+     - not timed
+     - none
+     - not routed
+     - none
+     - none
 
 runs/signoff.csv holds the main figures written by ``signoff run --record``, against which
 sign-off's record check compares: run 29's rows of the frozen top and the final partition, run
