@@ -96,10 +96,12 @@ check-scan-case: $(CHECKS)/cells.v
 	@$(call expect_failure,$(CHECKS)/scan_case.log,$(scan_case),^SCAN FAIL: 1 of 8)
 
 # four-state reset of the top, on its RTL and with the partition's synthesized netlist; a patched
-# copy of the sources is named by RESET_SOURCE, the folder that holds its rtl/
+# copy of the sources is named by RESET_SOURCE, the folder that holds its rtl/, and the files that
+# its patches add by RESET_ADDED
 RESET_SOURCE ?=
-RESET_RTL = $(addprefix $(RESET_SOURCE),$(psc_top_RTL))
-TOP_ONLY_RTL = $(addprefix $(RESET_SOURCE),$(filter-out rtl/port/%,$(psc_top_RTL)))
+RESET_ADDED ?=
+RESET_RTL = $(addprefix $(RESET_SOURCE),$(psc_top_RTL) $(RESET_ADDED))
+TOP_ONLY_RTL = $(addprefix $(RESET_SOURCE),$(filter-out rtl/port/%,$(psc_top_RTL) $(RESET_ADDED)))
 reset_bench = $(call simulate,$(1)/sim.log,reset_tb,tests/reset/reset_tb.sv $(2) $(SRAM_MODELS) $(CHECKS)/cells.v)
 
 check-reset: check-reset-rtl check-reset-netlist
