@@ -47,8 +47,8 @@ d128-synth: $(D128)/psc_port/synth.v $(D128)/psc_top/synth.v
 
 # layout with the released stage scripts: the derivative's partition in its own outline, at 56% of
 # its first synthesis (Specification, 128-ONU derivative), and its top on the partition's views
-D128_CORE_WIDTH := 196.992
-D128_CORE_HEIGHT := 97.200
+D128_CORE_WIDTH := 202.176
+D128_CORE_HEIGHT := 101.520
 D128_PLACE_VIEWS := $(D128)/psc_port/views_place
 D128_PARTITION_VIEWS := $(D128_PLACE_VIEWS)/psc_port.lef $(D128_PLACE_VIEWS)/psc_port_slow.lib \
 	$(D128_PLACE_VIEWS)/psc_port_fast.lib $(D128_PLACE_VIEWS)/psc_port_typical.lib
@@ -154,7 +154,8 @@ bumps-128-top: $(D128)/psc_top/final.odb
 .PHONY: checks-128 flat-timing-128 check-floorplan-128 check-floorplan-128-top
 checks-128: d128-backend
 	$(MAKE) --no-print-directory check-vt check-utilization check-channels check-clock-balance check-scan check-reset \
-		CHECK_TREE=$(D128) CHECKS=$(D128)/checks RESET_SOURCE=$(D128_SOURCE)/ CORE_PERIOD=$(D128_PERIOD_PS)
+		CHECK_TREE=$(D128) CHECKS=$(D128)/checks RESET_SOURCE=$(D128_SOURCE)/ RESET_ADDED="$(D128_ADDED_psc_top)" \
+		CORE_PERIOD=$(D128_PERIOD_PS)
 flat-timing-128: d128-backend
 	@$(call with_slots,1,$(call flat_timing,$(D128),$(D128_PERIOD_PS)))
 check-floorplan-128: $(D128)/psc_port/place.odb
