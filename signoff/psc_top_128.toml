@@ -1,4 +1,4 @@
-include = ["signoff/psc_top_128.limits.toml", "signoff/psc_top_base.toml"]
+include = ["signoff/psc_top_128.limits.toml", "signoff/psc_top_base.toml", "signoff/psc_top_128_bumps.toml"]
 design = "designs/psc_top_128.json"
 
 # the derivative's top, laid out anew with the derivative's partition, both under build/d128
@@ -7,6 +7,7 @@ design = "designs/psc_top_128.json"
 stage = "final"
 view = "views_final"
 tree = "build/d128"
+runs = "build/signoff"
 
 [files]
 synth = "$tree/psc_top/synth.v"
@@ -27,3 +28,4 @@ name = "psc_port"
 lef = "$tree/psc_port/$view/psc_port.lef"
 gds = "$tree/psc_port/final.gds"
 lib = { slow = "$tree/psc_port/$view/psc_port_slow.lib", fast = "$tree/psc_port/$view/psc_port_fast.lib", typical = "$tree/psc_port/$view/psc_port_typical.lib" }
+report = "$runs/psc_port_128/report.json"
