@@ -800,6 +800,45 @@ uses its 9 cycles, so no register is added on the wake path and the update stage
 cycle. The chain queue adds no register on the wake path: it lies behind the first-cell
 reader, whose first cell sets the wake latency.
 
+Derivative floorplan
+~~~~~~~~~~~~~~~~~~~~
+
+Both derivative levels are laid out with the released stage scripts, which find macros,
+partitions and pins by query, so the floorplans of Floorplan, the grids of Power and the clock
+structure of Clocking hold as they are. Only the partition's outline is new. It is set, as the
+released one was, from the measured area at 56% utilization (cells, taps and macros over the
+core), and ``flow/derivative.mk`` gives it to the floorplan script. The figures are those of the
+synthesis with patches 01 to 03 (Runs, record 38):
+
+.. list-table::
+   :header-rows: 1
+
+   * - partition
+     - area (um2)
+   * - synthesized cells, macros aside (46,574 cells)
+     - 6,108.2
+   * - scan flops in place of the 7,986 registers
+     - 582.2
+   * - clock tree, timing and hold repair, 12% of the above
+     - 802.8
+   * - macros: 4 data banks, the link RAM, the queue and timer tables
+     - 3,882.4
+   * - core at 56%, taps included
+     - about 20,500
+
+Rows are 0.27 um high, and the core's height is kept to steps of 2.16 um and its width to steps of
+0.432 um, so that the rows and the macros' M4 pins stay on their tracks. At about 2:1 this gives
+a core of 202.176 x 101.520 um (20,524.9 um2, 1.99:1) and, with the margin of 2.16 um, a die of
+206.496 x 105.840 um (21,855.5 um2). The routed partition stands at 56.22% (Runs, record 40).
+
+The top holds the four partitions in a row along the south edge with channels of 8.208 um, the
+band of port buffers of 4.32 um below them and the strip of 47.52 um along the north, as in A0.
+Its core is 4 x 206.496 + 3 x 8.208 = 850.608 um wide and 4.32 + 105.840 + 47.52 = 157.68 um
+high, and its die 854.928 x 162.000 um (138,498 um2). The bumps above the die feed the M9 straps
+as in Power, at the feed points that ``flow/bumps_top.py`` writes from the routed top into
+``signoff/psc_top_128_bumps.toml``. Both outlines are set again from a new synthesis while the
+derivative's RTL changes, and join the limits as goals at its RTL freeze.
+
 Status
 ------
 
