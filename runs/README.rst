@@ -726,6 +726,94 @@ tracks, and DRC is the router's violation count.
      - not routed
      - none
      - none
+   * - `38 <38_derivative_first_synthesis.rst>`_
+     - psc_port
+     - 128-ONU derivative, synthesis of the fix revision's RTL at ``ONUS`` = 128
+     - 1250
+     - -56.9 (synthesis)
+     - -2,438.6
+     - not timed
+     - none
+     - not routed
+     - 9,305
+     - 43,757
+   * - `38 <38_derivative_first_synthesis.rst>`_
+     - psc_port
+     - 128-ONU derivative, synthesis with the chain queue (patches 01 to 03)
+     - 1250
+     - -43.1 (synthesis)
+     - -2,278.1
+     - not timed
+     - none
+     - not routed
+     - 9,892
+     - 46,574
+   * - `38 <38_derivative_first_synthesis.rst>`_
+     - psc_top
+     - 128-ONU derivative, synthesis (patch 01)
+     - 1250
+     - +30.0 (synthesis)
+     - 0
+     - not timed
+     - none
+     - not routed
+     - 3,077
+     - 9,230
+   * - `38 <38_derivative_first_synthesis.rst>`_
+     - psc_top
+     - 128-ONU derivative, synthesis (patches 01 to 03)
+     - 1250
+     - -12.3 (synthesis)
+     - -110.4
+     - not timed
+     - none
+     - not routed
+     - 3,076
+     - 9,216
+   * - `39 <39_derivative_placement.rst>`_
+     - psc_port
+     - 128-ONU derivative, place (patch 01, 196.992 x 97.200 um core)
+     - 1250
+     - +56.6
+     - 0
+     - +20.5
+     - not read
+     - not routed
+     - 10,173
+     - 43,757
+   * - `39 <39_derivative_placement.rst>`_
+     - psc_port
+     - 128-ONU derivative, place (patches 01 to 03, 202.176 x 101.520 um core)
+     - 1250
+     - +43.7
+     - 0
+     - +18.3
+     - 0.0996
+     - not routed
+     - 10,882
+     - 46,574
+   * - `39 <39_derivative_placement.rst>`_
+     - psc_top
+     - 128-ONU derivative, place (patch 01)
+     - 1250
+     - +125.2
+     - 0
+     - +19.1
+     - not read
+     - not routed
+     - 85,575
+     - 9,230
+   * - `39 <39_derivative_placement.rst>`_
+     - psc_top
+     - 128-ONU derivative, place (patches 01 to 03)
+     - 1250
+     - +128.5
+     - 0
+     - +19.1
+     - 0.0984
+     - not routed
+     - 91,238
+     - 9,216
    * - `41 <41_derivative_chain_queue.rst>`_
      - psc_port
      - 128-ONU derivative, RTL simulation of the chain queue: at most 32 places of 40 in the longest run of wakes, none written back
