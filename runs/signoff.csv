@@ -16,6 +16,23 @@ psc_port,setup_slack_ns,0.151782
 psc_port,synth_cells,37551
 psc_port,timed_endpoints,25102
 psc_port,wire_length_um,332187
+psc_port_128,bench_egress_rate,1
+psc_port_128,bench_grant_latency,3
+psc_port_128,bench_grant_rate,1
+psc_port_128,bench_ingress_rate,1
+psc_port_128,bench_wake_latency,9
+psc_port_128,cell_area_um2,7604.64
+psc_port_128,core_area_um2,20524.9
+psc_port_128,die_area_um2,21855.5
+psc_port_128,excepted_endpoints,0
+psc_port_128,exceptions,1
+psc_port_128,hold_slack_ns,0.018912
+psc_port_128,period_ns,1.25
+psc_port_128,power_mw,28.1247
+psc_port_128,setup_slack_ns,0.047355
+psc_port_128,synth_cells,46567
+psc_port_128,timed_endpoints,33566
+psc_port_128,wire_length_um,416687
 psc_port_eco,bench_egress_rate,1
 psc_port_eco,bench_grant_latency,3
 psc_port_eco,bench_grant_rate,1

@@ -2,7 +2,8 @@ include = ["signoff/psc_top_128.limits.toml", "signoff/psc_top_base.toml", "sign
 design = "designs/psc_top_128.json"
 
 # the derivative's top, laid out anew with the derivative's partition, both under build/d128
-# (-D tree=... for another build tree)
+# (-D tree=... for another build tree); the partition's whole run, which the levels check reads,
+# is under build/signoff (-D runs=...)
 [vars]
 stage = "final"
 view = "views_final"
@@ -13,6 +14,12 @@ runs = "build/signoff"
 synth = "$tree/psc_top/synth.v"
 def = "$tree/psc_top/$stage.def"
 gds = "$tree/psc_top/final.gds"
+
+[power]
+# each partition at the workload power of the derivative partition's whole run on the same layout,
+# since its timing view carries no power; make signoff-128-top fails while this is more than
+# 0.005 mW off that run
+macro_mw.psc_port = 28.125
 
 [[mode]]
 name = "func"
