@@ -26,6 +26,9 @@ layout = $(call layout_in,$(1),$(2),$(3),$(BUILD)/$(1))
 # $(1) level, $(2) netlist; proves it against the RTL with scan held off
 equivalence = tools/eqcheck_run $(1) $(2) $(BUILD)/$(1)/equiv "$($(1)_RTL)" "$($(1)_BLACKBOX)"
 equivalence_inputs = tools/eqcheck_run tools/eqcheck_$(1).yaml
+# $(1) level, $(2) netlist, $(3) work folder, $(4) rtl files, $(5) black boxes; the same proof for a
+# level built from another copy of the sources
+equivalence_in = tools/eqcheck_run $(1) $(2) $(3) "$(4)" "$(5)"
 
 # the tools must be installed; a missing one fails the run
 .PHONY: tools
