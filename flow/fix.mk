@@ -178,7 +178,7 @@ FIX_TOP_BACK_END := flow/load_corners.tcl flow/load_top.tcl flow/psc_top.sdc $(F
 FIX_TOP_VIEWS := $(FIX)/psc_top/views_final
 FIX_TOP_ROUTED_VIEWS := $(FIX_TOP_VIEWS)/psc_top.lef $(FIX_TOP_VIEWS)/psc_top_slow.lib $(FIX_TOP_VIEWS)/psc_top_fast.lib \
 	$(FIX_TOP_VIEWS)/psc_top_typical.lib
-$(FIX)/psc_top/views_final.sig: $(FIX)/psc_top/final.odb FORCE
+$(FIX)/psc_top/views_final.sig: $(FIX)/psc_top/final.odb $(FIX_ROUTED_VIEWS) FORCE
 	$(SIGN) $< flow/views_final.tcl $(FIX_TOP_BACK_END) flow/platform.tcl -- $(TOOL_VERSIONS) $(ECO_PERIOD)
 $(FIX_TOP_ROUTED_VIEWS) $(call CORNER_SPEFS,$(FIX)/psc_top) &: $(FIX)/psc_top/views_final.sig
 	for corner in SS FF TT; do \
