@@ -46,7 +46,7 @@ $(foreach level,psc_port psc_top,$(eval $(call d128_synthesis,$(level))))
 d128-synth: $(D128)/psc_port/synth.v $(D128)/psc_top/synth.v
 
 # layout with the released stage scripts: the derivative's partition in its own outline, at 56% of
-# its first synthesis (Specification, 128-ONU derivative), and its top on the partition's views
+# its synthesized area (Specification, Derivative floorplan), and its top on the partition's views
 D128_CORE_WIDTH := 202.176
 D128_CORE_HEIGHT := 101.520
 D128_PLACE_VIEWS := $(D128)/psc_port/views_place
@@ -167,8 +167,7 @@ check-floorplan-128-top: $(D128)/psc_top/place.odb
 # sign-off of the derivative as a chain of its own from synthesis on: the partition first, since
 # the top reads its run, then the own checks and flat timing. Each run writes to its own folder
 # under SIGNOFF_OUT, where the top's configuration and its power check read the partition's run.
-# The partition's run takes two memory slots, since it places about 52,000 cells against the
-# released 44,494
+# The partition's run takes two memory slots, since it held 14.0 GB at four jobs (Runs, record 40)
 SIGNOFF_128_STEPS := d128-backend signoff-128-port signoff-128-top checks-128 flat-timing-128
 .PHONY: signoff-128 signoff-128-port signoff-128-top check-macro-power-128
 signoff-128-port: d128-port d128-inputs
