@@ -814,6 +814,39 @@ tracks, and DRC is the router's violation count.
      - not routed
      - 91,238
      - 9,216
+   * - `40 <40_derivative_first_pass.rst>`_
+     - psc_port
+     - 128-ONU derivative, patch 01, whole sign-off, SIGNOFF FAIL (record)
+     - 1250
+     - +51.5 (sign-off, SS)
+     - 0
+     - +18.1 (sign-off, FF)
+     - 0
+     - 0
+     - 10,620
+     - 43,757
+   * - `40 <40_derivative_first_pass.rst>`_
+     - psc_port
+     - 128-ONU derivative, patches 01 to 03, whole sign-off, SIGNOFF FAIL (bench, coverage, mutants, gatesim)
+     - 1250
+     - +47.4 (sign-off, SS)
+     - 0
+     - +18.9 (sign-off, FF)
+     - 0
+     - 0
+     - 11,487
+     - 46,574
+   * - `40 <40_derivative_first_pass.rst>`_
+     - psc_top
+     - 128-ONU derivative, patches 01 to 03, whole sign-off, SIGNOFF FAIL (bench, coverage, mutants, gatesim, levels)
+     - 1250
+     - +13.5 (sign-off, SS)
+     - 0
+     - +20.0 (sign-off, FF)
+     - 0
+     - 0
+     - 91,771
+     - 9,216
    * - `41 <41_derivative_chain_queue.rst>`_
      - psc_port
      - 128-ONU derivative, RTL simulation of the chain queue: at most 32 places of 40 in the longest run of wakes, none written back
