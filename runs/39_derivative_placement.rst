@@ -76,5 +76,12 @@ The second run's placed partition passes the floorplan check (``make check-floor
 south, channels of 7.04 um beside the banks. The top's check (``make check-floorplan-128-top``)
 gives channels of 8.208 um, 9 chains and 844 pins south in front of their partitions.
 
+The floorplan script takes the derivative's core from ``CORE_WIDTH`` and ``CORE_HEIGHT`` and
+keeps the frozen outline without them. After that change A0 was built again at ``THREADS`` = 6
+(``make backend-port backend-top``) and compared with release 1.2's build: the synthesized
+netlists, the floorplan, scan, power-grid, placed, clock-tree and routed DEFs, the final DEFs and
+netlists of both levels and the partition's placed and routed views are equal byte for byte,
+and the GDS of both levels differ only in the time stamps of their library and cell records.
+
 Not checked at placement: hold at the fast corner, the clock tree and routing, which the back end
 and sign-off runs judge (Runs, record 40).
