@@ -166,9 +166,14 @@ early-port: $(BUILD)/psc_port/place.odb
 early-top: $(BUILD)/psc_top/synth.v $(PARTITION_VIEWS)
 	signoff run signoff/psc_top.toml --early $(BUILD)/psc_top/synth.v -D view=views_place --out $(BUILD)/signoff_early/psc_top
 
-CI_STEPS := tools signoff-mutants-top signoff-mutants-port signoff-bench-top signoff-bench-port fix-inputs signoff-bench-fix-top \
-	signoff-bench-fix-port place-port equiv-port early-port early-top \
-	check-floorplan check-floorplan-case check-reset-rtl check-vt-case check-utilization-case check-channels-case \
+# the released levels' RTL and bench are frozen, so their mutant runs are part of make signoff
+# alone; the derivative's function checks, its mutants and its partition's flow through placement
+# join CI
+CI_STEPS := tools signoff-mutants-128-top signoff-mutants-128-port signoff-bench-128-top signoff-bench-128-port \
+	signoff-bench-top signoff-bench-port fix-inputs signoff-bench-fix-top signoff-bench-fix-port \
+	place-port equiv-port early-port early-top check-floorplan check-floorplan-case \
+	d128-inputs d128-place-port equiv-128-port early-128-port early-128-top check-floorplan-128 check-chain-queue-case \
+	check-reset-rtl check-vt-case check-utilization-case check-channels-case \
 	check-clock-balance-case check-reset-case check-scan-placed check-macro-power-case check-eco-unchanged-case
 
 # the partition's chains, stitched after the first placement, shifted before routing
@@ -187,13 +192,17 @@ CI_SIGNOFF_JOBS ?= $(call ci_share,5)
 CI_THREADS ?= $(shell echo $$(( $(CI_CORES) > 7 ? $(CI_CORES) / 4 : 2 )))
 
 # steps that share a build product wait for the step that makes it: the placed partition, the
-# cell models of the simulations, and the fix revision's patched sources
+# cell models of the simulations, and the fix revision's and the derivative's patched sources
 $(foreach step,equiv-port early-port early-top check-floorplan check-scan-placed,$(eval $(CI)/$(step).result: $(CI)/place-port.result))
 $(foreach step,check-reset-case check-scan-placed,$(eval $(CI)/$(step).result: $(CI)/check-reset-rtl.result))
 $(foreach step,signoff-bench-fix-port signoff-bench-fix-top,$(eval $(CI)/$(step).result: $(CI)/fix-inputs.result))
+$(foreach step,signoff-bench-128-port signoff-bench-128-top signoff-mutants-128-port signoff-mutants-128-top d128-place-port \
+	check-chain-queue-case,$(eval $(CI)/$(step).result: $(CI)/d128-inputs.result))
+$(foreach step,equiv-128-port early-128-port early-128-top check-floorplan-128,$(eval $(CI)/$(step).result: $(CI)/d128-place-port.result))
+$(CI)/check-chain-queue-case.result: $(CI)/check-reset-rtl.result
 
 # the mutant runs are the longest steps, so every other step yields the cores to them
-CI_LEAD_STEPS := signoff-mutants-top signoff-mutants-port
+CI_LEAD_STEPS := signoff-mutants-128-top signoff-mutants-128-port
 $(CI)/%.result:
 	@start=$$(date +%s); \
 	if $(if $(filter $*,$(CI_LEAD_STEPS)),,nice -n 10) $(MAKE) --no-print-directory -j1 $* THREADS=$(CI_THREADS) SIGNOFF_JOBS=$(CI_SIGNOFF_JOBS) \

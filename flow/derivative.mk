@@ -179,3 +179,22 @@ check-macro-power-128:
 	$(call macro_power,signoff/psc_top_128.toml,psc_port_128)
 signoff-128: d128-inputs
 	+@$(call signoff_chain,d128,$(SIGNOFF_128_STEPS))
+
+# CI: the partition's placed netlist proved against the copy's RTL, and sign-off's early checks of
+# both levels, on the placed partition and on the top's synthesized netlist with the partition's
+# placed views
+.PHONY: equiv-128-port early-128-port early-128-top signoff-mutants-128-port signoff-mutants-128-top
+$(D128)/psc_port/equiv.sig: $(D128)/psc_port/place.odb FORCE
+	$(SIGN) $(D128)/psc_port/place.v $(D128_RTL_psc_port) $(call equivalence_inputs,psc_port) -- $(TOOL_VERSIONS)
+$(D128)/psc_port/equiv.pass: $(D128)/psc_port/equiv.sig
+	$(call equivalence_in,psc_port,$(D128)/psc_port/place.v,$(D128)/psc_port/equiv,$(D128_RTL_psc_port),)
+	touch $@
+equiv-128-port: $(D128)/psc_port/equiv.pass
+early-128-port: $(D128)/psc_port/place.odb d128-inputs
+	signoff run signoff/psc_port_128.toml --early $(D128)/psc_port/place.def --out $(BUILD)/signoff_early/psc_port_128
+early-128-top: $(D128)/psc_top/synth.v $(D128_PARTITION_VIEWS) d128-inputs
+	signoff run signoff/psc_top_128.toml --early $(D128)/psc_top/synth.v -D view=views_place --out $(BUILD)/signoff_early/psc_top_128
+signoff-mutants-128-port: d128-inputs
+	signoff run signoff/psc_port_128.toml --only mutants -j $(MUTANT_JOBS_PORT) --out $(BUILD)/signoff_mutants/psc_port_128
+signoff-mutants-128-top: d128-inputs
+	signoff run signoff/psc_top_128.toml --only mutants -j $(MUTANT_JOBS_TOP) --out $(BUILD)/signoff_mutants/psc_top_128
