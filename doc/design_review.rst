@@ -8,11 +8,15 @@ after RTL freeze, where the plan's budgets had left a case out, and they were re
 fixed in the same way. E1 to E4 come from the review of the plan for the functional ECO
 revision after release 1.0, and F1 and F2 are the two cases that it was made for. G1 to G5
 come from the review of the plan for the second functional ECO round after release 1.1, H1 is
-the case that the round was made for, and H2 was found while its count was written. Every
+the case that the round was made for, and H2 was found while its count was written. J1 to J4
+come from the review of a third ECO round after release 1.2, which was not taken, and K1 to K5
+from the review of the plan for the 128-ONU derivative. Every
 finding was fixed in the plan and is covered by a test or a run, except H2, which is a listed
-miss. The result column of R1 to T3 gives the outcome of the sign-off runs of Runs, record 29,
-whose testbench runs on the RTL of the commit that the README names, and that of E1 to H2
-names its run. F2 is covered only up to three of the six queued writes.
+miss of the released revisions and is mended in the derivative (J2), and J1, K1 and K3, whose
+directed sequences and bench budget are still open. The result column of R1 to T3 gives the
+outcome of the sign-off runs of Runs, record 29, whose testbench runs on the RTL of the commit
+that the README names, and that of E1 to K5 names its run. F2 is covered only up to three of
+the six queued writes.
 The protocol models are described in Protocol models.
 
 .. list-table::
@@ -328,3 +332,85 @@ The protocol models are described in Protocol models.
      - ``make check-wake-run``
      - fails on the fix revision (cycle 4493, 9 cycles low) and on the released RTL (cycle
        4399, 34 cycles low); listed in signoff/pending (Runs, record 34)
+   * - J1
+     - Taking the decrement at the chain read empties an ONU's count while its drain reader
+       still has words to send, so an ONU that asked for doze while its place waited enters
+       LowPowerDoze early, and a frame held for it behind the old tail is never sent.
+     - serious
+     - The derivative keeps the decrement where the framer takes a frame's last word, and a
+       place that waits in the chain queue or the table changes no count (Specification,
+       128-ONU derivative).
+     - derivative bench: a doze request while the ONU's place waits, with a framer stall and
+       a new held frame
+     - the sequence is not yet in the derivative's bench (Test plan, Open misses)
+   * - J2
+     - With awake frames already stored the egress alternates awake and held frames, so most
+       woken chains go back to the table, and the run's own phase needs 8.4 port cycles in 8.
+     - serious
+     - The count includes the awake backlog. Places wait in a register queue that costs the
+       port nothing, and drain readers go ahead of the global stream while places wait.
+     - ``make check-wake-run-stored`` on the released revisions; ``make check-chain-queue``
+       (longest run behind stored awake frames) on the derivative
+     - the released revisions fail (fix revision: cycle 4872, 4 cycles low; Runs, record 36);
+       the derivative queues at most 32 of 40 places and writes none back (Runs, record 41)
+   * - J3
+     - A drain reader holds 108 register bits and a table-free queue entry about 35, while a
+       third ECO round has 58 um2 left, two entries' worth, against 25 to 30 places in the
+       longest run.
+     - serious
+     - No third ECO round. The fix is made in the derivative, laid out anew.
+     - the derivative's synthesis and utilization
+     - 46,574 cells synthesized with the 40-entry queue, 56.22% utilization in the
+       derivative's own outline (Runs, records 38 and 40)
+   * - J4
+     - A sequence added to the sign-off bench while it still fails would fail the fix
+       revision's release run.
+     - medium
+     - A sequence joins a sign-off bench only once it passes; until then it has its own make
+       target, fails there and is listed.
+     - signoff/pending; ``make check-wake-run``, ``make check-wake-run-stored``
+     - both targets fail on the released revisions as listed (Runs, record 36)
+   * - K1
+     - At 128 ONUs the timer engine's pending armings take up to 645 cycles after a tick, and
+       844 with own-interval accesses, against a 512-cycle floor; 512 expiries of one tick
+       meet one event-log write a cycle.
+     - serious
+     - The derivative's ``FRAME_PERIOD`` floor rises to 1,024 cycles, and the model and bench
+       follow it (Specification, 128-ONU derivative).
+     - derivative bench: a re-arming stream in the last 128 cycles of a frame at the floor,
+       and every ONU of every port expiring at one tick
+     - the floor is in the RTL and the model, and the twelve runs pass with it; the two
+       directed sequences are not yet in the derivative's bench (Test plan, Open misses)
+   * - K2
+     - Four partition runs in the four 10 GB slots, with the derivative's partition at about
+       13.5 GB, need 48 GB on a 47 GB machine.
+     - serious
+     - The derivative's partition run takes two slots.
+     - ``make signoff-128`` with its memory readings
+     - peaks of 14.0 GB for the partition and 17.8 GB for the top at four jobs, so the
+       partition keeps two slots (Runs, record 40)
+   * - K3
+     - At 128 ONUs the bench would take about 39.5 s idle and 46 s under load, over the 40 s
+       that sign-off asks for.
+     - serious
+     - The bench's per-ONU loops visit chosen ONUs where every ONU adds no case, to about 33 s
+       idle.
+     - bench time of the derivative's configurations
+     - 43 s in all for the partition's twelve runs with the new floor, before any budget;
+       the budget is open (Test plan, Open misses)
+   * - K4
+     - CI took 914 s on 15 cores held by the two mutant runs, and the derivative's checks
+       would double it.
+     - medium
+     - The released levels' mutant runs leave CI for ``make signoff``; CI is timed on an idle
+       machine.
+     - CI's step times
+     - see Runs, record 42
+   * - K5
+     - Sign-off's size check already allows 1.5 times ``cells``, so a derivative limit of
+       twice a corrected 44,000 would pass 132,000 cells.
+     - serious
+     - The derivative keeps ``cells`` = 44,000.
+     - ``psc_port_128`` size check
+     - 46,574 cells synthesized, 5.9% over the setting and inside the check's allowance
+       (Runs, records 38 and 40)

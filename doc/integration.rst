@@ -624,6 +624,33 @@ system, because the expiries of one tick are applied one a cycle.
 
 The run of wakes is not mended in a released revision. The 128-ONU derivative takes the fix.
 
+128-ONU derivative
+------------------
+
+The derivative (``psc_port_128``, ``psc_top_128``) is a block of its own for the next product,
+with 128 ONUs a port, laid out anew at 1.25 ns. Its pins, registers and clocks are those of
+the released revisions, with the differences of Interface, 128-ONU derivative. The partition's
+die is 206.496 x 105.840 um (21,856 um2) and the top's 854.928 x 162.000 um (138,498 um2), so
+it does not drop into the released floorplan. Each partition counts 28.125 mW at the workload
+(Runs, record 40).
+
+For integration, these rules change:
+
+- ``FRAME_PERIOD`` takes at least 1,024 cycles, and a smaller write sets 1,024. Its reset value
+  is 100,000, one 125 us frame at 800 MHz, so software that writes 96,250 for 770 MHz must
+  write 100,000. At the floor every arming is written within 844 cycles of its tick and the
+  512 expiries of one tick are logged within about 512 cycles, so the timer erratum and its
+  rules do not apply.
+- The run of wakes does not lower ``tm_ready``, so the traffic manager need not hold frames
+  for a port whose ONUs wake (Erratum of the run of wakes). The xoff and xon messages are sent
+  as before.
+- While woken ONUs' held frames wait for a drain reader, they go ahead of other stored frames
+  at every word. Frames of awake ONUs can therefore wait up to the time the queued places
+  take: at most 40 places of one cell or more each, about 160 words or more.
+
+The derivative is not signed off (README, Status), and its hand-off views are not written by
+``make views``.
+
 Hand-off views
 --------------
 
