@@ -645,8 +645,8 @@ For integration, these rules change:
   for a port whose ONUs wake (Erratum of the run of wakes). The xoff and xon messages are sent
   as before.
 - While woken ONUs' held frames wait for a drain reader, they go ahead of other stored frames
-  at every word. Frames of awake ONUs can therefore wait up to the time the queued places
-  take: at most 40 places of one cell or more each, about 160 words or more.
+  at every word. Frames of awake ONUs can therefore wait while up to 40 places are sent,
+  each the rest of one held frame.
 
 The derivative is not signed off (README, Status), and its hand-off views are not written by
 ``make views``.
