@@ -839,6 +839,36 @@ as in Power, at the feed points that ``flow/bumps_top.py`` writes from the route
 ``signoff/psc_top_128_bumps.toml``. Both outlines are set again from a new synthesis while the
 derivative's RTL changes, and join the limits as goals at its RTL freeze.
 
+Derivative RTL freeze
+~~~~~~~~~~~~~~~~~~~~~
+
+The derivative's RTL, the released RTL with the RTL parts of every patch under ``eco/`` and of
+``derivative/01-onus-128``, ``02-chain-queue`` and ``03-frame-floor``, is frozen from the commit
+that adds this section. From then on an RTL change of the derivative needs a reason from a
+report, a review or a failing test, written in its commit, and comes as a patch of its own.
+The first full pass called for no RTL change: placed timing met 1.25 ns at both levels without a
+path cut, and every layout check, flat timing and every own check passed (Runs, record 40).
+The outlines above follow from the frozen RTL's synthesis:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - die (um)
+     - die (um2)
+     - core (um)
+   * - ``psc_port`` (derivative)
+     - 206.496 x 105.840
+     - 21,855.5
+     - 202.176 x 101.520
+   * - ``psc_top`` (derivative)
+     - 854.928 x 162.000
+     - 138,498.3
+     - 850.608 x 157.680
+
+The derivative's locked limits hold no outline goal yet, so the outline is held by the
+floorplan check and the size check alone until the goals are added to them.
+
 Status
 ------
 

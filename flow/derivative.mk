@@ -20,9 +20,9 @@ d128-designs: designs/psc_port_128.json designs/psc_top_128.json
 d128-inputs: d128-source d128-designs
 
 signoff-bench-128-port: d128-inputs
-	signoff run signoff/psc_port_128.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff_front/psc_port_128
+	signoff run signoff/psc_port_128.toml --only lock,design,bench,coverage -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff_front/psc_port_128
 signoff-bench-128-top: d128-inputs
-	signoff run signoff/psc_top_128.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff_front/psc_top_128
+	signoff run signoff/psc_top_128.toml --only lock,design,bench,coverage -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff_front/psc_top_128
 
 # synthesis of each level from the copy, with the released script and constraints at the
 # derivative's period from the first run on
