@@ -563,6 +563,56 @@ prints each port's largest depth. It fails when a port passes ``LINK_BOUND`` (6)
 does not report, and ``LINK_TREE`` names the tree simulated. ``make check-link-depth-case``
 runs it against a bound of 2, which port 3 passes, and expects that failure.
 
+128-ONU derivative
+------------------
+
+The derivative's bench is the fix revision's bench on the derivative's copy of the sources, with
+``ONUS`` = 128 and two patches of its own. ``derivative/12-bench-frame-floor.patch`` makes the
+model take the new ``FRAME_PERIOD`` floor of 1,024 cycles for register writes and for the bench's
+own period changes, and the reset value of 100,000. Runs that asked for shorter frames (600
+cycles in most runs) therefore run at 1,024, and their waits, which count in the model's period,
+follow. ``derivative/13-bench-wakes.patch`` adds two sequences to the ``wake`` run, each after a
+bring-up of its own with 1,200-cycle frames:
+
+.. list-table::
+   :header-rows: 1
+
+   * - sequence
+     - checks
+     - fix revision's RTL at 128 ONUs
+   * - sixteen dozing ONUs with one held 72-byte frame each, woken back to back by PLOAM events,
+       while 32 held 64-byte frames for four other dozing ONUs come in on port 3 at one word a
+       cycle
+     - the ingress check stays armed through the run and its read-back, every frame leaves in
+       order and the ONUs settle
+     - fails: "tm_ready low for port 3 with 57 of its cells in use" in cycle 24926, 9 cycles low
+   * - the longest run that ``LP_ADMIT_LIMIT`` allows, 65 dozing ONUs with one held 64-byte
+       frame each, woken back to back while 25 awake frames stored behind a 400-cycle framer
+       stall still wait, with the framer ready in half the cycles
+     - every frame leaves in order and the ONUs settle; the run fills the chain queue, and in the
+       simulator 2 places went back to the queue table (Runs, record 41)
+     - passes
+
+The model checks the order of each ONU's own words and frames only, so the egress order of the
+derivative, in which drain readers go ahead of the global stream while places wait, needs no
+change of the model. The twelve runs pass at both levels, with the wake latency at 9 cycles and
+every rate at 1.0 (Runs, record 42). ``make check-chain-queue`` reads the most places queued in
+the longest runs from a probe, outside the sign-off bench (Runs, record 41).
+
+These parts of the derivative's bench are open:
+
+- The twelve runs took 45 s together for the partition on a quiet machine with both patches,
+  and 58 s during the derivative's sign-off run without patch 13, against the 40 s that sign-off
+  asks for, which it notes but does not fail. The per-ONU loops have not been cut to chosen ONUs
+  (Design review, K3).
+- The longest run is not run under held frames coming in, because its held frames already fill
+  ``LP_ADMIT_LIMIT`` and the bench cannot judge frames that may have been dropped at the cap
+  (Weaknesses).
+- The directed sequences of a doze request while the ONU's place waits (J1), of a re-arming
+  stream in the last 128 cycles of a frame at the floor and of every ONU of every port expiring
+  at one tick (K1) are not in the bench. The floor itself is run by every run that asks for
+  shorter frames.
+
 Open misses
 -----------
 
