@@ -342,15 +342,15 @@ The protocol models are described in Protocol models.
        128-ONU derivative).
      - derivative bench: a doze request while the ONU's place waits, with a framer stall and
        a new held frame
-     - the sequence is not yet in the derivative's bench (Test plan, Open misses)
+     - the sequence is not yet in the derivative's bench (Test plan, 128-ONU derivative)
    * - J2
      - With awake frames already stored the egress alternates awake and held frames, so most
        woken chains go back to the table, and the run's own phase needs 8.4 port cycles in 8.
      - serious
      - The count includes the awake backlog. Places wait in a register queue that costs the
        port nothing, and drain readers go ahead of the global stream while places wait.
-     - ``make check-wake-run-stored`` on the released revisions; ``make check-chain-queue``
-       (longest run behind stored awake frames) on the derivative
+     - ``make check-wake-run-stored`` on the released revisions; the derivative bench's
+       ``wake`` run and ``make check-chain-queue`` (longest run behind stored awake frames)
      - the released revisions fail (fix revision: cycle 4872, 4 cycles low; Runs, record 36);
        the derivative queues at most 32 of 40 places and writes none back (Runs, record 41)
    * - J3
@@ -380,7 +380,8 @@ The protocol models are described in Protocol models.
      - derivative bench: a re-arming stream in the last 128 cycles of a frame at the floor,
        and every ONU of every port expiring at one tick
      - the floor is in the RTL and the model, and the twelve runs pass with it; the two
-       directed sequences are not yet in the derivative's bench (Test plan, Open misses)
+       directed sequences are not yet in the derivative's bench (Test plan, 128-ONU
+       derivative)
    * - K2
      - Four partition runs in the four 10 GB slots, with the derivative's partition at about
        13.5 GB, need 48 GB on a 47 GB machine.
@@ -396,8 +397,8 @@ The protocol models are described in Protocol models.
      - The bench's per-ONU loops visit chosen ONUs where every ONU adds no case, to about 33 s
        idle.
      - bench time of the derivative's configurations
-     - 43 s in all for the partition's twelve runs with the new floor, before any budget;
-       the budget is open (Test plan, Open misses)
+     - 45 s in all for the partition's twelve runs with the new floor and the run of wakes,
+       before any budget; the budget is open (Test plan, 128-ONU derivative)
    * - K4
      - CI took 914 s on 15 cores held by the two mutant runs, and the derivative's checks
        would double it.
