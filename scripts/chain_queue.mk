@@ -8,13 +8,13 @@ CHAIN_BOUND ?= 40
 .PHONY: check-chain-queue check-chain-queue-case
 
 chain_files = $(shell python3 -c 'import json; d = json.load(open("designs/psc_port_128.json")); \
-	print(" ".join(f for f in d["files"] + d["bench"]["files"] if not f.endswith("/psc_tb.sv")))')
+	print(" ".join(d["files"] + d["bench"]["files"]))')
 
-# $(1) folder, $(2) bound, $(3) run settings
-chain_queue_run = rm -rf $(1) && mkdir -p $(1)/tb && cp $(D128_SOURCE)/tb/psc_tb.sv $(1)/tb/ && \
-	patch -s -p1 -d $(1) < tests/chain_queue/wake_long.patch && \
+# the longest run is the second sequence of the derivative bench's wake run, here run alone with
+# the framer always ready; $(1) folder, $(2) bound, $(3) run settings
+chain_queue_run = rm -rf $(1) && mkdir -p $(1) && \
 	$(call simulate,$(1)/sim.log,psc_tb,$(CHECKS)/cells.v $(wildcard $(D128_SOURCE)/sim/sram/*.v) $(chain_files) \
-	tests/chain_queue/chain_queue_probe.sv $(1)/tb/psc_tb.sv +test=wake_long +seed=3 +chain_bound=$(2) $(3))
+	tests/chain_queue/chain_queue_probe.sv +test=wake_long +seed=3 +ready_pct=100 +chain_bound=$(2) $(3))
 chain_queue_judge = status=$$?; grep -E '^(chain_queue|BENCH)' $(1)/sim.log; \
 	test $$status -eq 0 && grep -q '^BENCH PASS' $(1)/sim.log && \
 	test $$(grep -c '^chain_queue .*: most' $(1)/sim.log) -eq 4 && ! grep -q 'over the bound' $(1)/sim.log
