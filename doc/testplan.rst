@@ -694,10 +694,11 @@ in Integration notes, Open items.
   measurement (Runs, record 34), and release 1.2 ran through in 192 minutes, 26 more than release
   1.1, with the fix top starting 50 minutes after the other two. The slots rest on that one
   measurement of each kind of run, not on a limit that the machine enforces.
-- CI's time rests on the mutant runs. A clean checkout of commit cccb5b8 passed all 23 steps of
-  ``make ci`` in 15 min 14 s on the build machine's 15 cores, beside the release's fix top in drc,
-  with the top's mutant run the longest step (914 s) and the other steps below its priority (Runs,
-  record 35). It was not timed on an idle machine, and a machine with fewer cores takes longer.
+- CI's time rests on the mutant runs, now the derivative's. A clean checkout of commit 8449bd0
+  ran the 32 steps of ``make ci`` in 21.5 minutes on the build machine's 15 cores, beside the
+  derivative's whole sign-off runs, with the derivative top's mutant run the longest step
+  (1,290 s) and its two mutant steps failing before the run of wakes joined its bench (Runs,
+  record 42). It was not timed on an idle machine, and a machine with fewer cores takes longer.
 - Survivors of the mutant draws are listed with their reasons under Coverage and mutants.
 - The bench counts a frame that starts near ``LP_ADMIT_LIMIT`` as possibly dropped until a later
   frame of its ONU shows the outcome. A dropped last frame has no later frame, so a wait for an

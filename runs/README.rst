@@ -858,6 +858,17 @@ tracks, and DRC is the router's violation count.
      - not routed
      - none
      - none
+   * - `42 <42_derivative_sign_off.rst>`_
+     - psc_port
+     - 128-ONU derivative, whole sign-off run with the bench on the new frame floor, SIGNOFF FAIL on mutants alone
+     - 1250
+     - +47.4 (sign-off, SS)
+     - 0
+     - +18.9 (sign-off, FF)
+     - 0
+     - 0
+     - 11,487
+     - 46,574
 
 runs/signoff.csv holds the main figures written by ``signoff run --record``, against which
 sign-off's record check compares: run 29's rows of the frozen top and the final partition, run
