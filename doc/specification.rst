@@ -880,4 +880,6 @@ them at the release bars (Runs, record 33). Release 1.2 did the same with the fi
 second ECO round, in one uninterrupted ``make signoff`` (Runs, record 35): the frozen and the
 fix revisions pass at both levels, and the final revision fails there on the three faults of
 the command in signoff/pending alone. The RTL, the testbench and the frozen flow's scripts stay as
-released, and the fix revision's changes are the patches under ``eco/``.
+released, and the fix revision's changes are the patches under ``eco/``. The 128-ONU derivative
+reached its first full pass and its RTL freeze, with every layout check, flat timing and every
+own check passing, and is not signed off (Runs, records 40 and 42).
