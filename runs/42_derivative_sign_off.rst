@@ -17,12 +17,18 @@ Verdicts
    patches 01 to 03 and 12:
    SIGNOFF FAIL psc_port_128 (not signed off): 27 passed; failed: mutants; not applicable: frozen, antenna, rebuilt, levels, goals, faults
      fail all: 83.333 % (at least 85), 25 of 30 caught (1 others proved equivalent)
-   psc_top_128: 26 checks passed and none failed when this record was written, with mutants still running
+   SIGNOFF FAIL psc_top_128 (not signed off): 28 passed; failed: mutants, levels; not applicable: frozen, antenna, rebuilt, faults
+     fail all: 76.667 % (at least 85), 23 of 30 caught (0 others proved equivalent)
+     fail control: 65 % (at least 70), 13 of 20 caught (0 others proved equivalent)
+     fail psc_port: build/signoff/psc_port_128/report.json says FAIL
 
 The partition's bench, coverage (lines 95.3%, branches 95.1%) and gatesim passed, with every
 rate at 1.0, grant latency 3 and wake latency 9 cycles, and every layout check as in run 40
 (setup +47.4 ps, hold +18.9 ps, IR drop 0.45%, 28.12 mW, 56,571 placed cells). Its mutant draw
-missed the bar by one mutant. Two of the five survivors lay in the chain queue's places beyond
+missed the bar by one mutant. The top passed every other check but levels, which follows the
+partition's run: coverage 95.9% of lines and 95.6% of branches, setup +13.5 ps, hold +20.0 ps, IR
+drop 1.72% with the bumps as feed points, 125.2 mW for the block. The own checks of
+``make checks-128`` passed again. Two of the five survivors lay in the chain queue's places beyond
 the few that the bench then used (``write_at[7]`` stuck at 0) and in the queue table's path for
 places (``run`` inverted in ``drain_pick``), which no run reached.
 
