@@ -28,7 +28,9 @@ rate at 1.0, grant latency 3 and wake latency 9 cycles, and every layout check a
 missed the bar by one mutant. The top passed every other check but levels, which follows the
 partition's run: coverage 95.9% of lines and 95.6% of branches, setup +13.5 ps, hold +20.0 ps, IR
 drop 1.72% with the bumps as feed points, 125.2 mW for the block. The own checks of
-``make checks-128`` passed again. Two of the five survivors lay in the chain queue's places beyond
+``make checks-128`` and flat timing (func +20.57 ps setup, +17.39 ps hold) passed again, and
+make's check of the partition's power at the top failed only because the partition's run is
+not SIGNOFF PASS, with the typed and measured 28.125 mW equal. Two of the five survivors lay in the chain queue's places beyond
 the few that the bench then used (``write_at[7]`` stuck at 0) and in the queue table's path for
 places (``run`` inverted in ``drain_pick``), which no run reached.
 
