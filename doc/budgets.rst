@@ -100,36 +100,32 @@ in place.
 Partition area
 --------------
 
-The floorplan script sizes the partition from each synthesis, so the die follows the RTL. The
-core holds the cells, taps and macros at 56% utilization once the clock tree and timing repair
-have added their cells, taken as 15% of the cell area:
+The partition's core holds the cells, taps and macros at 56% utilization once the clock tree
+and timing repair have added their cells, taken as 12% of the cell area:
 
 .. code-block:: text
 
-   core area = ((cell area + scan swap) x 1.15 + tap area + macro area) / 0.56
+   core area = ((cell area + scan swap) x 1.12 + tap area + macro area) / 0.56
 
 The scan swap adds the area difference of ``SDFHx1`` over ``DFFHQNx1`` for every register. The
 core is made about twice as wide as it is high, with its height on a multiple of 2.16 um so that
 the rows and the macros' M4 pins stay on their tracks, and the die adds 2.16 um on every side.
+The floorplan script prints the core that each synthesis asks for, and lays the partition out in
+the outline frozen at RTL freeze (Specification, RTL freeze):
 
 .. list-table::
    :header-rows: 1
 
    * - figure
      - value
-   * - cell area after synthesis
-     - 4,559 um2
-   * - scan swap
-     - 382 um2
    * - macros (4 x 702, 351, 2 x 361)
      - 3,882 um2
    * - core
-     - 185.76 x 92.88 um
+     - 188.784 x 92.880 um
    * - partition die
-     - 190.08 x 97.20 um
+     - 193.104 x 97.200 um
    * - top die (four partitions, three 8.2 um channels, a 4.3 um band and a 47.5 um strip)
-     - 789.26 x 153.36 um
+     - 801.360 x 153.360 um
 
 The channels between partitions are 8.208 um, the multiple of 0.432 um nearest 8 um, which keeps
-every partition's M5 pins on the top's tracks. The figures are those of run 05 (Runs), before the
-clock tree.
+every partition's M5 pins on the top's tracks.

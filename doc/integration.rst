@@ -719,8 +719,8 @@ and Weaknesses.
 - Revision A0 and the final revision carry the timer erratum (Erratum of revision A0). In the fix
   revision an arming waits at most 485 cycles after a tick, and with own-interval accesses back
   to back at most 647, so at a ``FRAME_PERIOD`` of 512 to 649 the bound holds only while no such
-  access is made early in a frame. An own-interval access for an ONU that is re-armed every 5
-  cycles or faster waits as long as that stream lasts, in every revision. Only the early case of
+  access is made early in a frame. An own-interval access waits as long as its ONU is re-armed
+  every 6 cycles or faster, in every revision (Interface, Registers). Only the early case of
   the erratum is checked directly by a run.
 - Revision A0 and the final revision lower ``tm_ready`` for frames of 64 bytes and more in one
   case of held 72-byte frames (Erratum of the operation queue).

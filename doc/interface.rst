@@ -249,8 +249,9 @@ and selects the partition on ``ploam_in_data``.
      - Sleep_Allow
      - [0] 1 ON, 0 OFF; [17:1] zero
 
-An incoming event of any other type, with an ONU tag of ``ONUS`` or more, or that the
-ONU's state does not expect (see below), is dropped and counted in ``PLOAM_BAD``. An ONU
+An incoming event of any other type, with an ONU tag of ``ONUS`` or more, a Sleep_Request
+whose argument bits [17:2] are not zero, or an event that the ONU's state does not expect (see
+below), is dropped and counted in ``PLOAM_BAD``. An ONU
 that behaves correctly can still cause a count through a race, for example a
 Sleep_Request that crosses a Sleep_Allow(OFF), so a count alone does not show a faulty
 ONU. An
@@ -310,7 +311,9 @@ may have been asleep when the reset came. ``ONU_STATE`` [6] reads 1 until that
 Sleep_Allow(OFF) has been sent. A Sleep_Allow message is pending for an
 ONU whenever the wanted value differs from the last one sent, and an xoff or xon
 message is pending whenever the wanted xoff differs from the last one sent. Each is sent
-once, through ``ploam_out`` and ``tm_xoff``, and the order among ONUs is free. A message
+once, through ``ploam_out`` and ``tm_xoff``. Each port sends its pending messages of each kind
+lowest ONU first, so a message waits while messages of lower ONUs of its port keep becoming
+pending. A message
 counts as sent in the cycle in which it is transferred at those pins, so one held back by
 ``ploam_out_ready`` or ``tm_xoff_ready`` still counts as unsent in the transitions below.
 
@@ -366,7 +369,8 @@ Transitions, for an ONU in state S, where x stands for Doze, Sleep or Watch:
    * - Alerted x
      - timer expiry
      - Alerted x
-     - Sleep_Allow OFF sent again, wake-up grant, timer armed again
+     - Sleep_Allow OFF sent again (once, if an OFF is still unsent), wake-up grant, timer armed
+       again
    * - AwakeForced
      - Sleep_Request(x)
      - AwakeForced
@@ -402,6 +406,27 @@ cycle's update. A grant that enters the port's lookup in a cycle sees the state 
 updated in that cycle: a PLOAM event accepted on ``ploam_in`` in cycle t is seen by every
 grant accepted on ``dbaP`` from cycle t+1 on, and by none accepted earlier.
 
+Each request reaches the update stage at a fixed offset from its pins, except where the table
+gives a range, and the order of requests within such a range is free:
+
+.. list-table::
+   :header-rows: 1
+
+   * - request
+     - reaches the update stage
+   * - PLOAM event
+     - 2 cycles after its ``ploam_in`` transfer
+   * - timer expiry
+     - the first of a tick 1 cycle after the tick, the others one a cycle after it, later while
+       the event log channel is full (Timers)
+   * - frame admitted
+     - its first word is classified 3 cycles after its ``tm_`` transfer
+   * - acknowledgement of a Sleep_Allow or xoff message
+     - 2 cycles after its transfer on ``ploam_out`` or ``tm_xoff``
+   * - queue became empty
+     - 3 or more cycles after the framer takes the last word, later while the queue table is
+       busy
+
 Timers
 ------
 
@@ -417,13 +442,14 @@ Leaving a low-power, deferred or alerted state other than by expiry disarms the 
 and an expiry already due for the ONU is then not applied.
 
 The low-power interval is the ONU's own interval if it is not zero, else the port's
-``INTERVAL_DOZE``, ``INTERVAL_SLEEP`` or ``INTERVAL_WATCH`` for the mode. The alerted
-interval is the port's ``INTERVAL_ALERTED``. An arming takes the interval in force when it
-is made. A write of one of these intervals, or of an ONU's own interval, applies to every
-arming made after the write ends. An arming made while the write is under way, or earlier in
-the same frame, may take either value. A write that ends in a later frame than the arming
-does not apply to it, however many ticks pass while the arming waits for the timer table.
-Revision A0 breaks this rule in the case of Integration notes, Erratum of revision A0.
+``INTERVAL_DOZE``, ``INTERVAL_SLEEP`` or ``INTERVAL_WATCH`` for the mode. The alerted interval
+is the port's ``INTERVAL_ALERTED``. A port interval of 0 counts as 1. An arming takes the
+interval in force when it is made. A write of one of these intervals, or of an ONU's own
+interval, applies to every arming made after the write ends. An arming made while the write is
+under way, or earlier in the same frame, may take either value. A write that ends in a later
+frame than the arming does not apply to it, however many ticks pass while the arming waits for
+the timer table. Revision A0 breaks this rule in the case of Integration notes, Erratum of
+revision A0.
 
 Expiries of one tick are applied one per cycle, ONUs that hold cells first, then in
 increasing ONU index within each group. An expiry waits while the port's event log
@@ -434,7 +460,7 @@ between ticks, nor at a tick before the one that its deadline names.
 The frame timer runs from the end of the initialization sweep. A tick comes every
 ``FRAME_PERIOD`` cycles and increments the 16-bit frame count, which wraps. A write of
 ``FRAME_PERIOD`` takes effect at once: the frame in progress ends when its cycle count
-reaches the new value.
+reaches the new value, or at once if it has already passed the new value.
 
 For measurement, the tick of a port is observable: when the first expiry of a tick is
 of an ONU that holds no cells, is in a low-power state and the port's grant path is
@@ -489,7 +515,8 @@ frame arrive one after the other, but frames of different ports interleave freel
    * - word without ``tm_sof`` while no frame is in progress on the port
      - the word is dropped
      - ``FRAME_ERROR``
-   * - ``tm_sof`` while a frame is in progress on the port
+   * - ``tm_sof`` while a frame is in progress on the port (a frame being dropped, whole or
+       after its 250th word, counts as in progress)
      - the earlier frame ends at its last word, with ``frP_eof`` and ``frP_bytes`` = 7
      - ``FRAME_ERROR``
    * - frame shorter than 64 bytes
@@ -514,7 +541,10 @@ of held 72-byte frames (Integration notes, Erratum of the operation queue). The 
 ONUs (those of frames admitted for an ONU in LowPower, until they are read out) never
 exceed ``LP_ADMIT_LIMIT + MAX_FRAME_CELLS`` = 192, and an ONU enters a
 low-power state only with an empty queue, so the remaining 64 cells are always drained
-by the egress for awake ONUs.
+by the egress for awake ONUs. A cell is read out, and free again, when its last word is read
+from the data banks, which is up to four words ahead of the framer. So while the framer stalls,
+``CELLS_FREE`` can already include, and ``CELLS_LOW_POWER`` leave out, the cells of words that
+still wait for it.
 
 Egress
 ------
@@ -539,14 +569,19 @@ fixed.
 Wake latency: from the cycle in which a wake event is accepted at the pins (the
 ``ploam_in`` transfer of a Sleep_Request(Awake), or the tick of a timer expiry) to the
 cycle in which the ONU's first held word is valid on ``frP_`` with ``frP_ready`` high, at
-most 9 cycles, provided no earlier wake of the same port is still waiting for its first
-word. For a forced wake by ``FORCE_WAKE``, the count starts in the core cycle in which the
+most 9 cycles, provided no other wake of the same port reached the update stage in the same
+cycle or earlier and still waits for its first word (Power management, Update order, gives when
+each wake reaches it). A Sleep_Request(Awake) accepted in the cycle before a tick and that tick's
+first expiry, of a lower ONU, are applied in one cycle, and rule 1 above sends the expiry's cell
+first, so the request's first held word comes 14 cycles after it. For a forced wake by
+``FORCE_WAKE``, the count starts in the core cycle in which the
 write takes effect. That is before the APB access phase ends, and at most 9 cycles
 after the ``pclk`` edge that ends the setup phase.
 
 Latency from ingress to egress: a word is sent only after the next word of its frame,
 or the frame's end, has been taken on ``tm_``, so that a frame cut at 250 words is marked
-correctly. For an awake ONU of a port whose egress is otherwise idle, with ``frP_ready``
+correctly. The 250th word of a frame may leave at once, since it ends the delivered frame in
+every case. For an awake ONU of a port whose egress is otherwise idle, with ``frP_ready``
 high, a word is valid on ``frP_`` at most 12 cycles after the later of its own transfer
 on ``tm_`` and that of the next word of its frame (or of its own, for the last word).
 
@@ -638,8 +673,11 @@ APB accesses complete with ``apb_pready`` in the access phase or later. Reads of
 undefined addresses (port offsets 0x30 to 0xFC and pages 0x500 to 0xFFF among them)
 return 0 and writes to them are ignored, both without error and answered in the ``pclk``
 domain, even during a core reset. Registers marked core are in the ``clk`` domain and pass
-the crossing. ``ID``, ``STATUS`` and undefined addresses take no wait state; core registers
-take 3 to 5.
+the crossing. ``ID``, ``STATUS`` and undefined addresses take no wait state, and core registers
+take 3 to 5. An ``ONU_INTERVAL`` access waits, besides, for a pending arming of the selected ONU
+to be written: up to 6 wait states at 770 MHz when a tick found the arming pending (5 at
+800 MHz), and as long as that ONU is re-armed every 6 cycles or faster. Re-armed every 7 or 8
+cycles, it takes 4 or 5.
 
 .. list-table::
    :header-rows: 1
@@ -673,7 +711,7 @@ take 3 to 5.
      - ``STAT_ADDR``
      - RW
      - core
-     - [8] RAM (0 frames, 1 bytes), [7:0] row
+     - [8] RAM (0 frames, 1 bytes), [7:0] row; reset 0
    * - 0x024, 0x028
      - ``STAT_LO``, ``STAT_HI``
      - RO
@@ -688,7 +726,7 @@ take 3 to 5.
      - ``LOG_ADDR``
      - RW
      - core
-     - [7:0] row
+     - [7:0] row; reset 0
    * - 0x038
      - ``LOG_DATA``
      - RO
@@ -736,15 +774,16 @@ Port registers, by offset:
    * - 0x18
      - ``FORCE_WAKE``
      - WO
-     - [7:0] ONU to wake
+     - [7:0] ONU to wake; reads 0
    * - 0x1C
      - ``ONU_SELECT``
      - RW
-     - [7:0] ONU read by ``ONU_STATE`` and written by ``ONU_INTERVAL``
+     - [7:0] ONU read by ``ONU_STATE`` and written by ``ONU_INTERVAL``; reset 0
    * - 0x20
      - ``ONU_STATE``
      - RO
-     - [3:0] state, [4] holds cells, [5] xoff sent, [6] Sleep_Allow ON sent
+     - [3:0] state, [4] holds cells, [5] xoff sent, [6] Sleep_Allow ON sent; 0 while
+       ``ONU_SELECT`` names an ONU of ``ONUS`` or more
    * - 0x24
      - ``ONU_INTERVAL``
      - RW
@@ -752,7 +791,7 @@ Port registers, by offset:
    * - 0x28
      - ``CELLS_FREE``
      - RO
-     - [8:0]
+     - [8:0] cells not in use (Ingress and hold buffer gives when a cell is free again)
    * - 0x2C
      - ``CELLS_LOW_POWER``
      - RO
@@ -825,6 +864,10 @@ Partition ports
      - in, in, out
      - 1, 8, 8
      - scan
+
+The top's timing rules hold at the partition's pins with these offsets: the wake-up grant of
+the tick rule of Timers is valid on ``bwm_grant`` 6 cycles after ``frame_tick``, and a ``pli``
+event accepted in cycle t is seen by every grant accepted on ``dba_`` from cycle t on.
 
 South edge (to the top's pins of the same port): ``fr_valid``, ``fr_ready``, ``fr_data``,
 ``fr_onu``, ``fr_sof``, ``fr_eof``, ``fr_bytes``, ``dba_valid``, ``dba_ready``, ``dba_grant``,
