@@ -82,9 +82,9 @@ foreach inst [$block getInsts] {
 }
 
 if {$level eq "psc_port"} {
-    # utilization: 56% with the tree and repair to come, which add up to 15% of the cell area
+    # utilization: 56% with the tree and repair to come, which add up to 12% of the cell area
     set utilization [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]
-    set reserve [expr {100 * 0.15 * $cell_area / ($core_width * $core_height)}]
+    set reserve [expr {100 * 0.12 * $cell_area / ($core_width * $core_height)}]
     set low [expr {56 - $reserve - 1.5}]
     set high 57.5
     report [format "utilization %.1f%% (cells %.0f um2, macros %.0f um2, core %.1f x %.1f um), allowed %.1f to %.1f" \
