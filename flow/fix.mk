@@ -8,18 +8,22 @@ FIX_VIEWS := $(FIX)/psc_port/views_final
 FIX_ROUTED_VIEWS := $(FIX_VIEWS)/psc_port.lef $(FIX_VIEWS)/psc_port_slow.lib $(FIX_VIEWS)/psc_port_fast.lib $(FIX_VIEWS)/psc_port_typical.lib
 FIX_LEFS := $(PLATFORM)/lef/*.lef
 
-# round 1 is release 1.1's fix revision, so its patches are named here and a later patch never
-# changes it; round 2 takes every patch and ends in the folders that sign-off reads
+# rounds 1 and 2 are the fix revisions of releases 1.1 and 1.2, so their patches are named here and
+# a later patch never changes them; round 3 takes every patch and ends in the folders that sign-off
+# reads
 FIX_ROUND1_PATCHES := $(addprefix eco/,01-timer-test.patch 02-timer-fix.patch 03-bench-speed.patch 04-link-test.patch)
+FIX_ROUND2_PATCHES := $(FIX_ROUND1_PATCHES) $(addprefix eco/,05-ops-test.patch 06-ops-fix.patch)
 FIX_ROUND1 := $(FIX)/round1
 FIX_ROUND1_SOURCE := $(FIX_ROUND1)/src
+FIX_ROUND2 := $(FIX)/round2
+FIX_ROUND2_SOURCE := $(FIX_ROUND2)/src
 FIX_SOURCE := $(FIX)/src
 
 .PHONY: fix-source fix-inputs fix-round1 fix-port fix-top fix fix-designs signoff-fix signoff-fix-port signoff-fix-top checks-fix \
 	flat-timing-fix check-macro-power-fix check-fix-removed check-fix-removed-case check-fix-area check-fix-area-case \
-	check-fix-name-stop check-fix-round1 checks-fix-case checks-fix-ingress
+	check-fix-name-stop check-fix-round1 check-fix-round2 checks-fix-case checks-fix-ingress
 
-$(FIX)/psc_port $(FIX)/psc_top $(FIX_ROUND1)/psc_port:
+$(FIX)/psc_port $(FIX)/psc_top $(FIX_ROUND1)/psc_port $(FIX_ROUND2)/psc_port:
 	mkdir -p $@
 
 # a patched copy of the sources; sign-off's fix configurations read their RTL and bench from the
@@ -37,6 +41,7 @@ $(2)/.applied: $(1)/src.sig
 	touch $$@
 endef
 $(eval $(call fix_source,$(FIX_ROUND1),$(FIX_ROUND1_SOURCE),$(FIX_ROUND1_PATCHES)))
+$(eval $(call fix_source,$(FIX_ROUND2),$(FIX_ROUND2_SOURCE),$(FIX_ROUND2_PATCHES)))
 $(eval $(call fix_source,$(FIX),$(FIX_SOURCE),$(FIX_PATCHES)))
 fix-source: $(FIX_SOURCE)/.applied
 fix-inputs: fix-source fix-designs
@@ -59,8 +64,11 @@ $(1)/psc_port/synth.v: $(1)/psc_port/synth.sig
 	rm -rf $(1)/psc_port/stages
 	$$(call synthesize_in,psc_port,$$(addprefix $(2)/,$$(psc_port_RTL)),,$(1)/psc_port)
 
-$(1)/psc_port/points.json: $(3) $(1)/psc_port/synth.v tools/eqcheck_points
-	$$(call netlist_differences,$(3),$(1)/psc_port/synth.v,$(1)/psc_port/points)
+$(1)/psc_port/paired.v: $(3) $(1)/psc_port/synth.v flow/fix_paired.py
+	python3 flow/fix_paired.py --old $(3) --new $(1)/psc_port/synth.v --lef $$(FIX_LEFS) --out $$@ \
+		--list $(1)/psc_port/unpaired.txt
+$(1)/psc_port/points.json: $(1)/psc_port/paired.v tools/eqcheck_points
+	$$(call netlist_differences,$(1)/psc_port/paired.v,$(1)/psc_port/synth.v,$(1)/psc_port/points)
 $(1)/psc_port/patch.tcl: $(1)/psc_port/points.json $(4)/final.odb flow/fix_cones.py
 	python3 flow/fix_cones.py --old $(4)/final.v --new $(1)/psc_port/synth.v --points $$< \
 		--lef $$(FIX_LEFS) --prefix $(5) --tcl $$@ --removed $(1)/psc_port/removed.txt
@@ -81,15 +89,25 @@ endef
 $(eval $(call fix_round,$(FIX_ROUND1),$(FIX_ROUND1_SOURCE),$(BUILD)/psc_port/synth.v,$(ECO)/psc_port,fix_))
 fix-round1: $(FIX_ROUND1)/psc_port/final.odb
 
-# round 1 is release 1.1's layout; RELEASE_FIX names that release's routed partition
+# round 1 is release 1.1's layout and round 2 release 1.2's; RELEASE_FIX names that release's routed
+# partition
 RELEASE_FIX ?=
-check-fix-round1: $(FIX_ROUND1)/psc_port/final.odb
-	@test -n "$(RELEASE_FIX)" || { echo "check-fix-round1: RELEASE_FIX names no release layout"; exit 1; }
-	$(PYTHON) scripts/check_unchanged.py $(RELEASE_FIX)/final.def $(FIX_ROUND1)/psc_port/final.def \
-		$(RELEASE_FIX)/final.v $(FIX_ROUND1)/psc_port/final.v
+# $(1) round folder, $(2) target
+define check_release_round
+$(2): $(1)/psc_port/final.odb
+	@test -n "$$(RELEASE_FIX)" || { echo "$(2): RELEASE_FIX names no release layout"; exit 1; }
+	$$(PYTHON) scripts/check_unchanged.py $$(RELEASE_FIX)/final.def $(1)/psc_port/final.def \
+		$$(RELEASE_FIX)/final.v $(1)/psc_port/final.v
+endef
+$(eval $(call check_release_round,$(FIX_ROUND1),check-fix-round1))
+$(eval $(call check_release_round,$(FIX_ROUND2),check-fix-round2))
 
-# round 2: the later patches, on round 1's layout
-$(eval $(call fix_round,$(FIX),$(FIX_SOURCE),$(FIX_ROUND1)/psc_port/synth.v,$(FIX_ROUND1)/psc_port,fix2_))
+# round 2: the operation queue's room, on round 1's layout
+$(eval $(call fix_round,$(FIX_ROUND2),$(FIX_ROUND2_SOURCE),$(FIX_ROUND1)/psc_port/synth.v,$(FIX_ROUND1)/psc_port,fix2_))
+fix-round2: $(FIX_ROUND2)/psc_port/final.odb
+
+# round 3: the later patches, on round 2's layout
+$(eval $(call fix_round,$(FIX),$(FIX_SOURCE),$(FIX_ROUND2)/psc_port/synth.v,$(FIX_ROUND2)/psc_port,fix3_))
 
 # the top's RTL from the copy with every patch, with the partition as a black box
 FIX_TOP_RTL := $(addprefix $(FIX_SOURCE)/,$(psc_top_RTL))
@@ -99,12 +117,12 @@ $(FIX)/psc_top/synth.v: $(FIX)/psc_top/synth.sig
 	rm -rf $(FIX)/psc_top/stages
 	$(call synthesize_in,psc_top,$(FIX_TOP_RTL),$(psc_top_BLACKBOX),$(FIX)/psc_top)
 
-# the area that round 2 adds must keep the routed partition inside the utilization check's band,
-# and the cells added in both rounds inside the change goal, before its layout run starts
+# the area that a round adds must keep the routed partition inside the utilization check's band,
+# and the cells added in every round inside the change goal, before its layout run starts
 FIX_AREA_LIMIT_PCT ?=
-fix_area = $(PYTHON) scripts/check_fix_area.py --layout $(FIX_ROUND1)/psc_port/final.def --patch $(FIX)/psc_port/patch.tcl \
+fix_area = $(PYTHON) scripts/check_fix_area.py --layout $(FIX_ROUND2)/psc_port/final.def --patch $(FIX)/psc_port/patch.tcl \
 	--frozen $(BUILD)/psc_port/final.def $(if $(1),--limit-pct $(1)) $(if $(2),--change-goal-pct $(2))
-$(FIX)/psc_port/area.txt: $(FIX)/psc_port/patch.tcl $(FIX_ROUND1)/psc_port/final.odb scripts/check_fix_area.py
+$(FIX)/psc_port/area.txt: $(FIX)/psc_port/patch.tcl $(FIX_ROUND2)/psc_port/final.odb scripts/check_fix_area.py
 	$(call fix_area,$(FIX_AREA_LIMIT_PCT)) > $@ || { cat $@; exit 1; }
 	@cat $@
 $(FIX)/psc_port/route.odb: | $(FIX)/psc_port/area.txt
@@ -112,20 +130,22 @@ check-fix-area: $(FIX)/psc_port/area.txt
 
 # a limit under the partition's present utilization, and a change goal under round 1's share,
 # which any round must fail
-check-fix-area-case: $(FIX)/psc_port/patch.tcl $(FIX_ROUND1)/psc_port/final.odb
+check-fix-area-case: $(FIX)/psc_port/patch.tcl $(FIX_ROUND2)/psc_port/final.odb
 	@mkdir -p $(FIX)/cases
 	@$(call expect_failure,$(FIX)/cases/area.log,$(call fix_area,56.0),over the room)
 	@$(call expect_failure,$(FIX)/cases/change.log,$(call fix_area,,1.0),over the change goal)
 
-# the A0 cells that either round removed, which sign-off's frozen check lets go, are committed with
-# the configuration; a round-2 removal of a cell that round 1 added is no A0 cell and is not listed
-FIX_REMOVED := $(FIX_ROUND1)/psc_port/removed.txt $(FIX)/psc_port/removed.txt
+# the A0 cells that any round removed, which sign-off's frozen check lets go, are committed with
+# the configuration; a later round's removal of a cell that an earlier round added is no A0 cell
+# and is not listed
+FIX_REMOVED := $(FIX_ROUND1)/psc_port/removed.txt $(FIX_ROUND2)/psc_port/removed.txt $(FIX)/psc_port/removed.txt
+FIX_PATCHES_TCL := $(FIX_ROUND1)/psc_port/patch.tcl $(FIX_ROUND2)/psc_port/patch.tcl $(FIX)/psc_port/patch.tcl
 fix_removed = $(PYTHON) scripts/fix_removed.py --frozen $(BUILD)/psc_port/final.def $(FIX_REMOVED) --toml $(1)
-check-fix-removed: $(FIX_ROUND1)/psc_port/patch.tcl $(FIX)/psc_port/patch.tcl
+check-fix-removed: $(FIX_PATCHES_TCL)
 	$(call fix_removed,signoff/psc_port_fix.removed.toml) --check
 
 # round 1's list alone
-check-fix-removed-case: $(FIX_ROUND1)/psc_port/patch.tcl $(FIX)/psc_port/patch.tcl
+check-fix-removed-case: $(FIX_PATCHES_TCL)
 	@mkdir -p $(FIX)/cases
 	@$(call expect_failure,$(FIX)/cases/removed.log,$(call fix_removed,tests/cases/fix_removed_round1.toml) --check,lacks [1-9])
 
@@ -214,5 +234,5 @@ signoff-bench-fix-top: fix-source fix-designs
 	signoff run signoff/psc_top_fix.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff_front/psc_top_fix
 
 # writes the list of removed cells that the configuration includes, after a change of a round's patch
-fix-removed: $(FIX_ROUND1)/psc_port/patch.tcl $(FIX)/psc_port/patch.tcl
+fix-removed: $(FIX_PATCHES_TCL)
 	$(call fix_removed,signoff/psc_port_fix.removed.toml)

@@ -108,6 +108,16 @@ class Netlist:
         return master.startswith(SEQUENTIAL) or not master.endswith(('_R', '_L', '_SL'))
 
 
+def macro_pin(netlist, point):
+    # a macro's input pin, named as the macro's instance and the pin
+    name, _, pin = point.rpartition('.')
+    if name in netlist.cells:
+        master, pins = netlist.cells[name]
+        if not master.startswith(SEQUENTIAL) and pin in pins and netlist.direction(master, pin) == 'INPUT':
+            return name, pin
+    return None
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument('--old', required=True, help='laid-out netlist')
@@ -150,6 +160,9 @@ def main():
             endpoints.append((base(name), data[0], pins[data[0]]))
         elif point in new.ports and new.ports[point] == 'output':
             endpoints.append(('', point, point))
+        elif macro_pin(new, point):
+            name, pin = macro_pin(new, point)
+            endpoints.append((name, pin, new.cells[name][1][pin]))
         else:
             raise SystemExit('%s: compare point not understood' % point)
 
