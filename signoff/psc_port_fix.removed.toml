@@ -5,6 +5,32 @@
 except = [
     "_47837_",
     "_47838_",
+    "_52289_",
+    "_57869_",
+    "_57871_",
+    "_57872_",
+    "_57875_",
+    "_57876_",
+    "_57877_",
+    "_57878_",
+    "_57879_",
+    "_57880_",
+    "_57881_",
+    "_57882_",
+    "_57883_",
+    "_57884_",
+    "_57885_",
+    "_57886_",
+    "_57887_",
+    "_57888_",
+    "_57889_",
+    "_57890_",
+    "_57891_",
+    "_57892_",
+    "_57893_",
+    "_57894_",
+    "_57895_",
+    "_57896_",
     "_58174_",
     "_58197_",
     "_58198_",
@@ -130,10 +156,74 @@ except = [
     "_58337_",
     "_58338_",
     "_58339_",
+    "_59968_",
+    "_59970_",
+    "_59971_",
+    "_59972_",
+    "_59973_",
+    "_59974_",
+    "_59975_",
+    "_59976_",
+    "_59978_",
+    "_59979_",
+    "_59982_",
+    "_59983_",
+    "_59984_",
+    "_59985_",
+    "_59986_",
+    "_59987_",
+    "_59988_",
+    "_59989_",
+    "_59990_",
+    "_59991_",
+    "_59992_",
+    "_59993_",
+    "_59994_",
+    "_59995_",
+    "_59996_",
+    "_59997_",
+    "_59998_",
+    "_59999_",
+    "_60000_",
+    "_60001_",
+    "_60002_",
+    "_60003_",
+    "_60004_",
+    "_60005_",
+    "_60006_",
+    "_60007_",
+    "_60008_",
+    "_60009_",
+    "_60010_",
+    "_60011_",
+    "_60012_",
+    "_60013_",
+    "_60014_",
+    "_60015_",
+    "_60016_",
+    "_60017_",
+    "_60019_",
+    "_60021_",
+    "_60022_",
+    "_60023_",
+    "_60024_",
+    "_60025_",
+    "_60026_",
+    "_60027_",
+    "_60028_",
+    "_60029_",
+    "_60030_",
+    "_60031_",
+    "_69112_",
     "_69255_",
     "_69256_",
     "_69257_",
     "_69258_",
     "_69259_",
+    "rebuffer1385",
+    "rebuffer1386",
+    "rebuffer1398",
     "rebuffer3039",
+    "remap4258",
+    "remap4283",
 ]

@@ -2,7 +2,7 @@ include = ["signoff/psc_port.limits.toml", "signoff/psc_port_base.toml", "signof
 design = "designs/psc_port_fix.json"
 
 # the fix revision: the final revision's routed partition under build/eco/psc_port with the new
-# cones of both functional ECO rounds, under build/fix/psc_port (-D tree=... for another build tree)
+# cones of the three functional ECO rounds, under build/fix/psc_port (-D tree=... for another build tree)
 [vars]
 stage = "final"
 tree = "build"
@@ -14,14 +14,13 @@ def = "$tree/fix/psc_port/$stage.def"
 gds = "$tree/fix/psc_port/final.gds"
 
 # against the frozen revision's routed partition, which the final revision left unchanged; the
-# timer's arming order and the ingress operation queue's room change the next-state logic of some
-# registers, so logic and netlist are not kept, and the frozen cells that fed only their old logic
-# are removed, each named in the included list; every other cell stays where it was, and the clock
-# tree, pins, outline and macros stay
+# rounds change the next-state logic of some registers, so logic and netlist are not kept, and the
+# frozen cells that fed only their old logic are removed, each named in the included list; every
+# other cell stays where it was, and the clock tree, pins, outline and macros stay
 [frozen]
 start = "$tree/psc_port/final.def"
 keep = ["ports", "clock_tree", "placement", "pins", "pin_order", "outline"]
-reason = "the two rounds of functional ECO, the timer's arming order and the ingress operation queue's room (Specification, Functional ECO), change logic and add cells in free sites; no cell of the frozen layout moves, and the removed ones are listed"
+reason = "the three rounds of functional ECO, the timer's arming order, the ingress operation queue's room, and the ingress counts, held-cell admission and egress link reads (Specification, Functional ECO), change logic and add cells in free sites; no cell of the frozen layout moves, and the removed ones are listed"
 
 [[mode]]
 name = "func"
