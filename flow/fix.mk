@@ -159,7 +159,7 @@ checks-fix-case: check-fix-area-case check-fix-removed-case check-fix-name-stop
 
 # the ingress cases on the fix revision's copy, with the chain's own cell models
 checks-fix-ingress: fix-source
-	$(MAKE) --no-print-directory -k check-ops-room-fix check-wake-run CHECKS=$(FIX)/checks
+	$(MAKE) --no-print-directory -k check-ops-room-fix check-wake-run check-egress-gap CHECKS=$(FIX)/checks
 
 $(FIX)/psc_port/gds.sig: $(FIX)/psc_port/final.odb FORCE
 	$(SIGN) $(FIX)/psc_port/final.def flow/gds.py -- $(GDS_LEFS) $(GDS_CELLS)
