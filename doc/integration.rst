@@ -425,12 +425,15 @@ final top's levels check follow from it (README, Status).
 The fix revision is the one to tape out at 800 MHz. It differs from the final revision in the
 partition alone: the timer engine chooses the armings that a tick found pending ahead of
 newer ones (Erratum of revision A0), which changes the next state of ``next_onu`` in
-``u_timer_scan``, and the ingress counts the room of its operation queue from the words in
+``u_timer_scan``; the ingress counts the room of its operation queue from the words in
 flight (Erratum of the operation queue), which changes the next state of ``in_ready`` in
-``u_ingress_path``. The two changes were taken in two ECO rounds. The first added 498 cells in
-free sites and removed 127, and the second 181 and 6, on the first round's layout. Neither
-moved a cell or added a register, so pins, outline, macros, scan chains and the clock tree are
-those of the final revision, and the partition's abstract keeps every pin. The top's layout is
+``u_ingress_path``; and the ingress counts and held-cell admission of Erratum of the ingress
+counts and the egress gap are mended. The changes were taken in three ECO rounds, each on the
+layout of the one before. The first added 498 cells in free sites and removed 127, the second
+181 and 6, and the third 362 and 90. None moved a cell or added a register, so pins, outline,
+macros, scan chains and the clock tree are those of the final revision, and the partition's
+abstract keeps every pin. The third round leaves the eight flops of a register that its RTL no
+longer has in place, read only by the scan chain. The top's layout is
 the final revision's, with its GDS merged again with the fixed partition and its views written
 again on the fixed partition's timing views (Specification, Functional ECO).
 
@@ -624,6 +627,50 @@ system, because the expiries of one tick are applied one a cycle.
 
 The run of wakes is not mended in a released revision. The 128-ONU derivative takes the fix.
 
+Erratum of the ingress counts and the egress gap
+------------------------------------------------
+
+Four faults of the partition show at the ports with inputs that Interface allows. The frozen and
+final revisions have all four. The fix revision mends the first three in its third ECO round and
+keeps the fourth, and the 128-ONU derivative mends all four.
+
+.. list-table::
+   :header-rows: 1
+
+   * - fault
+     - input
+     - frozen and final
+     - fix
+   * - ``OVERSIZE`` counted for a frame of exactly 250 words
+     - a frame that reaches 250 words without ``tm_eof`` and is ended by the next frame's
+       ``tm_sof``
+     - ``OVERSIZE`` and ``FRAME_ERROR`` both rise by 1; only ``FRAME_ERROR`` should
+     - mended
+   * - a frame not counted in ``FRAME_IN``
+     - a frame ended by a start whose word is a one-word frame (``tm_sof`` and ``tm_eof`` on one
+       word)
+     - ``FRAME_IN`` rises by 1 for the two frames, with the bytes of the one-word frame alone
+     - mended
+   * - a held frame admitted over ``LP_ADMIT_LIMIT``
+     - the first word of a held frame in the cycle after the last word of the held frame that took
+       the held cells past 129
+     - the frame is admitted, and the held cells can reach 193, leaving 63 for awake traffic
+     - mended
+   * - the egress idles while a frame could leave
+     - a backlog of awake frames draining while frames of 8 to 40 words keep arriving on the same
+       port at one word a cycle
+     - ``frP_valid`` low for 1 to 3 cycles after a frame's last word, with the next frame stored
+     - as released (``make check-egress-gap``)
+
+The first three change only counts and the admission of frames at the cap, and the counts reach
+the statistics RAM within their usual bound. Software that compares ``FRAME_IN`` with
+``FRAME_OUT`` on a port that saw the second case reads a frame more out than in on the frozen and
+final revisions. The egress gap lowers the egress rate for frames of 64 bytes and more below 1.0 only while a
+backlog drains under arriving frames: in the two sequences of ``make check-egress-gap`` the fix
+revision's egress sent 1,302 of 1,307 words and 1,434 of 1,446.
+No word is lost or reordered, and the framer sees a cycle without ``frP_valid`` between two
+frames.
+
 128-ONU derivative
 ------------------
 
@@ -642,7 +689,8 @@ For integration, these rules change:
   512 expiries of one tick are logged within about 512 cycles, so the timer erratum and its
   rules do not apply.
 - The run of wakes does not lower ``tm_ready``, so the traffic manager need not hold frames
-  for a port whose ONUs wake (Erratum of the run of wakes). The xoff and xon messages are sent
+  for a port whose ONUs wake (Erratum of the run of wakes), and none of the four faults of
+  Erratum of the ingress counts and the egress gap applies. The xoff and xon messages are sent
   as before.
 - While woken ONUs' held frames wait for a drain reader, they go ahead of other stored frames
   at every word. Frames of awake ONUs can therefore wait while up to 40 places are sent,
@@ -724,6 +772,10 @@ and Weaknesses.
   the erratum is checked directly by a run.
 - Revision A0 and the final revision lower ``tm_ready`` for frames of 64 bytes and more in one
   case of held 72-byte frames (Erratum of the operation queue).
+- Revision A0 and the final revision miscount ``OVERSIZE`` and ``FRAME_IN`` and admit a held
+  frame over ``LP_ADMIT_LIMIT`` in the cases of Erratum of the ingress counts and the egress gap,
+  and every released revision idles its egress in the last case there. The 128-ONU derivative
+  has none of the four.
 - Every revision lowers ``tm_ready`` for frames of 64 bytes and more when a run of wakes hands
   chains back to the queue table while held frames come in on the same port (Erratum of the run
   of wakes). A traffic manager that honours xoff avoids both this and the erratum of the

@@ -626,11 +626,13 @@ partition that the round before it left. Round 1 is the timer's arming order of 
 Its patches (``01`` to ``04``) are named in ``flow/fix.mk``, so that a later patch never
 changes it. They are applied to a copy of their own (``build/fix/round1/src``), and the round
 works on the final revision's routed partition under ``build/fix/round1/psc_port``, where it
-gives release 1.1's layout byte for byte. Round 2 takes every patch under ``eco/`` in the copy
-that the fix configurations read (``build/fix/src``). Its sweep compares round 1's synthesized
-netlist with the synthesis of all patches, so it copies only what the later patches change,
-and it works on round 1's routed partition with every cell locked, round 1's cells included.
-Its layout under ``build/fix/psc_port`` is the fix revision.
+gives release 1.1's layout byte for byte. Round 2 takes patches ``01`` to ``06`` in a copy of
+its own (``build/fix/round2/src``). Its sweep compares round 1's synthesized netlist with that
+synthesis, so it copies only what the later patches change, and it works on round 1's routed
+partition with every cell locked, round 1's cells included, under ``build/fix/round2/psc_port``,
+where it gives release 1.2's layout byte for byte. The last round takes every patch under
+``eco/`` in the copy that the fix configurations read (``build/fix/src``), and its layout under
+``build/fix/psc_port`` is the fix revision.
 
 Round 2 takes the operation queue's room of Memories, Hold buffer into the fix
 revision (``eco/05-ops-test.patch`` for the testbench, ``eco/06-ops-fix.patch`` for the RTL).
@@ -640,17 +642,48 @@ select among compares of the depth settled from registers. Synthesized with the 
 script, the patched partition differs from that of the first round at that one compare point,
 with 214 cells and 0.12% of the cell area added.
 
-Each round names its cells and nets with a prefix of its own (``fix_`` and ``fix2_``), because
-the two syntheses number their cells over the same range. ``flow/fix_cones.py`` refuses a patch
+Round 3 takes three faults of the ingress into the fix revision (``eco/07-ingress-counts-test.patch``
+for the testbench, ``eco/08-ingress-counts-fix.patch`` for the RTL), and rounds 1 and 2 are named in
+``flow/fix.mk`` as round 1 is. Its sweep compares round 2's synthesized netlist with the synthesis
+of every patch, and it works on round 2's routed partition under ``build/fix/round2/psc_port``:
+
+- ``OVERSIZE`` is counted at the first word that continues a frame past its 250th, not at the
+  250th itself, so a 250-word frame ended by a start counts ``FRAME_ERROR`` alone. A cut frame
+  keeps its count of 250 words while its rest is dropped, and the first word after it moves the
+  count to 251, so the counter needs no new register.
+- A frame cut by a start is counted in ``FRAME_IN`` when the start is classified, a cycle before
+  the store stage closes it, because a one-word frame closes in that same cycle. The next frame
+  to be cut is opened in a cycle that counts nothing, so the two counts never meet.
+- ``CELLS_LOW_POWER`` counts a held cell when the word that takes it is classified, a cycle
+  before the store stage takes it, so that the next frame's first word is judged with every cell
+  before it, and the held cells stay within ``LP_ADMIT_LIMIT + MAX_FRAME_CELLS``.
+
+The register that held the words of the frame being stored for the old count (``c_words`` in
+``u_ingress_path``) is read by nothing once the round is in, so the patched RTL drops it. The
+sweep pairs registers by name, so ``flow/fix_paired.py`` takes it out of round 2's netlist for
+the sweep and holds its outputs low, and the logic that read it differs at its own compare points.
+In the layout its eight flops stay where they are, read only by the scan chain.
+
+The egress fault of the same report (Integration notes, Erratum of the ingress counts and the egress
+gap) is not taken into the fix revision. Its mend lets the global reader's link read go beside
+the link writes of its own cycle, which changes the next state of every entry of the link write
+queue. Copied cone by cone, that round added 3,095 cells and removed 1,200, which would bring the
+partition to 57.11% against the utilization check's 56.5% and the cells added over all rounds to
+8.04% against the 4% change goal (``make fix`` with the mend in ``eco/``, before it went to the
+128-ONU derivative).
+
+Each round names its cells and nets with a prefix of its own (``fix_``, ``fix2_`` and ``fix3_``),
+because the syntheses number their cells over the same range. ``flow/fix_cones.py`` refuses a patch
 that uses a name the layout already holds, and ``flow/fix.tcl`` stops when a net or cell can't
 be created, since the patch's pins would otherwise join the layout's own net of that name.
 
-Before round 2's layout run, ``scripts/check_fix_area.py`` adds the area of the patch's cells,
-less that of the cells it removes, to round 1's routed partition. It fails when the partition
-would reach 56.5%, the upper edge of the utilization check. Round 1 stands at 56.08% of a core
-of 17,534 um2, so about 74 um2 (0.42% of the core) remain. The same check gives the cells
-added by both rounds as a share of the partition's instances, against the 4% change goal,
-which round 1 fills to 1.11%. Repair may still add buffers after it, and the utilization check
+Before the last round's layout run, ``scripts/check_fix_area.py`` adds the area of the patch's
+cells, less that of the cells it removes, to the routed partition that the round starts from. It fails when the partition
+would reach 56.5%, the upper edge of the utilization check. Round 2 stands at 56.17% of a core
+of 17,534 um2, so 58.6 um2 remain, and round 3 adds 362 cells (31.3 um2) and removes 90
+(9.1 um2), which brings the partition to 56.29% before repair. The same check gives the cells
+added by all rounds as a share of the partition's instances, against the 4% change goal: 2.30%
+with round 3. Repair may still add buffers after it, and the utilization check
 of the routed layout counts them.
 
 The fix configurations hold the fix revision to the locked limits of its level at 1.25 ns
@@ -659,10 +692,10 @@ The fix configurations hold the fix revision to the locked limits of its level a
 frozen table starts from the frozen (A0) routed layout of the level, which the final revision
 left unchanged in the partition. The partition keeps ports, clock tree, placement, pins, pin
 order and outline. Logic and netlist are left out, because the change is a change of function.
-The frozen layout's cells that either round removes stand in
+The frozen layout's cells that any round removes stand in
 ``signoff/psc_port_fix.removed.toml``, which ``scripts/fix_removed.py`` writes from the union of
 the rounds' lists and ``make check-fix-removed`` compares with it, so that placement still fails
-on any other cell that moves or goes. A cell that round 2 removes and round 1 added was never
+on any other cell that moves or goes. A cell that a later round removes and an earlier one added was never
 in the frozen layout, so the frozen check does not see it go, and it is left out of the list. The top's layout
 is the final revision's, so its frozen table keeps all seven kinds. Its GDS is merged again
 with the fixed partition, its views are written again with the fixed partition's timing views,
@@ -782,7 +815,16 @@ Link RAM. The drain reader loaded from the chain queue reads its cell's link ent
 after a chain read, so the link RAM sees the same reads as in the fix revision. The argument of
 Memories for the link write queue's bound is not carried out again for up to five waiting chain
 appends. The probe read at most 3 queued writes in the fill run and 2 in runs of 16 and 40
-wakes with held frames coming in.
+wakes with held frames coming in. The global reader's read on a frame's last word
+(``derivative/04-egress-gap-fix``) also goes beside two writes of its own cycle while none is
+queued, or beside one write with one queued for another cell, so that read leaves at most 2
+writes queued. An abstract model of the port's link writes and reads (frames of 64 bytes and
+more, wakes, chain appends), run outside the project, gave the same worst case with the change as
+without it: 6 with three appends pending, and 7 with five, which is past ``LINK_LIMIT`` and would
+lower the ready for frames of 64 bytes and more. The model over-approximates the port, and no
+simulation has reached more than 3. The model is not part of the
+repository, and the argument of Memories is not written out for the new read. The fill run's
+largest depth stayed at 3.
 
 Frame-time bounds at 128 ONUs and 800 MHz. The timer engine writes the armings pending at a
 tick within 5 x 128 + 5 = 645 cycles. With own-interval accesses back to back, one every 5
@@ -848,6 +890,14 @@ that adds this section. From then on an RTL change of the derivative needs a rea
 report, a review or a failing test, written in its commit, and comes as a patch of its own.
 The first full pass called for no RTL change: placed timing met 1.25 ns at both levels without a
 path cut, and every layout check, flat timing and every own check passed (Runs, record 40).
+After the freeze, a report of four faults at the ports, each shown by a test that fails before
+its change, brought two changes: ``eco/08-ingress-counts-fix`` (the ``OVERSIZE`` and
+``FRAME_IN`` counts and the held-cell count at admission, shared with the fix revision) and
+``derivative/04-egress-gap-fix``, which lets the global reader's link read of the next cell go
+on a frame's last word beside the link writes of its own cycle, or ahead of one queued write
+for another cell, while the first-cell reader is idle and no chain's first held frame is being
+stored (Integration notes, Erratum of the ingress counts and the egress gap). Both fit the
+derivative's outlines (Runs, record 43).
 The outlines above follow from the frozen RTL's synthesis:
 
 .. list-table::
@@ -880,6 +930,9 @@ them at the release bars (Runs, record 33). Release 1.2 did the same with the fi
 second ECO round, in one uninterrupted ``make signoff`` (Runs, record 35): the frozen and the
 fix revisions pass at both levels, and the final revision fails there on the three faults of
 the command in signoff/pending alone. The RTL, the testbench and the frozen flow's scripts stay as
-released, and the fix revision's changes are the patches under ``eco/``. The 128-ONU derivative
-reached its first full pass and its RTL freeze, with every layout check, flat timing and every
-own check passing, and is not signed off (Runs, records 40 and 42).
+released, and the fix revision's changes are the patches under ``eco/``. The fix revision then took a
+third ECO round for three faults of the ingress, and its partition passes a whole sign-off run
+again (Runs, record 43). The 128-ONU derivative reached its first full pass and its RTL freeze
+(Runs, records 40 and 42), took the mends of the same faults and of the egress gap, and was laid
+out again; its partition passes a whole sign-off run, and two own checks of the new layout,
+utilization and clock balance, fail (Runs, record 43).

@@ -557,6 +557,29 @@ runs took 36.0 s together at the partition and 29.3 s at the top (Runs, record 3
 43 s in earlier runs on a machine that other jobs kept at a load of about 13 of its 15 cores,
 so the 40 s limit is met only while the machine is not overloaded.
 
+``eco/07-ingress-counts-test.patch`` adds two sequences for the ingress counts and the admission
+at the cap, each reading the counters or the cell registers before and after and failing on
+any other rise:
+
+- Ingress counts, in ``+test=tags +seed=6``. On port 1, a frame of six words cut by a one-word
+  frame, then the same with a second one-word frame right behind, must raise ``FRAME_IN`` by 5
+  and its bytes by 120, and ``FRAME_ERROR`` by 2. On port 3, 250 words without ``tm_eof`` ended by a
+  two-word frame must raise ``FRAME_ERROR`` by 1 and ``OVERSIZE`` by 0, and frames of 251 and 260
+  words must raise ``OVERSIZE`` by 2.
+- Admission at the cap, in ``+test=fill +seed=3``, on port 0 with four ONUs in LowPower: 127
+  held one-word frames, a held 9-word frame, and in the cycle after its last word the first word
+  of another held frame, once of one word and once of 250. The second frame must be dropped
+  (``DROP_CAP`` +1, ``CELLS_LOW_POWER`` 130), and ``CELLS_LOW_POWER`` must never pass 192.
+
+The patch also corrects the reference model to Interface: it counted ``OVERSIZE`` at the 250th
+word without ``tm_eof``, and it let the held cells that a cap decision sees be one short for 12
+cycles after a frame's end, a tolerance that hid the admission fault. On the fix revision before
+``eco/08-ingress-counts-fix.patch`` the sequences fail ("ingress counts: port 3, start after 250
+words: OVERSIZE rose by 1, expected 0", "FRAME_IN rose by 3, expected 5", and "admission at the
+limit, port 0, 1-word frame after the 9-word one: DROP_CAP rose by 0, expected 1", with
+``CELLS_LOW_POWER`` reaching 193 after the 250-word frame), and with it both runs pass. They add
+2,565 cycles to ``tags`` (now 18,498) and 3,706 to ``fill`` (now 20,446).
+
 The testbench cannot see the link write queue. ``make check-link-depth`` runs the fix
 revision's fill run in the simulator with a probe bound into each port's hold buffer and
 prints each port's largest depth. It fails when a port passes ``LINK_BOUND`` (6) or a port
@@ -599,11 +622,22 @@ change of the model. The twelve runs pass at both levels, with the wake latency 
 every rate at 1.0 (Runs, record 42). ``make check-chain-queue`` reads the most places queued in
 the longest runs from a probe, outside the sign-off bench (Runs, record 41).
 
+``derivative/14-bench-egress-gap.patch`` adds a watch of each port's egress to the model and two
+passes on port 2 to ``+test=rate +seed=7``. The watch fails every cycle in which ``frP_ready`` is
+high, the port holds a word that the egress rate rule counts as sendable, and ``frP_valid`` is
+low. Each pass stores a backlog behind a low ``fr2_ready`` (40 frames of 8 words, then 20 of 9 to
+40 words) and lets the framer go while 60 frames of 8 to 40 words for awake ONUs come in at one
+word a cycle, most of them 4k + 1 words long so that one-word last cells meet frame ends that
+write two link entries. The passes add 3,444 cycles to the derivative's run (now 18,638). The fix revision
+fails them (``make check-egress-gap``), and with ``derivative/04-egress-gap-fix.patch`` the
+derivative passes. The plusarg ``+backlog=held``, ``wakes`` or ``chains`` gives variants outside
+the twelve runs, of which the derivative passes ``wakes`` and fails the other two (Weaknesses).
+
 These parts of the derivative's bench are open:
 
-- The twelve runs took 45 s together for the partition on a quiet machine with both patches,
-  and 58 s during the derivative's sign-off run without patch 13, against the 40 s that sign-off
-  asks for, which it notes but does not fail. The per-ONU loops have not been cut to chosen ONUs
+- The twelve runs took 45 s together for the partition on a quiet machine with patches 12 and
+  13, and 60 s during the derivative's sign-off run with every patch (Runs, record 43), against
+  the 40 s that sign-off asks for, which it notes but does not fail. The per-ONU loops have not been cut to chosen ONUs
   (Design review, K3).
 - The longest run is not run under held frames coming in, because its held frames already fill
   ``LP_ADMIT_LIMIT`` and the bench cannot judge frames that may have been dropped at the cap
@@ -648,6 +682,12 @@ the simulator with seed 3 on port 3, with the ingress check armed.
        cycle 4730 with 162 cells in use, 47 cycles low in 18 falls, the longest 5 (Runs, record
        36)
 
+   * - ``check-egress-gap``
+     - the two backlog passes of the derivative's ``rate`` run on port 2 (seed 7)
+     - the fix revision (the released RTL was not run)
+     - fix revision: 5 idle cycles of the egress in the first pass (from cycle 4389) and 12 in
+       the second (from cycle 5686), 1,302 of 1,307 and 1,434 of 1,446 words sent
+
 For frames of 64 bytes and more Interface lets the ready fall only while a port has fewer than
 four cells free, so each of these cases is an erratum (Integration notes, Erratum of the operation
 queue and Erratum of the run of wakes). The fix revision passes the held pairs (``make check-ops-room-fix``), and the same
@@ -685,7 +725,9 @@ in Integration notes, Open items.
 - The link stall of the earlier workload's seed 4 is not reached by the present bench, whose
   drivers share one random generator (Mended faults).
 - The bench's time is mostly the design's own evaluation (about 90%, a third of it in
-  ``pm_state``), so it follows the machine's load. Its twelve runs take about 33.5 s one after
+  ``pm_state``), so it follows the machine's load. With the ingress sequences the fix revision's
+  twelve runs took 43 s in its whole run on a machine loaded to 8 to 10 of 15 cores (Runs, record
+  43), and they add 6,271 cycles, 1.7% of the twelve runs' cycles. Its twelve runs take about 33.5 s one after
   another on an idle machine, and took 29.3 to 39.5 s in the six runs of release 1.2, against the
   40 that sign-off asks for, so the room is small. The fix revision's bench adds the operation
   queue's sequences to two runs (0.4 s) and took 36.0 and 29.3 s (Runs, record 35).
@@ -700,6 +742,16 @@ in Integration notes, Open items.
   (1,290 s) and its two mutant steps failing before the run of wakes joined its bench (Runs,
   record 42). It was not timed on an idle machine, and a machine with fewer cores takes longer.
 - Survivors of the mutant draws are listed with their reasons under Coverage and mutants.
+- The derivative's egress mend covers a global read refused by the link writes of a frame end and
+  the next frame's start. A read refused while a chain append waits in the ingress, or a drain
+  reader's own one-word last cell, still leaves the egress idle: with held frames between the
+  arriving ones (``+test=rate +seed=7 +backlog=held``) the derivative idles 5 and 6 cycles in the
+  two passes, and with woken chains of 4k + 1-word frames draining under held frames
+  (``+backlog=chains``) 2 cycles on seed 7 and 1 on seed 1. Neither is in the twelve runs.
+  Frames shorter than 64 bytes can also meet a queued write for the read's cell.
+- The fix revision's third ECO round leaves in place the eight flops of ``c_words`` in
+  ``u_ingress_path``, which its RTL no longer has. They are read only by the scan chain, and
+  sign-off's equivalence and RTL checks pass on that layout (Runs, record 43).
 - The bench counts a frame that starts near ``LP_ADMIT_LIMIT`` as possibly dropped until a later
   frame of its ONU shows the outcome. A dropped last frame has no later frame, so a wait for an
   ONU's frames to leave runs out in that case. The run of wakes with 36 wakes or more behind a

@@ -869,12 +869,34 @@ tracks, and DRC is the router's violation count.
      - 0
      - 11,487
      - 46,574
+   * - `43 <43_ingress_faults.rst>`_
+     - psc_port
+     - fix revision, round 3 of the functional ECO, whole sign-off run, SIGNOFF PASS
+     - 1250
+     - +76.0 (sign-off, SS)
+     - 0
+     - +19.5 (sign-off, FF)
+     - 0
+     - 0
+     - 9,826
+     - 37,628
+   * - `43 <43_ingress_faults.rst>`_
+     - psc_port
+     - 128-ONU derivative laid out again with the mends, whole sign-off run, SIGNOFF PASS
+     - 1250
+     - +66.2 (sign-off, SS)
+     - 0
+     - +19.4 (sign-off, FF)
+     - 0
+     - 0
+     - 11,605
+     - 46,578
 
 runs/signoff.csv holds the main figures written by ``signoff run --record``, against which
 sign-off's record check compares: run 29's rows of the frozen top and the final partition, run
 30's of the frozen partition and the final top, run 34's of the fix revision's partition, and
 run 32's of the fix revision's top, the top's power from a run of its power and drop checks
-alone.
+alone. Run 43 renewed the rows of the fix revision and the derivative at both levels.
 
 Area is the placed cell and macro area, the partitions included at the top (the synthesis area
 at the synth stage, and for a routed run the routed area with taps and fillers aside); cells are

@@ -21,18 +21,18 @@ psc_port_128,bench_grant_latency,3
 psc_port_128,bench_grant_rate,1
 psc_port_128,bench_ingress_rate,1
 psc_port_128,bench_wake_latency,9
-psc_port_128,cell_area_um2,7604.64
+psc_port_128,cell_area_um2,7722.27
 psc_port_128,core_area_um2,20524.9
 psc_port_128,die_area_um2,21855.5
 psc_port_128,excepted_endpoints,0
 psc_port_128,exceptions,1
-psc_port_128,hold_slack_ns,0.018912
+psc_port_128,hold_slack_ns,0.019354
 psc_port_128,period_ns,1.25
-psc_port_128,power_mw,28.1247
-psc_port_128,setup_slack_ns,0.047355
-psc_port_128,synth_cells,46567
-psc_port_128,timed_endpoints,33566
-psc_port_128,wire_length_um,416687
+psc_port_128,power_mw,28.2271
+psc_port_128,setup_slack_ns,0.066209
+psc_port_128,synth_cells,46578
+psc_port_128,timed_endpoints,33534
+psc_port_128,wire_length_um,422318
 psc_port_eco,bench_egress_rate,1
 psc_port_eco,bench_grant_latency,3
 psc_port_eco,bench_grant_rate,1
@@ -55,19 +55,19 @@ psc_port_fix,bench_grant_latency,3
 psc_port_fix,bench_grant_rate,1
 psc_port_fix,bench_ingress_rate,1
 psc_port_fix,bench_wake_latency,8
-psc_port_fix,cell_area_um2,5921.13
+psc_port_fix,cell_area_um2,5944.05
 psc_port_fix,core_area_um2,17534.3
 psc_port_fix,die_area_um2,18769.7
-psc_port_fix,eco_change_pct,1.50755
+psc_port_fix,eco_change_pct,2.32112
 psc_port_fix,excepted_endpoints,0
 psc_port_fix,exceptions,1
 psc_port_fix,hold_slack_ns,0.01949
 psc_port_fix,period_ns,1.25
-psc_port_fix,power_mw,27.6259
-psc_port_fix,setup_slack_ns,0.085689
-psc_port_fix,synth_cells,37902
+psc_port_fix,power_mw,27.6321
+psc_port_fix,setup_slack_ns,0.075963
+psc_port_fix,synth_cells,37628
 psc_port_fix,timed_endpoints,25102
-psc_port_fix,wire_length_um,338039
+psc_port_fix,wire_length_um,343729
 psc_top,bench_egress_rate,1
 psc_top,bench_grant_latency,3
 psc_top,bench_grant_rate,1
