@@ -11,8 +11,7 @@ final revision and rounds 1 to 3), ``make d128-backend THREADS=6``, and then one
 signoff-fix signoff-128 THREADS=6 SIGNOFF_THREADS=4 SIGNOFF_ARGS=--record`` from 19:17, which
 renewed runs/signoff.csv for the four configurations. The derivative top's run was started by
 hand at 20:42, beside the end of its partition's run, with ``--out build/signoff/psc_top_128_r43``,
-and the chain's own top run was stopped when it began, so that the session's time held both
-top runs. A first start of the same chain at 19:00 without ``--record`` was stopped after 17
+and the chain's own top run was stopped when it began. A first start of the same chain at 19:00 without ``--record`` was stopped after 17
 minutes, since the changed figures would have failed the record check.
 
 Rounds
@@ -58,7 +57,11 @@ Verdicts
    SIGNOFF PASS psc_port_fix: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
    SIGNOFF PASS psc_port_128: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
 
-The record check is not applicable in a run that writes the figures.
+The record check is not applicable in a run that writes the figures. Neither top run had ended
+when this record was committed, at 22:05. The fix top's run (from 20:26) had passed 26 checks,
+the derivative top's (from 20:42) 25, none had failed, and both were in drc, the longest check
+at a top, with mutants, levels, goals and record still to come. They have no verdict here, and
+runs/signoff.csv keeps the tops' rows of runs 32 and 42.
 
 .. list-table::
    :header-rows: 1

@@ -896,7 +896,7 @@ runs/signoff.csv holds the main figures written by ``signoff run --record``, aga
 sign-off's record check compares: run 29's rows of the frozen top and the final partition, run
 30's of the frozen partition and the final top, run 34's of the fix revision's partition, and
 run 32's of the fix revision's top, the top's power from a run of its power and drop checks
-alone. Run 43 renewed the rows of the fix revision and the derivative at both levels.
+alone. Run 43 renewed the rows of the fix revision's and the derivative's partitions; their tops' rows are those of runs 32 and 42.
 
 Area is the placed cell and macro area, the partitions included at the top (the synthesis area
 at the synth stage, and for a routed run the routed area with taps and fillers aside); cells are
