@@ -7,7 +7,7 @@ OPS_TREE ?= .
 OPS_ROOM ?= $(BUILD)/ops_room
 
 .PHONY: check-ops-room check-ops-room-good check-ops-room-fix check-wake-run check-wake-run-stored \
-	check-wake-run-good check-wake-run-stored-good check-egress-gap
+	check-wake-run-good check-wake-run-stored-good check-egress-gap check-egress-gap-fix
 
 # $(1) folder, $(2) tree, $(3) test of the patched bench, $(4) the patch that adds it
 ops_room_run = rm -rf $(1) && mkdir -p $(1)/tb && cp $(2)/tb/psc_tb.sv $(1)/tb/ && \
@@ -52,17 +52,22 @@ check-wake-run-stored-good: $(CHECKS)/cells.v fix-source
 	@$(call wake_run_case,wake_run_stored_good)
 
 # the egress under a backlog that drains while frames of 8 to 40 words keep arriving on port 2,
-# with the 128-ONU derivative's bench patch that counts idle cycles of the egress while a word
-# could leave; it fails on the fix revision, whose global reader can miss the next cell's entry
-# on a one-word last cell, and the derivative's own bench runs it in the rate run
-GAP_TREE ?= $(FIX_SOURCE)
-GAP_PATCH := derivative/14-bench-egress-gap.patch
-check-egress-gap: $(CHECKS)/cells.v fix-source
-	@rm -rf $(OPS_ROOM)_gap && mkdir -p $(OPS_ROOM)_gap/tb && cp $(GAP_TREE)/tb/psc_tb.sv $(GAP_TREE)/tb/psc_model.sv $(OPS_ROOM)_gap/tb/ && \
-	patch -s -p1 -d $(OPS_ROOM)_gap < $(GAP_PATCH) && \
-	$(call simulate,$(OPS_ROOM)_gap/sim.log,psc_tb,$(CHECKS)/cells.v $(wildcard $(GAP_TREE)/sim/sram/*.v) \
-		$(filter-out %/tb/psc_tb.sv %/tb/psc_model.sv,$(call link_files,$(GAP_TREE))) $(OPS_ROOM)_gap/tb/psc_model.sv \
-		$(OPS_ROOM)_gap/tb/psc_tb.sv +test=rate +seed=7); \
-	status=$$?; grep -E '^BENCH (PASS|FAIL)' $(OPS_ROOM)_gap/sim.log || echo "$@: no verdict in $(OPS_ROOM)_gap/sim.log"; \
-	grep -E '^backlog of' $(OPS_ROOM)_gap/sim.log; \
-	test $$status -eq 0 && grep -q '^BENCH PASS' $(OPS_ROOM)_gap/sim.log
+# with the bench patch that counts idle cycles of the egress while a word could leave, in the rate
+# run: check-egress-gap runs it on the fix revision's copy as rounds 1 to 3 left it, whose global
+# reader can miss the next cell's entry on a one-word last cell, and fails there; the fix
+# revision's bench holds the same patch, and check-egress-gap-fix runs it with round 4's mend
+GAP_TREE ?= $(FIX_ROUND3_SOURCE)
+GAP_PATCH := eco/09-egress-gap-test.patch
+# $(1) folder, $(2) tree, $(3) the bench patch, or none where the tree's bench has it
+egress_gap_run = rm -rf $(1) && mkdir -p $(1)/tb && cp $(2)/tb/psc_tb.sv $(2)/tb/psc_model.sv $(1)/tb/ && \
+	$(if $(3),patch -s -p1 -d $(1) < $(3) &&) \
+	$(call simulate,$(1)/sim.log,psc_tb,$(CHECKS)/cells.v $(wildcard $(2)/sim/sram/*.v) \
+		$(filter-out %/tb/psc_tb.sv %/tb/psc_model.sv,$(call link_files,$(2))) $(1)/tb/psc_model.sv \
+		$(1)/tb/psc_tb.sv +test=rate +seed=7); \
+	status=$$?; grep -E '^BENCH (PASS|FAIL)' $(1)/sim.log || echo "$@: no verdict in $(1)/sim.log"; \
+	grep -E '^backlog of' $(1)/sim.log; \
+	test $$status -eq 0 && grep -q '^BENCH PASS' $(1)/sim.log
+check-egress-gap: $(CHECKS)/cells.v $(FIX_ROUND3_SOURCE)/.applied
+	@$(call egress_gap_run,$(OPS_ROOM)_gap,$(GAP_TREE),$(GAP_PATCH))
+check-egress-gap-fix: $(CHECKS)/cells.v fix-source
+	@$(call egress_gap_run,$(OPS_ROOM)_gap_fix,$(FIX_SOURCE),)
