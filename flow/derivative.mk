@@ -1,7 +1,6 @@
-# the 128-ONU derivative: the fix revision's sources with the patches of its rounds 1 to 3 under
-# eco/, then the derivative's own patches under derivative/, in a copy under build/d128/src that
-# its sign-off configurations and layout read; the derivative mends the egress gap with its own
-# patch, since round 4's fix of the fix revision does not apply to its egress
+# the 128-ONU derivative: the fix revision's sources with every patch under eco/, then the
+# derivative's own patches under derivative/, in a copy under build/d128/src that its sign-off
+# configurations and layout read
 D128 := $(BUILD)/d128
 D128_PATCHES := $(sort $(wildcard derivative/*.patch))
 D128_SOURCE := $(D128)/src
@@ -9,7 +8,7 @@ D128_PERIOD := 1.25
 
 .PHONY: d128-source d128-designs d128-inputs signoff-bench-128-port signoff-bench-128-top
 
-$(eval $(call fix_source,$(D128),$(D128_SOURCE),$(FIX_ROUND3_PATCHES) $(D128_PATCHES)))
+$(eval $(call fix_source,$(D128),$(D128_SOURCE),$(FIX_PATCHES) $(D128_PATCHES)))
 d128-source: $(D128_SOURCE)/.applied
 
 # the derivative's design descriptions follow the frozen ones, with the copy's files

@@ -8,25 +8,22 @@ FIX_VIEWS := $(FIX)/psc_port/views_final
 FIX_ROUTED_VIEWS := $(FIX_VIEWS)/psc_port.lef $(FIX_VIEWS)/psc_port_slow.lib $(FIX_VIEWS)/psc_port_fast.lib $(FIX_VIEWS)/psc_port_typical.lib
 FIX_LEFS := $(PLATFORM)/lef/*.lef
 
-# rounds 1 and 2 are the fix revisions of releases 1.1 and 1.2, and round 3 the ingress counts, so
-# their patches are named here and a later patch never changes them; round 4 takes every patch and
-# ends in the folders that sign-off reads
+# rounds 1 and 2 are the fix revisions of releases 1.1 and 1.2, so their patches are named here and
+# a later patch never changes them; round 3 takes every patch and ends in the folders that sign-off
+# reads
 FIX_ROUND1_PATCHES := $(addprefix eco/,01-timer-test.patch 02-timer-fix.patch 03-bench-speed.patch 04-link-test.patch)
 FIX_ROUND2_PATCHES := $(FIX_ROUND1_PATCHES) $(addprefix eco/,05-ops-test.patch 06-ops-fix.patch)
-FIX_ROUND3_PATCHES := $(FIX_ROUND2_PATCHES) $(addprefix eco/,07-ingress-counts-test.patch 08-ingress-counts-fix.patch)
 FIX_ROUND1 := $(FIX)/round1
 FIX_ROUND1_SOURCE := $(FIX_ROUND1)/src
 FIX_ROUND2 := $(FIX)/round2
 FIX_ROUND2_SOURCE := $(FIX_ROUND2)/src
-FIX_ROUND3 := $(FIX)/round3
-FIX_ROUND3_SOURCE := $(FIX_ROUND3)/src
 FIX_SOURCE := $(FIX)/src
 
-.PHONY: fix-source fix-inputs fix-round1 fix-round2 fix-round3 fix-port fix-top fix fix-designs signoff-fix signoff-fix-port signoff-fix-top checks-fix \
+.PHONY: fix-source fix-inputs fix-round1 fix-port fix-top fix fix-designs signoff-fix signoff-fix-port signoff-fix-top checks-fix \
 	flat-timing-fix check-macro-power-fix check-fix-removed check-fix-removed-case check-fix-area check-fix-area-case \
 	check-fix-name-stop check-fix-round1 check-fix-round2 checks-fix-case checks-fix-ingress
 
-$(FIX)/psc_port $(FIX)/psc_top $(FIX_ROUND1)/psc_port $(FIX_ROUND2)/psc_port $(FIX_ROUND3)/psc_port:
+$(FIX)/psc_port $(FIX)/psc_top $(FIX_ROUND1)/psc_port $(FIX_ROUND2)/psc_port:
 	mkdir -p $@
 
 # a patched copy of the sources; sign-off's fix configurations read their RTL and bench from the
@@ -45,7 +42,6 @@ $(2)/.applied: $(1)/src.sig
 endef
 $(eval $(call fix_source,$(FIX_ROUND1),$(FIX_ROUND1_SOURCE),$(FIX_ROUND1_PATCHES)))
 $(eval $(call fix_source,$(FIX_ROUND2),$(FIX_ROUND2_SOURCE),$(FIX_ROUND2_PATCHES)))
-$(eval $(call fix_source,$(FIX_ROUND3),$(FIX_ROUND3_SOURCE),$(FIX_ROUND3_PATCHES)))
 $(eval $(call fix_source,$(FIX),$(FIX_SOURCE),$(FIX_PATCHES)))
 fix-source: $(FIX_SOURCE)/.applied
 fix-inputs: fix-source fix-designs
@@ -57,12 +53,10 @@ fix-designs: designs/psc_port_fix.json designs/psc_top_fix.json
 
 # one round of the partition: synthesis of its copy with the frozen revision's script and
 # constraints, the compare points at which it differs from the synthesis before it, and the patch
-# of the routed partition that the round starts from (the new logic, named with the round's prefix,
-# and the old cells that only the replaced logic fed), applied with every cell of that layout
-# locked. Rounds 1 to 3 copy each changed point's whole cone; round 4 drives the layout's own nets
-# anew where that serves (flow/fix_rewire.py)
+# of the routed partition that the round starts from (the new cones, named with the round's prefix,
+# and the old cells that only they fed), applied with every cell of that layout locked
 # $(1) round folder, $(2) patched copy, $(3) synthesis before the round, $(4) layout folder at the
-# start, $(5) name prefix, $(6) the patch's generator
+# start, $(5) name prefix, $(6) a patch generator other than fix_cones.py
 define fix_round
 $(1)/psc_port/synth.sig: $(2)/.applied FORCE | $(1)/psc_port
 	$$(SIGN) $$(addprefix $(2)/,$$(psc_port_RTL)) tools/synth.tcl flow/platform.tcl flow/psc_port.sdc -- $$(TOOL_VERSIONS)
@@ -76,8 +70,8 @@ $(1)/psc_port/paired.v: $(3) $(1)/psc_port/synth.v flow/fix_paired.py
 $(1)/psc_port/points.json: $(1)/psc_port/paired.v tools/eqcheck_points
 	$$(call netlist_differences,$(1)/psc_port/paired.v,$(1)/psc_port/synth.v,$(1)/psc_port/points)
 $(1)/psc_port/patch.tcl: $(1)/psc_port/points.json $(4)/final.odb flow/fix_cones.py $(6)
-	python3 $(6) --old $(4)/final.v --new $(1)/psc_port/synth.v --points $$< \
-		--lef $$(FIX_LEFS) $$(if $$(filter %fix_rewire.py,$(6)),--lib $$(FIX_FUNCTION_LIBS)) \
+	python3 $(or $(6),flow/fix_cones.py) --old $(4)/final.v --new $(1)/psc_port/synth.v --points $$< \
+		--lef $$(FIX_LEFS) $$(if $(6),--lib $$(FIX_FUNCTION_LIBS)) \
 		--prefix $(5) --tcl $$@ --removed $(1)/psc_port/removed.txt
 
 $(1)/psc_port/route.sig: $(1)/psc_port/patch.tcl FORCE
@@ -93,7 +87,7 @@ $(1)/psc_port/final.odb: $(1)/psc_port/final.sig
 endef
 
 # round 1: the timer's arming order, on the final revision's layout
-$(eval $(call fix_round,$(FIX_ROUND1),$(FIX_ROUND1_SOURCE),$(BUILD)/psc_port/synth.v,$(ECO)/psc_port,fix_,flow/fix_cones.py))
+$(eval $(call fix_round,$(FIX_ROUND1),$(FIX_ROUND1_SOURCE),$(BUILD)/psc_port/synth.v,$(ECO)/psc_port,fix_))
 fix-round1: $(FIX_ROUND1)/psc_port/final.odb
 
 # round 1 is release 1.1's layout and round 2 release 1.2's; RELEASE_FIX names that release's routed
@@ -110,17 +104,25 @@ $(eval $(call check_release_round,$(FIX_ROUND1),check-fix-round1))
 $(eval $(call check_release_round,$(FIX_ROUND2),check-fix-round2))
 
 # round 2: the operation queue's room, on round 1's layout
-$(eval $(call fix_round,$(FIX_ROUND2),$(FIX_ROUND2_SOURCE),$(FIX_ROUND1)/psc_port/synth.v,$(FIX_ROUND1)/psc_port,fix2_,flow/fix_cones.py))
+$(eval $(call fix_round,$(FIX_ROUND2),$(FIX_ROUND2_SOURCE),$(FIX_ROUND1)/psc_port/synth.v,$(FIX_ROUND1)/psc_port,fix2_))
 fix-round2: $(FIX_ROUND2)/psc_port/final.odb
 
-# round 3: the ingress counts, on round 2's layout
-$(eval $(call fix_round,$(FIX_ROUND3),$(FIX_ROUND3_SOURCE),$(FIX_ROUND2)/psc_port/synth.v,$(FIX_ROUND2)/psc_port,fix3_,flow/fix_cones.py))
-fix-round3: $(FIX_ROUND3)/psc_port/final.odb
+# round 3: the later patches, on round 2's layout
+$(eval $(call fix_round,$(FIX),$(FIX_SOURCE),$(FIX_ROUND2)/psc_port/synth.v,$(FIX_ROUND2)/psc_port,fix3_))
 
-# round 4: the later patches, on round 3's layout; the cell functions that its generator simulates
-# come from the slow corner's Liberty
+# an attempt at a round 4 for the egress gap, outside the fix revision, make fix and CI: the
+# patches under eco/round4 on round 3's layout, with a generator that drives layout nets anew
+# (flow/fix_rewire.py), whose patch failed sign-off's equivalence check (Runs, record 44)
+FIX_ROUND4 := $(FIX)/round4
+FIX_ROUND4_SOURCE := $(FIX_ROUND4)/src
+FIX_ROUND4_PATCHES := $(FIX_PATCHES) $(sort $(wildcard eco/round4/*.patch))
 FIX_FUNCTION_LIBS = $(wildcard $(PLATFORM)/lib/NLDM/asap7sc7p5t_*_SS_nldm_2*.lib*)
-$(eval $(call fix_round,$(FIX),$(FIX_SOURCE),$(FIX_ROUND3)/psc_port/synth.v,$(FIX_ROUND3)/psc_port,fix4_,flow/fix_rewire.py))
+$(FIX_ROUND4)/psc_port:
+	mkdir -p $@
+$(eval $(call fix_source,$(FIX_ROUND4),$(FIX_ROUND4_SOURCE),$(FIX_ROUND4_PATCHES)))
+$(eval $(call fix_round,$(FIX_ROUND4),$(FIX_ROUND4_SOURCE),$(FIX)/psc_port/synth.v,$(FIX)/psc_port,fix4_,flow/fix_rewire.py))
+.PHONY: fix-round4-attempt
+fix-round4-attempt: $(FIX_ROUND4)/psc_port/final.odb
 
 # the top's RTL from the copy with every patch, with the partition as a black box
 FIX_TOP_RTL := $(addprefix $(FIX_SOURCE)/,$(psc_top_RTL))
@@ -133,9 +135,9 @@ $(FIX)/psc_top/synth.v: $(FIX)/psc_top/synth.sig
 # the area that a round adds must keep the routed partition inside the utilization check's band,
 # and the cells added in every round inside the change goal, before its layout run starts
 FIX_AREA_LIMIT_PCT ?=
-fix_area = $(PYTHON) scripts/check_fix_area.py --layout $(FIX_ROUND3)/psc_port/final.def --patch $(FIX)/psc_port/patch.tcl \
+fix_area = $(PYTHON) scripts/check_fix_area.py --layout $(FIX_ROUND2)/psc_port/final.def --patch $(FIX)/psc_port/patch.tcl \
 	--frozen $(BUILD)/psc_port/final.def $(if $(1),--limit-pct $(1)) $(if $(2),--change-goal-pct $(2))
-$(FIX)/psc_port/area.txt: $(FIX)/psc_port/patch.tcl $(FIX_ROUND3)/psc_port/final.odb scripts/check_fix_area.py
+$(FIX)/psc_port/area.txt: $(FIX)/psc_port/patch.tcl $(FIX_ROUND2)/psc_port/final.odb scripts/check_fix_area.py
 	$(call fix_area,$(FIX_AREA_LIMIT_PCT)) > $@ || { cat $@; exit 1; }
 	@cat $@
 $(FIX)/psc_port/route.odb: | $(FIX)/psc_port/area.txt
@@ -143,7 +145,7 @@ check-fix-area: $(FIX)/psc_port/area.txt
 
 # a limit under the partition's present utilization, and a change goal under round 1's share,
 # which any round must fail
-check-fix-area-case: $(FIX)/psc_port/patch.tcl $(FIX_ROUND3)/psc_port/final.odb
+check-fix-area-case: $(FIX)/psc_port/patch.tcl $(FIX_ROUND2)/psc_port/final.odb
 	@mkdir -p $(FIX)/cases
 	@$(call expect_failure,$(FIX)/cases/area.log,$(call fix_area,56.0),over the room)
 	@$(call expect_failure,$(FIX)/cases/change.log,$(call fix_area,,1.0),over the change goal)
@@ -151,10 +153,8 @@ check-fix-area-case: $(FIX)/psc_port/patch.tcl $(FIX_ROUND3)/psc_port/final.odb
 # the A0 cells that any round removed, which sign-off's frozen check lets go, are committed with
 # the configuration; a later round's removal of a cell that an earlier round added is no A0 cell
 # and is not listed
-FIX_REMOVED := $(FIX_ROUND1)/psc_port/removed.txt $(FIX_ROUND2)/psc_port/removed.txt $(FIX_ROUND3)/psc_port/removed.txt \
-	$(FIX)/psc_port/removed.txt
-FIX_PATCHES_TCL := $(FIX_ROUND1)/psc_port/patch.tcl $(FIX_ROUND2)/psc_port/patch.tcl $(FIX_ROUND3)/psc_port/patch.tcl \
-	$(FIX)/psc_port/patch.tcl
+FIX_REMOVED := $(FIX_ROUND1)/psc_port/removed.txt $(FIX_ROUND2)/psc_port/removed.txt $(FIX)/psc_port/removed.txt
+FIX_PATCHES_TCL := $(FIX_ROUND1)/psc_port/patch.tcl $(FIX_ROUND2)/psc_port/patch.tcl $(FIX)/psc_port/patch.tcl
 fix_removed = $(PYTHON) scripts/fix_removed.py --frozen $(BUILD)/psc_port/final.def $(FIX_REMOVED) --toml $(1)
 check-fix-removed: $(FIX_PATCHES_TCL)
 	$(call fix_removed,signoff/psc_port_fix.removed.toml) --check

@@ -53,11 +53,11 @@ check-wake-run-stored-good: $(CHECKS)/cells.v fix-source
 
 # the egress under a backlog that drains while frames of 8 to 40 words keep arriving on port 2,
 # with the bench patch that counts idle cycles of the egress while a word could leave, in the rate
-# run: check-egress-gap runs it on the fix revision's copy as rounds 1 to 3 left it, whose global
-# reader can miss the next cell's entry on a one-word last cell, and fails there; the fix
-# revision's bench holds the same patch, and check-egress-gap-fix runs it with round 4's mend
-GAP_TREE ?= $(FIX_ROUND3_SOURCE)
-GAP_PATCH := eco/09-egress-gap-test.patch
+# run: check-egress-gap runs it on the fix revision's copy, whose global reader can miss the next
+# cell's entry on a one-word last cell, and fails there; check-egress-gap-fix runs it on the copy
+# of the round 4 attempt, whose RTL holds the mend and the same bench patch
+GAP_TREE ?= $(FIX_SOURCE)
+GAP_PATCH := eco/round4/09-egress-gap-test.patch
 # $(1) folder, $(2) tree, $(3) the bench patch, or none where the tree's bench has it
 egress_gap_run = rm -rf $(1) && mkdir -p $(1)/tb && cp $(2)/tb/psc_tb.sv $(2)/tb/psc_model.sv $(1)/tb/ && \
 	$(if $(3),patch -s -p1 -d $(1) < $(3) &&) \
@@ -67,7 +67,7 @@ egress_gap_run = rm -rf $(1) && mkdir -p $(1)/tb && cp $(2)/tb/psc_tb.sv $(2)/tb
 	status=$$?; grep -E '^BENCH (PASS|FAIL)' $(1)/sim.log || echo "$@: no verdict in $(1)/sim.log"; \
 	grep -E '^backlog of' $(1)/sim.log; \
 	test $$status -eq 0 && grep -q '^BENCH PASS' $(1)/sim.log
-check-egress-gap: $(CHECKS)/cells.v $(FIX_ROUND3_SOURCE)/.applied
+check-egress-gap: $(CHECKS)/cells.v fix-source
 	@$(call egress_gap_run,$(OPS_ROOM)_gap,$(GAP_TREE),$(GAP_PATCH))
-check-egress-gap-fix: $(CHECKS)/cells.v fix-source
-	@$(call egress_gap_run,$(OPS_ROOM)_gap_fix,$(FIX_SOURCE),)
+check-egress-gap-fix: $(CHECKS)/cells.v $(FIX_ROUND4_SOURCE)/.applied
+	@$(call egress_gap_run,$(OPS_ROOM)_gap_fix,$(FIX_ROUND4_SOURCE),)

@@ -3,116 +3,9 @@
 
 [frozen]
 except = [
-    "_39963_",
-    "_40494_",
-    "_40513_",
-    "_40550_",
-    "_40551_",
-    "_40564_",
-    "_40565_",
-    "_40579_",
-    "_40580_",
-    "_40581_",
-    "_40583_",
-    "_40595_",
-    "_40596_",
-    "_40609_",
-    "_40610_",
-    "_40623_",
-    "_40624_",
     "_47837_",
     "_47838_",
     "_52289_",
-    "_52684_",
-    "_52694_",
-    "_52695_",
-    "_52698_",
-    "_52701_",
-    "_52704_",
-    "_52707_",
-    "_52710_",
-    "_52713_",
-    "_52716_",
-    "_52718_",
-    "_52721_",
-    "_52725_",
-    "_52726_",
-    "_52729_",
-    "_52730_",
-    "_52733_",
-    "_52737_",
-    "_52741_",
-    "_52742_",
-    "_52744_",
-    "_52745_",
-    "_52752_",
-    "_52753_",
-    "_52760_",
-    "_52761_",
-    "_52764_",
-    "_52771_",
-    "_52774_",
-    "_52775_",
-    "_52778_",
-    "_52779_",
-    "_52781_",
-    "_52783_",
-    "_52785_",
-    "_52787_",
-    "_52790_",
-    "_52792_",
-    "_52794_",
-    "_52796_",
-    "_54784_",
-    "_54785_",
-    "_54790_",
-    "_55511_",
-    "_55512_",
-    "_55513_",
-    "_55514_",
-    "_55515_",
-    "_55520_",
-    "_55785_",
-    "_55788_",
-    "_55789_",
-    "_55790_",
-    "_55791_",
-    "_55820_",
-    "_55821_",
-    "_55822_",
-    "_55823_",
-    "_55824_",
-    "_55825_",
-    "_55826_",
-    "_55827_",
-    "_55828_",
-    "_55829_",
-    "_55830_",
-    "_55831_",
-    "_55832_",
-    "_55833_",
-    "_55834_",
-    "_55835_",
-    "_55836_",
-    "_55837_",
-    "_55838_",
-    "_55839_",
-    "_55840_",
-    "_55841_",
-    "_55842_",
-    "_55843_",
-    "_55844_",
-    "_55845_",
-    "_55846_",
-    "_55847_",
-    "_55848_",
-    "_55849_",
-    "_55850_",
-    "_55851_",
-    "_55852_",
-    "_55853_",
-    "_55978_",
-    "_56087_",
     "_57869_",
     "_57871_",
     "_57872_",
@@ -321,31 +214,16 @@ except = [
     "_60029_",
     "_60030_",
     "_60031_",
-    "_66562_",
-    "_66563_",
-    "_66564_",
-    "_66565_",
-    "_66970_",
     "_69112_",
     "_69255_",
     "_69256_",
     "_69257_",
     "_69258_",
     "_69259_",
-    "rebuffer1006",
     "rebuffer1385",
     "rebuffer1386",
     "rebuffer1398",
-    "rebuffer2905",
     "rebuffer3039",
-    "rebuffer7825",
     "remap4258",
     "remap4283",
-    "remap4654",
-    "remap4960",
-    "remap4965",
-    "remap4966",
-    "remap4967",
-    "remap4968",
-    "remap4970",
 ]

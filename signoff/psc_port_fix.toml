@@ -2,7 +2,7 @@ include = ["signoff/psc_port.limits.toml", "signoff/psc_port_base.toml", "signof
 design = "designs/psc_port_fix.json"
 
 # the fix revision: the final revision's routed partition under build/eco/psc_port with the new
-# logic of the four functional ECO rounds, under build/fix/psc_port (-D tree=... for another build tree)
+# cones of the three functional ECO rounds, under build/fix/psc_port (-D tree=... for another build tree)
 [vars]
 stage = "final"
 tree = "build"
@@ -20,7 +20,7 @@ gds = "$tree/fix/psc_port/final.gds"
 [frozen]
 start = "$tree/psc_port/final.def"
 keep = ["ports", "clock_tree", "placement", "pins", "pin_order", "outline"]
-reason = "the four rounds of functional ECO, the timer's arming order, the ingress operation queue's room, the ingress counts and held-cell admission, and the global reader's link read at a frame's last word (Specification, Functional ECO), change logic and add cells in free sites; no cell of the frozen layout moves, and the removed ones are listed"
+reason = "the three rounds of functional ECO, the timer's arming order, the ingress operation queue's room, and the ingress counts, held-cell admission and egress link reads (Specification, Functional ECO), change logic and add cells in free sites; no cell of the frozen layout moves, and the removed ones are listed"
 
 [[mode]]
 name = "func"
