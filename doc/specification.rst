@@ -672,6 +672,16 @@ partition to 57.11% against the utilization check's 56.5% and the cells added ov
 8.04% against the 4% change goal (``make fix`` with the mend in ``eco/``, before it went to the
 128-ONU derivative).
 
+A second ECO for the same mend (``make fix-round4-attempt``, patches under ``eco/round4``) drives
+layout nets anew instead of copying cones. ``flow/fix_rewire.py`` simulates both netlists on the
+same random states and on states from an SMT solver in which changed points differ. It drives a
+layout net from a new net where the new net gives the layout net's own values in every state that
+shows no change. The new net's cone is copied back to nets that the layout already has. For the
+364 compare points it drove 66 nets anew, with 402 cells added and 122 removed. Its layout routed
+clean, but sign-off's equivalence check found 324 registers and 33 macro inputs different from the
+RTL: agreement on sampled states is no proof. The layout also moved 31 frozen cells by a site, and
+after setup repair it stood at 56.59%. The attempt is kept outside the fix revision.
+
 Each round names its cells and nets with a prefix of its own (``fix_``, ``fix2_`` and ``fix3_``),
 because the syntheses number their cells over the same range. ``flow/fix_cones.py`` refuses a patch
 that uses a name the layout already holds, and ``flow/fix.tcl`` stops when a net or cell can't

@@ -629,8 +629,11 @@ low. Each pass stores a backlog behind a low ``fr2_ready`` (40 frames of 8 words
 40 words) and lets the framer go while 60 frames of 8 to 40 words for awake ONUs come in at one
 word a cycle, most of them 4k + 1 words long so that one-word last cells meet frame ends that
 write two link entries. The passes add 3,444 cycles to the derivative's run (now 18,638). The fix revision
-fails them (``make check-egress-gap``), and with ``derivative/04-egress-gap-fix.patch`` the
-derivative passes. The plusarg ``+backlog=held``, ``wakes`` or ``chains`` gives variants outside
+fails them (``make check-egress-gap``, with ``eco/round4/09-egress-gap-test.patch``, the same
+watch and passes fitted to the fix revision's bench), and with ``derivative/04-egress-gap-fix.patch`` the
+derivative passes. The fix revision's RTL with ``eco/round4/10-egress-gap-fix.patch`` passes them
+too (``make check-egress-gap-fix``, 0 and 0 idle cycles), and all twelve runs pass on that copy
+(Runs, record 44), but the patch is not in the fix revision's layout. The plusarg ``+backlog=held``, ``wakes`` or ``chains`` gives variants outside
 the twelve runs, of which the derivative passes ``wakes`` and fails the other two (Weaknesses).
 
 These parts of the derivative's bench are open:
@@ -683,7 +686,7 @@ the simulator with seed 3 on port 3, with the ingress check armed.
        36)
 
    * - ``check-egress-gap``
-     - the two backlog passes of the derivative's ``rate`` run on port 2 (seed 7)
+     - the two backlog passes of the ``rate`` run on port 2 (seed 7), from ``eco/round4/09-egress-gap-test.patch``
      - the fix revision (the released RTL was not run)
      - fix revision: 5 idle cycles of the egress in the first pass (from cycle 4389) and 12 in
        the second (from cycle 5686), 1,302 of 1,307 and 1,434 of 1,446 words sent

@@ -891,12 +891,35 @@ tracks, and DRC is the router's violation count.
      - 0
      - 11,605
      - 46,578
+   * - `44 <44_egress_gap_round4.rst>`_
+     - psc_top
+     - 128-ONU derivative top on run 43's partition, whole sign-off run, SIGNOFF OPEN on the listed mutants alone
+     - 1250
+     - +22.9 (sign-off, SS)
+     - 0
+     - +12.1 (sign-off, FF)
+     - 0
+     - 0
+     - 2,628 (own cells)
+     - 9,209
+   * - `44 <44_egress_gap_round4.rst>`_
+     - psc_port
+     - fix revision, round 4 attempt at the egress gap: routed, sign-off's equiv and frozen checks FAIL, not taken
+     - 1250
+     - +29.3 (flow, SS, extracted)
+     - 0
+     - +20.0 (flow, FF, extracted)
+     - 0
+     - 0 (router)
+     - n/a
+     - 661 added to round 3
 
 runs/signoff.csv holds the main figures written by ``signoff run --record``, against which
 sign-off's record check compares: run 29's rows of the frozen top and the final partition, run
 30's of the frozen partition and the final top, run 34's of the fix revision's partition, and
 run 32's of the fix revision's top, the top's power from a run of its power and drop checks
-alone. Run 43 renewed the rows of the fix revision's and the derivative's partitions; their tops' rows are those of runs 32 and 42.
+alone. Run 43 renewed the rows of the fix revision's and the derivative's partitions, and run 44 the
+derivative top's; the fix revision's top row is run 32's.
 
 Area is the placed cell and macro area, the partitions included at the top (the synthesis area
 at the synth stage, and for a routed run the routed area with taps and fillers aside); cells are

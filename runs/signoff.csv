@@ -91,19 +91,19 @@ psc_top_128,bench_grant_latency,3
 psc_top_128,bench_grant_rate,1
 psc_top_128,bench_ingress_rate,1
 psc_top_128,bench_wake_latency,9
-psc_top_128,cell_area_um2,2593.77
+psc_top_128,cell_area_um2,2628.19
 psc_top_128,core_area_um2,134124
 psc_top_128,die_area_um2,138498
 psc_top_128,excepted_endpoints,332
 psc_top_128,exceptions,7
-psc_top_128,hold_slack_ns,0.019967
+psc_top_128,hold_slack_ns,0.012085
 psc_top_128,max_delays_ns,1.25
 psc_top_128,period_ns,1.25
-psc_top_128,power_mw,125.166
-psc_top_128,setup_slack_ns,0.013513
+psc_top_128,power_mw,125.246
+psc_top_128,setup_slack_ns,0.022915
 psc_top_128,synth_cells,9209
 psc_top_128,timed_endpoints,14034
-psc_top_128,wire_length_um,323113
+psc_top_128,wire_length_um,326062
 psc_top_eco,bench_egress_rate,1
 psc_top_eco,bench_grant_latency,3
 psc_top_eco,bench_grant_rate,1
