@@ -85,7 +85,10 @@ that layout run; their cause is not traced either.
 
 The attempt therefore stays outside the fix revision, ``make fix`` and CI.
 ``make fix-round4-attempt`` builds it under ``build/fix/round4``, and its patches lie under
-``eco/round4``. The fix revision is round 3, as signed off in run 43.
+``eco/round4``. The fix revision is round 3, as signed off in run 43. ``make fix THREADS=6`` with
+this flow then rebuilt round 3 under ``build/fix``, and its routed DEF and netlist again equalled
+run 43's byte for byte. In that arrangement ``make check-egress-gap`` fails on the fix revision
+(5 and 12 idle cycles), and ``make check-egress-gap-fix`` passes on the attempt's RTL (0 and 0).
 
 That makes two attempts at the egress gap's ECO, by whole cones and by nets driven anew. A third
 was not made in this run. A generator that proves each net driven anew equal outside the change
