@@ -6,6 +6,13 @@ import sys
 import klayout.db as db
 
 
+def fixed_options():
+    """GDS without the time of writing in its headers, so that the same layout gives the same bytes"""
+    options = db.SaveLayoutOptions()
+    options.gds2_write_timestamps = False
+    return options
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_file", required=True)
@@ -68,7 +75,7 @@ def main():
             else:
                 cell.name = f"{name}_{cell.name}"
         staged = f"{args.out}.{name}.gds"
-        block.write(staged)
+        block.write(staged, fixed_options())
         layout.read(staged)
         os.remove(staged)
 
@@ -88,7 +95,7 @@ def main():
     if errors:
         sys.exit("gds: " + "\n".join(errors))
 
-    merged.write(args.out)
+    merged.write(args.out, fixed_options())
     print(f"gds: {args.out}, {merged.cells()} cells; without layout: {' '.join(sorted(empty)) or 'none'}")
 
 
