@@ -54,7 +54,8 @@ fix-designs: designs/psc_port_fix.json designs/psc_top_fix.json
 # one round of the partition: synthesis of its copy with the frozen revision's script and
 # constraints, the compare points at which it differs from the synthesis before it, and the patch
 # of the routed partition that the round starts from (the new cones, named with the round's prefix,
-# and the old cells that only they fed), applied with every cell of that layout locked
+# and the old cells that only they fed), applied with every cell of that layout locked (with a
+# generator of its own, $(6), also through the repair)
 # $(1) round folder, $(2) patched copy, $(3) synthesis before the round, $(4) layout folder at the
 # start, $(5) name prefix, $(6) a patch generator other than fix_cones.py
 define fix_round
@@ -71,13 +72,13 @@ $(1)/psc_port/points.json: $(1)/psc_port/paired.v tools/eqcheck_points
 	$$(call netlist_differences,$(1)/psc_port/paired.v,$(1)/psc_port/synth.v,$(1)/psc_port/points)
 $(1)/psc_port/patch.tcl: $(1)/psc_port/points.json $(4)/final.odb flow/fix_cones.py $(6)
 	python3 $(or $(6),flow/fix_cones.py) --old $(4)/final.v --new $(1)/psc_port/synth.v --points $$< \
-		--lef $$(FIX_LEFS) $$(if $(6),--lib $$(FIX_FUNCTION_LIBS)) \
+		--lef $$(FIX_LEFS) $$(if $(6),--lib $$(FIX_FUNCTION_LIBS) --jobs $$(THREADS)) \
 		--prefix $(5) --tcl $$@ --removed $(1)/psc_port/removed.txt
 
 $(1)/psc_port/route.sig: $(1)/psc_port/patch.tcl FORCE
-	$$(SIGN) $(4)/final.odb $$< flow/fix.tcl $$(BACK_END) $$(COMMON) -- $$(TOOL_VERSIONS) $$(THREADS) $$(ECO_PERIOD)
+	$$(SIGN) $(4)/final.odb $$< flow/fix.tcl $$(BACK_END) $$(COMMON) -- $$(TOOL_VERSIONS) $$(THREADS) $$(ECO_PERIOD) $(if $(6),lock)
 $(1)/psc_port/route.odb: $(1)/psc_port/route.sig
-	FINAL=$(4) PATCH=$(1)/psc_port/patch.tcl CORE_PERIOD=$$(ECO_PERIOD) \
+	FINAL=$(4) PATCH=$(1)/psc_port/patch.tcl CORE_PERIOD=$$(ECO_PERIOD) $(if $(6),LOCK_THROUGH_REPAIR=1) \
 		$$(call layout_in,psc_port,fix,flow/fix.tcl,$(1)/psc_port)
 
 $(1)/psc_port/final.sig: $(1)/psc_port/route.odb FORCE
@@ -112,7 +113,7 @@ $(eval $(call fix_round,$(FIX),$(FIX_SOURCE),$(FIX_ROUND2)/psc_port/synth.v,$(FI
 
 # an attempt at a round 4 for the egress gap, outside the fix revision, make fix and CI: the
 # patches under eco/round4 on round 3's layout, with a generator that drives layout nets anew
-# (flow/fix_rewire.py), whose patch failed sign-off's equivalence check (Runs, record 44)
+# (flow/fix_rewire.py), which proves each patch by the solver before it takes it
 FIX_ROUND4 := $(FIX)/round4
 FIX_ROUND4_SOURCE := $(FIX_ROUND4)/src
 FIX_ROUND4_PATCHES := $(FIX_PATCHES) $(sort $(wildcard eco/round4/*.patch))
@@ -121,7 +122,39 @@ $(FIX_ROUND4)/psc_port:
 	mkdir -p $@
 $(eval $(call fix_source,$(FIX_ROUND4),$(FIX_ROUND4_SOURCE),$(FIX_ROUND4_PATCHES)))
 $(eval $(call fix_round,$(FIX_ROUND4),$(FIX_ROUND4_SOURCE),$(FIX)/psc_port/synth.v,$(FIX)/psc_port,fix4_,flow/fix_rewire.py))
-.PHONY: fix-round4-attempt
+
+# before the layout run, the patch applied to round 3's netlist is proved at every compare point it
+# reaches against round 4's synthesis by the solver, and against round 4's RTL by the equivalence
+# check; the layout run waits for both
+FIX_ROUND4_RTL := $(addprefix $(FIX_ROUND4_SOURCE)/,$(psc_port_RTL))
+$(FIX_ROUND4)/psc_port/patched.v: $(FIX_ROUND4)/psc_port/patch.tcl $(FIX)/psc_port/final.odb flow/fix_netlist.tcl
+	FINAL=$(FIX)/psc_port PATCH=$< NETLIST=$@ \
+		$(call layout_in,psc_port,fix_netlist,flow/fix_netlist.tcl,$(FIX_ROUND4)/psc_port)
+$(FIX_ROUND4)/psc_port/proved: $(FIX_ROUND4)/psc_port/patched.v flow/fix_prove.py flow/fix_rewire.py
+	rm -f $@
+	python3 flow/fix_prove.py --start $(FIX)/psc_port/final.v --patched $< --new $(FIX_ROUND4)/psc_port/synth.v \
+		--points $(FIX_ROUND4)/psc_port/points.json --lef $(FIX_LEFS) --lib $(FIX_FUNCTION_LIBS) --jobs $(THREADS) \
+		--states $(FIX_ROUND4)/psc_port/prove_states.json
+	$(call equivalence_in,psc_port,$<,$(FIX_ROUND4)/psc_port/patched_equiv,$(FIX_ROUND4_RTL),)
+	touch $@
+$(FIX_ROUND4)/psc_port/area.txt: $(FIX_ROUND4)/psc_port/patch.tcl $(FIX)/psc_port/final.odb scripts/check_fix_area.py
+	$(PYTHON) scripts/check_fix_area.py --layout $(FIX)/psc_port/final.def --patch $< \
+		--frozen $(BUILD)/psc_port/final.def > $@ || { cat $@; exit 1; }
+	@cat $@
+$(FIX_ROUND4)/psc_port/route.odb: | $(FIX_ROUND4)/psc_port/proved $(FIX_ROUND4)/psc_port/area.txt
+# the proof's bad cases: round 3's netlist without the patch, and the generator held to its first
+# patch, the one that record 44 routed, which its own proof must refute
+FIX_PROVE_INPUTS = --new $(FIX_ROUND4)/psc_port/synth.v --points $(FIX_ROUND4)/psc_port/points.json --lef $(FIX_LEFS) \
+	--lib $(FIX_FUNCTION_LIBS) --jobs $(THREADS)
+check-fix-prove-case: $(FIX_ROUND4)/psc_port/patch.tcl
+	@mkdir -p $(FIX_ROUND4)/cases
+	@$(call expect_failure,$(FIX_ROUND4)/cases/prove.log,python3 flow/fix_prove.py --start $(FIX)/psc_port/final.v \
+		--patched $(FIX)/psc_port/final.v $(FIX_PROVE_INPUTS) --states $(FIX_ROUND4)/cases/states.json,fix_prove: FAIL)
+	@$(call expect_failure,$(FIX_ROUND4)/cases/rewire.log,python3 flow/fix_rewire.py --old $(FIX)/psc_port/final.v \
+		$(FIX_PROVE_INPUTS) --prefix fix4_ --proof-rounds 1 --tcl $(FIX_ROUND4)/cases/patch.tcl \
+		--removed $(FIX_ROUND4)/cases/removed.txt,no patch was proved in 1 rounds)
+.PHONY: fix-round4-attempt fix-round4-proof check-fix-prove-case
+fix-round4-proof: $(FIX_ROUND4)/psc_port/proved
 fix-round4-attempt: $(FIX_ROUND4)/psc_port/final.odb
 
 # the top's RTL from the copy with every patch, with the partition as a black box

@@ -177,7 +177,10 @@ foreach inst $new_cells {
     $inst setPlacementStatus PLACED
 }
 
-proc place_new_cells {} {
+# with LOCK_THROUGH_REPAIR=1 the old cells also stay locked through the repair, which moves cells
+# along late paths and so can shift old ones by a site; rounds 1 to 3 are laid out without it
+set lock_through_repair [expr {[info exists ::env(LOCK_THROUGH_REPAIR)] && $::env(LOCK_THROUGH_REPAIR)}]
+proc place_new_cells {{keep_locked 0}} {
     upvar #0 block block old_cells old_cells
     foreach inst [$block getInsts] {
         if {[dict exists $old_cells [$inst getName]]} {
@@ -185,6 +188,9 @@ proc place_new_cells {} {
         }
     }
     detailed_placement
+    if {$keep_locked} {
+        return
+    }
     foreach inst [$block getInsts] {
         set name [$inst getName]
         if {[dict exists $old_cells $name]} {
@@ -192,7 +198,7 @@ proc place_new_cells {} {
         }
     }
 }
-place_new_cells
+place_new_cells $lock_through_repair
 
 # slew, load, setup and hold of the new cones; the old cells keep their sizes, and only nets that
 # the patch touched may take buffers
