@@ -676,11 +676,19 @@ A second ECO for the same mend (``make fix-round4-attempt``, patches under ``eco
 layout nets anew instead of copying cones. ``flow/fix_rewire.py`` simulates both netlists on the
 same random states and on states from an SMT solver in which changed points differ. It drives a
 layout net from a new net where the new net gives the layout net's own values in every state that
-shows no change. The new net's cone is copied back to nets that the layout already has. For the
-364 compare points it drove 66 nets anew, with 402 cells added and 122 removed. Its layout routed
-clean, but sign-off's equivalence check found 324 registers and 33 macro inputs different from the
-RTL: agreement on sampled states is no proof. The layout also moved 31 frozen cells by a site, and
-after setup repair it stood at 56.59%. The attempt is kept outside the fix revision.
+shows no change, and copies the new net's cone back to nets that the layout already has. It then
+proves every compare point that the patch reaches equal to the new synthesis, cone by cone with
+the solver. A counterexample joins the states and the patch is made again, up to eight times, and
+without a proof there is no patch. For the 364 compare points the third proof found no difference:
+71 nets driven anew, 415 cells added (355 copied, 60 inverters) and 140 removed. Before the layout
+run ``flow/fix_prove.py`` proves the patched layout netlist again at the 407 points it reaches, and
+the equivalence check proves it against round 4's RTL. The repair moves cells along late paths,
+so this round keeps the old cells locked through it as well. Placed, the patch misses setup by
+288 ps on the paths from the ingress's link writes through the new link arbitration into the link
+write queue, and repair adds 241 more cells. The routed partition passes sign-off's equiv, frozen and
+slack checks (+58.6 ps setup, +19.5 ps hold), but stands at 56.57% against the utilization
+check's 56.5%: round 3 leaves 35.7 um2, the patch takes 25.5 and the repair about 20. The attempt is
+kept outside the fix revision, and the egress gap stays its erratum.
 
 Each round names its cells and nets with a prefix of its own (``fix_``, ``fix2_`` and ``fix3_``),
 because the syntheses number their cells over the same range. ``flow/fix_cones.py`` refuses a patch

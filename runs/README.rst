@@ -913,13 +913,46 @@ tracks, and DRC is the router's violation count.
      - 0 (router)
      - n/a
      - 661 added to round 3
+   * - `45 <45_fix_resignoff_round4_proof.rst>`_
+     - psc_top
+     - fix revision top on round 3 rebuilt, whole sign-off run: SIGNOFF FAIL on levels alone (no partition run had judged the rebuilt GDS)
+     - 1250
+     - +68.2 (sign-off, SS)
+     - 0
+     - +19.0 (sign-off, FF)
+     - 0
+     - 0
+     - 2,632 (own cells)
+     - 9,287
+   * - `45 <45_fix_resignoff_round4_proof.rst>`_
+     - psc_port
+     - fix revision partition, round 3 with GDS written without dates, whole sign-off run: SIGNOFF PASS, 29 passed
+     - 1250
+     - +76.0 (sign-off, SS)
+     - 0
+     - +19.5 (sign-off, FF)
+     - 0
+     - 0
+     - 5,944
+     - 37,628
+   * - `45 <45_fix_resignoff_round4_proof.rst>`_
+     - psc_port
+     - fix revision, round 4 attempt with a proved patch and the old cells locked through repair: routed, sign-off's structure, equiv, frozen, slack and electrical PASS; utilization 56.57% against 56.5%, not taken
+     - 1250
+     - +58.6 (sign-off, SS)
+     - 0
+     - +19.5 (sign-off, FF)
+     - 0
+     - 0 (router)
+     - n/a
+     - 656 added to round 3
 
 runs/signoff.csv holds the main figures written by ``signoff run --record``, against which
 sign-off's record check compares: run 29's rows of the frozen top and the final partition, run
 30's of the frozen partition and the final top, run 34's of the fix revision's partition, and
 run 32's of the fix revision's top, the top's power from a run of its power and drop checks
-alone. Run 43 renewed the rows of the fix revision's and the derivative's partitions, and run 44 the
-derivative top's; the fix revision's top row is run 32's.
+alone. Run 43 renewed the rows of the derivative's partition, run 44 the derivative top's, and run 45
+those of the fix revision's partition and top.
 
 Area is the placed cell and macro area, the partitions included at the top (the synthesis area
 at the synth stage, and for a routed run the routed area with taps and fillers aside); cells are

@@ -134,10 +134,10 @@ psc_top_fix,die_area_um2,122897
 psc_top_fix,eco_change_pct,0
 psc_top_fix,excepted_endpoints,332
 psc_top_fix,exceptions,7
-psc_top_fix,hold_slack_ns,0.019473
+psc_top_fix,hold_slack_ns,0.019026
 psc_top_fix,max_delays_ns,1.25
 psc_top_fix,period_ns,1.25
-psc_top_fix,power_mw,122.979
+psc_top_fix,power_mw,122.991
 psc_top_fix,setup_slack_ns,0.068222
 psc_top_fix,synth_cells,9287
 psc_top_fix,timed_endpoints,14034
