@@ -622,6 +622,12 @@ change of the model. The twelve runs pass at both levels, with the wake latency 
 every rate at 1.0 (Runs, record 42). ``make check-chain-queue`` reads the most places queued in
 the longest runs from a probe, outside the sign-off bench (Runs, record 41).
 
+``derivative/15-bench-wakes-all-ports.patch`` runs the longest run once more in the ``wake`` run,
+after port 3's own, on ports 0 to 2 together, each with its own held frames, stalled framer and
+run of wakes, so that every partition's chain queue fills (``+test=wake_long_others`` alone). Port
+3's run is unchanged. With it the derivative top's mutant draw catches 25 of 30 instead of 23,
+and the partition's stays at 26 of 30 (Runs, record 45).
+
 ``derivative/14-bench-egress-gap.patch`` adds a watch of each port's egress to the model and two
 passes on port 2 to ``+test=rate +seed=7``. The watch fails every cycle in which ``frP_ready`` is
 high, the port holds a word that the egress rate rule counts as sendable, and ``frP_valid`` is
@@ -639,7 +645,8 @@ the twelve runs, of which the derivative passes ``wakes`` and fails the other tw
 These parts of the derivative's bench are open:
 
 - The twelve runs took 45 s together for the partition on a quiet machine with patches 12 and
-  13, and 60 s during the derivative's sign-off run with every patch (Runs, record 43), against
+  13, 60 s during the derivative's sign-off run with every patch (Runs, record 43), and 82 to 83
+  s in the mutants runs of record 45 with patch 15 on a loaded machine, against
   the 40 s that sign-off asks for, which it notes but does not fail. The per-ONU loops have not been cut to chosen ONUs
   (Design review, K3).
 - The longest run is not run under held frames coming in, because its held frames already fill

@@ -148,6 +148,30 @@ states (run 44), and by nets driven anew with a proof (this run). The third is c
 and misses the utilization band by 0.07%, about 12 um2. The gap stays pending in the fix revision,
 with 56.57% as the attempt's figure.
 
+The derivative's mutants
+------------------------
+
+Run 44 left the derivative top's draw at 23 of 30, with most survivors in ports 0 to 2, whose
+chain queues no run filled. ``derivative/15-bench-wakes-all-ports.patch`` runs the longest run of
+wakes once more in the ``wake`` run, on ports 0 to 2 together, after port 3's own, which is
+unchanged. ``signoff run signoff/psc_top_128.toml --only bench,coverage,mutants -j 6`` and the
+same for ``psc_port_128`` with ``-j 4`` ran beside the fix top's whole run, on the derivative's
+layouts of run 43:
+
+.. code-block:: text
+
+   psc_top_128:  PASS bench (16 of 16), PASS coverage (97.6% lines, 96.8% branches)
+                 OPEN mutants: fail all: 83.333 % (at least 85), 25 of 30 caught; control 14 of 20
+   psc_port_128: PASS bench, PASS coverage (97.5%, 96.6%), PASS mutants: 26 of 30, control 16 of 20
+
+The five survivors of the top's draw: ``u_stats_pipe.bytes_selected[4]`` stuck at 0, RESPOND
+written as WAIT after a refused launch in ``u_apb_slave``, ``sel_second == index`` inverted in
+``u_port2.u_grant_filter``, ``last_f_onu`` reset to 1 in ``u_port1.u_release_sched``, and
+``room3 != 0`` stuck at 1 in ``u_port2.u_stats_tx``. No run reaches or separates them. Each needs
+a directed sequence of its own, which this run did not write. The ``wake`` run took 6.6 s instead
+of 4.1, and the twelve runs 82 and 83 s in all on the loaded machine (run 43: 60 s). The row stays
+pending at 25 of 30. The derivative top's whole run was not repeated.
+
 Sign-off's tool rows
 --------------------
 
