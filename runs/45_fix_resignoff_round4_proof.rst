@@ -45,7 +45,42 @@ partition with the new GDS. It ended at 16:51:
 Its figures equal run 43's: 1,052 cells added and 223 removed, none moved (2.32%), coverage
 97.4% of lines and 96.9% of branches, mutants 90% and 80% of the control draw.
 
-The fix top's second whole run, on the new GDS, was running when this record was first committed.
+``make checks-fix checks-fix-case flat-timing-fix THREADS=6`` on the same tree passed every own
+check with run 43's figures: SLVT 2.07% and 1.06%, utilization 56.30%, channels 8.208 um, clock
+balance -9.0 ps at worst, scan shift through the 8 and 9 chains, and flat timing +46.28 ps setup
+and +18.78 ps hold in func, +1008.07 and +18.79 ps in shift. The bad cases failed as they must.
+
+``make signoff-fix-top THREADS=6 SIGNOFF_THREADS=4 SIGNOFF_ARGS=--record`` then judged the fix
+top on the same tree, from 17:15 to 19:10, with the derivative's mutant runs beside it:
+
+.. code-block:: text
+
+   PASS  slack        42 of 42 items passed, 2222 s
+   PASS  mutants      2 of 2 items passed, 6787 s
+   PASS  drc          3 of 3 items passed, 6910 s
+   PASS  levels       1 of 1 items passed, 0 s
+   figures: ... power_mw=122.99 period_ns=1.25 setup_slack_ns=0.068222 hold_slack_ns=0.019026 ...
+   SIGNOFF PASS psc_top_fix: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+The make target still failed, on the own check of the partition's power at the top:
+
+.. code-block:: text
+
+   check_macro_power: psc_port typed 27.626 mW in signoff/psc_top_fix.toml, measured 27.632 mW in build/signoff/psc_port_fix/report.json (PASS)
+   check_macro_power: FAIL, off by -0.006 mW (at most 0.005 mW); set macro_mw.psc_port = 27.63
+
+The partition's run of this record read 27.632 mW where run 43's had read 27.626 mW, on routed
+DEFs equal byte for byte; why it moved was not traced. The top's whole run had counted each
+partition at 27.626 mW. The configuration now types 27.632 mW, and the check passes. ``signoff run signoff/psc_top_fix.toml
+--only power,ir -j 8`` with it then gave the block's power:
+
+.. code-block:: text
+
+   PASS  power        4 of 4 items passed, 548 s
+   PASS  ir           2 of 2 items passed, 1256 s
+   figures: power_mw=123.02
+
+The drop stayed at 1.39% (9.75 mV). runs/signoff.csv keeps the whole run's 122.99 mW.
 
 The round 4 attempt, third and fourth layout
 --------------------------------------------

@@ -946,6 +946,17 @@ tracks, and DRC is the router's violation count.
      - 0 (router)
      - n/a
      - 656 added to round 3
+   * - `45 <45_fix_resignoff_round4_proof.rst>`_
+     - psc_top
+     - fix revision top on that partition, whole sign-off run: SIGNOFF PASS, 30 passed (the partition's power then typed anew and judged by a power and drop run)
+     - 1250
+     - +68.2 (sign-off, SS)
+     - 0
+     - +19.0 (sign-off, FF)
+     - 0
+     - 0
+     - 2,632 (own cells)
+     - 9,287
 
 runs/signoff.csv holds the main figures written by ``signoff run --record``, against which
 sign-off's record check compares: run 29's rows of the frozen top and the final partition, run

@@ -25,7 +25,7 @@ reason = "after sign-off at the frozen period only threshold swaps, sizes and bu
 [power]
 # each partition at the workload power of the fixed partition's whole run, since its timing view
 # carries no power; make signoff-fix-top fails while this is more than 0.005 mW off that run
-macro_mw.psc_port = 27.626
+macro_mw.psc_port = 27.632
 
 [[mode]]
 name = "func"
