@@ -173,6 +173,7 @@ CI_STEPS := tools signoff-mutants-128-top signoff-mutants-128-port signoff-bench
 	signoff-bench-top signoff-bench-port fix-inputs signoff-bench-fix-top signoff-bench-fix-port \
 	place-port equiv-port early-port early-top check-floorplan check-floorplan-case \
 	d128-inputs d128-place-port equiv-128-port early-128-port early-128-top check-floorplan-128 check-chain-queue-case \
+	check-egress-gap-128 check-egress-gap-128-case \
 	check-reset-rtl check-vt-case check-utilization-case check-channels-case \
 	check-clock-balance-case check-reset-case check-scan-placed check-macro-power-case check-eco-unchanged-case
 
@@ -197,9 +198,9 @@ $(foreach step,equiv-port early-port early-top check-floorplan check-scan-placed
 $(foreach step,check-reset-case check-scan-placed,$(eval $(CI)/$(step).result: $(CI)/check-reset-rtl.result))
 $(foreach step,signoff-bench-fix-port signoff-bench-fix-top,$(eval $(CI)/$(step).result: $(CI)/fix-inputs.result))
 $(foreach step,signoff-bench-128-port signoff-bench-128-top signoff-mutants-128-port signoff-mutants-128-top d128-place-port \
-	check-chain-queue-case,$(eval $(CI)/$(step).result: $(CI)/d128-inputs.result))
+	check-chain-queue-case check-egress-gap-128,$(eval $(CI)/$(step).result: $(CI)/d128-inputs.result))
 $(foreach step,equiv-128-port early-128-port early-128-top check-floorplan-128,$(eval $(CI)/$(step).result: $(CI)/d128-place-port.result))
-$(CI)/check-chain-queue-case.result: $(CI)/check-reset-rtl.result
+$(foreach step,check-chain-queue-case check-egress-gap-128 check-egress-gap-128-case,$(eval $(CI)/$(step).result: $(CI)/check-reset-rtl.result))
 
 # the mutant runs are the longest steps, so every other step yields the cores to them
 CI_LEAD_STEPS := signoff-mutants-128-top signoff-mutants-128-port

@@ -7,7 +7,8 @@ OPS_TREE ?= .
 OPS_ROOM ?= $(BUILD)/ops_room
 
 .PHONY: check-ops-room check-ops-room-good check-ops-room-fix check-wake-run check-wake-run-stored \
-	check-wake-run-good check-wake-run-stored-good check-egress-gap check-egress-gap-fix
+	check-wake-run-good check-wake-run-stored-good check-egress-gap check-egress-gap-fix \
+	check-egress-gap-128 check-egress-gap-128-case
 
 # $(1) folder, $(2) tree, $(3) test of the patched bench, $(4) the patch that adds it
 ops_room_run = rm -rf $(1) && mkdir -p $(1)/tb && cp $(2)/tb/psc_tb.sv $(1)/tb/ && \
@@ -51,23 +52,41 @@ check-wake-run-good: $(CHECKS)/cells.v fix-source
 check-wake-run-stored-good: $(CHECKS)/cells.v fix-source
 	@$(call wake_run_case,wake_run_stored_good)
 
-# the egress under a backlog that drains while frames of 8 to 40 words keep arriving on port 2,
-# with the bench patch that counts idle cycles of the egress while a word could leave, in the rate
-# run: check-egress-gap runs it on the fix revision's copy, whose global reader can miss the next
-# cell's entry on a one-word last cell, and fails there; check-egress-gap-fix runs it on the copy
-# of the round 4 attempt, whose RTL holds the mend and the same bench patch
+# the egress under a backlog that drains on port 2 while frames keep arriving, in the rate run with
+# the bench patches that count idle cycles of the egress while a word could leave, for three inputs:
+# awake frames of 8 to 40 words alone, held frames for a dozing ONU beside a backlog of one awake
+# ONU, and woken chains draining under arriving awake and held frames. check-egress-gap runs them on
+# the fix revision's copy, where the egress idles; check-egress-gap-fix on the copy of the round 4
+# attempt and check-egress-gap-128 on the derivative's, whose RTL and bench hold the mend and the
+# inputs; check-egress-gap-128-case on the derivative without its patch of the due reads
 GAP_TREE ?= $(FIX_SOURCE)
-GAP_PATCH := eco/round4/09-egress-gap-test.patch
-# $(1) folder, $(2) tree, $(3) the bench patch, or none where the tree's bench has it
+GAP_PATCHES := eco/round4/09-egress-gap-test.patch eco/round4/11-egress-held-test.patch
+GAP_INPUTS := awake held_alone woken_chains
+# $(1) folder, $(2) tree, $(3) the bench patches, or none where the tree's bench has them, $(4) input
 egress_gap_run = rm -rf $(1) && mkdir -p $(1)/tb && cp $(2)/tb/psc_tb.sv $(2)/tb/psc_model.sv $(1)/tb/ && \
-	$(if $(3),patch -s -p1 -d $(1) < $(3) &&) \
+	$(foreach patch,$(3),patch -s -p1 -d $(1) < $(patch) &&) \
 	$(call simulate,$(1)/sim.log,psc_tb,$(CHECKS)/cells.v $(wildcard $(2)/sim/sram/*.v) \
-		$(filter-out %/tb/psc_tb.sv %/tb/psc_model.sv,$(call link_files,$(2))) $(1)/tb/psc_model.sv \
-		$(1)/tb/psc_tb.sv +test=rate +seed=7); \
+		$(filter-out %/tb/psc_tb.sv %/tb/psc_model.sv,$(call link_files,$(2))) $(wildcard $(2)/rtl/port/chain_queue.v) \
+		$(1)/tb/psc_model.sv $(1)/tb/psc_tb.sv +test=rate +seed=7 $(if $(filter-out awake,$(4)),+backlog=$(4))); \
 	status=$$?; grep -E '^BENCH (PASS|FAIL)' $(1)/sim.log || echo "$@: no verdict in $(1)/sim.log"; \
 	grep -E '^backlog of' $(1)/sim.log; \
 	test $$status -eq 0 && grep -q '^BENCH PASS' $(1)/sim.log
+# every input runs, and the target fails if any of them does
+egress_gap_runs = failed=0; $(foreach input,$(GAP_INPUTS),echo "$(input):"; \
+	{ $(call egress_gap_run,$(1)_$(input),$(2),$(3),$(input)); } || failed=1;) test $$failed -eq 0
 check-egress-gap: $(CHECKS)/cells.v fix-source
-	@$(call egress_gap_run,$(OPS_ROOM)_gap,$(GAP_TREE),$(GAP_PATCH))
+	@$(call egress_gap_runs,$(OPS_ROOM)_gap,$(GAP_TREE),$(GAP_PATCHES))
 check-egress-gap-fix: $(CHECKS)/cells.v $(FIX_ROUND4_SOURCE)/.applied
-	@$(call egress_gap_run,$(OPS_ROOM)_gap_fix,$(FIX_ROUND4_SOURCE),)
+	@$(call egress_gap_runs,$(OPS_ROOM)_gap_fix,$(FIX_ROUND4_SOURCE),)
+check-egress-gap-128: $(CHECKS)/cells.v $(D128_SOURCE)/.applied
+	@$(call egress_gap_runs,$(OPS_ROOM)_gap_128,$(D128_SOURCE),)
+
+# the derivative's copy without its patch of the due reads, in which held frames alone idle the egress
+GAP_CASE_TREE := $(OPS_ROOM)_gap_128_case/src
+$(GAP_CASE_TREE)/.applied: $(FIX_PATCHES) $(D128_PATCHES)
+	rm -rf $(GAP_CASE_TREE) && mkdir -p $(GAP_CASE_TREE) && cp -r rtl tb sim $(GAP_CASE_TREE)/
+	for patch in $(FIX_PATCHES) $(filter-out %-egress-due-read-fix.patch,$(D128_PATCHES)); do \
+		patch -s -p1 -d $(GAP_CASE_TREE) < $$patch || exit 1; done
+	touch $@
+check-egress-gap-128-case: $(CHECKS)/cells.v $(GAP_CASE_TREE)/.applied
+	@$(call expect_failure,$(OPS_ROOM)_gap_128_case/case.log,$(call egress_gap_run,$(OPS_ROOM)_gap_128_case/held_alone,$(GAP_CASE_TREE),,held_alone),held_alone: [1-9][0-9]* idle cycles)
