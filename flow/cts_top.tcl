@@ -62,11 +62,13 @@ detailed_placement
 
 # clk feeds the strip's registers and each partition's clock pin, whose routed insertion delay
 # from its timing view the tree balances; pclk has a tree of its own in the strip; the layout
-# tool's own bounds on skew and slew come in by CTS_TOOL_ARGS
+# tool's own bounds on skew and slew come in by CTS_TOOL_ARGS. CTS_NDR widens more levels than
+# the root where a wider strip stretches the upper levels' wires.
 set buffers {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 set tool_args [expr {[info exists ::env(CTS_TOOL_ARGS)] ? $::env(CTS_TOOL_ARGS) : {}}]
+set ndr_levels [expr {[info exists ::env(CTS_NDR)] ? $::env(CTS_NDR) : "root_only"}]
 clock_tree_synthesis -buf_list $buffers -root_buf BUFx24_ASAP7_75t_L -sink_clustering_size 20 -distance_between_buffers 30 \
-    -apply_ndr root_only {*}$tool_args
+    -apply_ndr $ndr_levels {*}$tool_args
 
 # a tree buffer whose net spans over 100 um gets a stronger size, because a BUFx8 over a 109 um
 # net read 64 ps at a leaf buffer's input once routed, over the 60 ps that the tree is held to

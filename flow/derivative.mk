@@ -47,6 +47,9 @@ d128-synth: $(D128)/psc_port/synth.v $(D128)/psc_top/synth.v
 
 # layout with the released stage scripts: the derivative's partition in its own outline, at 56% of
 # its synthesized area (Specification, Derivative floorplan), and its top on the partition's views
+# with the clock tree's wider wires on its upper half, because on the derivative's wider strip the
+# root-only rule left 62 ps at a leaf buffer's input, over the tree's 60 ps, and the upper half
+# read 57.5 ps
 D128_CORE_WIDTH := 202.176
 D128_CORE_HEIGHT := 101.520
 D128_PLACE_VIEWS := $(D128)/psc_port/views_place
@@ -56,7 +59,7 @@ D128_VIEWS := $(D128)/psc_port/views_final
 D128_ROUTED_VIEWS := $(D128_VIEWS)/psc_port.lef $(D128_VIEWS)/psc_port_slow.lib $(D128_VIEWS)/psc_port_fast.lib \
 	$(D128_VIEWS)/psc_port_typical.lib
 D128_SETTINGS_psc_port := CORE_PERIOD=$(D128_PERIOD_PS) CORE_WIDTH=$(D128_CORE_WIDTH) CORE_HEIGHT=$(D128_CORE_HEIGHT)
-D128_SETTINGS_psc_top := CORE_PERIOD=$(D128_PERIOD_PS) PARTITION_LEF=$(word 1,$(D128_PARTITION_VIEWS)) \
+D128_SETTINGS_psc_top := CORE_PERIOD=$(D128_PERIOD_PS) CTS_NDR=half PARTITION_LEF=$(word 1,$(D128_PARTITION_VIEWS)) \
 	PARTITION_LIB=$(word 2,$(D128_PARTITION_VIEWS)) PARTITION_VIEWS_FINAL=$(D128_VIEWS)
 
 # $(1) level, $(2) stage, $(3) input of the stage, $(4) script, $(5) more inputs; the settings join
