@@ -19,7 +19,7 @@ gds = "$tree/psc_top/final.gds"
 # each partition at the workload power of the derivative partition's whole run on the same layout,
 # since its timing view carries no power; make signoff-128-top fails while this is more than
 # 0.005 mW off that run
-macro_mw.psc_port = 28.125
+macro_mw.psc_port = 28.005
 
 [[mode]]
 name = "func"
