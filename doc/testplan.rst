@@ -634,13 +634,42 @@ high, the port holds a word that the egress rate rule counts as sendable, and ``
 low. Each pass stores a backlog behind a low ``fr2_ready`` (40 frames of 8 words, then 20 of 9 to
 40 words) and lets the framer go while 60 frames of 8 to 40 words for awake ONUs come in at one
 word a cycle, most of them 4k + 1 words long so that one-word last cells meet frame ends that
-write two link entries. The passes add 3,444 cycles to the derivative's run (now 18,638). The fix revision
-fails them (``make check-egress-gap``, with ``eco/round4/09-egress-gap-test.patch``, the same
-watch and passes fitted to the fix revision's bench), and with ``derivative/04-egress-gap-fix.patch`` the
-derivative passes. The fix revision's RTL with ``eco/round4/10-egress-gap-fix.patch`` passes them
-too (``make check-egress-gap-fix``, 0 and 0 idle cycles), and all twelve runs pass on that copy
-(Runs, record 44), but the patch is not in the fix revision's layout. The plusarg ``+backlog=held``, ``wakes`` or ``chains`` gives variants outside
-the twelve runs, of which the derivative passes ``wakes`` and fails the other two (Weaknesses).
+write two link entries. The passes add 3,444 cycles to the derivative's run (now 18,638).
+``derivative/16-bench-egress-held.patch`` adds two inputs that the plusarg ``+backlog`` selects,
+outside the twelve runs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - plusarg
+     - sequence on port 2
+   * - ``held_alone``
+     - 24 frames of 72 bytes for one awake ONU stored behind a framer stall; from the framer's first
+       ready cycle, ten held 64-byte frames for a dozing ONU, one every 19 cycles, with nothing else
+       on ``tm_``; two rounds, then the dozing ONU woken and its frames checked out
+   * - ``woken_chains``
+     - fourteen ONUs in Doze, ten of them with two held frames of 9 or 13 words; 12 awake frames of
+       9 to 21 words (4k + 1) stored behind a framer stall; the ten woken back to back, the framer
+       ready 20 cycles later while 45 awake frames of 9 to 25 words (4k + 1) arrive, each third one
+       followed by a held frame of 5 or 9 words for one of the four ONUs still in Doze
+
+The fix revision's bench takes the same passes and inputs from ``eco/round4/09-egress-gap-test.patch``
+and ``eco/round4/11-egress-held-test.patch``. ``make check-egress-gap`` runs the three inputs on the
+fix revision, where all three fail (Integration notes, Erratum of the ingress counts and the
+egress gap), and ``make check-egress-gap-128`` and ``make check-egress-gap-fix`` on the derivative
+and on the round 4 attempt's RTL, where each shows 0 idle cycles. Without
+``derivative/05-egress-due-read-fix.patch`` the derivative idles 12 cycles in ``held_alone``
+(``make check-egress-gap-128-case``, which must fail) and 11 in ``woken_chains``. With it,
+``woken_chains`` passes on seeds 1 to 8 and ``held_alone`` on seeds 1, 3 and 5, and the
+earlier variants ``+backlog=held``, ``wakes`` and ``chains`` pass too (Runs, record 46).
+
+``derivative/17-bench-due-read.patch`` adds a third pass to the rate run on port 2: a backlog of 20
+frames of 72 bytes drains while frames of 80, 72, 8 and 8 bytes arrive in turn at one word a cycle.
+The short frames' link writes queue four deep beside the readers' due reads, which go first at
+that depth (Specification, Derivative RTL freeze), so the egress watch fails any idle cycle. The
+pass adds 739 cycles to the rate run (now 19,377). With the due reads' depth compare changed to
+refuse four queued writes, the pass idles 3 cycles on every seed tried (1 to 9), and none
+without the change.
 
 These parts of the derivative's bench are open:
 
@@ -693,10 +722,11 @@ the simulator with seed 3 on port 3, with the ingress check armed.
        36)
 
    * - ``check-egress-gap``
-     - the two backlog passes of the ``rate`` run on port 2 (seed 7), from ``eco/round4/09-egress-gap-test.patch``
+     - the two backlog passes of the ``rate`` run on port 2 (seed 7), and the inputs
+       ``held_alone`` and ``woken_chains``
      - the fix revision (the released RTL was not run)
-     - fix revision: 5 idle cycles of the egress in the first pass (from cycle 4389) and 12 in
-       the second (from cycle 5686), 1,302 of 1,307 and 1,434 of 1,446 words sent
+     - 5 and 12 idle cycles of the egress in the two passes (1,302 of 1,307 and 1,434 of 1,446
+       words sent), 12 in ``held_alone`` (430 of 442) and 9 in ``woken_chains`` (1,192 of 1,201)
 
 For frames of 64 bytes and more Interface lets the ready fall only while a port has fewer than
 four cells free, so each of these cases is an erratum (Integration notes, Erratum of the operation
@@ -752,13 +782,12 @@ in Integration notes, Open items.
   (1,290 s) and its two mutant steps failing before the run of wakes joined its bench (Runs,
   record 42). It was not timed on an idle machine, and a machine with fewer cores takes longer.
 - Survivors of the mutant draws are listed with their reasons under Coverage and mutants.
-- The derivative's egress mend covers a global read refused by the link writes of a frame end and
-  the next frame's start. A read refused while a chain append waits in the ingress, or a drain
-  reader's own one-word last cell, still leaves the egress idle: with held frames between the
-  arriving ones (``+test=rate +seed=7 +backlog=held``) the derivative idles 5 and 6 cycles in the
-  two passes, and with woken chains of 4k + 1-word frames draining under held frames
-  (``+backlog=chains``) 2 cycles on seed 7 and 1 on seed 1. Neither is in the twelve runs.
-  Frames shorter than 64 bytes can also meet a queued write for the read's cell.
+- The derivative's due reads wait while the first-cell reader is busy and while a new chain's
+  head cell is stored, so a reader on a one-word cell in those cycles can still go without its
+  entry. No input has shown an idle cycle there, and the inputs with wakes during a drain
+  (``+backlog=wakes``) and with new chains' first held frames (``held``, ``chains``,
+  ``woken_chains``) pass. Frames shorter than 64 bytes can also meet a queued write for the
+  read's cell, which holds the read back.
 - The fix revision's third ECO round leaves in place the eight flops of ``c_words`` in
   ``u_ingress_path``, which its RTL no longer has. They are read only by the scan chain, and
   sign-off's equivalence and RTL checks pass on that layout (Runs, record 43).
