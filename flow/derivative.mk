@@ -62,13 +62,15 @@ D128_SETTINGS_psc_port := CORE_PERIOD=$(D128_PERIOD_PS) CORE_WIDTH=$(D128_CORE_W
 D128_SETTINGS_psc_top := CORE_PERIOD=$(D128_PERIOD_PS) CTS_NDR=half PARTITION_LEF=$(word 1,$(D128_PARTITION_VIEWS)) \
 	PARTITION_LIB=$(word 2,$(D128_PARTITION_VIEWS)) PARTITION_VIEWS_FINAL=$(D128_VIEWS)
 
-# $(1) level, $(2) stage, $(3) input of the stage, $(4) script, $(5) more inputs; the settings join
+# $(1) level, $(2) stage, $(3) input of the stage, $(4) script, $(5) more inputs, $(6) the folder
+# under build/d128 when it is not the level's; the settings join
 # the stage's sum, so that a new outline runs the stages again
 define d128_stage
-$(D128)/$(1)/$(2).sig: $(3) $(5) FORCE
+$(D128)/$(or $(6),$(1))/$(2).sig: $(3) $(5) FORCE
+	@mkdir -p $(D128)/$(or $(6),$(1))
 	$$(SIGN) $(3) $(4) $(5) $(COMMON) -- $(TOOL_VERSIONS) $(THREADS) $$(D128_SETTINGS_$(1))
-$(D128)/$(1)/$(2).odb: $(D128)/$(1)/$(2).sig
-	$$(D128_SETTINGS_$(1)) $$(call layout_in,$(1),$(2),$(4),$(D128)/$(1))
+$(D128)/$(or $(6),$(1))/$(2).odb: $(D128)/$(or $(6),$(1))/$(2).sig
+	$$(D128_SETTINGS_$(1)) $$(call layout_in,$(1),$(2),$(4),$(D128)/$(or $(6),$(1)))
 endef
 
 # partition: floorplan to placement, its placed views for the top, then the back end
@@ -107,16 +109,27 @@ d128-place-port: $(D128)/psc_port/place.odb
 d128-views-port: $(D128_PARTITION_VIEWS)
 d128-port: $(D128)/psc_port/final.gds $(D128_ROUTED_VIEWS)
 
-# top: the same stages with the derivative partition's placed views, then its routed ones
-$(eval $(call d128_stage,psc_top,floorplan,$(D128)/psc_top/synth.v,flow/floorplan_top.tcl,flow/psc_top.sdc $(D128_PARTITION_VIEWS)))
-$(eval $(call d128_stage,psc_top,scan,$(D128)/psc_top/floorplan.odb,flow/scan_swap.tcl,flow/scan_chains.tcl))
-$(eval $(call d128_stage,psc_top,pdn,$(D128)/psc_top/scan.odb,flow/pdn_top.tcl))
-$(eval $(call d128_stage,psc_top,place,$(D128)/psc_top/pdn.odb,flow/place.tcl,flow/scan_chains.tcl flow/psc_top.sdc))
+# top: the same stages with the derivative partition's placed views, then its routed ones, to a
+# first final layout under build/d128/psc_top_pre; the timing ECO of the final revision then takes
+# it to build/d128/psc_top, because sign-off's timer read the port budget of bwm3_ready into
+# u_port3 5.8 ps short where the layout's own read it 32.7 ps long, within the ECO's 50 ps aim
+D128_TOP_PRE := $(D128)/psc_top_pre
+$(D128_TOP_PRE)/synth.v: $(D128)/psc_top/synth.v
+	mkdir -p $(D128_TOP_PRE) && cp $< $@
+$(eval $(call d128_stage,psc_top,floorplan,$(D128_TOP_PRE)/synth.v,flow/floorplan_top.tcl,flow/psc_top.sdc $(D128_PARTITION_VIEWS),psc_top_pre))
+$(eval $(call d128_stage,psc_top,scan,$(D128_TOP_PRE)/floorplan.odb,flow/scan_swap.tcl,flow/scan_chains.tcl,psc_top_pre))
+$(eval $(call d128_stage,psc_top,pdn,$(D128_TOP_PRE)/scan.odb,flow/pdn_top.tcl,,psc_top_pre))
+$(eval $(call d128_stage,psc_top,place,$(D128_TOP_PRE)/pdn.odb,flow/place.tcl,flow/scan_chains.tcl flow/psc_top.sdc,psc_top_pre))
 
 D128_TOP_BACK_END := flow/load_corners.tcl flow/load_top.tcl flow/psc_top.sdc $(D128_ROUTED_VIEWS) tools/tools.mk $(TOP_LAYOUT_HOOK)
-$(eval $(call d128_stage,psc_top,cts,$(D128)/psc_top/place.odb,flow/cts_top.tcl,$(D128_TOP_BACK_END)))
-$(eval $(call d128_stage,psc_top,groute,$(D128)/psc_top/cts.odb,flow/groute_top.tcl,$(D128_TOP_BACK_END)))
-$(eval $(call d128_stage,psc_top,route,$(D128)/psc_top/groute.odb,flow/route_top.tcl,$(D128_TOP_BACK_END)))
+$(eval $(call d128_stage,psc_top,cts,$(D128_TOP_PRE)/place.odb,flow/cts_top.tcl,$(D128_TOP_BACK_END),psc_top_pre))
+$(eval $(call d128_stage,psc_top,groute,$(D128_TOP_PRE)/cts.odb,flow/groute_top.tcl,$(D128_TOP_BACK_END),psc_top_pre))
+$(eval $(call d128_stage,psc_top,route,$(D128_TOP_PRE)/groute.odb,flow/route_top.tcl,$(D128_TOP_BACK_END),psc_top_pre))
+$(eval $(call d128_stage,psc_top,final,$(D128_TOP_PRE)/route.odb,flow/final_top.tcl,$(D128_TOP_BACK_END),psc_top_pre))
+$(D128)/psc_top/route.sig: $(D128_TOP_PRE)/final.odb flow/eco.tcl $(D128_TOP_BACK_END) FORCE
+	$(SIGN) $< flow/eco.tcl $(D128_TOP_BACK_END) $(COMMON) -- $(TOOL_VERSIONS) $(THREADS) $(D128_SETTINGS_psc_top)
+$(D128)/psc_top/route.odb: $(D128)/psc_top/route.sig
+	FROZEN=$(D128_TOP_PRE) $(D128_SETTINGS_psc_top) $(call layout_in,psc_top,eco,flow/eco.tcl,$(D128)/psc_top)
 $(eval $(call d128_stage,psc_top,final,$(D128)/psc_top/route.odb,flow/final_top.tcl,$(D128_TOP_BACK_END)))
 
 D128_TOP_GDS_LEFS := $(GDS_LEFS) $(word 1,$(D128_ROUTED_VIEWS))
@@ -138,15 +151,15 @@ $(D128_TOP_ROUTED_VIEWS) $(call CORNER_SPEFS,$(D128)/psc_top) &: $(D128)/psc_top
 		CORNER=$$corner $(D128_SETTINGS_psc_top) $(call layout_in,psc_top,views_final_$$corner,flow/views_final.tcl,$(D128)/psc_top); \
 	done
 
-d128-place-top: $(D128)/psc_top/place.odb
+d128-place-top: $(D128_TOP_PRE)/place.odb
 d128-top: $(D128)/psc_top/final.gds $(D128_TOP_ROUTED_VIEWS)
 d128-backend: d128-port d128-top
 
 # placed timing against the derivative's period
 timing-128-port: $(D128)/psc_port/place.odb
 	$(D128_SETTINGS_psc_port) $(call layout_in,psc_port,timing_$(D128_PERIOD_PS),flow/report_timing.tcl,$(D128)/psc_port)
-timing-128-top: $(D128)/psc_top/place.odb
-	$(D128_SETTINGS_psc_top) $(call layout_in,psc_top,timing_$(D128_PERIOD_PS),flow/report_timing.tcl,$(D128)/psc_top)
+timing-128-top: $(D128_TOP_PRE)/place.odb
+	$(D128_SETTINGS_psc_top) $(call layout_in,psc_top,timing_$(D128_PERIOD_PS),flow/report_timing.tcl,$(D128_TOP_PRE))
 
 # the supply feed points of the derivative's die, from its routed top's M9 straps
 .PHONY: bumps-128-top
@@ -163,8 +176,8 @@ flat-timing-128: d128-backend
 	@$(call with_slots,1,$(call flat_timing,$(D128),$(D128_PERIOD_PS)))
 check-floorplan-128: $(D128)/psc_port/place.odb
 	DEF=$(D128)/psc_port/place.def openroad -exit -no_splash scripts/check_floorplan.tcl
-check-floorplan-128-top: $(D128)/psc_top/place.odb
-	DEF=$(D128)/psc_top/place.def LEVEL=psc_top PARTITION_LEF=$(word 1,$(D128_PARTITION_VIEWS)) \
+check-floorplan-128-top: $(D128_TOP_PRE)/place.odb
+	DEF=$(D128_TOP_PRE)/place.def LEVEL=psc_top PARTITION_LEF=$(word 1,$(D128_PARTITION_VIEWS)) \
 		openroad -exit -no_splash scripts/check_floorplan.tcl
 
 # sign-off of the derivative as a chain of its own from synthesis on: the partition first, since
