@@ -111,9 +111,12 @@ d128-port: $(D128)/psc_port/final.gds $(D128_ROUTED_VIEWS)
 
 # top: the same stages with the derivative partition's placed views, then its routed ones, to a
 # first final layout under build/d128/psc_top_pre; the timing ECO of the final revision then takes
-# it to build/d128/psc_top, because sign-off's timer read the port budget of bwm3_ready into
-# u_port3 5.8 ps short where the layout's own read it 32.7 ps long, within the ECO's 50 ps aim
+# it to build/d128/psc_top. Sign-off's timer read the port budget of bwm3_ready into u_port3 5.8 ps
+# short where the layout's own read it 32.7 ps long: with the slow corner alone, sign-off counts the
+# top's budgets from the register below, whose clock arrives 33 ps after that of the register that
+# the layout's three corners chose, so the ECO counts from it too
 D128_TOP_PRE := $(D128)/psc_top_pre
+D128_ECO_REFERENCE := u_stats_pipe.g_frames[51].count[2]$$_SDFF_PP0_/CLK
 $(D128_TOP_PRE)/synth.v: $(D128)/psc_top/synth.v
 	mkdir -p $(D128_TOP_PRE) && cp $< $@
 $(eval $(call d128_stage,psc_top,floorplan,$(D128_TOP_PRE)/synth.v,flow/floorplan_top.tcl,flow/psc_top.sdc $(D128_PARTITION_VIEWS),psc_top_pre))
@@ -127,9 +130,10 @@ $(eval $(call d128_stage,psc_top,groute,$(D128_TOP_PRE)/cts.odb,flow/groute_top.
 $(eval $(call d128_stage,psc_top,route,$(D128_TOP_PRE)/groute.odb,flow/route_top.tcl,$(D128_TOP_BACK_END),psc_top_pre))
 $(eval $(call d128_stage,psc_top,final,$(D128_TOP_PRE)/route.odb,flow/final_top.tcl,$(D128_TOP_BACK_END),psc_top_pre))
 $(D128)/psc_top/route.sig: $(D128_TOP_PRE)/final.odb flow/eco.tcl $(D128_TOP_BACK_END) FORCE
-	$(SIGN) $< flow/eco.tcl $(D128_TOP_BACK_END) $(COMMON) -- $(TOOL_VERSIONS) $(THREADS) $(D128_SETTINGS_psc_top)
+	$(SIGN) $< flow/eco.tcl $(D128_TOP_BACK_END) $(COMMON) -- $(TOOL_VERSIONS) $(THREADS) $(D128_SETTINGS_psc_top) '$(D128_ECO_REFERENCE)'
 $(D128)/psc_top/route.odb: $(D128)/psc_top/route.sig
-	FROZEN=$(D128_TOP_PRE) $(D128_SETTINGS_psc_top) $(call layout_in,psc_top,eco,flow/eco.tcl,$(D128)/psc_top)
+	FROZEN=$(D128_TOP_PRE) CORE_REFERENCE_PIN='$(D128_ECO_REFERENCE)' $(D128_SETTINGS_psc_top) \
+		$(call layout_in,psc_top,eco,flow/eco.tcl,$(D128)/psc_top)
 $(eval $(call d128_stage,psc_top,final,$(D128)/psc_top/route.odb,flow/final_top.tcl,$(D128_TOP_BACK_END)))
 
 D128_TOP_GDS_LEFS := $(GDS_LEFS) $(word 1,$(D128_ROUTED_VIEWS))
