@@ -53,15 +53,17 @@ check-wake-run-stored-good: $(CHECKS)/cells.v fix-source
 	@$(call wake_run_case,wake_run_stored_good)
 
 # the egress under a backlog that drains on port 2 while frames keep arriving, in the rate run with
-# the bench patches that count idle cycles of the egress while a word could leave, for three inputs:
+# the bench patches that count idle cycles of the egress while a word could leave, for four inputs:
 # awake frames of 8 to 40 words alone, held frames for a dozing ONU beside a backlog of one awake
-# ONU, and woken chains draining under arriving awake and held frames. check-egress-gap runs them on
+# ONU, woken chains draining under arriving awake and held frames, and pairs of an awake frame and
+# a held frame that starts a chain beside a backlog of one awake ONU. check-egress-gap runs them on
 # the fix revision's copy, where the egress idles; check-egress-gap-fix on the copy of the round 4
 # attempt and check-egress-gap-128 on the derivative's, whose RTL and bench hold the mend and the
 # inputs; check-egress-gap-128-case on the derivative without its patch of the due reads
 GAP_TREE ?= $(FIX_SOURCE)
-GAP_PATCHES := eco/round4/09-egress-gap-test.patch eco/round4/11-egress-held-test.patch
-GAP_INPUTS := awake held_alone woken_chains
+GAP_PATCHES := eco/round4/09-egress-gap-test.patch eco/round4/11-egress-held-test.patch \
+	eco/round4/13-egress-pairs-test.patch
+GAP_INPUTS := awake held_alone woken_chains chain_pairs
 # $(1) folder, $(2) tree, $(3) the bench patches, or none where the tree's bench has them, $(4) input
 egress_gap_run = rm -rf $(1) && mkdir -p $(1)/tb && cp $(2)/tb/psc_tb.sv $(2)/tb/psc_model.sv $(1)/tb/ && \
 	$(foreach patch,$(3),patch -s -p1 -d $(1) < $(patch) &&) \
