@@ -657,19 +657,47 @@ keeps the fourth, and the 128-ONU derivative mends all four.
      - the frame is admitted, and the held cells can reach 193, leaving 63 for awake traffic
      - mended
    * - the egress idles while a frame could leave
-     - a backlog of awake frames draining while frames of 8 to 40 words keep arriving on the same
-       port at one word a cycle
-     - ``frP_valid`` low for 1 to 3 cycles after a frame's last word, with the next frame stored
+     - a backlog of awake frames draining while frames keep arriving on the same port at one word
+       a cycle: awake frames of 8 to 40 words, held frames for a dozing ONU alone, awake and held
+       frames while woken chains drain, or pairs of an awake frame and a dozing ONU's first held
+       frame
+     - ``frP_valid`` low for 1 to 5 cycles after a cell's or a frame's last word, with the next
+       word stored
      - as released (``make check-egress-gap``)
 
 The first three change only counts and the admission of frames at the cap, and the counts reach
 the statistics RAM within their usual bound. Software that compares ``FRAME_IN`` with
 ``FRAME_OUT`` on a port that saw the second case reads a frame more out than in on the frozen and
-final revisions. The egress gap lowers the egress rate for frames of 64 bytes and more below 1.0 only while a
-backlog drains under arriving frames: in the two sequences of ``make check-egress-gap`` the fix
-revision's egress sent 1,302 of 1,307 words and 1,434 of 1,446.
+final revisions.
+
+The egress gap lowers the egress rate for frames of 64 bytes and more below 1.0 only while a
+backlog drains under arriving frames. Each idle cycle comes where the reader of the stored frames
+reaches a cell without the next cell's link entry, because the ingress's link writes of a frame
+end, a chain append or a deferred write held the link memory for the whole of the current cell.
+The fix revision's egress sent these words in the inputs of ``make check-egress-gap`` (rate run,
+seed 7):
+
+.. list-table::
+   :header-rows: 1
+
+   * - input
+     - words sent of those that could leave
+   * - 40 stored frames of 8 words under arriving awake frames of 8 to 40 words
+     - 1,302 of 1,307
+   * - 20 stored frames of 9 to 40 words under the same
+     - 1,434 of 1,446
+   * - 24 stored frames of 72 bytes for one awake ONU, ten held 64-byte frames arriving one every
+       19 cycles, in two rounds
+     - 430 of 442
+   * - ten woken chains draining behind 12 stored awake frames, awake and held frames arriving
+     - 1,192 of 1,201
+   * - 24 stored frames of 72 bytes for one awake ONU, pairs of a 72-byte frame for another
+       awake ONU and a dozing ONU's first held frame of 64 or 72 bytes arriving one pair every 19,
+       20 and 22 cycles, ten pairs at each spacing
+     - 915 of 950
+
 No word is lost or reordered, and the framer sees a cycle without ``frP_valid`` between two
-frames.
+words.
 
 128-ONU derivative
 ------------------
@@ -678,8 +706,8 @@ The derivative (``psc_port_128``, ``psc_top_128``) is a block of its own for the
 with 128 ONUs a port, laid out anew at 1.25 ns. Its pins, registers and clocks are those of
 the released revisions, with the differences of Interface, 128-ONU derivative. The partition's
 die is 206.496 x 105.840 um (21,856 um2) and the top's 854.928 x 162.000 um (138,498 um2), so
-it does not drop into the released floorplan. Each partition counts 28.125 mW at the workload
-(Runs, record 40).
+it does not drop into the released floorplan. Each partition counts 28.005 mW at the workload
+(Runs, record 46).
 
 For integration, these rules change:
 
@@ -690,8 +718,9 @@ For integration, these rules change:
   rules do not apply.
 - The run of wakes does not lower ``tm_ready``, so the traffic manager need not hold frames
   for a port whose ONUs wake (Erratum of the run of wakes), and none of the four faults of
-  Erratum of the ingress counts and the egress gap applies. The xoff and xon messages are sent
-  as before.
+  Erratum of the ingress counts and the egress gap applies. Its egress sends a word in every
+  cycle of the four inputs there (``make check-egress-gap-128``). The xoff and xon messages are
+  sent as before.
 - While woken ONUs' held frames wait for a drain reader, they go ahead of other stored frames
   at every word. Frames of awake ONUs can therefore wait while up to 40 places are sent,
   each the rest of one held frame.

@@ -665,30 +665,35 @@ the sweep and holds its outputs low, and the logic that read it differs at its o
 In the layout its eight flops stay where they are, read only by the scan chain.
 
 The egress fault of the same report (Integration notes, Erratum of the ingress counts and the egress
-gap) is not taken into the fix revision. Its mend lets the global reader's link read go beside
-the link writes of its own cycle, which changes the next state of every entry of the link write
-queue. Copied cone by cone, that round added 3,095 cells and removed 1,200, which would bring the
-partition to 57.11% against the utilization check's 56.5% and the cells added over all rounds to
-8.04% against the 4% change goal (``make fix`` with the mend in ``eco/``, before it went to the
-128-ONU derivative).
+gap) is not taken into the fix revision. A round 4 attempt (``make fix-round4-attempt``, patches
+under ``eco/round4``) carries a mend of it into the routed partition. Its RTL
+(``eco/round4/12-egress-global-due-read-fix.patch``, on top of ``10-egress-gap-fix``) makes the
+global reader's read of its next cell's entry due on its cell's last word: the read goes ahead of
+queued, same-cycle and deferred link writes while the first-cell reader is idle, at most four
+writes are queued and none is for that cell, and no new chain's head cell is being stored or may
+still have its entry queued. The ingress defers only writes for cells of held frames, which the
+global list never holds, so no deferred write needs a compare. The drain readers keep their reads
+behind the ingress's writes, because their due reads, as in the 128-ONU derivative, speed the
+drains of a run of wakes and take the fix revision's fall of ``tm_ready`` from 9 to 11 cycles
+(Integration notes, Erratum of the run of wakes).
 
-A second ECO for the same mend (``make fix-round4-attempt``, patches under ``eco/round4``) drives
-layout nets anew instead of copying cones. ``flow/fix_rewire.py`` simulates both netlists on the
-same random states and on states from an SMT solver in which changed points differ. It drives a
-layout net from a new net where the new net gives the layout net's own values in every state that
-shows no change, and copies the new net's cone back to nets that the layout already has. It then
-proves every compare point that the patch reaches equal to the new synthesis, cone by cone with
-the solver. A counterexample joins the states and the patch is made again, up to eight times, and
-without a proof there is no patch. For the 364 compare points the third proof found no difference:
-71 nets driven anew, 415 cells added (355 copied, 60 inverters) and 140 removed. Before the layout
-run ``flow/fix_prove.py`` proves the patched layout netlist again at the 407 points it reaches, and
-the equivalence check proves it against round 4's RTL. The repair moves cells along late paths,
-so this round keeps the old cells locked through it as well. Placed, the patch misses setup by
-288 ps on the paths from the ingress's link writes through the new link arbitration into the link
-write queue, and repair adds 241 more cells. The routed partition passes sign-off's equiv, frozen and
-slack checks (+58.6 ps setup, +19.5 ps hold), but stands at 56.57% against the utilization
-check's 56.5%: round 3 leaves 35.7 um2, the patch takes 25.5 and the repair about 20. The attempt is
-kept outside the fix revision, and the egress gap stays its erratum.
+The attempt drives layout nets anew instead of copying cones. ``flow/fix_rewire.py`` simulates
+both netlists on the same random states and on states from an SMT solver in which changed points
+differ. It drives a layout net from a new net where the new net gives the layout net's own values
+in every state that shows no change, and copies the new net's cone back to nets that the layout
+already has. It then proves every compare point that the patch reaches equal to the new synthesis,
+cone by cone with the solver. A counterexample joins the states and the patch is made again, up
+to eight times, and without a proof there is no patch. ``flow/fix_prove.py`` proves the patched
+layout netlist again at the points it reaches, and the equivalence check proves it against round
+4's RTL. The round keeps the old cells locked through repair, which otherwise moves cells along
+late paths. For the mend's 366 differing compare points the patch drives 214 layout nets anew,
+adds 741 cells and removes 582, which takes the partition to 56.38% before repair. Most of them
+are the next-state logic of the link write queue's flops, because round 3's netlist folds the
+read grant into each flop's own logic. Placed, the patch misses setup by 365 ps on the paths
+through the read grant into the link memory; repair closes them with 150 buffers, which takes the
+cells added over all rounds to 4.3% of the instances against the 4% change goal, and the router
+leaves 519 violations in the 10 um beside the link logic where the patch and the buffers crowd
+(Runs, record 46). The egress gap stays the fix revision's erratum.
 
 Each round names its cells and nets with a prefix of its own (``fix_``, ``fix2_`` and ``fix3_``),
 because the syntheses number their cells over the same range. ``flow/fix_cones.py`` refuses a patch
@@ -830,19 +835,12 @@ changes no count, so an ONU that asks for doze while its place waits stays in it
 state until the framer has taken its last word.
 
 Link RAM. The drain reader loaded from the chain queue reads its cell's link entry again, as
-after a chain read, so the link RAM sees the same reads as in the fix revision. The argument of
-Memories for the link write queue's bound is not carried out again for up to five waiting chain
-appends. The probe read at most 3 queued writes in the fill run and 2 in runs of 16 and 40
-wakes with held frames coming in. The global reader's read on a frame's last word
-(``derivative/04-egress-gap-fix``) also goes beside two writes of its own cycle while none is
-queued, or beside one write with one queued for another cell, so that read leaves at most 2
-writes queued. An abstract model of the port's link writes and reads (frames of 64 bytes and
-more, wakes, chain appends), run outside the project, gave the same worst case with the change as
-without it: 6 with three appends pending, and 7 with five, which is past ``LINK_LIMIT`` and would
-lower the ready for frames of 64 bytes and more. The model over-approximates the port, and no
-simulation has reached more than 3. The model is not part of the
-repository, and the argument of Memories is not written out for the new read. The fill run's
-largest depth stayed at 3.
+after a chain read, so the link RAM sees the same reads as in the fix revision. The due reads of
+Derivative RTL freeze go ahead of queued writes only while at most four wait, so a due read
+with the two writes of its cycle leaves at most six. The argument of Memories for the link write
+queue's bound is not carried out again for up to five waiting chain appends or for the due
+reads. With the due reads the probe read at most 3 queued writes in the fill run, and 2 in the
+wake run and in the rate run's backlog inputs.
 
 Frame-time bounds at 128 ONUs and 800 MHz. The timer engine writes the armings pending at a
 tick within 5 x 128 + 5 = 645 cycles. With own-interval accesses back to back, one every 5
@@ -899,6 +897,14 @@ as in Power, at the feed points that ``flow/bumps_top.py`` writes from the route
 ``signoff/psc_top_128_bumps.toml``. Both outlines are set again from a new synthesis while the
 derivative's RTL changes, and join the limits as goals at its RTL freeze.
 
+The top's strip is 53 um wider than A0's, and its gated subtrees spread leaf buffers over up to
+126 um. The derivative top's clock tree therefore takes wider wires on its upper half
+(``CTS_NDR``), which holds the tree's slew under 60 ps (58.2 ps at worst). Its first final layout
+then passes through the final revision's timing ECO, threshold swaps with a 50 ps aim, with the
+port budgets counted from the register that sign-off takes with the slow corner alone, because
+the layout's own choice over three corners arrives 33 ps earlier and hid a budget path that
+sign-off read 5.8 ps short (Runs, record 46).
+
 Derivative RTL freeze
 ~~~~~~~~~~~~~~~~~~~~~
 
@@ -908,14 +914,21 @@ that adds this section. From then on an RTL change of the derivative needs a rea
 report, a review or a failing test, written in its commit, and comes as a patch of its own.
 The first full pass called for no RTL change: placed timing met 1.25 ns at both levels without a
 path cut, and every layout check, flat timing and every own check passed (Runs, record 40).
-After the freeze, a report of four faults at the ports, each shown by a test that fails before
-its change, brought two changes: ``eco/08-ingress-counts-fix`` (the ``OVERSIZE`` and
-``FRAME_IN`` counts and the held-cell count at admission, shared with the fix revision) and
-``derivative/04-egress-gap-fix``, which lets the global reader's link read of the next cell go
-on a frame's last word beside the link writes of its own cycle, or ahead of one queued write
-for another cell, while the first-cell reader is idle and no chain's first held frame is being
-stored (Integration notes, Erratum of the ingress counts and the egress gap). Both fit the
-derivative's outlines (Runs, record 43).
+After the freeze, reports of faults at the ports, each shown by a test that fails before its
+change, brought two changes: ``eco/08-ingress-counts-fix`` (the ``OVERSIZE`` and ``FRAME_IN``
+counts and the held-cell count at admission, shared with the fix revision), and for the egress
+gap ``derivative/05-egress-due-read-fix``, which replaces the read on a frame's last word of
+``derivative/04-egress-gap-fix`` (Integration notes, Erratum of the ingress counts and the egress
+gap).
+
+In the derivative, a reader of the global list or of a woken chain makes a due read when it is
+on its cell's last word without the next cell's entry, or on a cell without its own entry. A
+due read goes ahead of the ingress's queued, same-cycle and deferred link writes while at most
+four writes are queued and none of them, queued or deferred, is for its cell. The global reader's
+due read goes before a drain reader's. A due read waits while the first-cell reader is busy, and
+while a new chain's head cell is being stored or its entry may still be queued, so that a wake-up
+read finds that entry in the memory and the wake latency stays at 9 cycles (Link RAM above
+gives the write queue's depth). The changes fit the derivative's outlines (Runs, record 46).
 The outlines above follow from the frozen RTL's synthesis:
 
 .. list-table::
@@ -951,6 +964,8 @@ the command in signoff/pending alone. The RTL, the testbench and the frozen flow
 released, and the fix revision's changes are the patches under ``eco/``. The fix revision then took a
 third ECO round for three faults of the ingress, and its partition passes a whole sign-off run
 again (Runs, record 43). The 128-ONU derivative reached its first full pass and its RTL freeze
-(Runs, records 40 and 42), took the mends of the same faults and of the egress gap, and was laid
-out again; its partition passes a whole sign-off run, and two own checks of the new layout,
-utilization and clock balance, fail (Runs, record 43).
+(Runs, records 40 and 42), took the mends of the same faults and of the egress gap, the latter
+as due link reads, and was laid out again. Its partition passes a whole sign-off run, every own
+check and flat timing pass, and its top's whole run stays open on its mutant draw alone (Runs,
+record 46). The fix revision keeps the egress gap: the round 4 attempts' RTL mends it, but no
+routed patch of it met the ECO's change goal and closed its routing (Runs, record 46).

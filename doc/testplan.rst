@@ -635,8 +635,8 @@ low. Each pass stores a backlog behind a low ``fr2_ready`` (40 frames of 8 words
 40 words) and lets the framer go while 60 frames of 8 to 40 words for awake ONUs come in at one
 word a cycle, most of them 4k + 1 words long so that one-word last cells meet frame ends that
 write two link entries. The passes add 3,444 cycles to the derivative's run (now 18,638).
-``derivative/16-bench-egress-held.patch`` adds two inputs that the plusarg ``+backlog`` selects,
-outside the twelve runs:
+``derivative/16-bench-egress-held.patch`` and ``derivative/18-bench-egress-pairs.patch`` add three
+inputs that the plusarg ``+backlog`` selects, outside the twelve runs:
 
 .. list-table::
    :header-rows: 1
@@ -652,16 +652,26 @@ outside the twelve runs:
        9 to 21 words (4k + 1) stored behind a framer stall; the ten woken back to back, the framer
        ready 20 cycles later while 45 awake frames of 9 to 25 words (4k + 1) arrive, each third one
        followed by a held frame of 5 or 9 words for one of the four ONUs still in Doze
+   * - ``chain_pairs``
+     - 24 frames of 72 bytes for one awake ONU stored behind a framer stall; two cycles after the
+       framer's first ready cycle, ten pairs of a 72-byte frame for a second awake ONU and the
+       first held frame of a dozing ONU (64 bytes in the first pair of two, 72 in the second),
+       which starts its chain, one pair every 19 cycles; twice more with a new backlog and ten
+       other dozing ONUs, at 20 and 22 cycles; then the thirty ONUs woken and their frames
+       checked out
 
-The fix revision's bench takes the same passes and inputs from ``eco/round4/09-egress-gap-test.patch``
-and ``eco/round4/11-egress-held-test.patch``. ``make check-egress-gap`` runs the three inputs on the
-fix revision, where all three fail (Integration notes, Erratum of the ingress counts and the
-egress gap), and ``make check-egress-gap-128`` and ``make check-egress-gap-fix`` on the derivative
-and on the round 4 attempt's RTL, where each shows 0 idle cycles. Without
+The fix revision's bench takes the same passes and inputs from ``eco/round4/09-egress-gap-test.patch``,
+``eco/round4/11-egress-held-test.patch`` and ``eco/round4/13-egress-pairs-test.patch``. ``make
+check-egress-gap`` runs the four inputs (the two passes alone, then each plusarg) on the fix
+revision, where all four fail (Integration notes, Erratum of the ingress counts and the egress
+gap), and ``make check-egress-gap-128`` and ``make check-egress-gap-fix`` on the derivative and on
+the round 4 attempt's RTL, where each shows 0 idle cycles. Without
 ``derivative/05-egress-due-read-fix.patch`` the derivative idles 12 cycles in ``held_alone``
 (``make check-egress-gap-128-case``, which must fail) and 11 in ``woken_chains``. With it,
 ``woken_chains`` passes on seeds 1 to 8 and ``held_alone`` on seeds 1, 3 and 5, and the
-earlier variants ``+backlog=held``, ``wakes`` and ``chains`` pass too (Runs, record 46).
+earlier variants ``+backlog=held``, ``wakes`` and ``chains`` pass too. The round 4 RTL, whose due
+read serves the global reader alone, passes ``held`` and ``wakes`` as well and idles 2 cycles in
+``chains`` (Weaknesses; Runs, record 46).
 
 ``derivative/17-bench-due-read.patch`` adds a third pass to the rate run on port 2: a backlog of 20
 frames of 72 bytes drains while frames of 80, 72, 8 and 8 bytes arrive in turn at one word a cycle.
@@ -673,11 +683,10 @@ without the change.
 
 These parts of the derivative's bench are open:
 
-- The twelve runs took 45 s together for the partition on a quiet machine with patches 12 and
-  13, 60 s during the derivative's sign-off run with every patch (Runs, record 43), and 82 to 83
-  s in the mutants runs of record 45 with patch 15 on a loaded machine, against
-  the 40 s that sign-off asks for, which it notes but does not fail. The per-ONU loops have not been cut to chosen ONUs
-  (Design review, K3).
+- The twelve runs took 48 s together in the partition's whole sign-off run of record 46, with
+  every patch up to 18 (65 s in the first session's run, with the top's run beside it), against
+  the 40 s that sign-off asks for, which it notes but does not fail. The per-ONU loops have not been cut to chosen ONUs (Design
+  review, K3).
 - The longest run is not run under held frames coming in, because its held frames already fill
   ``LP_ADMIT_LIMIT`` and the bench cannot judge frames that may have been dropped at the cap
   (Weaknesses).
@@ -723,10 +732,11 @@ the simulator with seed 3 on port 3, with the ingress check armed.
 
    * - ``check-egress-gap``
      - the two backlog passes of the ``rate`` run on port 2 (seed 7), and the inputs
-       ``held_alone`` and ``woken_chains``
+       ``held_alone``, ``woken_chains`` and ``chain_pairs``
      - the fix revision (the released RTL was not run)
      - 5 and 12 idle cycles of the egress in the two passes (1,302 of 1,307 and 1,434 of 1,446
-       words sent), 12 in ``held_alone`` (430 of 442) and 9 in ``woken_chains`` (1,192 of 1,201)
+       words sent), 12 in ``held_alone`` (430 of 442), 9 in ``woken_chains`` (1,192 of 1,201) and
+       35 in ``chain_pairs`` (915 of 950)
 
 For frames of 64 bytes and more Interface lets the ready fall only while a port has fewer than
 four cells free, so each of these cases is an erratum (Integration notes, Erratum of the operation
@@ -788,6 +798,12 @@ in Integration notes, Open items.
   (``+backlog=wakes``) and with new chains' first held frames (``held``, ``chains``,
   ``woken_chains``) pass. Frames shorter than 64 bytes can also meet a queued write for the
   read's cell, which holds the read back.
+- The round 4 attempt's RTL makes the global reader's read due alone. A drain reader on a
+  one-word last cell can still lose its one cycle to the ingress's link writes: ``+backlog=chains``
+  idles 2 cycles on it (cycles 9819 and 9820, seed 7), where the fix revision, whose earlier idle
+  cycles shift the phase, sends every word. The derivative's due reads of the drain readers mend
+  it there, but on the fix revision they lengthen ``check-wake-run``'s fall to 11 cycles (Runs,
+  record 46).
 - The fix revision's third ECO round leaves in place the eight flops of ``c_words`` in
   ``u_ingress_path``, which its RTL no longer has. They are read only by the scan chain, and
   sign-off's equivalence and RTL checks pass on that layout (Runs, record 43).

@@ -957,13 +957,58 @@ tracks, and DRC is the router's violation count.
      - 0
      - 2,632 (own cells)
      - 9,287
+   * - `46 <46_egress_due_reads.rst>`_
+     - psc_port
+     - fix revision, round 4 attempt with the global reader's due read on its cell's last word or on a cell without its entry: proved, placed and repaired, router violations left, not taken
+     - 1250
+     - -17.4 (flow, SS, after repair)
+     - not read
+     - not read
+     - n/a
+     - 1,185 (router)
+     - n/a
+     - 907 added to round 3
+   * - `46 <46_egress_due_reads.rst>`_
+     - psc_port
+     - fix revision, round 4 attempt with the global reader's due read on its cell's last word (eco/round4/12): proved, placed and repaired, router violations left, over the change goal, not taken
+     - 1250
+     - +30.0 (flow, SS, after repair)
+     - 0
+     - +19.8 (flow, FF, after repair)
+     - n/a
+     - 519 (router)
+     - n/a
+     - 918 added to round 3
+   * - `46 <46_egress_due_reads.rst>`_
+     - psc_port
+     - 128-ONU derivative laid out with the due reads, whole sign-off run (second session, commit deebbb8): SIGNOFF PASS, 27 passed
+     - 1250
+     - +59.6 (sign-off, SS)
+     - 0
+     - +18.7 (sign-off, FF)
+     - 0
+     - 0
+     - 11,497
+     - 46,767
+   * - `46 <46_egress_due_reads.rst>`_
+     - psc_top
+     - 128-ONU derivative top after its timing ECO, on that partition, whole sign-off run (second session, commit deebbb8): SIGNOFF OPEN on the listed mutants alone, 28 passed
+     - 1250
+     - +0.9 (sign-off, SS)
+     - 0
+     - +21.0 (sign-off, FF)
+     - 0
+     - 0
+     - 2,527 (own cells)
+     - 9,209
 
 runs/signoff.csv holds the main figures written by ``signoff run --record``, against which
 sign-off's record check compares: run 29's rows of the frozen top and the final partition, run
 30's of the frozen partition and the final top, run 34's of the fix revision's partition, and
 run 32's of the fix revision's top, the top's power from a run of its power and drop checks
-alone. Run 43 renewed the rows of the derivative's partition, run 44 the derivative top's, and run 45
-those of the fix revision's partition and top.
+alone. Run 43 renewed the rows of the derivative's partition, run 44 the derivative top's, run 45
+those of the fix revision's partition and top, and run 46 those of the derivative's partition and
+top.
 
 Area is the placed cell and macro area, the partitions included at the top (the synthesis area
 at the synth stage, and for a routed run the routed area with taps and fillers aside); cells are

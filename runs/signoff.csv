@@ -21,18 +21,18 @@ psc_port_128,bench_grant_latency,3
 psc_port_128,bench_grant_rate,1
 psc_port_128,bench_ingress_rate,1
 psc_port_128,bench_wake_latency,9
-psc_port_128,cell_area_um2,7722.27
+psc_port_128,cell_area_um2,7615.38
 psc_port_128,core_area_um2,20524.9
 psc_port_128,die_area_um2,21855.5
 psc_port_128,excepted_endpoints,0
 psc_port_128,exceptions,1
-psc_port_128,hold_slack_ns,0.019354
+psc_port_128,hold_slack_ns,0.018744
 psc_port_128,period_ns,1.25
-psc_port_128,power_mw,28.2271
-psc_port_128,setup_slack_ns,0.066209
-psc_port_128,synth_cells,46578
+psc_port_128,power_mw,28.0048
+psc_port_128,setup_slack_ns,0.059605
+psc_port_128,synth_cells,46767
 psc_port_128,timed_endpoints,33534
-psc_port_128,wire_length_um,422318
+psc_port_128,wire_length_um,420211
 psc_port_eco,bench_egress_rate,1
 psc_port_eco,bench_grant_latency,3
 psc_port_eco,bench_grant_rate,1
@@ -91,19 +91,19 @@ psc_top_128,bench_grant_latency,3
 psc_top_128,bench_grant_rate,1
 psc_top_128,bench_ingress_rate,1
 psc_top_128,bench_wake_latency,9
-psc_top_128,cell_area_um2,2628.19
+psc_top_128,cell_area_um2,2526.73
 psc_top_128,core_area_um2,134124
 psc_top_128,die_area_um2,138498
 psc_top_128,excepted_endpoints,332
 psc_top_128,exceptions,7
-psc_top_128,hold_slack_ns,0.012085
+psc_top_128,hold_slack_ns,0.021044
 psc_top_128,max_delays_ns,1.25
 psc_top_128,period_ns,1.25
-psc_top_128,power_mw,125.246
-psc_top_128,setup_slack_ns,0.022915
+psc_top_128,power_mw,124.255
+psc_top_128,setup_slack_ns,0.000949
 psc_top_128,synth_cells,9209
 psc_top_128,timed_endpoints,14034
-psc_top_128,wire_length_um,326062
+psc_top_128,wire_length_um,346546
 psc_top_eco,bench_egress_rate,1
 psc_top_eco,bench_grant_latency,3
 psc_top_eco,bench_grant_rate,1
