@@ -786,11 +786,10 @@ in Integration notes, Open items.
   measurement (Runs, record 34), and release 1.2 ran through in 192 minutes, 26 more than release
   1.1, with the fix top starting 50 minutes after the other two. The slots rest on that one
   measurement of each kind of run, not on a limit that the machine enforces.
-- CI's time rests on the mutant runs, now the derivative's. A clean checkout of commit 8449bd0
-  ran the 32 steps of ``make ci`` in 21.5 minutes on the build machine's 15 cores, beside the
-  derivative's whole sign-off runs, with the derivative top's mutant run the longest step
-  (1,290 s) and its two mutant steps failing before the run of wakes joined its bench (Runs,
-  record 42). It was not timed on an idle machine, and a machine with fewer cores takes longer.
+- CI's time rests on the mutant runs, now the derivative's. A clean clone of commit 2e39c36 ran
+  the 34 steps of ``.ci/run`` in 1,275 s (21.3 minutes) on the build machine's 15 cores with
+  nothing else running, over the 20 minutes that CI aims at, with the derivative top's mutant run
+  the longest step (1,274 s; Runs, record 46). A machine with fewer cores takes longer.
 - Survivors of the mutant draws are listed with their reasons under Coverage and mutants.
 - The derivative's due reads wait while the first-cell reader is busy and while a new chain's
   head cell is stored, so a reader on a one-word cell in those cycles can still go without its

@@ -337,7 +337,11 @@ A clean clone of commit c650bb5, in an empty build tree of its own and with ``HO
 ``make ci CI_CORES=8`` beside the derivative top's whole run: 34 passed, 0 failed, 2,357 s in all.
 The longest steps were the derivative's mutant runs, 2,354 s for the partition with two jobs and
 1,871 s for the top with five; ``check-egress-gap-128`` ran the four inputs with 0 idle cycles, and
-``check-egress-gap-128-case`` failed as it must, with 12 idle cycles in ``held_alone``.
+``check-egress-gap-128-case`` failed as it must, with 12 idle cycles in ``held_alone``. A second
+clean clone, of commit 2e39c36, ran ``.ci/run`` with ``HOME`` empty on all 15 cores with nothing
+else running: 34 passed, 0 failed, 1,275 s in all, the longest steps the derivative's mutant runs
+(1,274 s for the top with ten jobs, 1,180 s for the partition with five). That is over the 20
+minutes that CI is given.
 
 Not run
 -------
